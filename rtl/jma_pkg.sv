@@ -1,0 +1,38 @@
+// ----------------------------------------------------------------------
+// jma_pkg.sv   Shared widths and latencies of pennar-jma
+// ----------------------------------------------------------------------
+
+package jma_pkg;
+
+  // Stream widths
+  localparam int TAP_BITS   = 10;
+  localparam int TAP_SETS   = 4;
+  localparam int TAPS       = 32;
+  localparam int POINTS     = 64;
+  localparam int BIN_BITS   = 14;
+  localparam int SC_BITS    = 4;
+  localparam int SEQ_BITS   = 16;
+  localparam int RES_BITS   = 64;
+
+  // Jones and fit results
+  localparam int DET_BITS   = 30;
+  localparam int FROB_BITS  = 30;
+  localparam int PHASE_BITS = 16;
+  localparam int LOG_BITS   = 16;
+  localparam int UNWRAP_BITS = 24;
+
+  // Latencies in clk cycles, input to output
+  localparam int FFT_LATENCY   = 74;
+  localparam int JONES_LATENCY = 0;
+  localparam int FIT_LATENCY   = 0;
+  localparam int CORDIC_VECTOR_LATENCY = 0;
+  localparam int CORDIC_ROTATE_LATENCY = 0;
+
+  // Register port
+  localparam int REG_ADDR_BITS = 10;
+  localparam int REG_DATA_BITS = 32;
+
+  // Summary FIFO
+  localparam int FIFO_BEATS = 32;
+
+endpackage
