@@ -1,0 +1,2 @@
+../../../rtl/jma_booth_mult.sv
+tb_booth_mult.sv
