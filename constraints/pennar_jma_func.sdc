@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------
+# pennar_jma_func.sdc   Functional-mode constraints of pennar_jma
+# ----------------------------------------------------------------------
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------
+
+set clk_period 709
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# Port clock
+# ----------------------------------------------------------------------
+
+set reg_clk_period 5000
+
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold  10  [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM views exist at one corner only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeram7_128x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeram7_128x64}]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Scan enable is tied low by the tester in functional operation; shift mode times it as a port
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------
+# Tap stream (clk, equalizer array on the west)
+# ----------------------------------------------------------------------
+
+set tap_inputs  [get_ports {tap_valid tap_last tap_sc[*] tap_data[*]}]
+set tap_outputs [get_ports tap_ready]
+set core_edge   [at_mean_arrival clk]
+
+set_input_delay  {*}$core_edge -max 285 $tap_inputs
+set_input_delay  {*}$core_edge -min 0   $tap_inputs
+set_output_delay {*}$core_edge -max 285 $tap_outputs
+set_output_delay {*}$core_edge -min 0   $tap_outputs
+
+# ----------------------------------------------------------------------
+# Result stream (clk, performance monitor across the die)
+# ----------------------------------------------------------------------
+
+set result_inputs  [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_last res_data[*]}]
+
+set_input_delay  {*}$core_edge -max 355 $result_inputs
+set_input_delay  {*}$core_edge -min 0   $result_inputs
+set_output_delay {*}$core_edge -max 355 $result_outputs
+set_output_delay {*}$core_edge -min 0   $result_outputs
+
+# ----------------------------------------------------------------------
+# Register port (reg_clk)
+# ----------------------------------------------------------------------
+
+set port_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*]}]
+set port_edge    [at_mean_arrival reg_clk]
+
+set_input_delay  {*}$port_edge -max 2250 $port_inputs
+set_input_delay  {*}$port_edge -min 0    $port_inputs
+set_output_delay {*}$port_edge -max 2250 $port_outputs
+set_output_delay {*}$port_edge -min 0    $port_outputs
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+
+# Chains 0 to 14 shift on clk and chain 15 on reg_clk
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_port_inputs  [get_ports {scan_in[15]}]
+set scan_outputs      [get_ports {scan_out[*]}]
+
+set_input_delay {*}$core_edge -max 3000 $scan_core_inputs
+set_input_delay {*}$core_edge -min 0    $scan_core_inputs
+set_input_delay {*}$port_edge -max 3000 $scan_port_inputs
+set_input_delay {*}$port_edge -min 0    $scan_port_inputs
+
+# The tester observes the chain ends only while shifting, and the shift mode
+# times them at its 3 ns budget, so the functional paths into them are cut here
+set_false_path -to $scan_outputs
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+# rst_n and reg_rst_n are asynchronous and feed only the first stage of their
+# two-flop reset synchronizers, so the pin-to-flop wire is bounded to one core
+# period and its hold check dropped
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------
+
+# Only the register access crosses. Request and acknowledge pass two-flop
+# synchronizers, and address, write data, direction and read data are held
+# stable in their source domain for the whole handshake, so every crossing path
+# is bounded to one core period and has no hold relation
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------
+# pennar_jma_shift.sdc   Scan shift constraints of pennar_jma
+# ----------------------------------------------------------------------
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------
+
+set clk_period 10000
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# Port clock
+# ----------------------------------------------------------------------
+
+set reg_clk_period 10000
+
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold  10  [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM views exist at one corner only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeram7_128x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeram7_128x64}]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set core_edge [at_mean_arrival clk]
+set port_edge [at_mean_arrival reg_clk]
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+
+# Chains 0 to 14 shift on clk and chain 15 on reg_clk
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set scan_port_inputs  [get_ports {scan_in[15]}]
+set scan_port_outputs [get_ports {scan_out[15]}]
+
+set_input_delay  {*}$core_edge -max 3000 $scan_core_inputs
+set_input_delay  {*}$core_edge -min 0    $scan_core_inputs
+set_output_delay {*}$core_edge -max 3000 $scan_core_outputs
+set_output_delay {*}$core_edge -min 0    $scan_core_outputs
+
+set_input_delay  {*}$port_edge -max 3000 $scan_port_inputs
+set_input_delay  {*}$port_edge -min 0    $scan_port_inputs
+set_output_delay {*}$port_edge -max 3000 $scan_port_outputs
+set_output_delay {*}$port_edge -min 0    $scan_port_outputs
+
+# scan_en reaches the flops and clock gates of both domains
+set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0    [get_ports scan_en]
+set_input_delay {*}$port_edge -max 3000 [get_ports scan_en] -add_delay
+set_input_delay {*}$port_edge -min 0    [get_ports scan_en] -add_delay
+
+# ----------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------
+
+# The tester holds them while shifting; they keep their functional budgets
+set tap_inputs     [get_ports {tap_valid tap_last tap_sc[*] tap_data[*]}]
+set tap_outputs    [get_ports tap_ready]
+set result_inputs  [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_last res_data[*]}]
+set port_inputs    [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set port_outputs   [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$core_edge -max 285  $tap_inputs
+set_input_delay  {*}$core_edge -min 0    $tap_inputs
+set_output_delay {*}$core_edge -max 285  $tap_outputs
+set_output_delay {*}$core_edge -min 0    $tap_outputs
+
+set_input_delay  {*}$core_edge -max 355  $result_inputs
+set_input_delay  {*}$core_edge -min 0    $result_inputs
+set_output_delay {*}$core_edge -max 355  $result_outputs
+set_output_delay {*}$core_edge -min 0    $result_outputs
+
+set_input_delay  {*}$port_edge -max 2250 $port_inputs
+set_input_delay  {*}$port_edge -min 0    $port_inputs
+set_output_delay {*}$port_edge -max 2250 $port_outputs
+set_output_delay {*}$port_edge -min 0    $port_outputs
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+# rst_n and reg_rst_n are asynchronous and feed only the first stage of their
+# two-flop reset synchronizers, so the pin-to-flop wire is bounded to one core
+# period and its hold check dropped
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------
+
+# The two shift clocks come from separate tester channels. The functional
+# crossings of the register access keep their bound of one core period, and no
+# chain crosses between the domains
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# pennar_jma.toml   Sign-off configuration of the pennar_jma block
+# ----------------------------------------------------------------------
+
+include = "signoff/pennar_jma.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/pennar_jma/synth.v"
+def   = "build/pennar_jma/final.def"
+gds   = "build/pennar_jma/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pennar_jma_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pennar_jma_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the scan multiplexer stands before the first stage of each reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "outside pins, each read only by its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["xreq", "xack"]
+reason = "register-port handshake; request and acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["xaddr", "xwdata", "xwe", "xrdata"]
+reason = "held stable in the source domain from before the request rises until the acknowledge falls"
