@@ -45,7 +45,7 @@ def fft_runs():
         yield f"fft_{name}", "fft.f", "tb_fft_pipe", [], plusargs
 
 
-BENCHES = {"booth": booth_runs}
+BENCHES = {"booth": booth_runs, "cmult": cmult_runs}
 
 
 def verilate(run, build, seed):
