@@ -25,7 +25,7 @@ package jma_pkg;
   localparam int FFT_LATENCY   = 74;
   localparam int JONES_LATENCY = 0;
   localparam int FIT_LATENCY   = 0;
-  localparam int CORDIC_VECTOR_LATENCY = 0;
+  localparam int CORDIC_VECTOR_LATENCY = 9;
   localparam int CORDIC_ROTATE_LATENCY = 0;
 
   // Register port
