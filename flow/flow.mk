@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# flow.mk   Synthesis and layout stages of pennar_jma
+# ----------------------------------------------------------------------
+
+FLOW_TOP   ?= $(DESIGN)
+FLOW_DIR   ?= $(BUILD)/$(DESIGN)
+FLOW_SDC   ?= constraints/pennar_jma_func.sdc
+SHIFT_SDC  ?= constraints/pennar_jma_shift.sdc
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export FLOW_TOP
+export FLOW_SDC
+export FLOW_BUILD   = $(FLOW_DIR)
+export FLOW_THREADS = $(THREADS)
+export FLOW_CORE
+
+CHECK_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+               fakeram7_64x21.lef fakeram7_64x28.lef fakeram7_128x64.lef)
+
+FLOW_SETTINGS = flow/pennar_jma/settings.tcl flow/pennar_jma/setup.tcl $(wildcard flow/lib/*.tcl)
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage's stamp holds the hash of its inputs and settings and is rewritten
+# only when that hash changes, so a stage is redone on new content, never on
+# a new date
+define content_stamp
+	@mkdir -p $(@D)
+	@( sha256sum $(1); echo "$(FLOW_TOP) $(FLOW_CORE) $(2)" ) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-inputs
+flow-inputs:
+
+$(FLOW_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) flow/pennar_jma/settings.tcl flow-inputs
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) flow/pennar_jma/settings.tcl)
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v flow/pennar_jma/floorplan.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/synth.v flow/pennar_jma/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/slice.stamp: $(FLOW_DIR)/floorplan.def flow/pennar_jma/slice.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/floorplan.def flow/pennar_jma/slice.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/slice.def flow/pennar_jma/place.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/slice.def flow/pennar_jma/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth floorplan slice place
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.def
+slice: $(FLOW_DIR)/slice.def
+place: $(FLOW_DIR)/placed.def
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
+	rm -rf $(FLOW_DIR)/stages
+	$(call synthesize,$(FLOW_TOP),$(FLOW_DIR),$(FLOW_SDC),$(RTL_FILES))
+	@grep -h "FLOW-040" $(FLOW_DIR)/synth.log
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.stamp
+	$(call run_layout,flow/pennar_jma/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
+
+$(FLOW_DIR)/slice.def: $(FLOW_DIR)/slice.stamp
+	$(call run_layout,flow/pennar_jma/slice.tcl,$(FLOW_DIR)/slice.log)
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.stamp
+	$(call run_layout,flow/pennar_jma/place.tcl,$(FLOW_DIR)/place.log)
+	@cat $(FLOW_DIR)/placed_timing_summary.txt
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-fault check-slices check-slices-fault early
+
+check-floorplan: $(FLOW_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def --settings flow/pennar_jma/settings.tcl $(CHECK_LEFS)
+
+# A copy of the placed DEF with one tap input pin moved to the north edge
+# must fail the check
+check-floorplan-fault: $(FLOW_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def --settings flow/pennar_jma/settings.tcl $(CHECK_LEFS) \
+	  --move-pin 'tap_data[25]' --expect-fail
+
+check-slices: $(FLOW_DIR)/placed.def
+	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)
+
+# The same with two registers of one slice swapped must fail
+check-slices-fault: $(FLOW_DIR)/placed.def
+	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS) \
+	  --swap-first --expect-fail
+
+early: $(FLOW_DIR)/placed.def
+	signoff run signoff/pennar_jma.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/pennar_jma.early
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+.PHONY: picture
+
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/pennar_jma/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_RESOLUTION=0.12 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/picture.log)
+
+# ----------------------------------------------------------------------
+# Equivalence of the synthesized netlist with the RTL
+# ----------------------------------------------------------------------
+
+.PHONY: eqcheck
+
+EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck
+
+eqcheck: $(FLOW_DIR)/synth.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(FLOW_DIR)/synth.v $(EQUIV_DIR)/in/synth.v
+	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call write_reference,$(FLOW_TOP),$(EQUIV_DIR)/in/reference.v,$(RTL_FILES))
+	$(call write_equiv_job,$(EQUIV_DIR),$(FLOW_TOP),synth.v)
+	$(call run_equivalence,$(EQUIV_DIR))
+	@tail -3 $(EQUIV_DIR)/eqcheck.log

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl   Helpers for macros, pins and keep-outs
+# ----------------------------------------------------------------------
+
+# Left and right edge of a region of the data flow, in microns of the die
+proc region_span {name} {
+  foreach {region from to} $::regions {
+    if {$region eq $name} {
+      return [list [expr {$::core_margin + $from * $::core_width}] \
+                   [expr {$::core_margin + $to * $::core_width}]]
+    }
+  }
+  error "no region $name"
+}
+
+# South and north edge of FFT band k, band 0 being the northmost
+proc band_span {k} {
+  set height [expr {$::core_height / $::fft_bands}]
+  set top    [expr {$::core_margin + $::core_height - $k * $height}]
+  list [expr {$top - $height}] $top
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# Place a macro by its lower left corner, keep rows off its halo and keep
+# the placer off the strip in front of its pins
+proc place_sram {inst x y orient pin_side} {
+  lassign [macro_size $inst] width height
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+
+  set halo $::macro_pin_halo
+  set block [ord::get_db_block]
+  if {$pin_side eq "east"} {
+    set strip [odb::dbBlockage_create $block [dbu [expr {$x + $width}]] [dbu $y] \
+                 [dbu [expr {$x + $width + $halo}]] [dbu [expr {$y + $height}]]]
+  } else {
+    set strip [odb::dbBlockage_create $block [dbu [expr {$x - $halo}]] [dbu $y] \
+                 [dbu $x] [dbu [expr {$y + $height}]]]
+  }
+  $strip setSoft
+}
+
+# Spread ports evenly along one edge between two coordinates
+proc place_edge_pins {names edge from to} {
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    switch $edge {
+      west  { set location [list 0.0 $along];           set layer $::pin_hor_layer }
+      east  { set location [list $::die_width $along];  set layer $::pin_hor_layer }
+      south { set location [list $along 0.0];           set layer $::pin_ver_layer }
+      north { set location [list $along $::die_height]; set layer $::pin_ver_layer }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Bits of a bus port from low to high, as names
+proc bus_bits {name from to} {
+  set bits {}
+  for {set bit $from} {$bit <= $to} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc existing_ports {names} {
+  set block [ord::get_db_block]
+  lmap name $names { if {[$block findBTerm $name] eq "NULL"} continue; set name }
+}

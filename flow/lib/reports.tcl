@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# reports.tcl   Utilization, scan and timing reports of a stage
+# ----------------------------------------------------------------------
+
+# Cells, taps and macros over the area of each region of the data flow,
+# over the whole core height
+proc report_region_utilization {file} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set south [microns [$core yMin]]
+  set north [microns [$core yMax]]
+  set area  {}
+  foreach {region from to} $::regions {
+    dict set area $region 0.0
+  }
+
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set width [microns [expr {[$box xMax] - [$box xMin]}]]
+    set height [microns [expr {[$box yMax] - [$box yMin]}]]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    foreach {region from to} $::regions {
+      lassign [region_span $region] west east
+      if {$x >= $west && $x < $east} {
+        dict set area $region [expr {[dict get $area $region] + $width * $height}]
+        break
+      }
+    }
+  }
+
+  set out [open $file w]
+  puts $out [format "%-8s %10s %10s %10s %8s" region west_um east_um area_um2 util_pct]
+  set total 0.0
+  foreach {region from to} $::regions {
+    lassign [region_span $region] west east
+    set region_area [expr {($east - $west) * ($north - $south)}]
+    set used [dict get $area $region]
+    set total [expr {$total + $used}]
+    puts $out [format "%-8s %10.2f %10.2f %10.1f %8.1f" $region $west $east $used [expr {100.0 * $used / $region_area}]]
+  }
+  set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * ($north - $south)}]
+  puts $out [format "%-8s %10s %10s %10.1f %8.1f" core - - $total [expr {100.0 * $total / $core_area}]]
+  close $out
+}
+
+proc write_chain_table {chains file} {
+  set out [open $file w]
+  puts $out "chain\tposition\tinstance"
+  set number 0
+  foreach chain $chains {
+    if {$number == $::scan_core_chains} {
+      set number $::scan_port_chain
+    }
+    set position 0
+    foreach inst $chain {
+      puts $out "$number\t$position\t[$inst getName]"
+      incr position
+    }
+    incr number
+  }
+  close $out
+}
+
+# Setup and hold slack, the worst paths, and a one-line summary
+proc report_placed_timing {prefix paths} {
+  report_checks -path_delay max -group_path_count $paths -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > ${prefix}_setup_paths.txt
+  report_checks -path_delay min -group_path_count $paths -digits 1 > ${prefix}_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+
+  set setup_wns [sta::worst_slack_cmd max]
+  set hold_wns  [sta::worst_slack_cmd min]
+  set setup_tns [sta::total_negative_slack_cmd max]
+  set cells [llength [[ord::get_db_block] getInsts]]
+  set area [sta::format_area [rsz::design_area] 1]
+  set out [open ${prefix}_timing_summary.txt w]
+  puts $out [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d instances, %s um2" \
+               [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] $cells $area]
+  close $out
+}

@@ -1,0 +1,294 @@
+# ----------------------------------------------------------------------
+# scan.tcl   Scan flop swap, chain stitching and enable tree
+# ----------------------------------------------------------------------
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return "NULL"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+
+# Replace each plain flop by the scan flop of the same drive and flavour,
+# keeping its name and nets; the scan enable goes to the port for now
+proc swap_scan_flops {swap_map enable_port} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [port_net $enable_port]
+  set count 0
+
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFFHQNx[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+      continue
+    }
+    set scan_master [$db findMaster "[dict get $swap_map $size]_$suffix"]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [pin_net $inst $pin]
+    }
+
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    if {$enable ne "NULL"} {
+      [$scan findITerm SE] connect $enable
+    }
+    incr count
+  }
+  puts "scan: $count flops swapped for scan flops"
+  return $count
+}
+
+# Clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_root {inst} {
+  set net [pin_net $inst CLK]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach input {CLK A} {
+          set term [$driver findITerm $input]
+          if {$term ne "NULL"} {
+            set next [$term getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops of one strip: north along its west half, south along its east
+# half, snaking east-west in bands of the given height
+proc strip_order {flops band} {
+  set xs [lsort -real [lmap inst $flops { lindex [centre $inst] 0 }]]
+  set split [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set row [expr {int(floor($y / $band))}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    if {$x < $split} {
+      lappend west [list $row $along $inst]
+    } else {
+      lappend east [list $row [expr {-$along}] $inst]
+    }
+  }
+  set west [lsort -real -index 1 [lsort -integer -index 0 $west]]
+  set east [lsort -real -index 1 [lsort -integer -decreasing -index 0 $east]]
+  concat [lmap item $west { lindex $item 2 }] [lmap item $east { lindex $item 2 }]
+}
+
+# Cut a list into parts whose sizes differ by one at most
+proc balanced_parts {items parts} {
+  set count [llength $items]
+  set result {}
+  set start 0
+  for {set part 0} {$part < $parts} {incr part} {
+    set size [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
+    lappend result [lrange $items $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $result
+}
+
+# A chain must not end on a synchronizer's first stage
+proc safe_end {chain} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match *meta_q* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index == $last || $index < 0} {
+    return $chain
+  }
+  set keep [lindex $chain $index]
+  concat [lreplace $chain $index $index] [list $keep]
+}
+
+proc connect_chain {chain number} {
+  set block [ord::get_db_block]
+  set previous [port_net "scan_in\[$number\]"]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties the chain output low; its tie cell goes if nothing else reads it
+  set out [$block findBTerm "scan_out\[$number\]"]
+  set tied [$out getNet]
+  if {$tied ne "NULL"} {
+    $out disconnect
+    remove_dead_drivers $tied
+  }
+  $out connect $previous
+}
+
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr used
+      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$used == 0} {
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        remove_dead_drivers $input
+      }
+    }
+  }
+}
+
+# Stitch the core domain into balanced chains in strips from west to east,
+# and the port domain into one chain of its own
+proc stitch_scan_chains {core_clock port_clock core_chains port_chain band} {
+  set core {}
+  set port {}
+  foreach inst [scan_flops] {
+    set root [clock_root $inst]
+    if {$root eq $core_clock} {
+      lappend core $inst
+    } elseif {$root eq $port_clock} {
+      lappend port $inst
+    } else {
+      error "scan: [$inst getName] is clocked from '$root'"
+    }
+  }
+
+  set by_x [lsort -real -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]]
+  set chains {}
+  foreach part [balanced_parts [lmap item $by_x { lindex $item 1 }] $core_chains] {
+    lappend chains [safe_end [strip_order $part $band]]
+  }
+  if {[llength $port] > 0} {
+    lappend chains [safe_end [strip_order $port $band]]
+  }
+
+  set number 0
+  foreach chain $chains {
+    if {$number == $core_chains} {
+      set number $port_chain
+    }
+    connect_chain $chain $number
+    puts "scan: chain $number holds [llength $chain] flops"
+    incr number
+  }
+  return $chains
+}
+
+# Two-level buffer tree on the scan enable: a buffer for each run of
+# consecutive flops of a chain, and one for each chain above those
+proc build_enable_tree {chains enable_port buffer fanout} {
+  set db     [ord::get_db]
+  set block  [ord::get_db_block]
+  set master [$db findMaster $buffer]
+  set root   [port_net $enable_port]
+
+  set number 0
+  foreach chain $chains {
+    set trunk_net [odb::dbNet_create $block "scan_en_chain_$number"]
+    set trunk [odb::dbInst_create $block $master "scan_en_chain_buffer_$number"]
+    [$trunk findITerm A] connect $root
+    [$trunk findITerm Y] connect $trunk_net
+
+    set xs {}
+    set ys {}
+    set run 0
+    for {set start 0} {$start < [llength $chain]} {incr start $fanout} {
+      set flops [lrange $chain $start [expr {$start + $fanout - 1}]]
+      set leaf_net [odb::dbNet_create $block "scan_en_leaf_${number}_$run"]
+      set leaf [odb::dbInst_create $block $master "scan_en_leaf_buffer_${number}_$run"]
+      [$leaf findITerm A] connect $trunk_net
+      [$leaf findITerm Y] connect $leaf_net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $flops {
+        set enable [$inst findITerm SE]
+        $enable disconnect
+        $enable connect $leaf_net
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $flops]}]
+      set y [expr {$sum_y / [llength $flops]}]
+      $leaf setLocation [dbu $x] [dbu $y]
+      $leaf setPlacementStatus PLACED
+      lappend xs $x
+      lappend ys $y
+      incr run
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $trunk setLocation [dbu $x] [dbu $y]
+    $trunk setPlacementStatus PLACED
+    incr number
+  }
+}

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------
+# stage.tcl   Loading and saving of flow stages
+# ----------------------------------------------------------------------
+
+proc load_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_sdc $::func_sdc
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Every stage leaves a database for the next one and a DEF for the open tools
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# place.tcl   Global placement, scan stitching and legalization
+# ----------------------------------------------------------------------
+
+source flow/pennar_jma/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/reports.tcl
+
+load_stage slice
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+# The sliced registers are fixed, so everything else is placed around them
+global_placement -timing_driven -density $place_density
+save_stage global
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# Chains follow the flops' places, snaking in bands of ten rows. A unit
+# built alone in a scratch run has no scan ports and stays unstitched.
+if {[[ord::get_db_block] findBTerm scan_en] ne "NULL"} {
+  set chains [stitch_scan_chains clk reg_clk $scan_core_chains $scan_port_chain [expr {10 * $row_height}]]
+  write_chain_table $chains $build_dir/scan_chains.tsv
+  build_enable_tree $chains scan_en $scan_en_buffer $scan_en_fanout
+}
+save_stage stitched
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+save_stage placed
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+report_region_utilization $build_dir/placed_regions.txt
+
+estimate_parasitics -placement
+report_placed_timing $build_dir/placed $timing_paths

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# setup.tcl   Libraries, outline and design of pennar_jma
+# ----------------------------------------------------------------------
+
+source flow/pennar_jma/settings.tcl
+source flow/lib/stage.tcl
+
+set design_top $::env(FLOW_TOP)
+set build_dir  $::env(FLOW_BUILD)
+set func_sdc   $::env(FLOW_SDC)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Core of the first full synthesis with scan flops: cells, taps and macros
+# at 63% utilization, 1.6:1 wide east-west. Fixed from then on.
+set core_width  0
+set core_height 0
+
+# A scratch run of one unit brings its own core size
+if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
+  lassign $::env(FLOW_CORE) core_width core_height
+}
+
+set die_width  [expr {$core_width  + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty $lib
+}
