@@ -1,0 +1,836 @@
+========================
+pennar-jma specification
+========================
+
+1 Design
+========
+
+pennar-jma is the equalizer-tap Jones matrix analyzer of the 1.6T coherent DSP. It receives
+snapshots of the 2x2 butterfly equalizer taps of the sixteen digital subcarriers, transforms
+each of the four tap sets into 64 frequency bins, and reports polarization-dependent loss (PDL),
+differential group delay (DGD), residual dispersion and filter narrowing for every snapshot. It
+is one flat ASAP7 hard macro of about 85,000 standard cells and 14 SRAM macros, closed at 709 ps
+(1.41 GHz) at SS, 0.63 V, 100 C. The top-level module is ``pennar_jma``.
+
+The sizing parameter ``FFT_PIPES`` is the number of FFT pipelines, from 1 to 4 and 4 at plan. A
+snapshot is analyzed every 256/``FFT_PIPES`` cycles at 1, 2 and 4 pipelines and every 96 cycles
+at 3 (section 2.6). What is seen at the ports and registers is specified in doc/interface.rst.
+The reference model in model/ fixes every result bit for bit, and the RTL must match it exactly.
+Where this text and the model differ, the model is right.
+
+The units form one pipeline from west to east. The table lists them.
+
+=================  ===========================  ===================================================
+Unit               Module                       Function
+=================  ===========================  ===================================================
+Tap capture        ``jma_tap_capture``          Pin registers, skid buffer, framing, input SRAM
+                                                writes
+FFT scheduler      ``jma_fft_sched``            Frame starts, input and bin SRAMs, commit, bank
+                                                interlock, pass timing, descriptors, FIFO credits
+FFT pipeline       ``jma_fft_pipe``             64-point radix-2\ :sup:`2` single-path delay
+                   (``FFT_PIPES`` of them)      feedback FFT, one point per cycle
+Jones unit         ``jma_jones``                Per bin D, F, PDL and log2 \|D\|, per adjacent pair
+                                                DGD, one bin per cycle
+Fit unit           ``jma_fit``                  Determinant phase, unwrap, moment sums, solve
+Summary            ``jma_summary``              Alarms, four-beat summary, 32-beat output FIFO
+Result capture     ``jma_result_capture``       Per-bin words of an armed capture into the result
+                                                SRAMs, port reads of them
+Register port      ``jma_reg_port`` (reg_clk),  Host handshake, crossing, register file
+                   ``jma_regs`` (clk)
+=================  ===========================  ===================================================
+
+2 Data flow and schedule
+========================
+
+2.1 Snapshots and frames
+------------------------
+
+A snapshot is 32 beats, beat n carrying tap n of the four tap sets xx, xy, yx and yy. The tap
+capture writes beat n of a snapshot to address {slot, n} of all four input SRAMs at once, one
+SRAM per tap set, with bits 9:0 I, 19:10 Q and bit 20 the last marker. The two slots (address
+bit 5) alternate snapshot by snapshot. An input SRAM has one port, so tap writes are made only in
+cycles in which no frame reads any input SRAM. At ``FFT_PIPES`` = 4 these are cycles 32 to 63 of
+every running frame. The tap capture therefore has a two-entry skid buffer behind its pin
+registers, and ``tap_ready`` is a register output.
+
+A frame is 64 cycles. In cycles 0 to 31 the scheduler reads taps 0 to 31 of the frame's tap set
+from its slot, and in cycles 32 to 63 it feeds zeros. The beat that carries the last marker is fed,
+and every later tap of the frame is fed as zero, so a short snapshot never sees the stale taps of
+an earlier one. Frames are numbered in stream order, frame j = 4N + e being tap set e of snapshot
+N, and frame j runs on pipeline j mod ``FFT_PIPES``.
+
+An FFT pipeline emits its bins in bit-reversed order and writes bin k at address k of the bank of
+element e that belongs to the snapshot's parity, so every bank holds natural order. A pass of the
+Jones unit reads the four banks of one snapshot in the same cycle, one bin per cycle, in frequency
+order f = -32 to 31 at address f mod 64. Bin -32 (Nyquist) is computed and captured but left out
+of the summary, the fits and the DGD, so the fits run over the symmetric grid f = -31 to 31 and
+DGD over the 62 adjacent pairs inside it.
+
+2.2 Pipelines and selects
+-------------------------
+
+At ``FFT_PIPES`` = 4 pipeline e always runs tap set e, and the four pipelines run one snapshot in
+lockstep. Below 4 a pipeline runs several tap sets in turn (all four at 1, sets 0 and 2 or 1 and 3
+at 2, and every set in rotation at 3), so each pipeline has a select over the four input SRAMs and
+each element's banks have a select over the pipelines. These selects exist wherever ``FFT_PIPES``
+is below 4 and are absent at 4.
+
+2.3 Commit and descriptor
+-------------------------
+
+The scheduler commits snapshot N in the cycle in which the frame of its tap set 0 starts. The
+commit needs all of the following in that cycle:
+
+- the last beat of N is written in its slot (the cycle after that write is the earliest),
+- the pipeline of the frame is free (at 4, all four pipelines, which start together),
+- the bank interlock holds (section 2.4),
+- four beats of the summary FIFO can be reserved (section 2.5).
+
+At the commit the snapshot's descriptor samples the thresholds (PDL, DGD, dispersion, narrowing),
+the unwrap step and the capture decision. The snapshot is captured if the scheduler sees the arm
+and the snapshot's subcarrier ID equals the select. The same commit clears the arm, and the
+capture goes to the result buffer that the last capture did not use. The first capture after a
+core reset uses buffer 1, because the capture status resets to buffer 0. The register file shows
+the scheduler no arm while a capture is in flight, so at most one capture is committed and not yet
+done. The descriptor also carries the subcarrier ID, the sequence number and the long, short and ID
+flags from the tap capture. It moves with the snapshot from slot to banks, pass, fit and summary,
+and every unit reads its own fields from it. A register write in the commit cycle is ordered after
+the commit and takes effect at the next one.
+
+The later frames of a snapshot start as their pipelines become free. The pass of the snapshot is
+timed from its last frame start.
+
+2.4 Pass timing and bank interlock
+----------------------------------
+
+W is the latency from a frame's first input SRAM read to its first bin write. It is one cycle of
+SRAM access, one cycle of the read register, and the FFT latency::
+
+    W = FFT_LATENCY + 2 = 74 + 2 = 76 cycles
+
+with ``FFT_LATENCY`` from rtl/jma_pkg.sv (the scheduler's ``BIN_WRITE_DELAY``). A frame starting
+in cycle s writes bins in cycles s + 76 to s + 139. The pass of snapshot N starts exactly
+W + 64 = 140 cycles after N's last frame start, in the cycle after the last bin write, and reads
+for 64 cycles. Bank read data is registered at once, so the first bin reaches the Jones unit two
+cycles after the pass starts. A committed pass never slips, because nothing after the banks
+stalls and the FIFO space was reserved at the commit.
+
+A bin SRAM has one port, so a bank is read only after its last write and written only after its
+last read. Snapshot N + 2 writes the banks that pass N reads, so its frames may start only 128
+cycles or more after N's last frame start L. Pass N reads in cycles L + 140 to L + 203, and the
+first write of N + 2 then comes no earlier than L + 128 + 76 = L + 204. At ``FFT_PIPES`` = 4 this
+is exactly tight: frame N + 2 starts 128 cycles after frame N, and its first write lands one cycle
+after pass N's last read. The scheduler keeps a 128-cycle hold counter per bank parity and asserts
+that no bank is written while its pass still has bins to read.
+
+2.5 Summary reservation and FIFO depth
+--------------------------------------
+
+Each commit reserves four beats of the summary FIFO, and one beat of credit returns as each beat
+leaves the FIFO. The FIFO must hold every summary of the snapshots in flight, from commit to the
+last beat out, or the reservation holds frames back. The table gives that span at
+``FFT_PIPES`` = 4, with the Jones and fit latencies J and F from rtl/jma_pkg.sv.
+
+==========================================================  =============
+Step                                                        Cycles
+==========================================================  =============
+Commit and last frame start to pass start (W + 64)          140
+Bank read, read register and the Jones input register       3
+Bins f = -32 to 31                                          64
+Jones unit and fit unit                                     J + F
+Solve after the last bin, at most                           64
+Three summary stages, four beats out, credit register       8
+Commit to the last credit returned                          279 + J + F
+==========================================================  =============
+
+At 64 cycles per snapshot, snapshot N's credit must be back by the commit of N + 8 when the FIFO
+holds 32 beats (eight summaries), so 279 + J + F must not exceed 8 x 64 = 512, and J + F must stay
+at or below 233 cycles. The scheduler asserts this. A 16-beat FIFO allows only 4 x 64 = 256 cycles,
+less than the 279 cycles that the schedule takes before any Jones or fit latency. At present
+J = 0 and F = 0 in rtl/jma_pkg.sv, which leaves the units their full 233 cycles.
+
+Under back-pressure on the result stream the credits run out, commits stop, the input slots fill,
+and ``tap_ready`` falls. Back-pressure therefore moves in whole snapshots, and no summary is lost.
+
+2.6 Throughput
+--------------
+
+The frame schedule has no bubble, so at 1, 2 and 4 pipelines the rate is set by the frames. At 3
+the two banks per element set it: the first frame of snapshot N + 2 must wait 128 cycles after the
+last frame start of snapshot N. With frame j on pipeline j mod 3, two snapshots then take 192
+cycles (last frame starts at 64, 128, 256, 320, 448, 512 and so on). The table gives the sustained
+rate with the stream always valid and ``res_ready`` always high.
+
+===========  ===================  ==========================================
+FFT_PIPES    Cycles per snapshot  Limit
+===========  ===================  ==========================================
+1            256                  four frames on one pipeline
+2            128                  two frames per pipeline
+3            96                   bank interlock, two snapshots per 192 cycles
+4            64                   one frame time, four pipelines in lockstep
+===========  ===================  ==========================================
+
+At 4 the input side is exactly matched: the 32 tap writes of snapshot N + 1 fill cycles 32 to 63 of
+snapshot N's frames, and N + 1 commits in the next cycle. The sustained workload of the testbench
+prints ``FIGURE snapshot_cycles N``, which sign-off holds to at most 64.
+
+3 Memories
+==========
+
+All 14 SRAMs are the kit's single-port fakeram7 macros, each behind a wrapper module. The table
+lists them with their size and the power taken for IR analysis.
+
+===========  ===============  =====  ==============  ===========================  ======
+Group        Macro            Count  Size (um)       Address and word             Power
+===========  ===============  =====  ==============  ===========================  ======
+Input        fakeram7_64x21   4      5.51 x 11.20    {slot, n}; 9:0 I, 19:10 Q,   2 mW
+                                                     20 last marker
+Bins         fakeram7_64x28   8      14.63 x 6.00    k = f mod 64; 13:0 I,        2 mW
+                                                     27:14 Q
+Results      fakeram7_128x64  2      16.72 x 21.60   {buffer, f mod 64}; capture  3 mW
+                                                     words of doc/interface.rst
+===========  ===============  =====  ==============  ===========================  ======
+
+The input SRAMs are written by the tap capture and read by the scheduler, the bin SRAMs written
+by the FFT pipelines and read by the pass, and the result SRAMs written by the result capture and
+read through the register port. A port read of the results waits for a cycle without a capture
+write (at most one burst of 64 bins). The SRAM views exist at the typical corner only, so their
+access time of 218 ps is taken with a 10% late derate (240 ps), and figures that rest on them are
+estimates.
+
+4 Arithmetic
+============
+
+4.1 Reference model and conventions
+-----------------------------------
+
+The model is plain Python. model/jma_fft.py holds the FFT, model/jma_arith.py the CORDIC,
+logarithm, square root and rounding primitives, and model/jma_model.py the Jones unit, the fit,
+the summary fields, the alarms and the capture words (``analyze`` takes four sets of 32 taps).
+model/jma_channel.py makes realistic equalizer taps from channel parameters, and
+model/compare_float.py compares the model with floating point (section 4.10). The model raises
+``OverflowError`` when a value leaves the width stated for it, so every width below is checked on
+every case that it runs.
+
+The following conventions hold throughout.
+
+- ``>>`` is an arithmetic right shift, which rounds toward minus infinity.
+- Rounding half up at 2\ :sup:`-n` is ``(v + 2^(n-1)) >> n``.
+- A constant multiply is ``(v * C + 2^(s-1)) >> s`` with constant C and shift s.
+- To normalize a group of signed values to b bits is to shift all of them right by
+  ``r = max(0, bitlen(max |v|) - (b - 1))``, where ``bitlen`` is the number of bits of a
+  non-negative integer (0 for 0).
+- ``wrapN`` is the two's complement wrap to N signed bits, and ``satN`` the clamp to N signed bits.
+- Phase is in units of 2 pi/65,536, 16 bits, wrapping. CORDIC angles are in units of
+  2 pi/2\ :sup:`20`.
+
+4.2 FFT
+-------
+
+Each pipeline is a 64-point radix-2\ :sup:`2` single-path delay feedback FFT of three stage pairs.
+Each pair has a BF2I butterfly over the block halves and a BF2II butterfly over the quarters, with
+the trivial factor -j applied to the lower input in the last quarter. A twiddle multiplier follows
+the first and the second pair. The input is the 32 taps of one set followed by 32 zeros. Stages 5
+and 6 halve their sum and difference with rounding half up, ``(a + b + 1) >> 1`` and
+``(a - b + 1) >> 1`` on each component, and the other stages do not scale.
+
+The twiddle after pair p at array position i has the exponent::
+
+    span = 64 >> 2p,  q = (i mod span) div (span/4),  o = i mod (span/4),
+    m = (o * QUARTER_BIN[q]) << 2p,  QUARTER_BIN = (0, 2, 1, 3)
+
+and multiplies by W64\ :sup:`m`: the exact complex product with the 12-bit twiddle is rounded half up
+at 2\ :sup:`-11`, ``(re + 1024) >> 11`` and likewise for im. Twiddles are 12-bit signed,
+``re = round_half_up(2048 cos(2 pi m/64))`` and ``im = round_half_up(-2048 sin(2 pi m/64))``,
+each limited to -2048 to 2047. W64\ :sup:`0` would need +2048, so it bypasses the multiplier and
+passes the value unchanged. The limit to 2047 acts on no other exponent in use (1 to 16, 18, 20,
+21, 22, 24, 26, 27, 28, 30, 33, 36, 39, 42 and 45). The twiddle values are listed in section 4.11.
+
+The FFT must not overflow for any 10-bit input, and the stage widths are chosen from the bound
+below. A tap has at most 512 in each component, so a modulus of at most 512 sqrt(2) = 724.1. The
+taps fill only 32 of the 64 points, so stage 1 combines every tap with a zero and passes it
+unchanged, and after stage s (s >= 1) every value is a sum of 2\ :sup:`s-1` taps times twiddles. The
+largest twiddle modulus in use is 1.00022, each twiddle rounding adds at most 0.71 (half an LSB
+on each component), and each scaled stage halves and then adds at most 0.71. A component is never
+larger than the modulus. The table gives the bound after each step against its width.
+
+===========  ===================  =====  ==========  ==================================
+Step         Operation            Width  Range       Bound on a component
+===========  ===================  =====  ==========  ==================================
+Input        taps                 10     +-512       512
+Stage 1      BF2I, span 64        11     +-1,024     512 (tap plus zero)
+Stage 2      BF2II                12     +-2,048     1,024 (two taps)
+Twiddle 1    after pair 1         12     +-2,048     1,449.2
+Stage 3      BF2I, span 16        13     +-4,096     2,898.3
+Stage 4      BF2II                14     +-8,192     5,796.7
+Twiddle 2    after pair 2         14     +-8,192     5,798.6
+Stage 5      BF2I, span 4, half   14     +-8,192     5,799.3
+Stage 6      BF2II, half          14     +-8,192     5,800.0
+===========  ===================  =====  ==========  ==================================
+
+Without the two halvings stages 5 and 6 would reach 11,597 and 23,194 and need 15 and 16 bits.
+With them the 14-bit bins keep 2,391 of headroom. Aligning every tap with the twiddles of one bin
+gives 5,209 at the output (bin 1, Q), so the bound is within 11% of a real input. The bins are a
+quarter of the DFT, X(k) = (1/4) sum x(n) exp(-j 2 pi n k/64), plus rounding.
+
+Output position p holds bin bitrev6(p). ``jma_fft_pipe`` gives the natural bin index with each
+output and its first output comes ``FFT_LATENCY`` = 74 cycles after the first input.
+
+4.3 Multipliers
+---------------
+
+Every multiplier is written as a radix-4 Booth recoder, a carry-save reduction tree and a final
+carry-propagate adder, after "Fixed Point and Floating Point High Speed Hardware Multipliers - A
+comparison of Bit Serial and Wallace Tree Multipliers Using Booth Recoding", section II (Booth
+Recoding, Radix 4 Booth Recoding and Wallace tree multipliers), and the 2-bit Booth's method and
+carry save adders of "Multipliers: Sequential Multiplier" (section Sequential Multiplier, Table
+42.1). Digit j of the multiplier b is ``-2 b[2j+1] + b[2j] + b[2j-1]`` with ``b[-1] = 0``, so the
+partial products are 0, +-a and +-2a. A negative digit takes the inverted multiple and a +1 at bit
+2j, and the sign extension of all rows is folded into one constant. 3:2 counters reduce the rows
+to a sum and a carry vector, which are registered, and the adder of the second stage produces the
+registered product. The latency is two cycles. ``jma_booth_mult`` sums up to several products in
+one tree, each with its own sign, and ``jma_cmult`` builds a complex product from two of them. The
+sum and carry registers are sliced (section 7.3).
+
+4.4 CORDIC
+----------
+
+The CORDIC runs 16 iterations. The angle table is ``A_i = floor(2^20 atan(2^-i)/(2 pi) + 0.5)``
+(section 4.11), and the gain of 16 iterations is K = prod sqrt(1 + 2\ :sup:`-2i`) = 1.6467602578654548.
+The shifts ``x >> i`` and ``y >> i`` floor, and x and y are updated together from their old
+values. The intermediate x and y have two bits more than the input.
+
+Vectoring takes (x, y) of B signed bits. (0, 0) gives angle 0 and magnitude 0. Otherwise the
+pre-rotation negates both when x < 0 and starts the angle at z = 2\ :sup:`19` (pi), else at 0.
+In each iteration, when y < 0, ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``, and otherwise
+``x, y, z = x + (y >> i), y - (x >> i), z + A_i``. The angle is z mod 2\ :sup:`20` and the
+magnitude is the final x, about K times the input modulus.
+
+Rotation takes (x, 0) and a signed angle of at most 2\ :sup:`18` (pi/2). In each iteration, when
+z >= 0, ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``, and otherwise
+``x, y, z = x + (y >> i), y - (x >> i), z + A_i``. The result (x, y) is about K times the rotated
+input.
+
+A 20-bit angle becomes a phase by ``((angle + 8) >> 4) mod 2^16``, rounded half up and wrapping.
+
+4.5 Logarithm and square root
+-----------------------------
+
+log2 of an unsigned v is given in Q.10. It is 0 for v = 0. Otherwise ``top = bitlen(v) - 1``, the
+index is the 7 bits below the leading one (``(v >> (top - 7)) & 127`` when top >= 7, else
+``(v << (7 - top)) & 127``), and ``log2 = 1024 top + LOG_TABLE[index]`` with
+``LOG_TABLE[i] = floor(1024 log2(1 + i/128) + 0.5)``. The square root is the floor square root.
+
+4.6 Determinant, norm, PDL and log-magnitude
+--------------------------------------------
+
+For bin f the Jones matrix is J = [[a, b], [c, d]] with a to d the xx, xy, yx and yy bins. Every
+bin f = -32 to 31 gets the following results.
+
+- The determinant ``D = a d - b c`` has 30-bit signed components.
+- The Frobenius norm ``F = |a|^2 + |b|^2 + |c|^2 + |d|^2`` is 30 bits unsigned. It equals
+  s1\ :sup:`2` + s2\ :sup:`2`, the sum of the squared singular values.
+- F and D are normalized by the shift of F: ``e = max(0, bitlen(F) - 16)``, ``fn = F >> e`` (16 bits), and
+  ``drn = Re D >> e``, ``din = Im D >> e`` (17 bits signed), ``q = drn^2 + din^2`` (32 bits
+  unsigned).
+- The discriminant ``fn^2 - 4 q`` is clamped at 0, since the truncation can make it negative, and
+  ``s1n = fn + isqrt(fn^2 - 4 q)`` (17 bits unsigned) is 2 s1\ :sup:`2`/2\ :sup:`e`.
+- When q = 0, pdl = 0xFFFF and ld = 0.
+- Otherwise ``p = 2 log2(s1n) - 2048 - log2(q)`` is log2(s1\ :sup:`2`/s2\ :sup:`2`) in Q.10,
+  because s1\ :sup:`2`/s2\ :sup:`2` = s1\ :sup:`4`/\|D\|\ :sup:`2` = s1n\ :sup:`2`/(4q). s2 is
+  never formed, which avoids the cancellation of F - sqrt(F\ :sup:`2` - 4\|D\|\ :sup:`2`).
+- ``pdl = 0`` when p <= 0, and otherwise ``min(0xFFFF, (p * 49321 + 2^15) >> 16)`` in units of
+  1/256 dB. The constant is ``round(10 log10(2) * 256/1024 * 2^16) = 49321``.
+- ``ld = (log2(q) + 2048 e + 1) >> 1`` is log2 \|D\| in Q.10, 16 bits unsigned.
+
+4.7 DGD
+-------
+
+DGD is taken for the pair (f - 1, f), f = -30 to 31, with J(f - 1) = [[a, b], [c, d]] and
+J(f) = [[a', b'], [c', d']]. The product M = J(f) adj J(f - 1), adj J = [[d, -b], [-c, a]], needs
+no division, and its eigenvalues are (t +- s)/2. Their phase difference is the DGD phase.
+
+- ``p1 = a' d``, ``p2 = b' c``, ``p3 = c' b``, ``p4 = d' a``.
+- ``t = (p1 - p2) + (p4 - p3)`` is the trace and ``h = (p1 - p2) - (p4 - p3)``, both 31 bits.
+- ``m12 = b' a - a' b`` and ``m21 = c' d - d' c`` are the off-diagonal terms, 30 bits.
+- ``s^2 = h^2 + 4 m12 m21`` equals t\ :sup:`2` - 4 det M without forming det M.
+- h, m12 and m21 are normalized together to 16 bits by a shift g, giving hn, m12n and m21n.
+- ``gn = hn^2 + 4 m12n m21n`` (complex, 35 bits). With r the shift that normalizes gn to 18 bits,
+  ``m = (r + 1) >> 1`` and ``gm = gn >> 2m``, an even shift so that the root shifts by m.
+- The complex square root of gm: vectoring gives (angle, magnitude) with a 20-bit magnitude,
+  ``root = isqrt(magnitude << 12)``, then ``root = (root * 31012 + 2^15) >> 16``. The constant
+  ``round(2^16 / K^1.5) = 31012`` removes the gain K\ :sup:`0.5` left under the root by the
+  vectoring and the gain K of the rotation that follows. ``half = wrap20(angle) >> 1`` is at most
+  2\ :sup:`18` in magnitude, and s is the rotation of (root, 0) by half. The true root is
+  s 2\ :sup:`x` with ``x = m + g - 6``.
+- Common scale: ``top_t = bitlen(max(|Re t|, |Im t|))``, ``top_s = bitlen(max(|Re s|, |Im s|))``,
+  ``top = max(top_t, top_s + x)`` (the second term only when s is non-zero) and ``j = top - 16``.
+  t is shifted right by j and s by j - x (a negative amount shifts left), giving tj and sj of
+  17 bits signed.
+- ``(t + s) conj(t - s) = X + jY`` with ``X = |tj|^2 - |sj|^2`` (35 bits) and
+  ``Y = 2 (Im sj Re tj - Re sj Im tj)`` (36 bits).
+- X and Y are normalized to 18 bits and vectored. The phase is the angle converted to 16 bits, and
+  dgd is the magnitude of that phase taken as signed, 0 to 32,768, in units of 2 pi/65,536 per bin
+  spacing. A DGD of one tap spacing gives 1,024 units.
+- dgd(-32) and dgd(-31) are 0.
+
+4.8 Phase, unwrap and fits
+--------------------------
+
+The fit unit takes the phase of the determinant, ``phi(f)``, by normalizing D to 18 bits and
+vectoring it (0 for D = 0). It unwraps the phase across the bins, with the step s of the
+descriptor::
+
+    u(-32) = 0,  u(-31) = wrap16(phi(-31)),
+    u(f) = wrap24(u(f-1) + wrap16(phi(f) - phi(f-1) - s))  for f = -30 to 31.
+
+The nominal step is needed because a main tap at 16 delays each element by 16 taps, which turns it
+by pi/2 per bin and turns the determinant, a product of two elements, by pi per bin. That is right
+on the wrap boundary. With 0.001 rad/bin\ :sup:`2` of dispersion the raw step into f = 0 is
+-32,789 units and wraps to +32,747, one turn wrong, and 31 of the steps go wrong the same way: the
+fitted quadratic term becomes -955 units/bin\ :sup:`2` against the true +20.9. Subtracting s
+removes only a linear term, which the symmetric fit keeps out of the quadratic coefficient. For a
+main tap at an integer m the nominal step is -2048 m mod 65,536, so the reset value 32,768 suits
+16, and at 15 it leaves a residual slope of 2,048 units per bin, well inside the wrap range.
+
+The unwrap is a one-cycle recursion at one bin per cycle. It is a single adder on u, because the
+wrapped difference uses only the phases of two adjacent bins and is computed ahead.
+
+The moment sums run over the 63 bins f = -31 to 31: ``S0 = sum u`` (28 bits), ``S1 = sum f u``
+(32 bits), ``S2 = sum f^2 u`` (37 bits), ``P0 = sum ld`` (23 bits unsigned) and
+``P2 = sum f^2 ld`` (32 bits unsigned). On the symmetric grid f is orthogonal to 1 and f\ :sup:`2`,
+so the least-squares fit of u = c0 + c1 f + c2 f\ :sup:`2` has constant coefficients. With N = 63,
+``T2 = sum f^2 = 20832``, ``T4 = sum f^4 = 12395040`` and ``DEN = N T4 - T2^2 = 346915296``:
+
+- ``c1 = sat32((S1 * 52779936 + 2^31) >> 32)`` is S1/T2 in Q.8 units per bin
+  (52,779,936 = round(2\ :sup:`40`/T2)).
+- ``c2 = sat32(((63 S2 - 20832 S0) * 207709475 + 2^39) >> 40)``, with a 44-bit numerator, is
+  (N S2 - T2 S0)/DEN in Q.16 units per bin\ :sup:`2` (207,709,475 = round(2\ :sup:`56`/DEN)).
+- ``n2`` is the same with P2 and P0, in Q.16 units of ld per bin\ :sup:`2`. The fit of ld uses 1 and
+  f\ :sup:`2` only, which gives the same coefficient on this grid.
+- ``ld_mean = (P0 * 1040 + 2^15) >> 16`` is the mean log2 \|D\| in Q.10.
+
+The solve works on a copy of the sums, so the next pass can accumulate at once, and it gives its
+results at most 64 cycles after the last bin of its pass. A quadratic phase of b/2 f\ :sup:`2` rad on
+each element gives c2 = b 65,536/(2 pi) 2\ :sup:`16`, and a roll-off of exp(-a f\ :sup:`2`) on each
+element gives n2 = -(2a/ln 2) 1024 2\ :sup:`16`.
+
+4.9 Summary fields and alarms
+-----------------------------
+
+The summary takes its PDL over the 63 bins f = -31 to 31 and its DGD over the 62 pairs
+f = -30 to 31.
+
+- ``pdl_max`` is the largest pdl and ``pdl_mean = (sum pdl * 1040 + 2^15) >> 16``
+  (1,040 = round(2\ :sup:`16`/63)).
+- ``dgd_max`` is the largest dgd and ``dgd_mean = (sum dgd * 1057 + 2^15) >> 16``
+  (1,057 = round(2\ :sup:`16`/62)).
+
+The alarms compare strictly against the thresholds sampled at the snapshot's commit:
+
+- PDL when ``pdl_max > THR_PDL`` (16 bits unsigned),
+- DGD when ``dgd_max > THR_DGD`` (16 bits unsigned),
+- dispersion when ``|c2| > THR_DISP``, with \|c2\| exact as 32 bits unsigned (2\ :sup:`31` for
+  c2 = -2\ :sup:`31`) and the threshold 32 bits unsigned,
+- narrowing when ``n2 < 0`` and ``-n2 > THR_NARROW``, with -n2 exact in 33 bits and the threshold
+  32 bits unsigned.
+
+The reset thresholds are 6 dB of PDL (0x600), one tap spacing of DGD (0x400), 16 units/bin\ :sup:`2`
+of dispersion (0x10_0000 in Q.16) and 16/1024 of log2 per bin\ :sup:`2` of narrowing (0x10_0000).
+
+4.10 Accuracy against floating point
+------------------------------------
+
+model/compare_float.py runs the model on taps from model/jma_channel.py with the main tap at 15
+and 16, PDL, DGD, dispersion and narrowing swept, and noise of 0.5 and 2 LSB. For every case the
+floating-point reference is computed from the same quantized taps, with a floating-point FFT,
+singular values, eigenvalues of J(f) adj J(f - 1), the same detrended unwrap and least squares.
+It is also compared with the channel parameters. The table holds its output at commit 762b01a
+(``python3 model/compare_float.py``). PDL bin and DGD pair are the largest errors over 63 bins
+and 62 pairs, the other columns signed errors. PDL is in dB, DGD in units of 2 pi/65,536 per bin,
+c2 in units per bin\ :sup:`2` and n2 in ld units (Q.10 of log2) per bin\ :sup:`2`.
+
+==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
+Error           Model against float on the same taps                     Float against the channel
+--------------  -------------------------------------------------------  ------------------------------------
+Case            PDL bin  PDL mean  DGD pair  DGD mean  c2       n2       PDL mean  DGD mean  c2       n2
+==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
+base            0.163    -0.032    258.3     22.9      -0.041   -0.001   0.008     243.1     0.063    -0.018
+main 15         0.147    -0.009    198.5     13.7      0.003    -0.002   0.005     249.3     0.001    -0.018
+pdl 0.5         0.120    -0.010    261.4     14.6      0.034    0.000    -0.001    243.4     0.029    -0.019
+pdl 3           0.172    -0.015    321.6     28.7      -0.018   0.000    0.007     240.3     0.082    -0.023
+pdl 6           0.152    -0.023    175.5     -5.4      0.002    -0.001   0.008     243.4     -0.001   -0.013
+dgd 0.25        0.133    -0.004    257.5     -0.8      0.027    0.002    0.008     163.8     0.035    0.004
+dgd 1           0.129    -0.019    175.2     0.6       -0.019   -0.002   0.004     -5.6      0.074    -0.128
+dgd 2           0.104    -0.003    160.6     -0.1      -0.031   -0.000   -0.013    0.1       -0.001   0.001
+disp 0.001      0.116    -0.009    264.8     7.8       0.030    -0.002   -0.003    245.2     0.041    -0.022
+disp -0.002     0.166    -0.014    235.1     1.2       -0.025   -0.002   0.002     244.8     -0.023   -0.023
+disp 0.004      0.140    -0.005    250.7     -16.2     0.015    -0.002   0.013     218.2     0.113    -0.024
+main 15 disp    0.159    -0.019    283.7     5.1       -0.010   0.006    0.004     237.9     0.045    -0.016
+narrow 0.0002   0.141    -0.013    279.3     12.9      0.024    0.001    0.001     224.1     0.045    -0.018
+narrow 0.0005   0.158    -0.016    315.6     -0.5      0.042    0.007    0.009     215.5     0.079    -0.022
+main 15 narrow  0.150    -0.009    223.7     -3.9      -0.032   -0.004   0.005     221.9     -0.058   -0.018
+all             0.129    -0.009    334.3     5.2       -0.015   -0.001   0.009     -7.2      -0.037   -0.128
+noise 0.5       0.128    -0.013    218.3     -8.2      -0.000   0.006    0.001     246.2     -0.030   -0.016
+noise 2         0.111    -0.005    214.6     13.1      0.020    -0.000   0.091     315.9     0.282    0.016
+noise 2 disp    0.089    -0.006    203.2     29.5      -0.004   -0.001   0.060     271.5     0.068    -0.008
+largest         0.172    0.032     334.3     29.5      0.042    0.007    0.091     315.9     0.282    0.128
+==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
+
+The model follows floating point within 0.17 dB of PDL per bin and 0.03 dB in the mean, within
+0.042 units/bin\ :sup:`2` of c2 (against 10.4 for 0.001 rad/bin\ :sup:`2`) and within 0.007 of n2.
+DGD differs by up to 334 units on a single pair but by at most 30 units in the mean. The pairwise
+error comes from the bins, not from the Jones arithmetic: against floating point on the model's
+own integer bins the same run gives 0.063 dB of PDL and 1.6 units of DGD. Taps with one dominant
+main tap of 400 give bins of about 100 LSB (the largest component over all cases is 191), because
+the FFT scaling is sized for 32 aligned full-scale taps (section 4.2), and the rounding of the
+scaled stages and twiddles then limits the phase difference of adjacent bins. The channel columns
+measure the quantized 32-tap sets themselves: at fractional DGD the per-pair phase of the taps
+scatters, and its mean lies up to 316 units above 1,024 times the DGD.
+
+4.11 Constants
+--------------
+
+The constants are those that the model computes, printed from it. The table lists the scalar
+ones.
+
+========================  ================  =========================================
+Name                      Value             Definition
+========================  ================  =========================================
+CORDIC iterations         16
+Angle bits, phase bits    20, 16
+CORDIC gain K             1.64676025786545  prod sqrt(1 + 2^-2i), i = 0 to 15
+PDL_CONSTANT, shift       49321, 16         round(10 log10(2) 256/1024 2^16)
+SQRT_GAIN_CONSTANT        31012, 16         round(2^16/K^1.5)
+SQRT_PRESCALE             12                magnitude << 12 before the root
+MEAN63_CONSTANT           1040, 16          round(2^16/63)
+MEAN62_CONSTANT           1057, 16          round(2^16/62)
+FIT_N                     63                bins f = -31 to 31
+FIT_T2                    20832             sum f^2
+FIT_T4                    12395040          sum f^4
+FIT_DEN                   346915296         N T4 - T2^2
+C1_CONSTANT, shift        52779936, 32      round(2^40/T2)
+C2_CONSTANT, shift        207709475, 40     round(2^56/DEN), also for n2
+Reset step                32768             pi per bin
+========================  ================  =========================================
+
+The table gives the CORDIC angle table in units of 2 pi/2\ :sup:`20`.
+
+===  ========  ===  ========
+i    A_i       i    A_i
+===  ========  ===  ========
+0    131,072   8    652
+1    77,376    9    326
+2    40,884    10   163
+3    20,753    11   81
+4    10,417    12   41
+5    5,213     13   20
+6    2,607     14   10
+7    1,304     15   5
+===  ========  ===  ========
+
+The table gives LOG_TABLE, entry i at row i - (i mod 16) and column i mod 16.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+i      +0    +1    +2    +3    +4    +5    +6    +7    +8    +9    +10   +11   +12   +13   +14   +15
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+0      0     11    23    34    45    57    68    79    90    100   111   122   132   143   153   164
+16     174   184   194   204   214   224   234   244   254   264   273   283   292   302   311   320
+32     330   339   348   357   366   375   384   393   402   411   419   428   436   445   454   462
+48     470   479   487   495   504   512   520   528   536   544   552   560   568   576   584   591
+64     599   607   614   622   629   637   644   652   659   667   674   681   689   696   703   710
+80     717   724   731   738   745   752   759   766   773   780   787   793   800   807   813   820
+96     827   833   840   846   853   859   866   872   879   885   891   898   904   910   916   922
+112    929   935   941   947   953   959   965   971   977   983   989   995   1001  1007  1012  1018
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The table gives the 12-bit twiddles W64\ :sup:`m` as (re, im). Entry 0 is bypassed.
+
+===  ==============  ===  ==============  ===  ==============  ===  ==============
+m    (re, im)        m    (re, im)        m    (re, im)        m    (re, im)
+===  ==============  ===  ==============  ===  ==============  ===  ==============
+0    (2047, 0)       12   (784, -1892)    24   (-1448, -1448)  36   (-1892, 784)
+1    (2038, -201)    13   (595, -1960)    25   (-1583, -1299)  37   (-1806, 965)
+2    (2009, -400)    14   (400, -2009)    26   (-1703, -1138)  38   (-1703, 1138)
+3    (1960, -595)    15   (201, -2038)    27   (-1806, -965)   39   (-1583, 1299)
+4    (1892, -784)    16   (0, -2048)      28   (-1892, -784)   40   (-1448, 1448)
+5    (1806, -965)    17   (-201, -2038)   29   (-1960, -595)   41   (-1299, 1583)
+6    (1703, -1138)   18   (-400, -2009)   30   (-2009, -400)   42   (-1138, 1703)
+7    (1583, -1299)   19   (-595, -1960)   31   (-2038, -201)   43   (-965, 1806)
+8    (1448, -1448)   20   (-784, -1892)   32   (-2048, 0)      44   (-784, 1892)
+9    (1299, -1583)   21   (-965, -1806)   33   (-2038, 201)    45   (-595, 1960)
+10   (1138, -1703)   22   (-1138, -1703)  34   (-2009, 400)    46   (-400, 2009)
+11   (965, -1806)    23   (-1299, -1583)  35   (-1960, 595)    47   (-201, 2038)
+===  ==============  ===  ==============  ===  ==============  ===  ==============
+
+5 Clocks, resets and clock gates
+================================
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clocks and two resets and is timed in two modes. The table names them as the
+sign-off configuration does.
+
+=============  ================================  ================================  ===============
+Name           Kind                              Functional mode ``func``          Shift ``shift``
+=============  ================================  ================================  ===============
+``clk``        core clock                        709 ps, setup uncertainty 21 ps,  10 ns
+                                                 hold 10 ps
+``reg_clk``    port clock, asynchronous to clk   5 ns, setup uncertainty 150 ps,   10 ns
+                                                 hold 10 ps
+``rst_n``      core reset, active low            two-flop synchronizer, then       held inactive
+                                                 synchronous reset of clk domain
+``reg_rst_n``  port reset, active low            two-flop synchronizer, then       held inactive
+                                                 synchronous reset of reg_clk
+``scan_en``    scan enable                       held at 0                         timed as a port
+=============  ================================  ================================  ===============
+
+Only the register access crosses between the domains. The request and the acknowledge each pass a
+two-flop synchronizer (``jma_sync``, stages ``meta_q`` and ``sync_q``), and direction, address,
+write data and read data are held stable in their source domain for the whole handshake
+(doc/interface.rst, section 6). Every crossing path is constrained by ``set_max_delay
+-ignore_clock_latency`` of one clk period and ``set_false_path -hold``, never by clock groups,
+and so are the two reset pins into their synchronizers. Each reset synchronizer
+(``jma_reset_sync``) gives an active-high ``rst`` that is high while its pin is low and for two
+edges after the pin rises.
+
+5.2 Core reset alone
+--------------------
+
+While the core is in reset, ``tap_ready`` and ``res_valid`` are low and no register access is
+performed, so a pending port request waits. The reset clears both slots, the framing state (a long
+snapshot's tail being dropped included), the sequence counter, the frames and banks in flight, the
+descriptors, the FIFO and its credits, every register to its reset value, the sticky status, the
+counters and the capture state (arm, busy, done). The SRAM contents become invalid. A summary that
+was leaving is cut (``res_valid`` falls without ``res_last``), and a snapshot that was arriving is
+lost. The port domain is untouched.
+
+The core's read-data hold register is kept through a core reset, so a read that the port had seen
+acknowledged before the reset still returns its own data. ``reg_ack`` is a port-domain register,
+so a core reset never withdraws it. An access that the reset cuts before the port has seen its
+acknowledge is performed again after the reset, on the reset registers, and acknowledged once.
+
+5.3 Port reset alone
+--------------------
+
+A port reset clears the host request register, the internal request, ``reg_ack``, ``reg_rdata``
+(to 0) and the port's acknowledge synchronizer. When the core sees the internal request low, it
+drops its acknowledge, and a result read that was waiting is abandoned without an acknowledge. The
+core's registers, the streams and the analysis are untouched. An access cut by a port reset may
+or may not have been performed in the core, and the host gets no acknowledge for it.
+
+5.4 Both resets
+---------------
+
+Each domain behaves as above, and the two resets may be asserted and released in either order. If
+the port leaves reset first, a new request waits for the core. If the core leaves reset first, it
+is idle until the port sends a request. Held together for at least their minimum lengths, the two
+resets leave the block in the same state from any start state.
+
+5.5 Minimum reset lengths
+-------------------------
+
+``rst_n`` must be low for at least 32 clk cycles (22.7 ns). The length is set by the handshake.
+The worst case is an access that the core acknowledges at the last clk edge before its reset takes
+hold, while the port still sees the request high. If the port catches that acknowledge, it drops
+its request, and the fall must reach the core's synchronizer before the core leaves reset, or the
+core would perform the access a second time. The table adds up the path from that acknowledge to
+the request falling at the core.
+
+=============================================================  ==========  ==========
+Step                                                           ns          clk cycles
+=============================================================  ==========  ==========
+Acknowledge crossing to the port, at most one clk period       0.71        1.0
+First port sample, at most one reg_clk period                  5.0         7.1
+Port synchronizer second stage                                 5.0         7.1
+Port drops the request at the next edge                        5.0         7.1
+Request crossing to the core                                   0.71        1.0
+Sum                                                            16.4        23.2
+A metastable first sample adds one reg_clk period              21.4        30.2
+=============================================================  ==========  ==========
+
+The core's synchronizer first samples the request two clk edges after ``rst_n`` rises, and the
+acknowledge can be launched up to two edges after ``rst_n`` falls, so the two reset synchronizer
+delays cancel and the pin must stay low for 30.2 cycles. 32 cycles covers it with 1.3 ns to spare,
+which also holds the 150 ps of reg_clk uncertainty. At 16 cycles (11.3 ns) a write acknowledged just
+before the reset was performed again after it. The same length lets the port take its read data
+from the hold register before the core can serve the next read.
+
+``reg_rst_n`` must be low for at least 4 reg_clk cycles (20 ns). Its synchronizer then holds the
+port in reset for at least three edges, even when the first sample of the falling pin is
+metastable, and the internal request stays low for at least 15 ns. Within that time the core must
+see the request fall and drop its acknowledge, so that the port does not see the old acknowledge
+when it leaves reset. That takes at most 4.3 ns: a crossing, up to three clk edges of synchronizer
+with a metastable sample, the acknowledge register and the crossing back. A result read that
+waits behind a capture burst (up to 65 clk cycles) does not lengthen the reset, because the core
+abandons it as soon as it sees the request low.
+
+Verification applies both resets at these lengths, alone and together, from a random start state
+and at every cycle offset of a register read and of a write.
+
+5.6 Clock gates
+---------------
+
+Every clock gate is an ICG (``ICGx1_ASAP7_75t_R``) behind the wrapper ``jma_clock_gate``, with its
+test enable on ``scan_en``. Each FFT pipeline, the Jones unit, the fit unit and the capture writer
+have their own gate. A gate's enable is the unit's reset ORed with its busy output, which is high
+while the unit holds any work: pipeline drain, the fit solve, and a summary not yet in the FIFO
+included. The reset is part of every enable because a gated flop sees a synchronous reset only on
+a clock edge. The layout replicates a unit's gate at every clock tap that the unit covers (section
+7.4).
+
+6 Test structures
+=================
+
+The block has full scan with synchronous resets and clock gating. The flow replaces every flop by
+its scan twin after the floorplan (DFFHQNx1 to x3 by SDFHx1 to x3) and stitches the chains by
+location after the first global placement. The table lists the chains.
+
+========  =======  ===========  ============================================
+Chains    Clock    Ports        Rule
+========  =======  ===========  ============================================
+0 to 14   clk      scan_in/out  balanced within one flop
+15        reg_clk  scan_in/out  the port domain only, so no chain crosses clocks
+========  =======  ===========  ============================================
+
+The ASAP7 scan flops have only a QN output, and QN of each flop drives the scan input of the next,
+so every hop inverts. A flop at position i (0 at ``scan_in``) holds the bit shifted in i edges
+before, inverted i times. In a chain of n flops a bit appears at ``scan_out`` n - 1 edges after it
+was shifted in, inverted n times, so inverted when n is odd. The scan shift simulation accounts for this. No chain ends on a
+synchronizer's first stage. ``scan_en`` drives every clock gate's test enable and the scan
+multiplexers, and it gets a buffer tree. Shift runs at 100 MHz on both clocks. The RTL ties
+``scan_out`` to 0 and leaves ``scan_in`` unconnected, because the chains are inserted by the flow.
+
+7 Physical design
+=================
+
+7.1 Cell estimate
+-----------------
+
+The table gives the cell estimate per unit at ``FFT_PIPES`` = 4. All counts are estimates until the
+first synthesis, whose figures are recorded under runs/.
+
+==========================  ===============  ==============================================
+Unit                        Cells            Main contents
+==========================  ===============  ==============================================
+FFT pipelines               32,000           8,000 each: 63 delay-line entries of up to 28
+                                             bits, six butterflies, two twiddle multipliers
+Jones unit                  40,000           about 40 real multipliers, three CORDICs, two
+                                             square roots, logarithms
+Fit unit                    7,000            phase CORDIC, unwrap, moment sums, solve
+Tap capture and scheduler   1,500            pin registers, skid buffer, descriptors
+Summary and FIFO            3,000            32 x 64 FIFO, alarms
+Result capture              500              write stage, read path
+Register file and port      1,000            registers, crossing
+Total                       85,000
+==========================  ===============  ==============================================
+
+At ``FFT_PIPES`` = 1 the pipelines take 8,000 cells plus the selects, and the total falls to about
+61,000. The first synthesis sets ``FFT_PIPES`` within 1 to 4 to come nearest 85,000 cells, after
+the counts per unit are checked. Sign-off of one ASAP7 level fits this machine up to about 110,000
+synthesized cells.
+
+7.2 Outline and regions
+-----------------------
+
+The outline is a rectangle at 1.6:1, wide east-west, sized for 63% utilization. The estimate is
+85,000 cells at about 0.176 um\ :sup:`2` each (15,000 um\ :sup:`2`) and 1,671 um\ :sup:`2` of
+macros (4 x 61.7, 8 x 87.8 and 2 x 361.2 um\ :sup:`2`), so the core is 26,460 um\ :sup:`2`, near
+206 x 129 um. The first synthesis replaces these figures, and the outline is fixed at RTL freeze.
+
+The regions follow the data flow from west to east. The two macro columns are set by the macro
+widths plus room for halo and pins (14.63 and 16.72 um in 16.5 and 18.5 um), and the west column
+by the input SRAMs and the tap pin registers. The logic regions share the rest in proportion to
+their cell area. The table gives the resulting regions with the estimate above.
+
+===========  ==========  =========  ===========  ===========  ===========  ===========
+Region       x share     Width um   Area um2     Macros um2   Cells um2    Utilization
+===========  ==========  =========  ===========  ===========  ===========  ===========
+West         0 to 6%     12.4       1,594        247          265          32%
+FFT bands    6 to 37%    63.9       8,238        0            5,647        69%
+Bin column   37 to 45%   16.5       2,126        702          0            33%
+Jones, fit   45 to 91%   94.8       12,224       0            8,294        68%
+East         91 to 100%  18.5       2,392        722          794          63%
+Core         100%        206        26,574       1,671        15,000       63%
+===========  ==========  =========  ===========  ===========  ===========  ===========
+
+The first plan gave the Jones and fit region 37% of the width, which put 47,000 cells at 86%
+before the 8 to 24% growth of scan, clock tree and repair, while the FFT bands sat at 59%. With the
+shares above both logic regions start near 68%, and reach 73 to 85% after that growth. The
+placement script reports the utilization of every region, and the shares are reset from the first
+synthesis.
+
+The regions hold the following.
+
+- West column: the tap pin registers, the four input SRAMs, one flush with the west edge at the
+  north end of each FFT band with its pins facing east, and the tap capture and scheduler in the
+  free height.
+- FFT bands: four bands of 32.2 um stacked north to south, band k for tap set k, stages in order
+  from west to east.
+- Bin column: the two banks of element k stacked at the middle of band k, mirrored so that their
+  pins face east. The west halo reaches 1.4 um into the FFT bands.
+- Jones and fit: the bank read registers beside the bin SRAM pins, the Jones datapath from west to
+  east and the fit unit in the north part.
+- East column: the two result SRAMs stacked flush with the east and north edges, pins facing west,
+  and the result capture, the summary FIFO, ``jma_regs`` and the result stream pins below them.
+
+Every SRAM has a 1.08 um keep-out, 2.16 um on its pin side. The register port pins and
+``jma_reg_port`` sit on the north edge from 70 to 90% of the width, above the east end of the
+Jones region and close to ``jma_regs``. Scan pins are spread along the south edge in chain order,
+with ``scan_en`` in the middle, and ``clk`` and ``rst_n`` enter at the southwest corner.
+
+7.3 Slices
+----------
+
+A flow script places the FFT delay lines, the FFT stage registers and the Booth sum and carry
+registers of the Jones and fit multipliers in bit-sliced rows before global placement. Each
+register group gets a slot region with one row per bit in bit order and one flop-wide column per
+delay stage or lane. One column per delay stage would be 63 columns of SDFHx1 (1.35 um), 85 um,
+wider than a 63.9 um band, so a group folds into tiers: the 32-deep delay line in one tier
+(43 um) and the 16- to 1-deep lines in the next (42 um), each in bit order. The script finds the
+registers by name pattern, places and fixes them, and all other logic is placed around them. A
+check after legalization reports every sliced register inside its slot region, in bit order, with
+none outside. Register names therefore keep their bit indices through synthesis.
+
+7.4 Clock tree
+--------------
+
+The clock enters at the southwest corner, and the Jones unit and the result SRAMs lie at the far
+east. A pre-placed trunk of strong buffers on M6 and M7 with double width and spacing runs from
+the pin to the core centre and feeds an H-tree of 16 taps, one at the centre of each cell of a
+4 x 4 grid (51.5 x 32.2 um). The tree builder works only below the taps. Clock gates sit at the
+taps, so every sink sees the same depth: a gated unit gets one gate for each tap region that it
+covers, and ungated logic gets an always-enabled gate at its tap. The SRAM clock pins hang on the
+register tree.
+
+The target is at most 380 ps of insertion delay and 60 ps of skew at every corner. The estimate is
+near 300 ps at SS. The path to a sink is about 168 um of trunk to the centre, 125 um of H-tree
+(51.5, 32.2, 25.8 and 16.1 um) and at most 42 um below the tap, about 335 um at the far corner,
+driven through six buffer stages, one clock gate and a leaf level. The measured figures are kept in
+the clock tree run record under runs/.
+
+7.5 Power grid
+--------------
+
+Signals route on M2 to M7. The power grid has rails on M1 and M2 (0.018 um at 0.54 um pitch),
+straps on M5 and M6 (0.12 and 0.288 um at 5.4 um pitch) over the standard cells and over every
+SRAM, whose supply pins are on M4, and a mesh on M8 and M9 (1.6 um at 6.4 um pitch). Over the
+SRAMs the M5 straps run at half the pitch so that they cross every M4 supply pin. The block's
+supply pins are the M9 straps.
+
+The limit is 3% static IR drop on each rail. The analysis feeds each net at the M9 straps and uses
+the typical corner, the activity of the sustained workload, and 2 mW for each 64-word SRAM and
+3 mW for each 128x64 SRAM. The macros alone then take 30 mW, 1.1 W/mm\ :sup:`2` over the core. The
+3% is the block's own limit, and the DSP top adds its own drop to it (doc/integration.rst).
+
+7.6 Timing budget
+-----------------
+
+At SS a 709 ps cycle leaves about 560 ps for logic after the uncertainty, the 5% derates, clock to
+output, setup and the scan multiplexer. Multipliers take two stages (Booth and tree, then the final
+adder), a CORDIC stage holds one or two iterations, and the square roots and logarithms are
+pipelined to the same depth. Input and bin SRAM read data is registered at once beside the macro
+(240 ps of derated access plus wire and setup). The unwrap is the one recursion that no pipelining
+removes. ``res_ready`` drives the output register's load enable and the FIFO read through a
+buffered enable, about 150 ps against the 333 ps left after its input delay and the uncertainty.
