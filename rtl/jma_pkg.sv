@@ -22,7 +22,7 @@ package jma_pkg;
   localparam int UNWRAP_BITS = 24;
 
   // Latencies in clk cycles, input to output
-  localparam int FFT_LATENCY   = 74;
+  localparam int FFT_LATENCY   = 76;
   localparam int JONES_LATENCY = 0;
   localparam int FIT_LATENCY   = 0;
   localparam int CORDIC_VECTOR_LATENCY = 9;

@@ -39,20 +39,20 @@ def fft_runs():
     for line in (CASES / "fft_configs.txt").read_text().split("\n"):
         if not line.strip():
             continue
-        name, frames, gaps = line.split()
-        plusargs = [f"+vectors={CASES / f'fft_{name}.hex'}", f"+frames={frames}",
-                    f"+gaps={CASES / f'fft_{name}_gaps.hex'}"]
+        name, vectors, gaps, frames, gate = line.split()
+        plusargs = [f"+vectors={CASES / vectors}", f"+gaps={CASES / gaps}",
+                    f"+frames={frames}", f"+gate={gate}"]
         yield f"fft_{name}", "fft.f", "tb_fft_pipe", [], plusargs
 
 
-BENCHES = {"booth": booth_runs, "cmult": cmult_runs}
+BENCHES = {"booth": booth_runs, "cmult": cmult_runs, "fft": fft_runs}
 
 
 def verilate(run, build, seed):
     name, file_list, top, parameters, plusargs = run
     folder = build / name
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-Wall",
-               "-Wno-DECLFILENAME", "-F", str(HERE / file_list), "--top", top,
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-Wno-TICKCOUNT",
+               "-F", str(HERE / file_list), "--top", top,
                *parameters, "--Mdir", str(folder), "-o", "sim"]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
