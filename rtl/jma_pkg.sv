@@ -23,10 +23,16 @@ package jma_pkg;
 
   // Latencies in clk cycles, input to output
   localparam int FFT_LATENCY   = 76;
-  localparam int JONES_LATENCY = 0;
+  localparam int JONES_LATENCY = 25;
   localparam int FIT_LATENCY   = 0;
   localparam int CORDIC_VECTOR_LATENCY = 9;
-  localparam int CORDIC_ROTATE_LATENCY = 0;
+  localparam int CORDIC_ROTATE_ITERATIONS = 2;
+  localparam int CORDIC_ROTATE_LATENCY = (16 + CORDIC_ROTATE_ITERATIONS - 1) / CORDIC_ROTATE_ITERATIONS;
+  localparam int ISQRT_DIGITS = 2;
+  function automatic int isqrt_latency(int bits); return ((bits + 1) / 2 + ISQRT_DIGITS - 1) / ISQRT_DIGITS; endfunction
+  localparam int LOG2_LATENCY = 3;
+  localparam int JONES_DET_LATENCY = 3;
+  localparam int JONES_PDL_LATENCY = 13 + isqrt_latency(32);
 
   // Register port
   localparam int REG_ADDR_BITS = 10;

@@ -1,0 +1,189 @@
+// ----------------------------------------------------------------------
+// jma_jones.sv   Jones unit: determinant, norm, PDL and DGD per bin
+// ----------------------------------------------------------------------
+
+module jma_jones
+  import jma_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic [5:0]         in_bin,
+  input  logic               in_first,
+  input  logic signed [13:0] a_re,
+  input  logic signed [13:0] a_im,
+  input  logic signed [13:0] b_re,
+  input  logic signed [13:0] b_im,
+  input  logic signed [13:0] c_re,
+  input  logic signed [13:0] c_im,
+  input  logic signed [13:0] d_re,
+  input  logic signed [13:0] d_im,
+  output logic               out_valid,
+  output logic [5:0]         out_bin,
+  output logic               out_first,
+  output logic               out_last,
+  output logic [15:0]        out_pdl,
+  output logic [15:0]        out_dgd,
+  output logic signed [29:0] out_det_re,
+  output logic signed [29:0] out_det_im,
+  output logic [15:0]        out_ld,
+  output logic [29:0]        out_frob,
+  output logic               busy
+);
+
+  localparam int LATENCY = 1 + JONES_DET_LATENCY + JONES_PDL_LATENCY;
+
+  // ----------------------------------------------------------------------
+  // Input registers
+  // ----------------------------------------------------------------------
+
+  logic               valid_q;
+  logic               first_q;
+  logic signed [13:0] a_re_q;
+  logic signed [13:0] a_im_q;
+  logic signed [13:0] b_re_q;
+  logic signed [13:0] b_im_q;
+  logic signed [13:0] c_re_q;
+  logic signed [13:0] c_im_q;
+  logic signed [13:0] d_re_q;
+  logic signed [13:0] d_im_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+      first_q <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+      first_q <= in_valid & in_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_re_q <= a_re;
+    a_im_q <= a_im;
+    b_re_q <= b_re;
+    b_im_q <= b_im;
+    c_re_q <= c_re;
+    c_im_q <= c_im;
+    d_re_q <= d_re;
+    d_im_q <= d_im;
+  end
+
+  // ----------------------------------------------------------------------
+  // Determinant, norm and PDL
+  // ----------------------------------------------------------------------
+
+  logic signed [29:0] det_re;
+  logic signed [29:0] det_im;
+  logic [29:0]        frob;
+
+  jma_jones_det u_det (
+    .clk    (clk),
+    .a_re   (a_re_q),
+    .a_im   (a_im_q),
+    .b_re   (b_re_q),
+    .b_im   (b_im_q),
+    .c_re   (c_re_q),
+    .c_im   (c_im_q),
+    .d_re   (d_re_q),
+    .d_im   (d_im_q),
+    .det_re (det_re),
+    .det_im (det_im),
+    .frob   (frob)
+  );
+
+  jma_jones_pdl u_pdl (
+    .clk        (clk),
+    .det_re     (det_re),
+    .det_im     (det_im),
+    .frob       (frob),
+    .pdl        (out_pdl),
+    .ld         (out_ld),
+    .det_re_out (out_det_re),
+    .det_im_out (out_det_im),
+    .frob_out   (out_frob)
+  );
+
+  assign out_dgd = '0;
+
+  // ----------------------------------------------------------------------
+  // Bin control
+  // ----------------------------------------------------------------------
+
+  logic valid_pipe_q [LATENCY-1];
+  logic first_pipe_q [LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 0; stage < LATENCY - 1; stage++) begin
+        valid_pipe_q[stage] <= 1'b0;
+        first_pipe_q[stage] <= 1'b0;
+      end
+    end else begin
+      valid_pipe_q[0] <= valid_q;
+      first_pipe_q[0] <= first_q;
+      for (int stage = 1; stage < LATENCY - 1; stage++) begin
+        valid_pipe_q[stage] <= valid_pipe_q[stage-1];
+        first_pipe_q[stage] <= first_pipe_q[stage-1];
+      end
+    end
+  end
+
+  // The bin index is counted again at the output instead of riding the
+  // pipeline, because bins arrive in pass order f = -32..31.
+  logic [5:0] next_bin;
+  logic [5:0] bin_q;
+  logic       last_q;
+
+  assign next_bin = first_pipe_q[LATENCY-3] ? 6'd32 : bin_q + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bin_q <= 6'd0;
+      last_q <= 1'b0;
+    end else begin
+      if (valid_pipe_q[LATENCY-3]) begin
+        bin_q <= next_bin;
+      end
+      last_q <= valid_pipe_q[LATENCY-3] & (next_bin == 6'd31);
+    end
+  end
+
+  assign out_valid = valid_pipe_q[LATENCY-2];
+  assign out_first = first_pipe_q[LATENCY-2];
+  assign out_bin = bin_q;
+  assign out_last = last_q;
+
+  // ----------------------------------------------------------------------
+  // Busy
+  // ----------------------------------------------------------------------
+
+  // The incoming bin is included so that the gated clock is running on
+  // the edge that takes it.
+  logic in_flight;
+
+  always_comb begin
+    in_flight = valid_q;
+    for (int stage = 0; stage < LATENCY - 1; stage++) begin
+      in_flight = in_flight | valid_pipe_q[stage];
+    end
+  end
+
+  assign busy = in_valid | in_flight;
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // verilator lint_off TICKCOUNT
+
+  a_latency : assert property (@(posedge clk) disable iff (rst) out_valid |-> $past(in_valid, JONES_LATENCY));
+  a_first_latency : assert property (@(posedge clk) disable iff (rst)
+                                     out_first |-> $past(in_valid && in_first, JONES_LATENCY));
+  a_first_bin : assert property (@(posedge clk) disable iff (rst) in_valid && in_first |-> in_bin == 6'd32);
+  a_pass_order : assert property (@(posedge clk) disable iff (rst)
+                                  in_valid && !in_first |-> $past(in_valid) && in_bin == 6'($past(in_bin) + 6'd1));
+
+  // verilator lint_on TICKCOUNT
+
+endmodule

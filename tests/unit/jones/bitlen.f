@@ -1,0 +1,2 @@
+../../../rtl/jma_bitlen.sv
+tb_bitlen.sv

@@ -1,0 +1,3 @@
+../../../rtl/jma_pkg.sv
+../../../rtl/jma_cordic_rotate.sv
+tb_cordic_rotate.sv
