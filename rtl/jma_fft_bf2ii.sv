@@ -20,6 +20,9 @@ module jma_fft_bf2ii #(
 
   localparam int DEPTH = 1 << LOG_DEPTH;
 
+  // Entry k of the delay line holds its sample complemented k times
+  localparam bit HEAD_INVERTED = (DEPTH % 2) == 0;
+
   localparam logic signed [OUT_BITS:0] ROUND = SCALED ? 1 : 0;
 
   // ----------------------------------------------------------------------
@@ -74,8 +77,8 @@ module jma_fft_bf2ii #(
   logic signed [OUT_BITS-1:0] diff_re;
   logic signed [OUT_BITS-1:0] diff_im;
 
-  assign head_re = delay_re_q[DEPTH-1];
-  assign head_im = delay_im_q[DEPTH-1];
+  assign head_re = HEAD_INVERTED ? ~delay_re_q[DEPTH-1] : delay_re_q[DEPTH-1];
+  assign head_im = HEAD_INVERTED ? ~delay_im_q[DEPTH-1] : delay_im_q[DEPTH-1];
 
   // Last quarter takes -j x = (x_im, -x_re). The negation is folded into
   // the imaginary adders by swapping sum and difference, so no extra
@@ -113,12 +116,15 @@ module jma_fft_bf2ii #(
   logic signed [OUT_BITS-1:0] out_re_q;
   logic signed [OUT_BITS-1:0] out_im_q;
 
+  // The kit's flops have only a QN output. Every entry stores the
+  // complement of the one before, so each QN drives the next D without
+  // an inverter.
   always_ff @(posedge clk) begin
     delay_re_q[0] <= combine ? diff_re : operand_re;
     delay_im_q[0] <= combine ? diff_im : operand_im;
     for (int stage = 1; stage < DEPTH; stage++) begin
-      delay_re_q[stage] <= delay_re_q[stage-1];
-      delay_im_q[stage] <= delay_im_q[stage-1];
+      delay_re_q[stage] <= ~delay_re_q[stage-1];
+      delay_im_q[stage] <= ~delay_im_q[stage-1];
     end
   end
 
