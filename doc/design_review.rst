@@ -18,11 +18,11 @@ of tb/jma_tb.sv.
 +=========+===========+======================================+======================================+==============================+
 | DR-1    | serious   | A frame was allowed to reuse a bank  | Frames start only with downstream    | +test=workload (FIGURE       |
 |         |           | only once the pass reading it had    | room reserved, and the committed     | snapshot_cycles, 64) and     |
-|         |           | started. Frame N + 2 then started at | pass starts exactly W + 64 cycles    | +test=fifo. The scheduler's  |
-|         |           | 140 instead of 128, and two          | after the last frame start. Frame N  | assertion that no bank is    |
-|         |           | snapshots took W + 64 = 140 cycles,  | + 2 starts at 128 and writes one     | written while its pass       |
-|         |           | 70 each against 64.                  | cycle after pass N's last read       | reads, in every run.         |
-|         |           |                                      | (doc/plan.rst, 2.4).                 |                              |
+|         |           | started. With the planned W of 76,   | pass starts exactly W + 64 cycles    | +test=fifo. The scheduler's  |
+|         |           | frame N + 2 then started at 140      | after the last frame start. Frame N  | assertion that no bank is    |
+|         |           | instead of 128, and two snapshots    | + 2 starts at 128 and writes one     | written while its pass       |
+|         |           | took W + 64 = 140 cycles, 70 each    | cycle after pass N's last read       | reads, in every run.         |
+|         |           | against 64.                          | (doc/plan.rst, 2.4).                 |                              |
 +---------+-----------+--------------------------------------+--------------------------------------+------------------------------+
 | DR-2    | serious   | At FFT_PIPES = 3 tap sets p and p +  | Frame j runs on pipeline j mod       | +test=workload with          |
 |         |           | 3 shared pipeline 0, which ran two   | FFT_PIPES. The rate is stated as     | +pipes=1, 2 and 3 on the     |
@@ -146,7 +146,7 @@ of tb/jma_tb.sv.
 +---------+-----------+--------------------------------------+--------------------------------------+------------------------------+
 | R2-3    | serious   | A 16-beat summary FIFO covers 4 x 64 | A 32-beat FIFO, with the depth       | +test=workload (FIGURE       |
 |         |           | = 256 cycles of reservations, less   | derived from the full latency        | snapshot_cycles, 64),        |
-|         |           | than the 279 cycles plus Jones and   | (doc/plan.rst, 2.5). The scheduler   | +test=fifo and the           |
+|         |           | than the 280 cycles plus Jones and   | (doc/plan.rst, 2.5). The scheduler   | +test=fifo and the           |
 |         |           | fit latency from commit to the last  | asserts that the span fits eight     | scheduler's assertion.       |
 |         |           | beat out, so it could not sustain 64 | summaries.                           |                              |
 |         |           | cycles per snapshot.                 |                                      |                              |

@@ -106,19 +106,19 @@ timed from its last frame start.
 W is the latency from a frame's first input SRAM read to its first bin write. It is one cycle of
 SRAM access, one cycle of the read register, and the FFT latency::
 
-    W = FFT_LATENCY + 2 = 74 + 2 = 76 cycles
+    W = FFT_LATENCY + 2 = 76 + 2 = 78 cycles
 
 with ``FFT_LATENCY`` from rtl/jma_pkg.sv (the scheduler's ``BIN_WRITE_DELAY``). A frame starting
-in cycle s writes bins in cycles s + 76 to s + 139. The pass of snapshot N starts exactly
-W + 64 = 140 cycles after N's last frame start, in the cycle after the last bin write, and reads
+in cycle s writes bins in cycles s + 78 to s + 141. The pass of snapshot N starts exactly
+W + 64 = 142 cycles after N's last frame start, in the cycle after the last bin write, and reads
 for 64 cycles. Bank read data is registered at once, so the first bin reaches the Jones unit two
 cycles after the pass starts. A committed pass never slips, because nothing after the banks
 stalls and the FIFO space was reserved at the commit.
 
 A bin SRAM has one port, so a bank is read only after its last write and written only after its
 last read. Snapshot N + 2 writes the banks that pass N reads, so its frames may start only 128
-cycles or more after N's last frame start L. Pass N reads in cycles L + 140 to L + 203, and the
-first write of N + 2 then comes no earlier than L + 128 + 76 = L + 204. At ``FFT_PIPES`` = 4 this
+cycles or more after N's last frame start L. Pass N reads in cycles L + 142 to L + 205, and the
+first write of N + 2 then comes no earlier than L + 128 + 78 = L + 206. At ``FFT_PIPES`` = 4 this
 is exactly tight: frame N + 2 starts 128 cycles after frame N, and its first write lands one cycle
 after pass N's last read. The scheduler keeps a 128-cycle hold counter per bank parity and asserts
 that no bank is written while its pass still has bins to read.
@@ -134,20 +134,20 @@ last beat out, or the reservation holds frames back. The table gives that span a
 ==========================================================  =============
 Step                                                        Cycles
 ==========================================================  =============
-Commit and last frame start to pass start (W + 64)          140
-Bank read, read register and the Jones input register       3
+Commit and last frame start to pass start (W + 64)          142
+Bank read and its read register                             2
 Bins f = -32 to 31                                          64
 Jones unit and fit unit                                     J + F
 Solve after the last bin, at most                           64
-Three summary stages, four beats out, credit register       8
-Commit to the last credit returned                          279 + J + F
+Two summary stages, four beats out, credit register         8
+Commit to the last credit returned                          280 + J + F
 ==========================================================  =============
 
 At 64 cycles per snapshot, snapshot N's credit must be back by the commit of N + 8 when the FIFO
-holds 32 beats (eight summaries), so 279 + J + F must not exceed 8 x 64 = 512, and J + F must stay
-at or below 233 cycles. The scheduler asserts this. A 16-beat FIFO allows only 4 x 64 = 256 cycles,
-less than the 279 cycles that the schedule takes before any Jones or fit latency. At present
-J = 0 and F = 0 in rtl/jma_pkg.sv, which leaves the units their full 233 cycles.
+holds 32 beats (eight summaries), so 280 + J + F must not exceed 8 x 64 = 512, and J + F must stay
+at or below 232 cycles. The scheduler asserts this. A 16-beat FIFO allows only 4 x 64 = 256 cycles,
+less than the 280 cycles that the schedule takes before any Jones or fit latency. With the present
+J = 25 and F = 12 the span is 317 cycles, 195 cycles inside the limit.
 
 Under back-pressure on the result stream the credits run out, commits stop, the input slots fill,
 and ``tap_ready`` falls. Back-pressure therefore moves in whole snapshots, and no summary is lost.
@@ -274,7 +274,7 @@ gives 5,209 at the output (bin 1, Q), so the bound is within 11% of a real input
 quarter of the DFT, X(k) = (1/4) sum x(n) exp(-j 2 pi n k/64), plus rounding.
 
 Output position p holds bin bitrev6(p). ``jma_fft_pipe`` gives the natural bin index with each
-output and its first output comes ``FFT_LATENCY`` = 74 cycles after the first input.
+output and its first output comes ``FFT_LATENCY`` = 76 cycles after the first input.
 
 4.3 Multipliers
 ---------------
@@ -601,8 +601,8 @@ edges after the pin rises.
 While the core is in reset, ``tap_ready`` and ``res_valid`` are low and no register access is
 performed, so a pending port request waits. The reset clears both slots, the framing state (a long
 snapshot's tail being dropped included), the sequence counter, the frames and banks in flight, the
-descriptors, the FIFO and its credits, every register to its reset value, the sticky status, the
-counters and the capture state (arm, busy, done). The SRAM contents become invalid. A summary that
+descriptors, the FIFO and its credits, every configuration register to its reset value, the sticky
+status, the counters and the capture state (arm, busy, done). The SRAM contents become invalid. A summary that
 was leaving is cut (``res_valid`` falls without ``res_last``), and a snapshot that was arriving is
 lost. The port domain is untouched.
 
@@ -626,7 +626,8 @@ or may not have been performed in the core, and the host gets no acknowledge for
 Each domain behaves as above, and the two resets may be asserted and released in either order. If
 the port leaves reset first, a new request waits for the core. If the core leaves reset first, it
 is idle until the port sends a request. Held together for at least their minimum lengths, the two
-resets leave the block in the same state from any start state.
+resets leave the block in the same state from any start state, apart from the SRAM contents and the
+read-data hold register.
 
 5.5 Minimum reset lengths
 -------------------------
@@ -653,7 +654,7 @@ A metastable first sample adds one reg_clk period              21.4        30.2
 The core's synchronizer first samples the request two clk edges after ``rst_n`` rises, and the
 acknowledge can be launched up to two edges after ``rst_n`` falls, so the two reset synchronizer
 delays cancel and the pin must stay low for 30.2 cycles. 32 cycles covers it with 1.3 ns to spare,
-which also holds the 150 ps of reg_clk uncertainty. At 16 cycles (11.3 ns) a write acknowledged just
+which also covers the 150 ps of reg_clk uncertainty. At 16 cycles (11.3 ns) a write acknowledged just
 before the reset was performed again after it. The same length lets the port take its read data
 from the hold register before the core can serve the next read.
 
@@ -697,8 +698,8 @@ Chains    Clock    Ports        Rule
 The ASAP7 scan flops have only a QN output, and QN of each flop drives the scan input of the next,
 so every hop inverts. A flop at position i (0 at ``scan_in``) holds the bit shifted in i edges
 before, inverted i times. In a chain of n flops a bit appears at ``scan_out`` n - 1 edges after it
-was shifted in, inverted n times, so inverted when n is odd. The scan shift simulation accounts for this. No chain ends on a
-synchronizer's first stage. ``scan_en`` drives every clock gate's test enable and the scan
+was shifted in, inverted n times, so inverted when n is odd. The scan shift simulation accounts for
+this. No chain ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test enable and the scan
 multiplexers, and it gets a buffer tree. Shift runs at 100 MHz on both clocks. The RTL ties
 ``scan_out`` to 0 and leaves ``scan_in`` unconnected, because the chains are inserted by the flow.
 
