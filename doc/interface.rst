@@ -95,13 +95,14 @@ path bounded to one clk period.
 3.1 Transfer
 ------------
 
-A beat is transferred at a rising edge of ``clk`` at which ``tap_valid`` and ``tap_ready`` are
-both high. While ``tap_valid`` is high and ``tap_ready`` low the source holds the beat. ``tap_ready``
-is a register output and is low during a core reset, while both input slots hold snapshots that
-their frames have not yet read, and around the cycles in which the FFT frames read the input SRAMs
-(at ``FFT_PIPES`` = 4, for about half of every 64 cycles while frames run). Its pattern is not otherwise specified, and a
-source must accept any pattern. With the stream always valid and the result stream always ready,
-the block takes one snapshot every 64 cycles at ``FFT_PIPES`` = 4 (doc/plan.rst, section 2.6).
+A beat is transferred at a rising edge of ``clk`` at which ``tap_valid`` and ``tap_ready`` are both
+high. While ``tap_valid`` is high and ``tap_ready`` low the source holds the beat. ``tap_ready`` is
+a register output and is low during a core reset, while both input slots hold snapshots that their
+frames have not yet read, and around the cycles in which the FFT frames read the input SRAMs (at
+``FFT_PIPES`` = 4, for about half of every 64 cycles while frames run). Its pattern is not otherwise
+specified, and a source must accept any pattern. With the stream always valid and the result stream
+always ready, the block takes one snapshot every 64 cycles at ``FFT_PIPES`` = 4 (doc/plan.rst,
+section 2.6).
 
 3.2 Beat layout
 ---------------

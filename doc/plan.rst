@@ -330,9 +330,9 @@ bin f = -32 to 31 gets the following results.
 - The determinant ``D = a d - b c`` has 30-bit signed components.
 - The Frobenius norm ``F = |a|^2 + |b|^2 + |c|^2 + |d|^2`` is 30 bits unsigned. It equals
   s1\ :sup:`2` + s2\ :sup:`2`, the sum of the squared singular values.
-- F and D are normalized by the shift of F: ``e = max(0, bitlen(F) - 16)``, ``fn = F >> e`` (16 bits), and
-  ``drn = Re D >> e``, ``din = Im D >> e`` (17 bits signed), ``q = drn^2 + din^2`` (32 bits
-  unsigned).
+- F and D are normalized by the shift of F: ``e = max(0, bitlen(F) - 16)``, ``fn = F >> e``
+  (16 bits), ``drn = Re D >> e`` and ``din = Im D >> e`` (17 bits signed), and
+  ``q = drn^2 + din^2`` (32 bits unsigned).
 - The discriminant ``fn^2 - 4 q`` is clamped at 0, since the truncation can make it negative, and
   ``s1n = fn + isqrt(fn^2 - 4 q)`` (17 bits unsigned) is 2 s1\ :sup:`2`/2\ :sup:`e`.
 - When q = 0, pdl = 0xFFFF and ld = 0.
@@ -699,9 +699,10 @@ The ASAP7 scan flops have only a QN output, and QN of each flop drives the scan 
 so every hop inverts. A flop at position i (0 at ``scan_in``) holds the bit shifted in i edges
 before, inverted i times. In a chain of n flops a bit appears at ``scan_out`` n - 1 edges after it
 was shifted in, inverted n times, so inverted when n is odd. The scan shift simulation accounts for
-this. No chain ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test enable and the scan
-multiplexers, and it gets a buffer tree. Shift runs at 100 MHz on both clocks. The RTL ties
-``scan_out`` to 0 and leaves ``scan_in`` unconnected, because the chains are inserted by the flow.
+this. No chain ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test
+enable and the scan multiplexers, and it gets a buffer tree. Shift runs at 100 MHz on both clocks.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unconnected, because the chains are inserted
+by the flow.
 
 7 Physical design
 =================
