@@ -3,6 +3,7 @@
 # gen_fit_vectors.py   Model vectors for the fit unit and its CORDIC
 # ----------------------------------------------------------------------
 
+import math
 import pathlib
 import random
 import sys
@@ -12,6 +13,8 @@ CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import jma_arith  # noqa: E402
+import jma_channel  # noqa: E402
+import jma_model  # noqa: E402
 
 # ======================================================================
 # CORDIC vectoring
@@ -61,6 +64,134 @@ def write_cordic(name, in_bits, pairs):
     return path, len(pairs)
 
 
+# ======================================================================
+# Fit passes
+# ======================================================================
+
+# Bin line, from bit 0: det_re 30, det_im 30, frob 30, pdl 16, dgd 16, ld 16,
+# phase 16, unwrap 24, bin 6. Pass line: step 16, c1 32, c2 32, n2 32, ld_mean 16.
+DET_BITS = 30
+
+
+def bin_line(entry):
+    word = field(entry["det"][0], DET_BITS) | field(entry["det"][1], DET_BITS) << 30
+    word |= entry["frob"] << 60 | entry["pdl"] << 90 | entry["dgd"] << 106 | entry["ld"] << 122
+    word |= entry["phase"] << 138 | field(entry["unwrap"], 24) << 154 | field(entry["f"], 6) << 178
+    return f"{word:046x}"
+
+
+def pass_line(step, result):
+    word = step | field(result["c1"], 32) << 16 | field(result["c2"], 32) << 48
+    word |= field(result["n2"], 32) << 80 | result["ld_mean"] << 112
+    return f"{word:046x}"
+
+
+def bundle(dets, rng, ld=None):
+    """Per-bin Jones bundle in pass order f = -32..31 around the given determinants."""
+    per_bin = []
+    for index, f in enumerate(range(-32, 32)):
+        per_bin.append({
+            "f": f,
+            "det": dets[index],
+            "pdl": rng.randrange(1 << 16),
+            "dgd": rng.randrange(1 << 16),
+            "ld": rng.randrange(1 << 16) if ld is None else ld[index],
+            "frob": rng.randrange(1 << 30),
+        })
+    return per_bin
+
+
+def channel_pass(params, seed, step):
+    taps = jma_channel.taps(jma_channel.default_params(**params), seed=seed)
+    result = jma_model.analyze(taps, step)
+    return result["per_bin"], result["fit"], step
+
+
+def bundle_pass(per_bin, step):
+    fit_result = jma_model.fit(per_bin, step)
+    return per_bin, fit_result, step
+
+
+def random_det(rng):
+    bits = rng.randrange(0, DET_BITS)
+    top = 1 << bits
+    return (rng.randrange(-top, top), rng.randrange(-top, top))
+
+
+def polar_det(rng, radius, phase):
+    angle = 2.0 * math.pi * phase / 65536.0
+    return (round(radius * math.cos(angle)), round(radius * math.sin(angle)))
+
+
+def channel_cases(rng):
+    nominal = {16.0: 0x8000, 15.0: (-2048 * 15) % 65536}
+    cases = []
+    for main_tap in (16.0, 15.0):
+        for dispersion in (0.0, 0.001, -0.002, 0.004):
+            for narrowing in (0.0, 0.0005):
+                params = {"main_tap": main_tap, "dispersion": dispersion, "narrowing": narrowing,
+                          "pdl_db": rng.choice((0.0, 1.0, 3.0)), "dgd": rng.choice((0.0, 0.5, 1.5))}
+                cases.append(channel_pass(params, rng.randrange(1000), nominal[main_tap]))
+    for main_tap in (14.3, 16.5, 17.0, 12.0):
+        params = {"main_tap": main_tap, "dispersion": rng.uniform(-0.003, 0.003),
+                  "narrowing": rng.uniform(0.0, 0.001), "noise": rng.choice((0.0, 1.0))}
+        cases.append(channel_pass(params, rng.randrange(1000), 0x8000))
+
+    # Nominal step of the other main tap, so the raw differences wrap
+    for main_tap, step in ((16.0, nominal[15.0]), (15.0, 0x8000)):
+        params = {"main_tap": main_tap, "dispersion": 0.001}
+        cases.append(channel_pass(params, rng.randrange(1000), step))
+    return cases
+
+
+def random_cases(rng, count):
+    steps = (0x0000, 0x0001, 0x7FFF, 0x8000, 0x8001, 0xFFFF)
+    cases = []
+    for index in range(count):
+        dets = [random_det(rng) for _ in range(64)]
+        step = steps[index % len(steps)] if index < 2 * len(steps) else rng.randrange(1 << 16)
+        cases.append(bundle_pass(bundle(dets, rng), step))
+    return cases
+
+
+def corner_cases(rng):
+    top = 1 << (DET_BITS - 1)
+    edges = [-top, -top + 1, top - 1, -(1 << 17), (1 << 17) - 1, 1 << 17, -(1 << 17) - 1,
+             -(1 << 16), 1 << 16, -1, 1, 0, 2, -2, 3]
+    cases = []
+
+    # Every pair of edge values, in passes of 64
+    pairs = [(x, y) for x in edges for y in edges]
+    while pairs:
+        chunk = pairs[:64]
+        pairs = pairs[64:]
+        chunk += [random_det(rng) for _ in range(64 - len(chunk))]
+        cases.append(bundle_pass(bundle(chunk, rng), rng.randrange(1 << 16)))
+
+    # Zero determinant, whole pass and scattered bins
+    cases.append(bundle_pass(bundle([(0, 0)] * 64, rng, ld=[0] * 64), 0x8000))
+    dets = [(0, 0) if rng.random() < 0.3 else random_det(rng) for _ in range(64)]
+    cases.append(bundle_pass(bundle(dets, rng), 0x8000))
+
+    # Largest unwrap excursions: increments of -32768 and +32767 in every bin
+    dets = [(top - 1, 0) if index % 2 == 0 else (-top, 0) for index in range(64)]
+    cases.append(bundle_pass(bundle(dets, rng, ld=[0xFFFF] * 64), 0))
+    dets = [polar_det(rng, top - 2, (32767 * index) % 65536) for index in range(64)]
+    cases.append(bundle_pass(bundle(dets, rng, ld=[0xFFFF] * 64), 0))
+    dets = [polar_det(rng, 1 << 20, (32760 * index * index) % 65536) for index in range(64)]
+    cases.append(bundle_pass(bundle(dets, rng, ld=[0] * 64), 0x7FFF))
+    return cases
+
+
+def write_passes(name, cases):
+    lines = [f"{len(cases):046x}"]
+    for per_bin, fit_result, step in cases:
+        lines.append(pass_line(step, fit_result))
+        lines += [bin_line(entry) for entry in per_bin]
+    (CASES / f"fit_{name}.hex").write_text("\n".join(lines) + "\n")
+    return len(cases)
+
+
 def main():
     rng = random.Random(20260)
     configs = []
@@ -70,6 +201,13 @@ def main():
     configs.append(f"cordic8 8 {count}")
     (CASES / "fit_cordic_configs.txt").write_text("\n".join(configs) + "\n")
     print("\n".join(configs))
+
+    passes = []
+    passes.append(f"channel {write_passes('channel', channel_cases(rng))}")
+    passes.append(f"random {write_passes('random', random_cases(rng, 24))}")
+    passes.append(f"corner {write_passes('corner', corner_cases(rng))}")
+    (CASES / "fit_pass_configs.txt").write_text("\n".join(passes) + "\n")
+    print("\n".join(passes))
 
 
 if __name__ == "__main__":
