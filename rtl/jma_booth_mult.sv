@@ -134,8 +134,9 @@ module jma_booth_mult #(
   // Carry-save reduction
   // ----------------------------------------------------------------------
 
-  // Each level takes rows three at a time through 3:2 counters, so the
-  // row count falls by a third per level down to a sum and a carry row.
+  // Wallace tree as in section II (Wallace tree multipliers) of the same
+  // paper. Each level takes rows three at a time through 3:2 counters, so
+  // the row count falls by a third per level down to a sum and a carry row.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int COUNT  = rows_at(level);
     localparam int GROUPS = COUNT / 3;

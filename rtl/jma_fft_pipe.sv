@@ -247,8 +247,8 @@ module jma_fft_pipe
   // Work held
   // ----------------------------------------------------------------------
 
-  // busy covers the arriving sample too, because a gated clock must run
-  // in the cycle that captures it
+  // busy includes in_valid, because a gated clock must run in the cycle
+  // that captures a sample.
   logic [6:0] drain_q;
 
   always_ff @(posedge clk) begin
