@@ -102,6 +102,11 @@ set_input_delay {*}$core_edge -min 0    $scan_core_inputs
 set_input_delay {*}$port_edge -max 3000 $scan_port_inputs
 set_input_delay {*}$port_edge -min 0    $scan_port_inputs
 
+# The scan flops check their scan input whatever the enable, but with
+# scan_en low the chain heads select nothing; the shift mode times them at
+# their 3 ns budget, so the functional paths from them are cut here
+set_false_path -from [concat $scan_core_inputs $scan_port_inputs]
+
 # The tester observes the chain ends only while shifting, and the shift mode
 # times them at its 3 ns budget, so the functional paths into them are cut here
 set_false_path -to $scan_outputs

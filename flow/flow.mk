@@ -14,10 +14,13 @@ export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_THREADS = $(THREADS)
 export FLOW_CORE
 
+CHECK_SETTINGS = $(addprefix --settings $(SETTINGS)/,floorplan.tcl scan.tcl place.tcl)
 CHECK_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                fakeram7_64x21.lef fakeram7_64x28.lef fakeram7_128x64.lef)
 
-FLOW_SETTINGS = flow/pennar_jma/settings.tcl flow/pennar_jma/setup.tcl $(wildcard flow/lib/*.tcl)
+SETTINGS       = flow/pennar_jma/settings
+SYNTH_SETTINGS = $(SETTINGS)/libraries.tcl $(SETTINGS)/synth.tcl
+FLOW_SETTINGS  = $(wildcard $(SETTINGS)/*.tcl) flow/pennar_jma/setup.tcl $(wildcard flow/lib/*.tcl)
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -35,8 +38,8 @@ endef
 .PHONY: flow-inputs
 flow-inputs:
 
-$(FLOW_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) flow/pennar_jma/settings.tcl flow-inputs
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) flow/pennar_jma/settings.tcl)
+$(FLOW_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(SYNTH_SETTINGS) flow-inputs
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(SYNTH_SETTINGS))
 
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v flow/pennar_jma/floorplan.tcl $(FLOW_SETTINGS) flow-inputs
 	$(call content_stamp,$(FLOW_DIR)/synth.v flow/pennar_jma/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
@@ -47,16 +50,20 @@ $(FLOW_DIR)/slice.stamp: $(FLOW_DIR)/floorplan.def flow/pennar_jma/slice.tcl $(F
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/slice.def flow/pennar_jma/place.tcl $(FLOW_SETTINGS) flow-inputs
 	$(call content_stamp,$(FLOW_DIR)/slice.def flow/pennar_jma/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
+$(FLOW_DIR)/clock.stamp: $(FLOW_DIR)/placed.def flow/pennar_jma/clock.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/placed.def flow/pennar_jma/clock.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan slice place
+.PHONY: synth floorplan slice place clock
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.def
 slice: $(FLOW_DIR)/slice.def
 place: $(FLOW_DIR)/placed.def
+clock: $(FLOW_DIR)/clock.def
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
@@ -74,6 +81,10 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.stamp
 	$(call run_layout,flow/pennar_jma/place.tcl,$(FLOW_DIR)/place.log)
 	@cat $(FLOW_DIR)/placed_timing_summary.txt
 
+$(FLOW_DIR)/clock.def: $(FLOW_DIR)/clock.stamp
+	$(call run_layout,flow/pennar_jma/clock.tcl,$(FLOW_DIR)/clock.log)
+	@cat $(FLOW_DIR)/clock_timing_summary.txt
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -81,12 +92,12 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.stamp
 .PHONY: check-floorplan check-floorplan-fault check-slices check-slices-fault early
 
 check-floorplan: $(FLOW_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def --settings flow/pennar_jma/settings.tcl $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS)
 
 # A copy of the placed DEF with one tap input pin moved to the north edge
 # must fail the check
 check-floorplan-fault: $(FLOW_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def --settings flow/pennar_jma/settings.tcl $(CHECK_LEFS) \
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS) \
 	  --move-pin 'tap_data[25]' --expect-fail
 
 check-slices: $(FLOW_DIR)/placed.def

@@ -129,9 +129,9 @@ class Layout:
                 self.blockages.append(box)
 
 
-def read_tcl_settings(path):
+def read_tcl_settings(paths):
     values = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set (\w+)\s+(\S+)\s*$", text, re.M):
         values[match.group(1)] = match.group(2)
     regions = re.search(r"set regions \{(.*?)\}", text, re.S)
@@ -217,7 +217,7 @@ def band_span(core, band, bands=4):
     return north - height, north
 
 
-def check_macros(report, layout, sizes, settings, core):
+def check_macros(report, layout, sizes, settings, core, pin_halo):
     macros = {name: item for name, item in layout.components.items() if item["master"].startswith("fakeram7_")}
     counts = {}
     for item in macros.values():
@@ -234,8 +234,10 @@ def check_macros(report, layout, sizes, settings, core):
             good = placed and item["orient"] == "FN" and abs(box[0] - core[0]) < 0.01 and box[2] <= west_column[1] + 0.01
             what = "west column, flush west, pins east (FN)"
         elif item["master"] == SRAM_BIN:
-            good = placed and item["orient"] == "FN" and box[0] >= bin_column[0] - 0.01 and box[2] <= bin_column[1] + 0.01
-            what = "bin column, pins east (FN)"
+            middle = (box[0] + box[2]) / 2
+            good = placed and item["orient"] == "FN" and bin_column[0] <= middle <= bin_column[1] \
+                and box[2] + pin_halo <= bin_column[1] + 0.01
+            what = "bin column with its pin strip, pins east (FN)"
         else:
             good = placed and item["orient"] == "N" and abs(box[2] - core[2]) < 0.01 and box[0] >= east_column[0] - 0.01
             what = "east column, flush east, pins west (N)"
@@ -364,6 +366,33 @@ def check_scan(report, layout, outputs):
             net = net_of.get((source, "CLK")) if master.startswith("ICG") else net_of.get((source, "A"))
         return None
 
+    # The next scan input behind a net, through buffers that repair put in
+    def scan_readers(net):
+        found = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for inst, pin in readers.get(current, []):
+                master = layout.components[inst]["master"]
+                if pin == "SI":
+                    found.append(inst)
+                elif master.startswith(("BUF", "HB")) and pin == "A":
+                    pending.append(net_of.get((inst, "Y")))
+        return found
+
+    def ends_at(net, port):
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current is None:
+                continue
+            if ("PIN", port) in layout.nets[current]["terms"]:
+                return True
+            for inst, pin in readers.get(current, []):
+                if layout.components[inst]["master"].startswith(("BUF", "HB")) and pin == "A":
+                    pending.append(net_of.get((inst, "Y")))
+        return False
+
     flops = {name for name, item in layout.components.items() if item["master"].startswith("SDFH")}
     plain = [name for name, item in layout.components.items() if item["master"].startswith(("DFFHQN", "DFFHQx"))]
     report.check(not plain, "every flop is a scan flop (%d left plain)" % len(plain))
@@ -374,16 +403,16 @@ def check_scan(report, layout, outputs):
         net = port_net.get("scan_in[%d]" % number)
         chain = []
         while net is not None:
-            step = [(inst, pin) for inst, pin in readers.get(net, []) if pin == "SI"]
+            step = scan_readers(net)
             if len(step) != 1:
                 break
-            inst = step[0][0]
+            inst = step[0]
             if inst in seen:
                 break
             seen.add(inst)
             chain.append(inst)
             net = net_of.get((inst, "QN"))
-        ends = net is not None and ("PIN", "scan_out[%d]" % number) in layout.nets[net]["terms"]
+        ends = net is not None and ends_at(net, "scan_out[%d]" % number)
         chains[number] = chain
         report.check(ends and chain, "chain %d: %d flops from scan_in[%d] to scan_out[%d]" % (number, len(chain), number, number))
     report.check(seen == flops, "every scan flop in exactly one chain (%d of %d)" % (len(seen & flops), len(flops)))
@@ -406,7 +435,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--start", help="floorplan DEF of the first stage, for the starting utilization")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--move-pin", help="move this pin to the north edge first, to see the check fail")
     parser.add_argument("--expect-fail", action="store_true")
@@ -426,7 +455,7 @@ def main():
     margin = float(settings["core_margin"])
     check_outline(report, layout, core, margin)
     check_utilization(report, start, layout, sizes, core)
-    macros = check_macros(report, layout, sizes, settings, core)
+    macros = check_macros(report, layout, sizes, settings, core, float(settings["macro_pin_halo"]))
     check_keepouts(report, layout, sizes, macros, float(settings["macro_halo"]), float(settings["macro_pin_halo"]))
     check_pins(report, layout, settings, core)
     check_layers(report, layout, settings)

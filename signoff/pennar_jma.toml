@@ -65,6 +65,12 @@ modes  = ["func"]
 reason = "outside pins, each read only by its two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "the tester holds the scan inputs, and with scan_en low no flop selects them"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["xreq", "xack"]
 reason = "register-port handshake; request and acknowledge each pass a two-flop synchronizer"

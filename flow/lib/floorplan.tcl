@@ -78,3 +78,33 @@ proc existing_ports {names} {
   set block [ord::get_db_block]
   lmap name $names { if {[$block findBTerm $name] eq "NULL"} continue; set name }
 }
+
+# Core size for a utilization at an aspect ratio, from the linked netlist
+# with its flops counted as the scan flops they become, the macros, and the
+# taps that a core of that size takes; rounded to whole sites and rows
+proc size_outline {utilization ratio swap_map} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(DFFHQNx[0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> size suffix]} {
+      set master [$db findMaster "[dict get $swap_map $size]_$suffix"]
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+
+  set tap [$db findMaster $::tap_master]
+  set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
+  set core [expr {$area / $utilization}]
+  for {set round 0} {$round < 4} {incr round} {
+    set height [expr {sqrt($core / $ratio)}]
+    set width  [expr {$height * $ratio}]
+    set taps   [expr {($height / $::row_height) * ($width / $::tap_distance + 2)}]
+    set core   [expr {($area + $taps * $tap_area) / $utilization}]
+  }
+  set height [expr {$::row_height * round(sqrt($core / $ratio) / $::row_height)}]
+  set width  [expr {$::site_width * round($height * $ratio / $::site_width)}]
+  puts [format "outline: core %.3f x %.3f um for %.1f um2 of cells, macros and %d taps" $width $height $area [expr {round($taps)}]]
+  list $width $height
+}

@@ -2,8 +2,16 @@
 # stage.tcl   Loading and saving of flow stages
 # ----------------------------------------------------------------------
 
+# Later stages take the outline from the database that they read
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set ::core_width  [microns [expr {[$core xMax] - [$core xMin]}]]
+  set ::core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+  set ::die_width   [microns [$die xMax]]
+  set ::die_height  [microns [$die yMax]]
   read_sdc $::func_sdc
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -15,6 +15,13 @@ source $platform_dir/setRC.tcl
 # Outline
 # ----------------------------------------------------------------------
 
+# Until the outline is fixed, it is sized from this netlist
+if {$core_width == 0} {
+  lassign [size_outline $target_util $aspect_ratio $scan_swap] core_width core_height
+  set die_width  [expr {$core_width  + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+}
+
 set core_left   $core_margin
 set core_bottom $core_margin
 set core_right  [expr {$core_margin + $core_width}]
@@ -75,13 +82,14 @@ set result_sram_south $y
 
 # Tap set k enters at band k, below its input SRAM; the stream's control
 # pins follow set 1, at the middle of the west edge
+set input_sram_height [microns [[[ord::get_db] findMaster fakeram7_64x21] getHeight]]
 for {set set 0} {$set < $fft_bands} {incr set} {
   lassign [band_span $set] band_south band_north
   set names [existing_ports [bus_bits tap_data [expr {20 * $set}] [expr {20 * $set + 19}]]]
   if {$set == 1} {
     lappend names {*}[existing_ports [concat tap_valid tap_last [bus_bits tap_sc 0 3] tap_ready]]
   }
-  set pin_north [expr {$band_north - 11.2 - 2 * $macro_halo}]
+  set pin_north [expr {$band_north - $input_sram_height - 2 * $macro_halo}]
   place_edge_pins $names west [expr {$band_south + $macro_halo}] $pin_north
 }
 
@@ -146,7 +154,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins run east-west on M4; M5 straps cross every one of them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 4 - $m5_width}] -pitch [expr {$m5_pitch / 2}] -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

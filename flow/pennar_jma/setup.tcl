@@ -2,7 +2,9 @@
 # setup.tcl   Libraries, outline and design of pennar_jma
 # ----------------------------------------------------------------------
 
-source flow/pennar_jma/settings.tcl
+foreach settings {libraries synth floorplan slice scan place clock} {
+  source flow/pennar_jma/settings/$settings.tcl
+}
 source flow/lib/stage.tcl
 
 set design_top $::env(FLOW_TOP)

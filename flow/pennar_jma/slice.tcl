@@ -56,7 +56,7 @@ foreach input $inputs {
 }
 
 lassign [region_span fft] fft_west fft_east
-set fft_west [dbu [expr {$fft_west + $macro_halo}]]
+set fft_west [dbu $fft_west]
 set fft_east [dbu $fft_east]
 
 dict for {path lanes} $fft {
@@ -114,9 +114,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A rough placement around the fixed FFT slices shows where each
-# multiplier's logic gathers; its slot region goes to the nearest free place
-global_placement -skip_nesterov_place
+# A quick spread placement around the fixed FFT slices shows where each
+# multiplier's logic settles; its slot region goes to the nearest free place
+global_placement -density $place_density -overflow 0.3
 
 set order {}
 dict for {path registers} $booth {

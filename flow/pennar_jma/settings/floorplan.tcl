@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl   Floorplan and power grid settings
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set site_name      asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+set core_margin    1.080
+set target_util    0.63
+set aspect_ratio   1.6
+
+set tap_master     TAPCELL_ASAP7_75t_L
+set tap_distance   25
+
+# Keep-out around every SRAM, wider on its pin side for buffers and the
+# first register of each read bit
+set macro_halo     1.080
+set macro_pin_halo 2.160
+
+set pin_hor_layer  M4
+set pin_ver_layer  M5
+
+# Regions along the data flow, west to east, as shares of the core width
+set regions {
+  west   0.00 0.06
+  fft    0.06 0.37
+  bins   0.37 0.45
+  jones  0.45 0.91
+  east   0.91 1.00
+}
+set fft_bands 4
+
+# Register port pins above the east end of the Jones region
+set port_pins_span {0.70 0.90}
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# Rails on M1 and M2, straps on M5 and M6 over cells and SRAMs, mesh on M8
+# and M9 whose straps are the block's supply pins
+set rail_width   0.018
+set rail_pitch   0.540
+set m5_width     0.120
+set m5_pitch     5.400
+set m6_width     0.288
+set m6_pitch     5.400
+set mesh_width   1.600
+set mesh_pitch   6.400

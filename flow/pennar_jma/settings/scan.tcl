@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# scan.tcl   Scan settings
+# ----------------------------------------------------------------------
+
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_core_chains 15
+set scan_port_chain  15
+set scan_en_buffer   BUFx6f_ASAP7_75t_L
+set scan_en_fanout   24
