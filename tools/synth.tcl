@@ -6,7 +6,8 @@
 lassign $argv top out_dir threads sdc_file
 set sources [lrange $argv 4 end]
 
-source flow/pennar_jma/settings.tcl
+source flow/pennar_jma/settings/libraries.tcl
+source flow/pennar_jma/settings/synth.tcl
 set_thread_count $threads
 
 # ----------------------------------------------------------------------
