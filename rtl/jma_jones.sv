@@ -31,7 +31,8 @@ module jma_jones
   output logic               busy
 );
 
-  localparam int LATENCY = 1 + JONES_DET_LATENCY + JONES_PDL_LATENCY;
+  localparam int LATENCY = 1 + JONES_DGD_LATENCY;
+  localparam int ALIGN   = JONES_DGD_LATENCY - JONES_DET_LATENCY - JONES_PDL_LATENCY;
 
   // ----------------------------------------------------------------------
   // Input registers
@@ -69,6 +70,29 @@ module jma_jones
     d_im_q <= d_im;
   end
 
+  // Previous bin of the pass, held across gaps
+  logic signed [13:0] prev_a_re_q;
+  logic signed [13:0] prev_a_im_q;
+  logic signed [13:0] prev_b_re_q;
+  logic signed [13:0] prev_b_im_q;
+  logic signed [13:0] prev_c_re_q;
+  logic signed [13:0] prev_c_im_q;
+  logic signed [13:0] prev_d_re_q;
+  logic signed [13:0] prev_d_im_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_q) begin
+      prev_a_re_q <= a_re_q;
+      prev_a_im_q <= a_im_q;
+      prev_b_re_q <= b_re_q;
+      prev_b_im_q <= b_im_q;
+      prev_c_re_q <= c_re_q;
+      prev_c_im_q <= c_im_q;
+      prev_d_re_q <= d_re_q;
+      prev_d_im_q <= d_im_q;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Determinant, norm and PDL
   // ----------------------------------------------------------------------
@@ -92,11 +116,27 @@ module jma_jones
     .frob   (frob)
   );
 
+  // Determinant and norm wait so that PDL ends with DGD
+  logic signed [29:0] det_re_wait_q [ALIGN];
+  logic signed [29:0] det_im_wait_q [ALIGN];
+  logic [29:0]        frob_wait_q   [ALIGN];
+
+  always_ff @(posedge clk) begin
+    det_re_wait_q[0] <= det_re;
+    det_im_wait_q[0] <= det_im;
+    frob_wait_q[0] <= frob;
+    for (int stage = 1; stage < ALIGN; stage++) begin
+      det_re_wait_q[stage] <= det_re_wait_q[stage-1];
+      det_im_wait_q[stage] <= det_im_wait_q[stage-1];
+      frob_wait_q[stage] <= frob_wait_q[stage-1];
+    end
+  end
+
   jma_jones_pdl u_pdl (
     .clk        (clk),
-    .det_re     (det_re),
-    .det_im     (det_im),
-    .frob       (frob),
+    .det_re     (det_re_wait_q[ALIGN-1]),
+    .det_im     (det_im_wait_q[ALIGN-1]),
+    .frob       (frob_wait_q[ALIGN-1]),
     .pdl        (out_pdl),
     .ld         (out_ld),
     .det_re_out (out_det_re),
@@ -104,7 +144,32 @@ module jma_jones
     .frob_out   (out_frob)
   );
 
-  assign out_dgd = '0;
+  // ----------------------------------------------------------------------
+  // DGD of the pair (f-1, f)
+  // ----------------------------------------------------------------------
+
+  logic [15:0] dgd;
+
+  jma_jones_dgd u_dgd (
+    .clk       (clk),
+    .a_re      (a_re_q),
+    .a_im      (a_im_q),
+    .b_re      (b_re_q),
+    .b_im      (b_im_q),
+    .c_re      (c_re_q),
+    .c_im      (c_im_q),
+    .d_re      (d_re_q),
+    .d_im      (d_im_q),
+    .prev_a_re (prev_a_re_q),
+    .prev_a_im (prev_a_im_q),
+    .prev_b_re (prev_b_re_q),
+    .prev_b_im (prev_b_im_q),
+    .prev_c_re (prev_c_re_q),
+    .prev_c_im (prev_c_im_q),
+    .prev_d_re (prev_d_re_q),
+    .prev_d_im (prev_d_im_q),
+    .dgd       (dgd)
+  );
 
   // ----------------------------------------------------------------------
   // Bin control
@@ -134,6 +199,7 @@ module jma_jones
   logic [5:0] next_bin;
   logic [5:0] bin_q;
   logic       last_q;
+  logic       pair_q;
 
   assign next_bin = first_pipe_q[LATENCY-3] ? 6'd32 : bin_q + 6'd1;
 
@@ -141,11 +207,13 @@ module jma_jones
     if (rst) begin
       bin_q <= 6'd0;
       last_q <= 1'b0;
+      pair_q <= 1'b0;
     end else begin
       if (valid_pipe_q[LATENCY-3]) begin
         bin_q <= next_bin;
       end
       last_q <= valid_pipe_q[LATENCY-3] & (next_bin == 6'd31);
+      pair_q <= valid_pipe_q[LATENCY-3] & (next_bin[5:1] != 5'b10000);
     end
   end
 
@@ -153,6 +221,9 @@ module jma_jones
   assign out_first = first_pipe_q[LATENCY-2];
   assign out_bin = bin_q;
   assign out_last = last_q;
+
+  // Bins -32 and -31 have no pair in the pass
+  assign out_dgd = pair_q ? dgd : 16'd0;
 
   // ----------------------------------------------------------------------
   // Busy

@@ -23,7 +23,7 @@ package jma_pkg;
 
   // Latencies in clk cycles, input to output
   localparam int FFT_LATENCY   = 76;
-  localparam int JONES_LATENCY = 25;
+  localparam int JONES_LATENCY = 58;
   localparam int FIT_LATENCY   = 12;
   localparam int CORDIC_VECTOR_LATENCY = 9;
   localparam int CORDIC_ROTATE_ITERATIONS = 2;
@@ -33,6 +33,7 @@ package jma_pkg;
   localparam int LOG2_LATENCY = 3;
   localparam int JONES_DET_LATENCY = 3;
   localparam int JONES_PDL_LATENCY = 13 + isqrt_latency(32);
+  localparam int JONES_DGD_LATENCY = 23 + 2 * CORDIC_VECTOR_LATENCY + isqrt_latency(32) + CORDIC_ROTATE_LATENCY;
 
   // Register port
   localparam int REG_ADDR_BITS = 10;

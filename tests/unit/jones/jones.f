@@ -8,5 +8,6 @@
 ../../../rtl/jma_cordic_vector.sv
 ../../../rtl/jma_jones_det.sv
 ../../../rtl/jma_jones_pdl.sv
+../../../rtl/jma_jones_dgd.sv
 ../../../rtl/jma_jones.sv
 tb_jones.sv

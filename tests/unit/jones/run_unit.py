@@ -35,7 +35,7 @@ RUNS = [
      [f"+vectors={CASES / 'jones_rotate.hex'}"]),
     ("rotate_i3", "cordic_rotate.f", "tb_cordic_rotate", ["-GITERATIONS=3"],
      [f"+vectors={CASES / 'jones_rotate.hex'}"]),
-    ("jones", "jones.f", "tb_jones", [], [f"+vectors={CASES / 'jones_bins.hex'}", "+no_dgd"]),
+    ("jones", "jones.f", "tb_jones", [], [f"+vectors={CASES / 'jones_bins.hex'}"]),
 ]
 
 SEEDS = {"jones": [1, 2, 3]}

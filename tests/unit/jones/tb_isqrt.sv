@@ -77,7 +77,7 @@ module tb_isqrt;
     for (longint index = 0; index < total + longint'(LATENCY); index++) begin
       @(negedge clk);
       if (index >= longint'(LATENCY)) begin
-        radicand = longint'(sent[6'((index - longint'(LATENCY)) % 64)]) << ZERO_BITS;
+        radicand = longint'(sent[int'((index - longint'(LATENCY)) % 64)]) << ZERO_BITS;
         low = longint'(root) * longint'(root);
         high = (longint'(root) + 1) * (longint'(root) + 1);
         if (!(low <= radicand && radicand < high)) begin
@@ -89,7 +89,7 @@ module tb_isqrt;
         checked++;
       end
       value = pick(index);
-      sent[6'(index % 64)] = value;
+      sent[int'(index % 64)] = value;
     end
     if (errors != 0) begin
       $error("isqrt IN%0d ZERO%0d: %0d of %0d values failed", IN_BITS, ZERO_BITS, errors, checked);
