@@ -1043,6 +1043,7 @@ module jma_tb;
     int     count;
     int     start;
     int     buffer;
+    reg_check(ADDR_ID, reset_value(ADDR_ID, pipes), "ID with the pipeline count");
     measure_latency();
     start = first_beats.size();
     for (int i = 0; i < 160; i++)
