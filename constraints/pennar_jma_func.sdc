@@ -95,32 +95,37 @@ set_output_delay {*}$port_edge -min 0    $port_outputs
 # Chains 0 to 14 shift on clk and chain 15 on reg_clk
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_port_inputs  [get_ports {scan_in[15]}]
-set scan_outputs      [get_ports {scan_out[*]}]
 
-set_input_delay {*}$core_edge -max 3000 $scan_core_inputs
-set_input_delay {*}$core_edge -min 0    $scan_core_inputs
-set_input_delay {*}$port_edge -max 3000 $scan_port_inputs
-set_input_delay {*}$port_edge -min 0    $scan_port_inputs
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set scan_port_outputs [get_ports {scan_out[15]}]
 
-# The scan flops check their scan input whatever the enable, but with
-# scan_en low the chain heads select nothing; the shift mode times them at
-# their 3 ns budget, so the functional paths from them are cut here
+set_input_delay  {*}$core_edge -max 3000 $scan_core_inputs
+set_input_delay  {*}$core_edge -min 0    $scan_core_inputs
+set_output_delay {*}$core_edge -max 3000 $scan_core_outputs
+set_output_delay {*}$core_edge -min 0    $scan_core_outputs
+set_input_delay  {*}$port_edge -max 3000 $scan_port_inputs
+set_input_delay  {*}$port_edge -min 0    $scan_port_inputs
+set_output_delay {*}$port_edge -max 3000 $scan_port_outputs
+set_output_delay {*}$port_edge -min 0    $scan_port_outputs
+
+# Chain heads select nothing while scan_en is low, and shift mode times them
 set_false_path -from [concat $scan_core_inputs $scan_port_inputs]
 
-# The tester observes the chain ends only while shifting, and the shift mode
-# times them at its 3 ns budget, so the functional paths into them are cut here
-set_false_path -to $scan_outputs
+# Chain ends are observed only while shifting, and shift mode times them
+set_false_path -to [concat $scan_core_outputs $scan_port_outputs]
 
 # ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
 
 # rst_n and reg_rst_n are asynchronous and feed only the first stage of their
-# two-flop reset synchronizers, so the pin-to-flop wire is bounded to one core
-# period and its hold check dropped
+# two-flop reset synchronizers
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 
+# Reset pin to synchronizer wire bounded to one core period
 set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
+
+# Reset pins have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------
@@ -129,10 +134,16 @@ set_false_path -hold -from $reset_inputs
 
 # Only the register access crosses. Request and acknowledge pass two-flop
 # synchronizers, and address, write data, direction and read data are held
-# stable in their source domain for the whole handshake, so every crossing path
-# is bounded to one core period and has no hold relation
+# stable in their source domain for the whole handshake.
+
+# Port to core crossings bounded to one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Port to core crossings have no hold relation
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
+# Core to port crossings bounded to one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Core to port crossings have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -104,11 +104,13 @@ set_output_delay {*}$port_edge -min 0    $port_outputs
 # ----------------------------------------------------------------------
 
 # rst_n and reg_rst_n are asynchronous and feed only the first stage of their
-# two-flop reset synchronizers, so the pin-to-flop wire is bounded to one core
-# period and its hold check dropped
+# two-flop reset synchronizers
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 
+# Reset pin to synchronizer wire bounded to one core period
 set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
+
+# Reset pins have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------
@@ -117,9 +119,16 @@ set_false_path -hold -from $reset_inputs
 
 # The two shift clocks come from separate tester channels. The functional
 # crossings of the register access keep their bound of one core period, and no
-# chain crosses between the domains
+# chain crosses between the domains.
+
+# Port to core crossings bounded to one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Port to core crossings have no hold relation
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
+# Core to port crossings bounded to one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Core to port crossings have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -65,6 +65,7 @@ proc write_chain_table {chains file} {
 proc report_placed_timing {prefix paths} {
   report_checks -path_delay max -group_path_count $paths -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > ${prefix}_setup_paths.txt
+  report_checks -path_delay max -group_path_count [expr {10 * $paths}] -format end -digits 1 > ${prefix}_setup_endpoints.txt
   report_checks -path_delay min -group_path_count $paths -digits 1 > ${prefix}_hold_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
 
