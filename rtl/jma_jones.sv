@@ -31,23 +31,15 @@ module jma_jones
   output logic               busy
 );
 
-  localparam int LATENCY = 1 + JONES_DGD_LATENCY;
+  localparam int LATENCY = JONES_DGD_LATENCY;
   localparam int ALIGN   = JONES_DGD_LATENCY - JONES_DET_LATENCY - JONES_PDL_LATENCY;
 
   // ----------------------------------------------------------------------
   // Input registers
   // ----------------------------------------------------------------------
 
-  logic               valid_q;
-  logic               first_q;
-  logic signed [13:0] a_re_q;
-  logic signed [13:0] a_im_q;
-  logic signed [13:0] b_re_q;
-  logic signed [13:0] b_im_q;
-  logic signed [13:0] c_re_q;
-  logic signed [13:0] c_im_q;
-  logic signed [13:0] d_re_q;
-  logic signed [13:0] d_im_q;
+  logic valid_q;
+  logic first_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,40 +48,6 @@ module jma_jones
     end else begin
       valid_q <= in_valid;
       first_q <= in_valid & in_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    a_re_q <= a_re;
-    a_im_q <= a_im;
-    b_re_q <= b_re;
-    b_im_q <= b_im;
-    c_re_q <= c_re;
-    c_im_q <= c_im;
-    d_re_q <= d_re;
-    d_im_q <= d_im;
-  end
-
-  // Previous bin of the pass, held across gaps
-  logic signed [13:0] prev_a_re_q;
-  logic signed [13:0] prev_a_im_q;
-  logic signed [13:0] prev_b_re_q;
-  logic signed [13:0] prev_b_im_q;
-  logic signed [13:0] prev_c_re_q;
-  logic signed [13:0] prev_c_im_q;
-  logic signed [13:0] prev_d_re_q;
-  logic signed [13:0] prev_d_im_q;
-
-  always_ff @(posedge clk) begin
-    if (valid_q) begin
-      prev_a_re_q <= a_re_q;
-      prev_a_im_q <= a_im_q;
-      prev_b_re_q <= b_re_q;
-      prev_b_im_q <= b_im_q;
-      prev_c_re_q <= c_re_q;
-      prev_c_im_q <= c_im_q;
-      prev_d_re_q <= d_re_q;
-      prev_d_im_q <= d_im_q;
     end
   end
 
@@ -103,14 +61,14 @@ module jma_jones
 
   jma_jones_det u_det (
     .clk    (clk),
-    .a_re   (a_re_q),
-    .a_im   (a_im_q),
-    .b_re   (b_re_q),
-    .b_im   (b_im_q),
-    .c_re   (c_re_q),
-    .c_im   (c_im_q),
-    .d_re   (d_re_q),
-    .d_im   (d_im_q),
+    .a_re   (a_re),
+    .a_im   (a_im),
+    .b_re   (b_re),
+    .b_im   (b_im),
+    .c_re   (c_re),
+    .c_im   (c_im),
+    .d_re   (d_re),
+    .d_im   (d_im),
     .det_re (det_re),
     .det_im (det_im),
     .frob   (frob)
@@ -148,27 +106,19 @@ module jma_jones
   // DGD of the pair (f-1, f)
   // ----------------------------------------------------------------------
 
-  logic [15:0] dgd;
-
   jma_jones_dgd u_dgd (
     .clk       (clk),
-    .a_re      (a_re_q),
-    .a_im      (a_im_q),
-    .b_re      (b_re_q),
-    .b_im      (b_im_q),
-    .c_re      (c_re_q),
-    .c_im      (c_im_q),
-    .d_re      (d_re_q),
-    .d_im      (d_im_q),
-    .prev_a_re (prev_a_re_q),
-    .prev_a_im (prev_a_im_q),
-    .prev_b_re (prev_b_re_q),
-    .prev_b_im (prev_b_im_q),
-    .prev_c_re (prev_c_re_q),
-    .prev_c_im (prev_c_im_q),
-    .prev_d_re (prev_d_re_q),
-    .prev_d_im (prev_d_im_q),
-    .dgd       (dgd)
+    .valid     (in_valid),
+    .a_re      (a_re),
+    .a_im      (a_im),
+    .b_re      (b_re),
+    .b_im      (b_im),
+    .c_re      (c_re),
+    .c_im      (c_im),
+    .d_re      (d_re),
+    .d_im      (d_im),
+    .pair      (pair),
+    .dgd       (out_dgd)
   );
 
   // ----------------------------------------------------------------------
@@ -199,7 +149,7 @@ module jma_jones
   logic [5:0] next_bin;
   logic [5:0] bin_q;
   logic       last_q;
-  logic       pair_q;
+  logic       pair;
 
   assign next_bin = first_pipe_q[LATENCY-3] ? 6'd32 : bin_q + 6'd1;
 
@@ -207,13 +157,11 @@ module jma_jones
     if (rst) begin
       bin_q <= 6'd0;
       last_q <= 1'b0;
-      pair_q <= 1'b0;
     end else begin
       if (valid_pipe_q[LATENCY-3]) begin
         bin_q <= next_bin;
       end
       last_q <= valid_pipe_q[LATENCY-3] & (next_bin == 6'd31);
-      pair_q <= valid_pipe_q[LATENCY-3] & (next_bin[5:1] != 5'b10000);
     end
   end
 
@@ -223,24 +171,35 @@ module jma_jones
   assign out_last = last_q;
 
   // Bins -32 and -31 have no pair in the pass
-  assign out_dgd = pair_q ? dgd : 16'd0;
+  assign pair = next_bin[5:1] != 5'b10000;
 
   // ----------------------------------------------------------------------
   // Busy
   // ----------------------------------------------------------------------
 
   // The incoming bin is included so that the gated clock is running on
-  // the edge that takes it.
-  logic in_flight;
+  // the edge that takes it. busy_q holds the OR of the pipeline as it
+  // will be in the next cycle, which keeps the wide OR off the gate
+  // enable path.
+  logic pipe_next;
+  logic busy_q;
 
   always_comb begin
-    in_flight = valid_q;
-    for (int stage = 0; stage < LATENCY - 1; stage++) begin
-      in_flight = in_flight | valid_pipe_q[stage];
+    pipe_next = valid_q;
+    for (int stage = 0; stage < LATENCY - 2; stage++) begin
+      pipe_next = pipe_next | valid_pipe_q[stage];
     end
   end
 
-  assign busy = in_valid | in_flight;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= pipe_next;
+    end
+  end
+
+  assign busy = in_valid | valid_q | busy_q;
 
   // ----------------------------------------------------------------------
   // Assertions

@@ -18,76 +18,152 @@ module jma_jones_det (
 );
 
   // ----------------------------------------------------------------------
-  // Products, terms packed from bit 0 up
+  // Operand registers
   // ----------------------------------------------------------------------
 
-  logic signed [29:0] det_re_product;
-  logic signed [29:0] det_im_product;
-  logic signed [29:0] upper_norm;
-  logic signed [29:0] lower_norm;
+  // The products and the norms take separate copies of the bin, because
+  // a multiplicand bit drives two inputs of every Booth row and one copy
+  // for both would carry some 45 loads.
+  logic signed [13:0] a_re_q;
+  logic signed [13:0] a_im_q;
+  logic signed [13:0] b_re_q;
+  logic signed [13:0] b_im_q;
+  logic signed [13:0] c_re_q;
+  logic signed [13:0] c_im_q;
+  logic signed [13:0] d_re_q;
+  logic signed [13:0] d_im_q;
+  logic signed [13:0] a_re_norm_q;
+  logic signed [13:0] a_im_norm_q;
+  logic signed [13:0] b_re_norm_q;
+  logic signed [13:0] b_im_norm_q;
+  logic signed [13:0] c_re_norm_q;
+  logic signed [13:0] c_im_norm_q;
+  logic signed [13:0] d_re_norm_q;
+  logic signed [13:0] d_im_norm_q;
 
-  // ad - bc, real part
-  jma_booth_mult #(
-    .TERMS  (4),
+  always_ff @(posedge clk) begin
+    a_re_q <= a_re;
+    a_im_q <= a_im;
+    b_re_q <= b_re;
+    b_im_q <= b_im;
+    c_re_q <= c_re;
+    c_im_q <= c_im;
+    d_re_q <= d_re;
+    d_im_q <= d_im;
+    a_re_norm_q <= a_re;
+    a_im_norm_q <= a_im;
+    b_re_norm_q <= b_re;
+    b_im_norm_q <= b_im;
+    c_re_norm_q <= c_re;
+    c_im_norm_q <= c_im;
+    d_re_norm_q <= d_re;
+    d_im_norm_q <= d_im;
+  end
+
+  // ----------------------------------------------------------------------
+  // Products
+  // ----------------------------------------------------------------------
+
+  // Sums of four products miss the clock in one Booth tree, so every
+  // product sum here has two terms and the next cycle adds them.
+  logic signed [28:0] ad_re;
+  logic signed [28:0] ad_im;
+  logic signed [28:0] bc_re;
+  logic signed [28:0] bc_im;
+  logic signed [28:0] a_norm;
+  logic signed [28:0] b_norm;
+  logic signed [28:0] c_norm;
+  logic signed [28:0] d_norm;
+
+  jma_cmult #(
     .A_BITS (14),
     .B_BITS (14),
-    .NEGATE (4'b0110),
-    .P_BITS (30)
-  ) u_det_re (
+    .P_BITS (29)
+  ) u_ad (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({b_im, b_re, a_im, a_re}),
-    .b      ({c_im, c_re, d_im, d_re}),
-    .p      (det_re_product)
+    .a_re   (a_re_q),
+    .a_im   (a_im_q),
+    .b_re   (d_re_q),
+    .b_im   (d_im_q),
+    .p_re   (ad_re),
+    .p_im   (ad_im)
   );
 
-  // ad - bc, imaginary part
-  jma_booth_mult #(
-    .TERMS  (4),
+  jma_cmult #(
     .A_BITS (14),
     .B_BITS (14),
-    .NEGATE (4'b1100),
-    .P_BITS (30)
-  ) u_det_im (
+    .P_BITS (29)
+  ) u_bc (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({b_im, b_re, a_im, a_re}),
-    .b      ({c_re, c_im, d_re, d_im}),
-    .p      (det_im_product)
+    .a_re   (b_re_q),
+    .a_im   (b_im_q),
+    .b_re   (c_re_q),
+    .b_im   (c_im_q),
+    .p_re   (bc_re),
+    .p_im   (bc_im)
   );
 
-  // |a|^2 + |b|^2
+  // |x|^2 of each element
   jma_booth_mult #(
-    .TERMS  (4),
+    .TERMS  (2),
     .A_BITS (14),
     .B_BITS (14),
-    .NEGATE (4'b0000),
-    .P_BITS (30)
-  ) u_upper_norm (
+    .NEGATE (2'b00),
+    .P_BITS (29)
+  ) u_a_norm (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({b_im, b_re, a_im, a_re}),
-    .b      ({b_im, b_re, a_im, a_re}),
-    .p      (upper_norm)
+    .a      ({a_im_norm_q, a_re_norm_q}),
+    .b      ({a_im_norm_q, a_re_norm_q}),
+    .p      (a_norm)
   );
 
-  // |c|^2 + |d|^2
   jma_booth_mult #(
-    .TERMS  (4),
+    .TERMS  (2),
     .A_BITS (14),
     .B_BITS (14),
-    .NEGATE (4'b0000),
-    .P_BITS (30)
-  ) u_lower_norm (
+    .NEGATE (2'b00),
+    .P_BITS (29)
+  ) u_b_norm (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({d_im, d_re, c_im, c_re}),
-    .b      ({d_im, d_re, c_im, c_re}),
-    .p      (lower_norm)
+    .a      ({b_im_norm_q, b_re_norm_q}),
+    .b      ({b_im_norm_q, b_re_norm_q}),
+    .p      (b_norm)
+  );
+
+  jma_booth_mult #(
+    .TERMS  (2),
+    .A_BITS (14),
+    .B_BITS (14),
+    .NEGATE (2'b00),
+    .P_BITS (29)
+  ) u_c_norm (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({c_im_norm_q, c_re_norm_q}),
+    .b      ({c_im_norm_q, c_re_norm_q}),
+    .p      (c_norm)
+  );
+
+  jma_booth_mult #(
+    .TERMS  (2),
+    .A_BITS (14),
+    .B_BITS (14),
+    .NEGATE (2'b00),
+    .P_BITS (29)
+  ) u_d_norm (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({d_im_norm_q, d_re_norm_q}),
+    .b      ({d_im_norm_q, d_re_norm_q}),
+    .p      (d_norm)
   );
 
   // ----------------------------------------------------------------------
-  // Norm sum
+  // ad - bc and the norm sum
   // ----------------------------------------------------------------------
 
   logic signed [29:0] det_re_q;
@@ -95,9 +171,9 @@ module jma_jones_det (
   logic [29:0]        frob_q;
 
   always_ff @(posedge clk) begin
-    det_re_q <= det_re_product;
-    det_im_q <= det_im_product;
-    frob_q <= upper_norm + lower_norm;
+    det_re_q <= 30'(ad_re) - 30'(bc_re);
+    det_im_q <= 30'(ad_im) - 30'(bc_im);
+    frob_q <= 30'($unsigned(a_norm)) + 30'($unsigned(b_norm)) + 30'($unsigned(c_norm)) + 30'($unsigned(d_norm));
   end
 
   assign det_re = det_re_q;

@@ -4,6 +4,7 @@
 
 module jma_jones_dgd (
   input  logic               clk,
+  input  logic               valid,
   input  logic signed [13:0] a_re,
   input  logic signed [13:0] a_im,
   input  logic signed [13:0] b_re,
@@ -12,14 +13,7 @@ module jma_jones_dgd (
   input  logic signed [13:0] c_im,
   input  logic signed [13:0] d_re,
   input  logic signed [13:0] d_im,
-  input  logic signed [13:0] prev_a_re,
-  input  logic signed [13:0] prev_a_im,
-  input  logic signed [13:0] prev_b_re,
-  input  logic signed [13:0] prev_b_im,
-  input  logic signed [13:0] prev_c_re,
-  input  logic signed [13:0] prev_c_im,
-  input  logic signed [13:0] prev_d_re,
-  input  logic signed [13:0] prev_d_im,
+  input  logic               pair,
   output logic [15:0]        dgd
 );
 
@@ -28,12 +22,14 @@ module jma_jones_dgd (
   localparam int ROTATE_LATENCY = jma_pkg::CORDIC_ROTATE_LATENCY;
 
   // Cycle in which each step's result is registered
-  localparam int AT_DISC     = 10;
+  localparam int AT_SPLIT    = 5;
+  localparam int AT_TOP      = 7;
+  localparam int AT_DISC     = 11;
   localparam int AT_VECTOR   = AT_DISC + VECTOR_LATENCY;
   localparam int AT_ROOT     = AT_VECTOR + ROOT_LATENCY;
-  localparam int AT_GAIN     = AT_ROOT + 3;
+  localparam int AT_GAIN     = AT_ROOT + 2;
   localparam int AT_S        = AT_GAIN + ROTATE_LATENCY;
-  localparam int AT_SCALED   = AT_S + 4;
+  localparam int AT_SCALED   = AT_S + 3;
   localparam int AT_XY       = AT_SCALED + 5;
   localparam int AT_PHASE    = AT_XY + VECTOR_LATENCY;
   localparam int LATENCY     = AT_PHASE + 1;
@@ -41,161 +37,255 @@ module jma_jones_dgd (
   localparam logic [15:0] SQRT_GAIN_CONSTANT = 16'd31012;
 
   // ----------------------------------------------------------------------
-  // Adjugate product terms, J(f) adj J(f-1), in cycle 2
+  // Bin f and bin f-1
   // ----------------------------------------------------------------------
 
-  // Each complex difference p q - r s is two product sums: the real part
-  // takes terms {pr qr, pi qi, rr sr, ri si} with pi qi and rr sr
-  // negated, the imaginary part {pr qi, pi qr, rr si, ri sr} with the
-  // last two negated.
-  logic signed [29:0] cross_re;
-  logic signed [29:0] cross_im;
-  logic signed [29:0] swap_re;
-  logic signed [29:0] swap_im;
+  // Bin f-1 is held across gaps. It has one copy for the products of the
+  // diagonal of M and one for the off-diagonal products, so that no
+  // register drives more than one multiplicand.
+  logic               valid_q;
+  logic signed [13:0] a_re_q;
+  logic signed [13:0] a_im_q;
+  logic signed [13:0] b_re_q;
+  logic signed [13:0] b_im_q;
+  logic signed [13:0] c_re_q;
+  logic signed [13:0] c_im_q;
+  logic signed [13:0] d_re_q;
+  logic signed [13:0] d_im_q;
+  logic signed [13:0] prev_a_re_q;
+  logic signed [13:0] prev_a_im_q;
+  logic signed [13:0] prev_b_re_q;
+  logic signed [13:0] prev_b_im_q;
+  logic signed [13:0] prev_c_re_q;
+  logic signed [13:0] prev_c_im_q;
+  logic signed [13:0] prev_d_re_q;
+  logic signed [13:0] prev_d_im_q;
+  logic signed [13:0] offdiag_prev_a_re_q;
+  logic signed [13:0] offdiag_prev_a_im_q;
+  logic signed [13:0] offdiag_prev_b_re_q;
+  logic signed [13:0] offdiag_prev_b_im_q;
+  logic signed [13:0] offdiag_prev_c_re_q;
+  logic signed [13:0] offdiag_prev_c_im_q;
+  logic signed [13:0] offdiag_prev_d_re_q;
+  logic signed [13:0] offdiag_prev_d_im_q;
+
+  always_ff @(posedge clk) begin
+    valid_q <= valid;
+    a_re_q <= a_re;
+    a_im_q <= a_im;
+    b_re_q <= b_re;
+    b_im_q <= b_im;
+    c_re_q <= c_re;
+    c_im_q <= c_im;
+    d_re_q <= d_re;
+    d_im_q <= d_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q) begin
+      prev_a_re_q <= a_re_q;
+      prev_a_im_q <= a_im_q;
+      prev_b_re_q <= b_re_q;
+      prev_b_im_q <= b_im_q;
+      prev_c_re_q <= c_re_q;
+      prev_c_im_q <= c_im_q;
+      prev_d_re_q <= d_re_q;
+      prev_d_im_q <= d_im_q;
+      offdiag_prev_a_re_q <= a_re_q;
+      offdiag_prev_a_im_q <= a_im_q;
+      offdiag_prev_b_re_q <= b_re_q;
+      offdiag_prev_b_im_q <= b_im_q;
+      offdiag_prev_c_re_q <= c_re_q;
+      offdiag_prev_c_im_q <= c_im_q;
+      offdiag_prev_d_re_q <= d_re_q;
+      offdiag_prev_d_im_q <= d_im_q;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Products of J(f) adj J(f-1), in cycle 3
+  // ----------------------------------------------------------------------
+
+  // Primes mark bin f-1, which is the multiplicand: its bits fan out to
+  // every Booth row, and bin f already drives the determinant. Each
+  // product is a sum of two terms, since sums of four miss the clock.
+  logic signed [28:0] da_re;
+  logic signed [28:0] da_im;
+  logic signed [28:0] cb_re;
+  logic signed [28:0] cb_im;
+  logic signed [28:0] bc_re;
+  logic signed [28:0] bc_im;
+  logic signed [28:0] ad_re;
+  logic signed [28:0] ad_im;
+  logic signed [28:0] ba_re;
+  logic signed [28:0] ba_im;
+  logic signed [28:0] ab_re;
+  logic signed [28:0] ab_im;
+  logic signed [28:0] dc_re;
+  logic signed [28:0] dc_im;
+  logic signed [28:0] cd_re;
+  logic signed [28:0] cd_im;
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_da (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (prev_a_re_q),
+    .a_im   (prev_a_im_q),
+    .b_re   (d_re_q),
+    .b_im   (d_im_q),
+    .p_re   (da_re),
+    .p_im   (da_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_cb (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (prev_b_re_q),
+    .a_im   (prev_b_im_q),
+    .b_re   (c_re_q),
+    .b_im   (c_im_q),
+    .p_re   (cb_re),
+    .p_im   (cb_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_bc (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (prev_c_re_q),
+    .a_im   (prev_c_im_q),
+    .b_re   (b_re_q),
+    .b_im   (b_im_q),
+    .p_re   (bc_re),
+    .p_im   (bc_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_ad (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (prev_d_re_q),
+    .a_im   (prev_d_im_q),
+    .b_re   (a_re_q),
+    .b_im   (a_im_q),
+    .p_re   (ad_re),
+    .p_im   (ad_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_ba (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (offdiag_prev_a_re_q),
+    .a_im   (offdiag_prev_a_im_q),
+    .b_re   (b_re_q),
+    .b_im   (b_im_q),
+    .p_re   (ba_re),
+    .p_im   (ba_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_ab (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (offdiag_prev_b_re_q),
+    .a_im   (offdiag_prev_b_im_q),
+    .b_re   (a_re_q),
+    .b_im   (a_im_q),
+    .p_re   (ab_re),
+    .p_im   (ab_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_dc (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (offdiag_prev_c_re_q),
+    .a_im   (offdiag_prev_c_im_q),
+    .b_re   (d_re_q),
+    .b_im   (d_im_q),
+    .p_re   (dc_re),
+    .p_im   (dc_im)
+  );
+
+  jma_cmult #(
+    .A_BITS (14),
+    .B_BITS (14),
+    .P_BITS (29)
+  ) u_cd (
+    .clk    (clk),
+    .enable (1'b1),
+    .a_re   (offdiag_prev_d_re_q),
+    .a_im   (offdiag_prev_d_im_q),
+    .b_re   (c_re_q),
+    .b_im   (c_im_q),
+    .p_re   (cd_re),
+    .p_im   (cd_im)
+  );
+
+  // ----------------------------------------------------------------------
+  // Trace t, difference h, m12 and m21, cycle 4
+  // ----------------------------------------------------------------------
+
+  // t = (a d' - b c') + (d a' - c b') and h = (a d' - b c') - (d a' - c b'),
+  // m12 = b a' - a b' and m21 = c d' - d c'. Each difference is also formed
+  // the other way round, so that the magnitudes are ready in this cycle.
+  logic signed [30:0] h_re;
+  logic signed [30:0] h_im;
+  logic signed [30:0] h_re_negated;
+  logic signed [30:0] h_im_negated;
   logic signed [29:0] upper_re;
   logic signed [29:0] upper_im;
+  logic signed [29:0] upper_re_negated;
+  logic signed [29:0] upper_im_negated;
   logic signed [29:0] lower_re;
   logic signed [29:0] lower_im;
-
-  // a d' - b c', primes on bin f-1
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b0110),
-    .P_BITS (30)
-  ) u_cross_re (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({b_im, b_re, a_im, a_re}),
-    .b      ({prev_c_im, prev_c_re, prev_d_im, prev_d_re}),
-    .p      (cross_re)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b1100),
-    .P_BITS (30)
-  ) u_cross_im (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({b_im, b_re, a_im, a_re}),
-    .b      ({prev_c_re, prev_c_im, prev_d_re, prev_d_im}),
-    .p      (cross_im)
-  );
-
-  // d a' - c b'
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b0110),
-    .P_BITS (30)
-  ) u_swap_re (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({c_im, c_re, d_im, d_re}),
-    .b      ({prev_b_im, prev_b_re, prev_a_im, prev_a_re}),
-    .p      (swap_re)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b1100),
-    .P_BITS (30)
-  ) u_swap_im (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({c_im, c_re, d_im, d_re}),
-    .b      ({prev_b_re, prev_b_im, prev_a_re, prev_a_im}),
-    .p      (swap_im)
-  );
-
-  // m12 = b a' - a b'
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b0110),
-    .P_BITS (30)
-  ) u_upper_re (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({a_im, a_re, b_im, b_re}),
-    .b      ({prev_b_im, prev_b_re, prev_a_im, prev_a_re}),
-    .p      (upper_re)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b1100),
-    .P_BITS (30)
-  ) u_upper_im (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({a_im, a_re, b_im, b_re}),
-    .b      ({prev_b_re, prev_b_im, prev_a_re, prev_a_im}),
-    .p      (upper_im)
-  );
-
-  // m21 = c d' - d c'
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b0110),
-    .P_BITS (30)
-  ) u_lower_re (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({d_im, d_re, c_im, c_re}),
-    .b      ({prev_c_im, prev_c_re, prev_d_im, prev_d_re}),
-    .p      (lower_re)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (4'b1100),
-    .P_BITS (30)
-  ) u_lower_im (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({d_im, d_re, c_im, c_re}),
-    .b      ({prev_c_re, prev_c_im, prev_d_re, prev_d_im}),
-    .p      (lower_im)
-  );
-
-  // ----------------------------------------------------------------------
-  // Trace t and half difference h, cycle 3
-  // ----------------------------------------------------------------------
-
-  // |h| comes from both subtraction orders side by side, so that the
-  // magnitudes of h, m12 and m21 are ready in the same cycle as h.
-  logic signed [30:0] h_re_forward;
-  logic signed [30:0] h_re_backward;
-  logic signed [30:0] h_im_forward;
-  logic signed [30:0] h_im_backward;
+  logic signed [29:0] lower_re_negated;
+  logic signed [29:0] lower_im_negated;
   logic [30:0]        split_or;
 
-  assign h_re_forward = 31'(cross_re) - 31'(swap_re);
-  assign h_re_backward = 31'(swap_re) - 31'(cross_re);
-  assign h_im_forward = 31'(cross_im) - 31'(swap_im);
-  assign h_im_backward = 31'(swap_im) - 31'(cross_im);
+  assign h_re = 31'(ad_re) - 31'(bc_re) - 31'(da_re) + 31'(cb_re);
+  assign h_im = 31'(ad_im) - 31'(bc_im) - 31'(da_im) + 31'(cb_im);
+  assign h_re_negated = 31'(da_re) - 31'(cb_re) - 31'(ad_re) + 31'(bc_re);
+  assign h_im_negated = 31'(da_im) - 31'(cb_im) - 31'(ad_im) + 31'(bc_im);
+  assign upper_re = 30'(ba_re) - 30'(ab_re);
+  assign upper_im = 30'(ba_im) - 30'(ab_im);
+  assign upper_re_negated = 30'(ab_re) - 30'(ba_re);
+  assign upper_im_negated = 30'(ab_im) - 30'(ba_im);
+  assign lower_re = 30'(cd_re) - 30'(dc_re);
+  assign lower_im = 30'(cd_im) - 30'(dc_im);
+  assign lower_re_negated = 30'(dc_re) - 30'(cd_re);
+  assign lower_im_negated = 30'(dc_im) - 30'(cd_im);
 
-  assign split_or = (h_re_forward[30] ? h_re_backward : h_re_forward)
-                  | (h_im_forward[30] ? h_im_backward : h_im_forward)
-                  | 31'($unsigned(upper_re[29] ? -upper_re : upper_re))
-                  | 31'($unsigned(upper_im[29] ? -upper_im : upper_im))
-                  | 31'($unsigned(lower_re[29] ? -lower_re : lower_re))
-                  | 31'($unsigned(lower_im[29] ? -lower_im : lower_im));
+  assign split_or = $unsigned(h_re[30] ? h_re_negated : h_re)
+                  | $unsigned(h_im[30] ? h_im_negated : h_im)
+                  | 31'($unsigned(upper_re[29] ? upper_re_negated : upper_re))
+                  | 31'($unsigned(upper_im[29] ? upper_im_negated : upper_im))
+                  | 31'($unsigned(lower_re[29] ? lower_re_negated : lower_re))
+                  | 31'($unsigned(lower_im[29] ? lower_im_negated : lower_im));
 
   logic signed [30:0] t_re_q;
   logic signed [30:0] t_im_q;
@@ -208,10 +298,10 @@ module jma_jones_dgd (
   logic [30:0]        split_or_q;
 
   always_ff @(posedge clk) begin
-    t_re_q <= 31'(cross_re) + 31'(swap_re);
-    t_im_q <= 31'(cross_im) + 31'(swap_im);
-    h_re_q <= h_re_forward;
-    h_im_q <= h_im_forward;
+    t_re_q <= 31'(ad_re) - 31'(bc_re) + 31'(da_re) - 31'(cb_re);
+    t_im_q <= 31'(ad_im) - 31'(bc_im) + 31'(da_im) - 31'(cb_im);
+    h_re_q <= h_re;
+    h_im_q <= h_im;
     upper_re_q <= upper_re;
     upper_im_q <= upper_im;
     lower_re_q <= lower_re;
@@ -220,7 +310,7 @@ module jma_jones_dgd (
   end
 
   // ----------------------------------------------------------------------
-  // Split terms to 16 bits by g, cycles 4 and 5
+  // Split terms to 16 bits by g, cycles 5 and 6
   // ----------------------------------------------------------------------
 
   logic [4:0]         split_length;
@@ -286,7 +376,7 @@ module jma_jones_dgd (
   end
 
   // ----------------------------------------------------------------------
-  // Trace kept to its 17 leading bits, cycle 6
+  // Trace kept to its 17 leading bits, cycle 7
   // ----------------------------------------------------------------------
 
   // t >> (top_t - 16) loses nothing that the common scale keeps, because
@@ -305,59 +395,96 @@ module jma_jones_dgd (
   end
 
   // ----------------------------------------------------------------------
-  // Discriminant times four, h^2 + 4 m12 m21, in cycle 7
+  // Discriminant times four, h^2 + 4 m12 m21, cycles 8 and 9
+  // ----------------------------------------------------------------------
+
+  // h^2 and m12 m21 are separate product sums, since one sum of four
+  // 16 x 18 products misses the clock. They are added in cycle 9 beside
+  // the negated sum, which gives the magnitude without a further cycle.
+  logic signed [31:0] square_re;
+  logic signed [32:0] square_im;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+
+  // hr^2 - hi^2
+  jma_booth_mult #(
+    .TERMS  (2),
+    .A_BITS (16),
+    .B_BITS (16),
+    .NEGATE (2'b10),
+    .P_BITS (32)
+  ) u_square_re (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({h_im_split_q, h_re_split_q}),
+    .b      ({h_im_split_q, h_re_split_q}),
+    .p      (square_re)
+  );
+
+  // 2 hr hi
+  jma_booth_mult #(
+    .TERMS  (1),
+    .A_BITS (16),
+    .B_BITS (17),
+    .NEGATE (1'b0),
+    .P_BITS (33)
+  ) u_square_im (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      (h_re_split_q),
+    .b      ({h_im_split_q, 1'b0}),
+    .p      (square_im)
+  );
+
+  // m12 m21, real part
+  jma_booth_mult #(
+    .TERMS  (2),
+    .A_BITS (16),
+    .B_BITS (16),
+    .NEGATE (2'b10),
+    .P_BITS (33)
+  ) u_product_re (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({upper_im_split_q, upper_re_split_q}),
+    .b      ({lower_im_split_q, lower_re_split_q}),
+    .p      (product_re)
+  );
+
+  // m12 m21, imaginary part
+  jma_booth_mult #(
+    .TERMS  (2),
+    .A_BITS (16),
+    .B_BITS (16),
+    .NEGATE (2'b00),
+    .P_BITS (33)
+  ) u_product_im (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({upper_im_split_q, upper_re_split_q}),
+    .b      ({lower_re_split_q, lower_im_split_q}),
+    .p      (product_im)
+  );
+
+  // ----------------------------------------------------------------------
+  // Discriminant to 18 bits by an even shift 2m, cycles 9 to 11
   // ----------------------------------------------------------------------
 
   logic signed [34:0] disc_re;
   logic signed [34:0] disc_im;
-  logic signed [17:0] h_re_wide;
-  logic signed [17:0] h_im_wide;
-  logic signed [17:0] lower_re_times4;
-  logic signed [17:0] lower_im_times4;
-
-  assign h_re_wide = 18'(h_re_split_q);
-  assign h_im_wide = 18'(h_im_split_q);
-  assign lower_re_times4 = {lower_re_split_q, 2'b00};
-  assign lower_im_times4 = {lower_im_split_q, 2'b00};
-
-  jma_booth_mult #(
-    .TERMS  (4),
-    .A_BITS (16),
-    .B_BITS (18),
-    .NEGATE (4'b1010),
-    .P_BITS (35)
-  ) u_disc_re (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({upper_im_split_q, upper_re_split_q, h_im_split_q, h_re_split_q}),
-    .b      ({lower_im_times4, lower_re_times4, h_im_wide, h_re_wide}),
-    .p      (disc_re)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (3),
-    .A_BITS (16),
-    .B_BITS (18),
-    .NEGATE (3'b000),
-    .P_BITS (35)
-  ) u_disc_im (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({upper_im_split_q, upper_re_split_q, h_re_split_q}),
-    .b      ({lower_re_times4, lower_im_times4, {h_im_split_q[15], h_im_split_q, 1'b0}}),
-    .p      (disc_im)
-  );
-
-  // ----------------------------------------------------------------------
-  // Discriminant to 18 bits by an even shift 2m, cycles 8 to 10
-  // ----------------------------------------------------------------------
-
+  logic signed [34:0] disc_re_negated;
+  logic signed [34:0] disc_im_negated;
   logic [34:0]        disc_or_q;
   logic signed [34:0] disc_re_q;
   logic signed [34:0] disc_im_q;
 
+  assign disc_re = 35'(square_re) + (35'(product_re) <<< 2);
+  assign disc_im = 35'(square_im) + (35'(product_im) <<< 2);
+  assign disc_re_negated = -35'(square_re) - (35'(product_re) <<< 2);
+  assign disc_im_negated = -35'(square_im) - (35'(product_im) <<< 2);
+
   always_ff @(posedge clk) begin
-    disc_or_q <= 35'(disc_re[34] ? -disc_re : disc_re) | 35'(disc_im[34] ? -disc_im : disc_im);
+    disc_or_q <= (disc_re[34] ? disc_re_negated : disc_re) | (disc_im[34] ? disc_im_negated : disc_im);
     disc_re_q <= disc_re;
     disc_im_q <= disc_im;
   end
@@ -392,18 +519,18 @@ module jma_jones_dgd (
   end
 
   // ----------------------------------------------------------------------
-  // Exponent of s, m + g, in cycle 10
+  // Exponent of s, m + g, in cycle 11
   // ----------------------------------------------------------------------
 
-  logic [4:0] split_shift_d [AT_DISC-5];
+  logic [4:0] split_shift_d [AT_DISC-AT_SPLIT-1];
   logic [4:0] root_exponent_q;
 
   always_ff @(posedge clk) begin
     split_shift_d[0] <= split_shift_q;
-    for (int stage = 1; stage < AT_DISC - 5; stage++) begin
+    for (int stage = 1; stage < AT_DISC - AT_SPLIT - 1; stage++) begin
       split_shift_d[stage] <= split_shift_d[stage-1];
     end
-    root_exponent_q <= split_shift_d[AT_DISC-6] + 5'(half_shift_q);
+    root_exponent_q <= split_shift_d[AT_DISC-AT_SPLIT-2] + 5'(half_shift_q);
   end
 
   // ----------------------------------------------------------------------
@@ -444,27 +571,24 @@ module jma_jones_dgd (
     end
   end
 
-  // Gain of one vectoring and one rotation removed from the root
+  // Gain of one vectoring and one rotation removed from the root. The
+  // rounding half up rides as a second product, 2^15 x 1, so that no
+  // adder follows the multiplier.
   logic signed [31:0] root_gain;
-  logic [14:0]        root_scaled_q;
 
   jma_booth_mult #(
-    .TERMS  (1),
+    .TERMS  (2),
     .A_BITS (17),
     .B_BITS (16),
-    .NEGATE (1'b0),
+    .NEGATE (2'b00),
     .P_BITS (32)
   ) u_root_gain (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({1'b0, root}),
-    .b      (SQRT_GAIN_CONSTANT),
+    .a      ({17'd32768, 1'b0, root}),
+    .b      ({16'd1, SQRT_GAIN_CONSTANT}),
     .p      (root_gain)
   );
-
-  always_ff @(posedge clk) begin
-    root_scaled_q <= 15'((root_gain + 32'sd32768) >>> 16);
-  end
 
   logic signed [19:0] s_re;
   logic signed [19:0] s_im;
@@ -473,7 +597,7 @@ module jma_jones_dgd (
     .IN_BITS (18)
   ) u_rotate (
     .clk   (clk),
-    .x     ({3'b000, root_scaled_q}),
+    .x     ({3'b000, 15'(root_gain >>> 16)}),
     .angle ({half_angle_q[AT_GAIN-AT_VECTOR-1][18], half_angle_q[AT_GAIN-AT_VECTOR-1]}),
     .x_out (s_re),
     .y_out (s_im)
@@ -483,70 +607,65 @@ module jma_jones_dgd (
   // Trace, its length and the exponent of s wait for s
   // ----------------------------------------------------------------------
 
-  logic signed [16:0] t_re_wait_q     [AT_S-6];
-  logic signed [16:0] t_im_wait_q     [AT_S-6];
-  logic [4:0]         trace_wait_q    [AT_S-6];
-  logic [4:0]         exponent_wait_q [AT_S-9];
+  logic signed [16:0] t_re_wait_q     [AT_S-AT_TOP];
+  logic signed [16:0] t_im_wait_q     [AT_S-AT_TOP];
+  logic [4:0]         trace_wait_q    [AT_S-AT_TOP];
+  logic [4:0]         exponent_wait_q [AT_S-AT_DISC];
 
   always_ff @(posedge clk) begin
     t_re_wait_q[0] <= t_re_top_q;
     t_im_wait_q[0] <= t_im_top_q;
     trace_wait_q[0] <= trace_length_e;
-    for (int stage = 1; stage < AT_S - 6; stage++) begin
+    for (int stage = 1; stage < AT_S - AT_TOP; stage++) begin
       t_re_wait_q[stage] <= t_re_wait_q[stage-1];
       t_im_wait_q[stage] <= t_im_wait_q[stage-1];
       trace_wait_q[stage] <= trace_wait_q[stage-1];
     end
     exponent_wait_q[0] <= root_exponent_q;
-    for (int stage = 1; stage < AT_S - 9; stage++) begin
+    for (int stage = 1; stage < AT_S - AT_DISC; stage++) begin
       exponent_wait_q[stage] <= exponent_wait_q[stage-1];
     end
   end
 
   // ----------------------------------------------------------------------
-  // Common scale of t and s, cycles AT_S + 1 to AT_S + 4
+  // Common scale of t and s, cycles AT_S + 1 to AT_S + 3
   // ----------------------------------------------------------------------
 
-  logic [19:0]        s_or_q;
+  // |s| enters the bit length as a code without a carry chain. For s < 0,
+  // ~s has the bit length of -s except where ~s is a run of ones from
+  // bit 0 (s = -2^k), and that case gets one more one below.
+  function automatic logic [19:0] magnitude_code(input logic signed [19:0] value);
+    logic [19:0] ones;
+    logic        run;
+    ones = value[19] ? ~value : value;
+    run = value[19] & ~|(ones[19:1] & ~ones[18:0]);
+    return run ? {ones[18:0], 1'b1} : ones;
+  endfunction
+
+  logic [4:0]         s_length;
+  logic [4:0]         s_length_q;
   logic signed [19:0] s_re_q;
   logic signed [19:0] s_im_q;
   logic signed [16:0] t_re_s1;
   logic signed [16:0] t_im_s1;
   logic [4:0]         trace_s1;
-
-  always_ff @(posedge clk) begin
-    s_or_q <= 20'(s_re[19] ? -s_re : s_re) | 20'(s_im[19] ? -s_im : s_im);
-    s_re_q <= s_re;
-    s_im_q <= s_im;
-    t_re_s1 <= t_re_wait_q[AT_S-7];
-    t_im_s1 <= t_im_wait_q[AT_S-7];
-    trace_s1 <= trace_wait_q[AT_S-7];
-  end
-
-  logic [4:0]         s_length;
-  logic [4:0]         s_length_q;
-  logic signed [19:0] s_re_d;
-  logic signed [19:0] s_im_d;
-  logic signed [16:0] t_re_s2;
-  logic signed [16:0] t_im_s2;
-  logic [4:0]         trace_s2;
-  logic [4:0]         exponent_s2;
+  logic [4:0]         exponent_s1;
 
   jma_bitlen #(
     .BITS (20)
   ) u_s_length (
-    .value  (s_or_q),
+    .value  (magnitude_code(s_re) | magnitude_code(s_im)),
     .length (s_length)
   );
 
   always_ff @(posedge clk) begin
     s_length_q <= s_length;
-    s_re_d <= s_re_q;
-    s_im_d <= s_im_q;
-    t_re_s2 <= t_re_s1;
-    t_im_s2 <= t_im_s1;
-    trace_s2 <= trace_s1;
-    exponent_s2 <= exponent_wait_q[AT_S-10];
+    s_re_q <= s_re;
+    s_im_q <= s_im;
+    t_re_s1 <= t_re_wait_q[AT_S-AT_TOP-1];
+    t_im_s1 <= t_im_wait_q[AT_S-AT_TOP-1];
+    trace_s1 <= trace_wait_q[AT_S-AT_TOP-1];
+    exponent_s1 <= exponent_wait_q[AT_S-AT_DISC-1];
   end
 
   // top = max(top_t, top_s + s_exponent), with s_exponent = m + g - 6.
@@ -559,13 +678,13 @@ module jma_jones_dgd (
   logic signed [7:0]  s_shift;
   logic [5:0]         t_shift_q;
   logic [5:0]         s_shift_q;
-  logic signed [19:0] s_re_e;
-  logic signed [19:0] s_im_e;
-  logic signed [16:0] t_re_s3;
-  logic signed [16:0] t_im_s3;
+  logic signed [19:0] s_re_d;
+  logic signed [19:0] s_im_d;
+  logic signed [16:0] t_re_s2;
+  logic signed [16:0] t_im_s2;
 
-  assign trace_top = $signed({3'b000, trace_s2});
-  assign s_exponent = $signed({3'b000, exponent_s2}) - 8'sd6;
+  assign trace_top = $signed({3'b000, trace_s1});
+  assign s_exponent = $signed({3'b000, exponent_s1}) - 8'sd6;
   assign s_top = (s_length_q == 5'd0) ? 8'sd0 : $signed({3'b000, s_length_q}) + s_exponent;
   assign scale_top = (s_top > trace_top) ? s_top : trace_top;
   assign trace_drop = (trace_top > 8'sd16) ? trace_top - 8'sd16 : 8'sd0;
@@ -574,10 +693,10 @@ module jma_jones_dgd (
   always_ff @(posedge clk) begin
     t_shift_q <= 6'(scale_top - trace_drop);
     s_shift_q <= (s_shift < 8'sd0) ? 6'd0 : (s_shift > 8'sd63) ? 6'd63 : 6'(s_shift);
-    s_re_e <= s_re_d;
-    s_im_e <= s_im_d;
-    t_re_s3 <= t_re_s2;
-    t_im_s3 <= t_im_s2;
+    s_re_d <= s_re_q;
+    s_im_d <= s_im_q;
+    t_re_s2 <= t_re_s1;
+    t_im_s2 <= t_im_s1;
   end
 
   logic signed [32:0] t_re_raised;
@@ -589,10 +708,10 @@ module jma_jones_dgd (
   logic signed [16:0] s_re_scaled_q;
   logic signed [16:0] s_im_scaled_q;
 
-  assign t_re_raised = {t_re_s3, 16'd0};
-  assign t_im_raised = {t_im_s3, 16'd0};
-  assign s_re_raised = {s_re_e, 16'd0};
-  assign s_im_raised = {s_im_e, 16'd0};
+  assign t_re_raised = {t_re_s2, 16'd0};
+  assign t_im_raised = {t_im_s2, 16'd0};
+  assign s_re_raised = {s_re_d, 16'd0};
+  assign s_im_raised = {s_im_d, 16'd0};
 
   always_ff @(posedge clk) begin
     t_re_scaled_q <= 17'(t_re_raised >>> t_shift_q);
@@ -602,25 +721,40 @@ module jma_jones_dgd (
   end
 
   // ----------------------------------------------------------------------
-  // (t + s) conj(t - s), cycle AT_SCALED + 2
+  // (t + s) conj(t - s), cycles AT_SCALED + 2 and AT_SCALED + 3
   // ----------------------------------------------------------------------
 
-  logic signed [34:0] phase_x;
+  logic signed [34:0] trace_square;
+  logic signed [34:0] root_square;
   logic signed [35:0] phase_y;
 
-  // |t|^2 - |s|^2
+  // |t|^2 and |s|^2, apart for the same reason as the discriminant
   jma_booth_mult #(
-    .TERMS  (4),
+    .TERMS  (2),
     .A_BITS (17),
     .B_BITS (17),
-    .NEGATE (4'b1100),
+    .NEGATE (2'b00),
     .P_BITS (35)
-  ) u_phase_x (
+  ) u_trace_square (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({s_im_scaled_q, s_re_scaled_q, t_im_scaled_q, t_re_scaled_q}),
-    .b      ({s_im_scaled_q, s_re_scaled_q, t_im_scaled_q, t_re_scaled_q}),
-    .p      (phase_x)
+    .a      ({t_im_scaled_q, t_re_scaled_q}),
+    .b      ({t_im_scaled_q, t_re_scaled_q}),
+    .p      (trace_square)
+  );
+
+  jma_booth_mult #(
+    .TERMS  (2),
+    .A_BITS (17),
+    .B_BITS (17),
+    .NEGATE (2'b00),
+    .P_BITS (35)
+  ) u_root_square (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({s_im_scaled_q, s_re_scaled_q}),
+    .b      ({s_im_scaled_q, s_re_scaled_q}),
+    .p      (root_square)
   );
 
   // 2 (s_im t_re - s_re t_im)
@@ -642,12 +776,17 @@ module jma_jones_dgd (
   // Phase vector to 18 bits, cycles AT_SCALED + 3 to AT_XY
   // ----------------------------------------------------------------------
 
+  logic signed [34:0] phase_x;
+  logic signed [34:0] phase_x_negated;
   logic [35:0]        xy_or_q;
   logic signed [34:0] phase_x_q;
   logic signed [35:0] phase_y_q;
 
+  assign phase_x = trace_square - root_square;
+  assign phase_x_negated = root_square - trace_square;
+
   always_ff @(posedge clk) begin
-    xy_or_q <= 36'($unsigned(phase_x[34] ? -phase_x : phase_x)) | $unsigned(phase_y[35] ? -phase_y : phase_y);
+    xy_or_q <= 36'($unsigned(phase_x[34] ? phase_x_negated : phase_x)) | $unsigned(phase_y[35] ? -phase_y : phase_y);
     phase_x_q <= phase_x;
     phase_y_q <= phase_y;
   end
@@ -708,8 +847,16 @@ module jma_jones_dgd (
   assign rounded_up = phase_angle + 20'd8;
   assign rounded_down = 20'd7 - phase_angle;
 
+  // pair is low for a bin without a previous bin in its pass, and it
+  // comes with the last cycle, not with the bin.
   always_ff @(posedge clk) begin
-    dgd_q <= rounded_up[19] ? 16'(rounded_down >> 4) : 16'(rounded_up >> 4);
+    if (!pair) begin
+      dgd_q <= 16'd0;
+    end else if (rounded_up[19]) begin
+      dgd_q <= 16'(rounded_down >> 4);
+    end else begin
+      dgd_q <= 16'(rounded_up >> 4);
+    end
   end
 
   assign dgd = dgd_q;

@@ -1,5 +1,6 @@
 ../../../rtl/jma_pkg.sv
 ../../../rtl/jma_booth_mult.sv
+../../../rtl/jma_cmult.sv
 ../../../rtl/jma_bitlen.sv
 ../../../rtl/jma_isqrt.sv
 ../../../rtl/jma_log2_rom.sv
