@@ -77,7 +77,6 @@ def frame(beats):
     if long_flag:
         tail = beats[32:]
         assert tail and tail[-1][2] and not any(b[2] for b in tail[:-1]), "long snapshot needs a tail ending in last"
-        assert all(b[1] == first_sc for b in tail), "tail beats keep the first ID"
     else:
         assert len(kept) == len(beats), "beats after the marker"
     return [t for t, _ in kept], {"sc": first_sc, "long": long_flag, "short": short_flag, "id": id_flag}
@@ -95,7 +94,7 @@ class Case:
         self.result = jma_model.analyze(taps, step)
 
 
-def beats_from_sets(sets, sc, count=32, sc_of_beat=None, tail=0):
+def beats_from_sets(sets, sc, count=32, sc_of_beat=None, tail=0, tail_sc=None):
     """Beat list from four tap sets; beat n carries tap n of each set."""
     assert tail == 0 or count == 32
     beats = []
@@ -105,7 +104,7 @@ def beats_from_sets(sets, sc, count=32, sc_of_beat=None, tail=0):
         beats.append((taps_of_beat, beat_sc, tail == 0 and n == count - 1))
     for n in range(tail):
         junk = tuple((((n * 37 + e * 11) % 1024) - 512, ((n * 53 + e * 7) % 1024) - 512) for e in range(4))
-        beats.append((junk, sc, n == tail - 1))
+        beats.append((junk, sc if tail_sc is None else tail_sc, n == tail - 1))
     return beats
 
 
@@ -167,11 +166,12 @@ def malformed_cases(rng):
         cases.append(Case(GROUP_MALFORMED, beats_from_sets(channel_sets(), sc, count=count), RESET_STEP,
                           f"short {count} beats"))
 
-    # Long, with the tail dropped up to its marker
+    # Long, with the tail dropped up to its marker; dropped beats are not checked for their ID
     for tail in (1, 3, 16):
         sc = rng.randrange(16)
-        cases.append(Case(GROUP_MALFORMED, beats_from_sets(channel_sets(), sc, tail=tail), RESET_STEP,
-                          f"long, tail of {tail}"))
+        tail_sc = (sc + 5) % 16 if tail == 3 else None
+        cases.append(Case(GROUP_MALFORMED, beats_from_sets(channel_sets(), sc, tail=tail, tail_sc=tail_sc),
+                          RESET_STEP, f"long, tail of {tail}" + (", tail of another ID" if tail_sc is not None else "")))
 
     # Mixed ID
     for where in ((5,), (31,), tuple(range(1, 32)), (0,)):

@@ -69,6 +69,9 @@ module jma_tb;
   localparam int     RNG_HOST       = 2;
   localparam int     RNG_MAIN       = 3;
   localparam int     HOST_TIMEOUT   = 4000;
+  localparam int     ACK_REGISTER_EDGES = 6;
+  localparam int     ACK_WINDOW_EDGES   = 16;
+  localparam int     ACK_FALL_EDGES     = 2;
   localparam int     DRAIN_CYCLES   = 6000;
   localparam longint LATENCY_MARGIN = 16;
   localparam int     WARMUP         = 16;
@@ -280,6 +283,7 @@ module jma_tb;
   logic [15:0] capture_seq     = '0;
   int          capture_buffer  = -1;
   int          previous_case   = -1;
+  int          captures        = 0;
 
   // Register shadows and summary bookkeeping since the last core reset
   logic [31:0] shadow [REGISTERS];
@@ -314,7 +318,7 @@ module jma_tb;
     arm_active      = 1'b0;
     arm_acked       = NEVER;
     capture_pending = 1'b0;
-    capture_buffer  = -1;
+    capture_buffer  = 0;
     previous_case   = -1;
     sticky          = '0;
     analyzed        = 0;
@@ -345,6 +349,7 @@ module jma_tb;
   int          stall_percent   = 0;
   int          snapshots_sent  = 0;
   int          stall_run       = 0;
+  int          outstanding_limit = 0;
   int          longest_stall   = 0;
 
   function automatic bit source_idle();
@@ -403,6 +408,9 @@ module jma_tb;
       record.t_first    = source_t_first;
       record.t_last     = cycle;
       expected.push_back(record);
+      if (outstanding_limit > 0 && expected.size() > outstanding_limit)
+        fail($sformatf("%0d snapshots taken without their summaries, beyond eight summaries and two slots",
+                       expected.size()));
       seq_next++;
       snapshots_sent++;
     end
@@ -604,6 +612,7 @@ module jma_tb;
         previous_case   = capture_case;
         capture_case    = index;
         capture_seq     = record.seq;
+        captures++;
       end else if (record.t_last >= arm_acked)
         fail($sformatf("summary seq %0d of armed subcarrier %0d not captured", record.seq, record.sc));
     end else if (captured)
@@ -626,8 +635,18 @@ module jma_tb;
       fail($sformatf("tap_ready %b res_valid %b while the core is in reset", tap_ready, res_valid));
 
   always @(posedge reg_clk)
-    if (port_in_reset && reg_ack !== 1'b0)
-      fail($sformatf("reg_ack %b while the port is in reset (pin %b)", reg_ack, reg_rst_n));
+    if (port_in_reset && (reg_ack !== 1'b0 || reg_rdata !== '0))
+      fail($sformatf("reg_ack %b reg_rdata %h while the port is in reset", reg_ack, reg_rdata));
+
+  // tap_ready may rise only from the third clk edge after rst_n rises
+  int release_edges = 0;
+
+  always @(posedge clk)
+    if (release_edges > 0) begin
+      if (tap_ready !== 1'b0)
+        fail($sformatf("tap_ready high %0d clk edges after rst_n rose", 4 - release_edges));
+      release_edges--;
+    end
 
   function automatic real core_fraction();
     return period_ns * real'(10 + pick(RNG_MAIN, 80)) / 100.0;
@@ -655,6 +674,7 @@ module jma_tb;
     #(core_fraction());
     rst_n         = 1'b1;
     core_in_reset = 1'b0;
+    release_edges = 3;
     monitor_on    = 1'b1;
     source_start_now();
   endtask
@@ -692,14 +712,18 @@ module jma_tb;
     port_reset_hold(edges);
   endtask
 
-  task automatic both_reset();
+  // With port_delay the port reset falls later and ends after the core reset
+  task automatic both_reset(real port_delay = 0.0);
     @(posedge reg_clk);
     #(port_fraction());
     core_reset_assert();
-    port_reset_assert();
     fork
       core_reset_hold(32);
-      port_reset_hold(4);
+      begin
+        #(port_delay);
+        port_reset_assert();
+        port_reset_hold(4);
+      end
     join
   endtask
 
@@ -714,6 +738,7 @@ module jma_tb;
         #(core_fraction());
         rst_n         = 1'b1;
         core_in_reset = 1'b0;
+        release_edges = 3;
       end
       begin
         repeat (3) @(posedge reg_clk);
@@ -738,6 +763,7 @@ module jma_tb;
   bit     ack_owed   = 1'b0;
   logic   req_seen   = 1'b0;
   logic   ack_seen   = 1'b0;
+  logic [31:0] rdata_seen = '0;
   longint host_began = 0;
   longint host_acked = 0;
 
@@ -757,10 +783,13 @@ module jma_tb;
       end
       if (reg_ack === 1'b0 && ack_seen && req_seen && reg_req)
         fail("reg_ack fell while reg_req was high");
+      if (reg_rdata !== rdata_seen && !(reg_ack === 1'b1 && !ack_seen && !reg_we))
+        fail($sformatf("reg_rdata changed from %h to %h outside the completion of a read", rdata_seen, reg_rdata));
     end else
       ack_owed = reg_req;
-    req_seen = reg_req;
-    ack_seen = reg_ack;
+    req_seen   = reg_req;
+    ack_seen   = reg_ack;
+    rdata_seen = reg_rdata;
   end
 
   localparam int TRACK_NONE   = 0;
@@ -773,8 +802,10 @@ module jma_tb;
   // One access. `now` raises the request at once instead of at the next edge of reg_clk.
   task automatic host_access(input bit we, input logic [9:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata, output bit done, input bit now = 1'b0,
-                             input int track = TRACK_NONE);
+                             input int track = TRACK_NONE, input int hold = 0);
     int     waited;
+    int     resets;
+    bit     timed;
     epoch_t state;
     done  = 1'b0;
     rdata = 'x;
@@ -782,7 +813,9 @@ module jma_tb;
       @(negedge reg_clk);
     if (host_abort)
       return;
-    state = pending_state;
+    state  = pending_state;
+    resets = core_resets;
+    timed  = !now && rst_n && reg_rst_n;
     reg_req     = 1'b1;
     reg_we      = we;
     reg_addr    = addr;
@@ -822,12 +855,21 @@ module jma_tb;
     end
     rdata      = reg_rdata;
     host_acked = cycle;
+    timed = timed && rst_n && core_resets == resets;
+    if (timed && waited + 1 > (addr[9] ? ACK_WINDOW_EDGES : ACK_REGISTER_EDGES))
+      fail($sformatf("reg_ack for %h rose %0d reg_clk cycles after reg_req, specified at most %0d", addr,
+                     waited + 1, addr[9] ? ACK_WINDOW_EDGES : ACK_REGISTER_EDGES));
     case (track)
       TRACK_EPOCH:  epochs[epochs.size() - 1].acked = cycle;
       TRACK_ARM:    arm_acked = cycle;
       TRACK_DISARM: arm_active = 1'b0;
       default: ;
     endcase
+    repeat (hold) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell while reg_req was held high");
+    end
     reg_req = 1'b0;
 
     waited = 0;
@@ -843,6 +885,9 @@ module jma_tb;
         return;
       end
     end
+    if (timed && waited + 1 > ACK_FALL_EDGES)
+      fail($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, specified at most %0d", waited + 1,
+                     ACK_FALL_EDGES));
     reg_we    = draw(RNG_HOST) >> 31;
     reg_addr  = 10'(draw(RNG_HOST));
     reg_wdata = draw(RNG_HOST);
@@ -1021,8 +1066,9 @@ module jma_tb;
       fail($sformatf("%s: CAP_STATUS busy with done (%h)", what, status));
     if (status[31:16] !== capture_seq)
       fail($sformatf("%s: CAP_STATUS sequence %0d, captured summary seq %0d", what, status[31:16], capture_seq));
-    if (capture_buffer >= 0 && status[1] == capture_buffer[0])
-      fail($sformatf("%s: capture went to buffer %0d again", what, status[1]));
+    // The capture status resets to buffer 0, so the first capture after a core reset uses buffer 1
+    if (status[1] == capture_buffer[0])
+      fail($sformatf("%s: capture went to buffer %0d, the buffer of the previous capture", what, status[1]));
     capture_buffer  = status[1];
     capture_pending = 1'b0;
     buffer = status[1];
@@ -1176,6 +1222,7 @@ module jma_tb;
     int     start;
     int     holds [3] = '{1500, 300, 1000};
     measure_latency();
+    outstanding_limit = 10;
     for (int i = 0; i < 110; i++)
       send(any_case(), 4'(pick(RNG_MAIN, 16)));
 
@@ -1219,6 +1266,7 @@ module jma_tb;
     int          case_b;
     int          first;
     bit          busy_seen;
+    bit          done;
     epoch_t      set1;
 
     // Reset values
@@ -1253,6 +1301,17 @@ module jma_tb;
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_check(unmapped[i], 32'h0, "unmapped address after a write");
     end
+
+    // reg_rdata keeps the last read across writes, and a request held after its acknowledge starts nothing
+    reg_check(ADDR_THR_DGD, RESET_THR_DGD, "THR_DGD");
+    host_access(1'b1, ADDR_THR_PDL, 32'h0000_0777, previous, done, 1'b0, TRACK_NONE, 6);
+    shadow[ADDR_THR_PDL] = 32'h0000_0777;
+    if (reg_rdata !== RESET_THR_DGD)
+      fail($sformatf("reg_rdata %h after a write, expected the last read data %h", reg_rdata, RESET_THR_DGD));
+    host_access(1'b0, ADDR_THR_PDL, '0, previous, done, 1'b0, TRACK_NONE, 9);
+    if (previous !== 32'h0000_0777)
+      fail($sformatf("THR_PDL reads %h with the request held", previous));
+    reg_write(ADDR_THR_PDL, RESET_THR_PDL);
 
     // Sticky alarms and counters
     measure_latency();
@@ -1358,8 +1417,7 @@ module jma_tb;
   task automatic mid_pass_writes(int percent_arm, bit step_only);
     logic [31:0] value;
     int          choice;
-    longint      last_capture;
-    last_capture = 0;
+    int          buffer;
     while (!source_idle() && !finished) begin
       wait_cycles(30 + pick(RNG_MAIN, 150));
       if (step_only) begin
@@ -1367,7 +1425,11 @@ module jma_tb;
         reg_write(ADDR_STEP, value);
         continue;
       end
-      if (!arm_active && !capture_pending && send_queue.size() > 3 && pick(RNG_MAIN, 100) < percent_arm) begin
+      if (capture_pending) begin
+        finish_capture(8, "capture armed mid-pass", buffer);
+        continue;
+      end
+      if (!arm_active && send_queue.size() > 3 && pick(RNG_MAIN, 100) < percent_arm) begin
         reg_write(ADDR_CAP_CTRL, CAP_ARM | 32'(send_queue[2].sc));
         continue;
       end
@@ -1402,7 +1464,7 @@ module jma_tb;
     drain();
     if (capture_pending)
       finish_capture(48, "capture armed mid-pass", buffer);
-    note($sformatf("%0d register states in the threshold run", epochs.size()));
+    note($sformatf("%0d register states and %0d captures in the threshold run", epochs.size(), captures));
 
     // The unwrap step, on snapshots that have vectors at both steps
     foreach (directed_cases[i])
@@ -1567,6 +1629,31 @@ module jma_tb;
     both_reset();
     send(any_case(), 4'(pick(RNG_MAIN, 16)));
     drain();
+    note("both resets, the core released first");
+    both_reset(8.0);
+    send(any_case(), 4'(pick(RNG_MAIN, 16)));
+    drain();
+
+    // A request raised inside a port reset and held is taken once when the reset ends
+    fork
+      port_reset();
+      begin
+        logic [31:0] data;
+        wait (port_in_reset);
+        reg_req  = 1'b1;
+        reg_we   = 1'b0;
+        reg_addr = ADDR_ID;
+        req_rose_at = $realtime;
+        while (reg_ack !== 1'b1)
+          @(negedge reg_clk);
+        data = reg_rdata;
+        reg_req = 1'b0;
+        while (reg_ack !== 1'b0)
+          @(negedge reg_clk);
+        if (data !== reset_value(ADDR_ID, pipes))
+          fail($sformatf("ID reads %h for a request held through a port reset", data));
+      end
+    join
 
     // A request raised during a core reset waits for its end
     fork
