@@ -106,9 +106,9 @@ module jma_jones_dgd (
   // Products of J(f) adj J(f-1), in cycle 3
   // ----------------------------------------------------------------------
 
-  // Primes mark bin f-1, which is the multiplicand: its bits fan out to
-  // every Booth row, and bin f already drives the determinant. Each
-  // product is a sum of two terms, since sums of four miss the clock.
+  // Primes mark bin f-1. It is the multiplicand, whose bits fan out to
+  // every Booth row, so each of its two copies serves one product group.
+  // Each product is a sum of two terms, since sums of four miss the clock.
   logic signed [28:0] da_re;
   logic signed [28:0] da_im;
   logic signed [28:0] cb_re;

@@ -32,7 +32,7 @@ package jma_pkg;
   function automatic int isqrt_latency(int bits); return ((bits + 1) / 2 + ISQRT_DIGITS - 1) / ISQRT_DIGITS; endfunction
   localparam int LOG2_LATENCY = 3;
   localparam int JONES_DET_LATENCY = 4;
-  localparam int JONES_PDL_LATENCY = 13 + isqrt_latency(32);
+  localparam int JONES_PDL_LATENCY = 10 + isqrt_latency(32) + LOG2_LATENCY;
   localparam int JONES_DGD_LATENCY = 22 + 2 * CORDIC_VECTOR_LATENCY + isqrt_latency(32) + CORDIC_ROTATE_LATENCY;
 
   // Register port
