@@ -106,6 +106,9 @@ module jma_jones
   // DGD of the pair (f-1, f)
   // ----------------------------------------------------------------------
 
+  // pair is low for bins -32 and -31, and it comes with the last stage
+  logic pair;
+
   jma_jones_dgd u_dgd (
     .clk       (clk),
     .valid     (in_valid),
@@ -149,7 +152,6 @@ module jma_jones
   logic [5:0] next_bin;
   logic [5:0] bin_q;
   logic       last_q;
-  logic       pair;
 
   assign next_bin = first_pipe_q[LATENCY-3] ? 6'd32 : bin_q + 6'd1;
 
