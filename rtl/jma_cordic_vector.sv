@@ -41,23 +41,43 @@ module jma_cordic_vector #(
 
   localparam logic [19:0] TABLE_SUM = table_sum();
 
-  // Stage 0 holds the half-turn pre-rotation and iteration 0, the last
-  // stage iteration 15 and the angle sum, every other stage two iterations
+  // Stage 0 holds the half-turn pre-rotation and iteration 0, stage 1
+  // iteration 1 alone, where y is widest, and every later stage two
+  // iterations
   function automatic int first_iteration(int stage);
-    return (stage == 0) ? 0 : 2 * stage - 1;
+    return (stage < 2) ? stage : 2 * stage - 2;
   endfunction
 
   function automatic int last_iteration(int stage);
-    return (stage == 0) ? 0 : ((2 * stage < ITERATIONS) ? 2 * stage : ITERATIONS - 1);
+    return (stage < 2) ? stage : 2 * stage - 1;
+  endfunction
+
+  // Signed width of y after k iterations. An exhaustive search over every
+  // input of IN_BITS 6 to 18 finds no y outside it (cordic_widths.c). x
+  // stays below 2^(IN_BITS+1) and needs no sign bit.
+  function automatic int y_bits(int k);
+    int bits;
+    bits = IN_BITS + 3 - k;
+    if (bits < 6) begin
+      bits = 6;
+    end
+    if (bits > IN_BITS) begin
+      bits = IN_BITS;
+    end
+    return bits;
+  endfunction
+
+  function automatic logic signed [WIDTH-1:0] narrow(logic signed [WIDTH-1:0] value, int bits);
+    return (value <<< (WIDTH - bits)) >>> (WIDTH - bits);
   endfunction
 
   // ----------------------------------------------------------------------
   // Iterations
   // ----------------------------------------------------------------------
 
-  // The stages carry the rotation directions instead of a running angle.
-  // The last stage adds the table entries once, which takes fewer
-  // registers and adders than an accumulator in every stage.
+  // The stages carry the rotation directions instead of a running angle,
+  // which takes fewer registers and adders than an accumulator in every
+  // stage
   logic signed [WIDTH-1:0] x_q     [STAGES-1];
   logic signed [WIDTH-1:0] y_q     [STAGES-1];
   logic [ITERATIONS-1:0]   below_q [STAGES-1];
@@ -92,8 +112,8 @@ module jma_cordic_vector #(
         turn = turn_q[stage-1];
         zero = zero_q[stage-1];
         below = below_q[stage-1];
-        x_value = x_q[stage-1];
-        y_value = y_q[stage-1];
+        x_value = {1'b0, x_q[stage-1][WIDTH-2:0]};
+        y_value = narrow(y_q[stage-1], y_bits(last_iteration(stage - 1) + 1));
       end
 
       // Rotation toward y = 0
@@ -108,6 +128,8 @@ module jma_cordic_vector #(
           x_value = x_value + y_shift;
           y_value = y_value - x_shift;
         end
+        x_value[WIDTH-1] = 1'b0;
+        y_value = narrow(y_value, y_bits(i + 1));
       end
 
       x_d[stage] = x_value;
@@ -122,25 +144,56 @@ module jma_cordic_vector #(
   // Angle
   // ----------------------------------------------------------------------
 
-  // Iteration i adds ANGLE[i], or subtracts it where y was below the axis.
-  // A zero vector never goes below, so its offset cancels the table sum.
+  // Iteration i adds ANGLE[i], or subtracts it where y was below the axis,
+  // and a zero vector never goes below, so its offset cancels the table
+  // sum. The directions are summed four at a time by table: the stage
+  // before the last takes iterations 0 to 11 from its input, and the last
+  // stage adds iterations 12 to 15.
+  localparam int GROUPS = ITERATIONS / 4;
+
+  function automatic logic [GROUPS*16*20-1:0] group_table();
+    logic [GROUPS*16*20-1:0] terms;
+    logic [19:0]             total;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int below = 0; below < 16; below++) begin
+        total = '0;
+        for (int j = 0; j < 4; j++) begin
+          if (below[j]) begin
+            total = total + (ANGLE[4 * group + j] << 1);
+          end
+        end
+        terms[(16 * group + below) * 20 +: 20] = total;
+      end
+    end
+    return terms;
+  endfunction
+
+  localparam logic [GROUPS*16*20-1:0] GROUP_TERMS   = group_table();
+  localparam int                      PARTIAL_STAGE = STAGES - 2;
+
+  function automatic logic [19:0] group_terms(int group, logic [3:0] below);
+    return GROUP_TERMS[(16 * group + int'(below)) * 20 +: 20];
+  endfunction
+
+  logic [19:0] partial_d;
+  logic [19:0] partial_q;
   logic [19:0] angle_d;
 
   always_comb begin
-    logic [19:0] total;
-    if (zero_d[STAGES-1]) begin
-      total = '0;
-    end else if (turn_d[STAGES-1]) begin
-      total = HALF_TURN + TABLE_SUM;
+    logic [19:0]           offset;
+    logic [ITERATIONS-1:0] early;
+    logic [ITERATIONS-1:0] late;
+    if (zero_q[PARTIAL_STAGE-1]) begin
+      offset = '0;
+    end else if (turn_q[PARTIAL_STAGE-1]) begin
+      offset = HALF_TURN + TABLE_SUM;
     end else begin
-      total = TABLE_SUM;
+      offset = TABLE_SUM;
     end
-    for (int i = 0; i < ITERATIONS; i++) begin
-      if (below_d[STAGES-1][i]) begin
-        total = total - (ANGLE[i] << 1);
-      end
-    end
-    angle_d = total;
+    early = below_q[PARTIAL_STAGE-1];
+    late = below_d[STAGES-1];
+    partial_d = offset - group_terms(0, early[3:0]) - group_terms(1, early[7:4]) - group_terms(2, early[11:8]);
+    angle_d = partial_q - group_terms(3, late[15:12]);
   end
 
   // ----------------------------------------------------------------------
@@ -148,7 +201,7 @@ module jma_cordic_vector #(
   // ----------------------------------------------------------------------
 
   logic [19:0]      angle_q;
-  logic [WIDTH-1:0] magnitude_q;
+  logic [WIDTH-2:0] magnitude_q;
 
   always_ff @(posedge clk) begin
     for (int stage = 0; stage < STAGES - 1; stage++) begin
@@ -158,11 +211,12 @@ module jma_cordic_vector #(
       turn_q[stage] <= turn_d[stage];
       zero_q[stage] <= zero_d[stage];
     end
+    partial_q <= partial_d;
     angle_q <= angle_d;
-    magnitude_q <= x_d[STAGES-1];
+    magnitude_q <= x_d[STAGES-1][WIDTH-2:0];
   end
 
   assign angle = angle_q;
-  assign magnitude = magnitude_q;
+  assign magnitude = {1'b0, magnitude_q};
 
 endmodule
