@@ -42,7 +42,7 @@ module jma_fit
 
   // Last bin out to sums_valid, and sums_valid to fit_valid
   localparam int SUMS_LATENCY  = 3;
-  localparam int SOLVE_LATENCY = 6;
+  localparam int SOLVE_LATENCY = 36;
 
   // ----------------------------------------------------------------------
   // Pass step
@@ -88,18 +88,21 @@ module jma_fit
     end
   end
 
+  // Every stage stores the complement of the one before, so the inverted
+  // output of each flop feeds the next without an inverter. Even stages
+  // hold true values.
   always_ff @(posedge clk) begin
-    bin_q[1] <= in_bin;
-    pdl_q[1] <= in_pdl;
-    dgd_q[1] <= in_dgd;
-    ld_q[1] <= in_ld;
-    frob_q[1] <= in_frob;
+    bin_q[1] <= ~in_bin;
+    pdl_q[1] <= ~in_pdl;
+    dgd_q[1] <= ~in_dgd;
+    ld_q[1] <= ~in_ld;
+    frob_q[1] <= ~in_frob;
     for (int k = 2; k <= LATENCY; k++) begin
-      bin_q[k] <= bin_q[k-1];
-      pdl_q[k] <= pdl_q[k-1];
-      dgd_q[k] <= dgd_q[k-1];
-      ld_q[k] <= ld_q[k-1];
-      frob_q[k] <= frob_q[k-1];
+      bin_q[k] <= ~bin_q[k-1];
+      pdl_q[k] <= ~pdl_q[k-1];
+      dgd_q[k] <= ~dgd_q[k-1];
+      ld_q[k] <= ~ld_q[k-1];
+      frob_q[k] <= ~frob_q[k-1];
     end
   end
 
@@ -126,14 +129,16 @@ module jma_fit
     .out_unwrap  (out_unwrap)
   );
 
+  localparam logic INVERTED = (LATENCY % 2 == 1);
+
   assign out_valid = valid_q[LATENCY];
   assign out_first = first_q[LATENCY];
   assign out_last = last_q[LATENCY];
-  assign out_bin = bin_q[LATENCY];
-  assign out_pdl = pdl_q[LATENCY];
-  assign out_dgd = dgd_q[LATENCY];
-  assign out_ld = ld_q[LATENCY];
-  assign out_frob = frob_q[LATENCY];
+  assign out_bin = bin_q[LATENCY] ^ {6{INVERTED}};
+  assign out_pdl = pdl_q[LATENCY] ^ {16{INVERTED}};
+  assign out_dgd = dgd_q[LATENCY] ^ {16{INVERTED}};
+  assign out_ld = ld_q[LATENCY] ^ {16{INVERTED}};
+  assign out_frob = frob_q[LATENCY] ^ {30{INVERTED}};
 
   // ----------------------------------------------------------------------
   // Moments and solve
@@ -199,9 +204,13 @@ module jma_fit
   // Assertions
   // ----------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) out_valid == $past(in_valid, FIT_LATENCY));
+  // Latency of the bins and of the solve
+  assert property (@(posedge clk) disable iff (rst) out_valid |-> $past(in_valid, FIT_LATENCY));
+  assert property (@(posedge clk) disable iff (rst) $past(in_valid, FIT_LATENCY) |-> out_valid);
   assert property (@(posedge clk) disable iff (rst) out_valid |-> out_bin == $past(in_bin, FIT_LATENCY));
   assert property (@(posedge clk) disable iff (rst)
-                   fit_valid == $past(out_valid && out_last, SUMS_LATENCY + SOLVE_LATENCY));
+                   fit_valid |-> $past(out_valid && out_last, SUMS_LATENCY + SOLVE_LATENCY));
+  assert property (@(posedge clk) disable iff (rst)
+                   $past(out_valid && out_last, SUMS_LATENCY + SOLVE_LATENCY) |-> fit_valid);
 
 endmodule
