@@ -9,6 +9,7 @@ DESIGN_JSON  ?= design.json
 BENCH_BUILD  := $(BUILD)/bench
 BENCH_TOP    := jma_tb
 BENCH_FILES  := tb/jma_tb_pkg.sv tb/jma_tb.sv
+BENCH_MODELS := $(wildcard tb/models/*.sv)
 BENCH_BUDGET := 40
 BENCH_JOBS   ?= 4
 
@@ -25,9 +26,9 @@ $(BENCH_BUILD)/runs.mk: $(DESIGN_JSON)
 
 -include $(BENCH_BUILD)/runs.mk
 
-$(BENCH_BUILD)/files.f: $(DESIGN_JSON) $(BENCH_FILES)
+$(BENCH_BUILD)/files.f: $(DESIGN_JSON) $(BENCH_FILES) $(BENCH_MODELS)
 	mkdir -p $(@D)
-	printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(RTL_FILES) $(filter-out %_pkg.sv,$(BENCH_FILES)) > $@
+	printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(RTL_FILES) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) > $@
 
 # ----------------------------------------------------------------------
 # Every run in the simulator
@@ -46,12 +47,15 @@ $(BENCH_BUILD)/random/run%.log: $(BENCH_BUILD)/files.f $(RTL_FILES) $(BENCH_FILE
 	mkdir -p $(@D) $(BENCH_CACHE)
 	-$(call simulate_random,$<,$(BENCH_TOP),$(shell expr $* + 101),$(BENCH_ARGS_$*) +period_ns=$(CLOCK_NS),$@)
 
-# A run passes only when its last line is BENCH PASS
+# A run passes when its last bench line is BENCH PASS and nothing failed, assertions included
+BENCH_ERRORS := BENCH FAIL|ERROR|%Error|[Aa]ssertion failed
+
 define bench_verdict
 	@passed=0; failed=0; \
 	for log in $(1); do \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "failed: $$log"; grep -m 3 'BENCH FAIL' $$log; fi; \
+	  if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE '$(BENCH_ERRORS)' $$log; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$log"; grep -m 3 -E '$(BENCH_ERRORS)' $$log; fi; \
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -82,7 +86,8 @@ bench-times: $(VERILATOR_DIR)/$(BENCH_TOP)
 	    > $(VERILATOR_DIR)/run$(i).log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  total=$$(echo "$$total + $$seconds" | bc); \
-	  verdict=$$(grep -qx 'BENCH PASS' $(VERILATOR_DIR)/run$(i).log && echo pass || echo FAIL); \
+	  verdict=$$(grep -qx 'BENCH PASS' $(VERILATOR_DIR)/run$(i).log && \
+	    ! grep -qE '$(BENCH_ERRORS)' $(VERILATOR_DIR)/run$(i).log && echo pass || echo FAIL); \
 	  [ $$verdict = pass ] || failed=$$((failed + 1)); \
 	  printf '%-40s %6.2f s  %s\n' "$(BENCH_ARGS_$(i))" $$seconds $$verdict;) \
 	printf '%-40s %6.2f s  (budget %d s)\n' total $$total $(BENCH_BUDGET); \
@@ -115,8 +120,9 @@ bench-pipes: $(foreach p,1 2 3,$(BENCH_BUILD)/pipes$(p)/workload.log)
 	  want=$$(case $$p in 1) echo $(PIPES_EXPECTED_1);; 2) echo $(PIPES_EXPECTED_2);; *) echo $(PIPES_EXPECTED_3);; esac); \
 	  got=$$(sed -n 's/^FIGURE snapshot_cycles //p' $$log); \
 	  echo "FFT_PIPES = $$p: $${got:-none} cycles per snapshot, specified $$want"; \
-	  if [ "$$got" = "$$want" ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); grep -m 3 'BENCH FAIL' $$log; fi; \
+	  if [ "$$got" = "$$want" ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -qE '$(BENCH_ERRORS)' $$log; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); grep -m 3 -E '$(BENCH_ERRORS)' $$log; fi; \
 	done; \
 	echo "bench-pipes: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -627,6 +627,8 @@ module jma_tb;
   bit     port_in_reset   = 1'b0;
   bit     port_monitor_on = 1'b0;
   realtime core_reset_fell = 0.0;
+  realtime core_released   = 0.0;
+  realtime port_released   = 0.0;
   realtime req_rose_at     = 0.0;
 
   // The core's outputs may still move for the synchronizer's two edges and the output register's one
@@ -673,6 +675,7 @@ module jma_tb;
     repeat (edges - 4) @(posedge clk);
     #(core_fraction());
     rst_n         = 1'b1;
+    core_released = $realtime;
     core_in_reset = 1'b0;
     release_edges = 3;
     monitor_on    = 1'b1;
@@ -702,6 +705,7 @@ module jma_tb;
     #(port_fraction());
     host_abort    = 1'b0;
     port_in_reset = 1'b0;
+    port_released = $realtime;
     reg_rst_n     = 1'b1;
   endtask
 
@@ -737,6 +741,7 @@ module jma_tb;
         repeat (28) @(posedge clk);
         #(core_fraction());
         rst_n         = 1'b1;
+        core_released = $realtime;
         core_in_reset = 1'b0;
         release_edges = 3;
       end
@@ -747,6 +752,7 @@ module jma_tb;
         @(posedge reg_clk);
         #(port_fraction());
         reg_rst_n     = 1'b1;
+        port_released = $realtime;
         port_in_reset = 1'b0;
       end
     join
@@ -815,7 +821,8 @@ module jma_tb;
       return;
     state  = pending_state;
     resets = core_resets;
-    timed  = !now && rst_n && reg_rst_n;
+    timed  = !now && rst_n && reg_rst_n && $realtime > core_released + 6.0 * period_ns &&
+             $realtime > port_released + 15.0;
     reg_req     = 1'b1;
     reg_we      = we;
     reg_addr    = addr;
