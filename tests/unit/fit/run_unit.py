@@ -15,7 +15,7 @@ CASES = ROOT / "tests" / "cases"
 
 LINT = ["-Wall", "-Wno-DECLFILENAME", "-Wno-UNUSEDPARAM", "-Wno-UNUSEDSIGNAL", "-Wno-PINCONNECTEMPTY",
         "-Wno-TICKCOUNT"]
-MODES = ("burst", "gaps", "mixed")
+MODES = ("burst", "gaps", "mixed", "reset")
 
 
 def config_rows(name):

@@ -128,6 +128,9 @@ module tb_fit;
   int ended_pass   [$];
   int ended_cycle  [$];
   int passes_started;
+  int bins_lost;
+  int bins_driven;
+  int fits_lost;
 
   task automatic fail(string message);
     errors++;
@@ -253,13 +256,32 @@ module tb_fit;
     driven_pass.push_back(pass);
     driven_index.push_back(index);
     driven_cycle.push_back(cycle);
+    bins_driven++;
     if (index == 0) begin
       passes_started++;
     end
   endtask
 
+  // A core reset in the middle of a pass drops every bin and fit in
+  // flight, and the passes after it must come out exact
+  task automatic reset_unit();
+    rst = 1'b1;
+    drive_idle();
+    bins_lost = bins_driven - bins_checked;
+    fits_lost = passes_started - fits_checked;
+    driven_pass.delete();
+    driven_index.delete();
+    driven_cycle.delete();
+    ended_pass.delete();
+    ended_cycle.delete();
+    repeat (32) begin
+      step_cycle();
+    end
+    rst = 1'b0;
+  endtask
+
   function automatic int gap_before(int pass);
-    if (mode == "burst") begin
+    if (mode == "burst" || mode == "reset") begin
       return (pass == 0) ? 3 : 0;
     end else if (mode == "gaps") begin
       return 100 + $urandom_range(0, 100);
@@ -304,6 +326,9 @@ module tb_fit;
     bins_checked = 0;
     fits_checked = 0;
     passes_started = 0;
+    bins_lost = 0;
+    bins_driven = 0;
+    fits_lost = 0;
     // Reset as long as the core reset's minimum, which also fills the
     // history of the unit's latency assertions
     rst = 1'b1;
@@ -322,6 +347,10 @@ module tb_fit;
       end
       for (int index = 0; index < BINS; index++) begin
         step_cycle();
+        if (mode == "reset" && pass % 3 == 1 && index == 20) begin
+          reset_unit();
+          break;
+        end
         drive_bin(pass, index);
         #1;
         check_busy();
@@ -334,9 +363,9 @@ module tb_fit;
       check_busy();
     end
 
-    if (bins_checked != passes * BINS || fits_checked != passes) begin
-      fail($sformatf("%0d of %0d bins and %0d of %0d fits seen", bins_checked, passes * BINS,
-                     fits_checked, passes));
+    if (bins_checked + bins_lost != bins_driven || fits_checked + fits_lost != passes_started) begin
+      fail($sformatf("%0d + %0d lost of %0d bins and %0d + %0d lost of %0d fits seen", bins_checked,
+                     bins_lost, bins_driven, fits_checked, fits_lost, passes_started));
     end
     if (errors != 0) begin
       $error("fit %s %s: %0d errors", file, mode, errors);
