@@ -637,9 +637,9 @@ module jma_jones_dgd (
   function automatic logic [19:0] magnitude_code(input logic signed [19:0] value);
     logic [19:0] ones;
     logic        run;
-    ones = value[19] ? ~value : value;
+    ones = value ^ {20{value[19]}};
     run = value[19] & ~|(ones[19:1] & ~ones[18:0]);
-    return run ? {ones[18:0], 1'b1} : ones;
+    return ones | ({ones[18:0], 1'b1} & {20{run}});
   endfunction
 
   logic [4:0]         s_length;
@@ -669,13 +669,14 @@ module jma_jones_dgd (
   end
 
   // top = max(top_t, top_s + s_exponent), with s_exponent = m + g - 6.
-  // Both shifts are right shifts of the 16-bit-raised values.
+  // Both shifts are right shifts of the 16-bit-raised values. The shift
+  // of s is at most 45, and it goes below 0 only for s = 0, which any
+  // shift leaves at 0, so it is not clamped.
   logic signed [7:0]  trace_top;
   logic signed [7:0]  s_exponent;
   logic signed [7:0]  s_top;
   logic signed [7:0]  scale_top;
   logic signed [7:0]  trace_drop;
-  logic signed [7:0]  s_shift;
   logic [5:0]         t_shift_q;
   logic [5:0]         s_shift_q;
   logic signed [19:0] s_re_d;
@@ -688,11 +689,10 @@ module jma_jones_dgd (
   assign s_top = (s_length_q == 5'd0) ? 8'sd0 : $signed({3'b000, s_length_q}) + s_exponent;
   assign scale_top = (s_top > trace_top) ? s_top : trace_top;
   assign trace_drop = (trace_top > 8'sd16) ? trace_top - 8'sd16 : 8'sd0;
-  assign s_shift = scale_top - s_exponent;
 
   always_ff @(posedge clk) begin
     t_shift_q <= 6'(scale_top - trace_drop);
-    s_shift_q <= (s_shift < 8'sd0) ? 6'd0 : (s_shift > 8'sd63) ? 6'd63 : 6'(s_shift);
+    s_shift_q <= 6'(scale_top - s_exponent);
     s_re_d <= s_re_q;
     s_im_d <= s_im_q;
     t_re_s2 <= t_re_s1;

@@ -222,11 +222,12 @@ module jma_jones_pdl (
   end
 
   // ----------------------------------------------------------------------
-  // Scale to 1/256 dB, round and saturate
+  // Scale to 1/256 dB and round
   // ----------------------------------------------------------------------
 
+  // The model's limit at 0xFFFF never acts: log2 s1^2 is at most 17402,
+  // so the ratio is at most 32756 and the scaled PDL at most 24651.
   logic signed [31:0] scaled;
-  logic [17:0]        rounded;
   logic [15:0]        pdl_q;
   logic [15:0]        ld_out_q;
 
@@ -244,14 +245,12 @@ module jma_jones_pdl (
     .p      (scaled)
   );
 
-  assign rounded = 18'((scaled + 32'sd32768) >>> 16);
-
   always_ff @(posedge clk) begin
     if (q_zero_wait_q[AT_SCALE-AT_DISC-1]) begin
       pdl_q <= 16'hFFFF;
       ld_out_q <= 16'd0;
     end else begin
-      pdl_q <= (rounded > 18'd65535) ? 16'hFFFF : rounded[15:0];
+      pdl_q <= 16'((scaled + 32'sd32768) >>> 16);
       ld_out_q <= ld_d[1];
     end
   end
