@@ -100,7 +100,7 @@ proc size_outline {utilization ratio swap_map} {
   for {set round 0} {$round < 4} {incr round} {
     set height [expr {sqrt($core / $ratio)}]
     set width  [expr {$height * $ratio}]
-    set taps   [expr {($height / $::row_height) * ($width / $::tap_distance + 2)}]
+    set taps   [expr {($height / $::row_height) * ($width / (2.0 * $::tap_distance) + 2)}]
     set core   [expr {($area + $taps * $tap_area) / $utilization}]
   }
   set height [expr {$::row_height * round(sqrt($core / $ratio) / $::row_height)}]

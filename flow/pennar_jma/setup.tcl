@@ -17,10 +17,11 @@ set_thread_count $::env(FLOW_THREADS)
 # Outline
 # ----------------------------------------------------------------------
 
-# Core of the first full synthesis with scan flops: cells, taps and macros
-# at 63% utilization, 1.6:1 wide east-west. Fixed from then on.
-set core_width  0
-set core_height 0
+# Core of the first full synthesis with scan flops: 27,052 um2 of cells and
+# macros and about 4,200 taps at 63% utilization, 1.6:1 wide east-west.
+# Fixed from then on; a width or height of 0 sizes the core from the netlist.
+set core_width  262.656
+set core_height 164.160
 
 # A scratch run of one unit brings its own core size
 if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
