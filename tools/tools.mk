@@ -40,8 +40,10 @@ draw_layout = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) 
 EQUIV_LIBS = $(foreach flavour,LVT RVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122 SIMPLE_$(flavour)_SS_nldm_211120 AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
              $(foreach macro,fakeram7_64x21 fakeram7_64x28 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-EQUIV_CLOCKS    ?= clk reg_clk
-EQUIV_CONSTANTS ?= scan_en: 0
+EQUIV_CLOCKS       ?= clk reg_clk
+EQUIV_CONSTANTS    ?= scan_en: 0
+EQUIV_RESETS       ?= rst_n: 0, reg_rst_n: 0
+EQUIV_RESET_CYCLES ?= 40
 
 # $(call write_equiv_job,FOLDER,TOP,NETLIST): the job for a netlist against the RTL,
 # with the scan enable held off and both clocks listed
@@ -59,6 +61,8 @@ define write_equiv_job
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]" \
 	  "control_rule: off" \
 	  "constants: {$(EQUIV_CONSTANTS)}" \
+	  "reset: {$(EQUIV_RESETS)}" \
+	  "reset_cycles: $(EQUIV_RESET_CYCLES)" \
 	  "hints: ['in/stages']" \
 	  "report_json: 'report.json'" \
 	  "budget_wall_s: 3600" \
