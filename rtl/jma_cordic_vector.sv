@@ -180,9 +180,7 @@ module jma_cordic_vector #(
   logic [19:0] angle_d;
 
   always_comb begin
-    logic [19:0]           offset;
-    logic [ITERATIONS-1:0] early;
-    logic [ITERATIONS-1:0] late;
+    logic [19:0] offset;
     if (zero_q[PARTIAL_STAGE-1]) begin
       offset = '0;
     end else if (turn_q[PARTIAL_STAGE-1]) begin
@@ -190,10 +188,10 @@ module jma_cordic_vector #(
     end else begin
       offset = TABLE_SUM;
     end
-    early = below_q[PARTIAL_STAGE-1];
-    late = below_d[STAGES-1];
-    partial_d = offset - group_terms(0, early[3:0]) - group_terms(1, early[7:4]) - group_terms(2, early[11:8]);
-    angle_d = partial_q - group_terms(3, late[15:12]);
+    partial_d = offset - group_terms(0, below_q[PARTIAL_STAGE-1][3:0])
+                       - group_terms(1, below_q[PARTIAL_STAGE-1][7:4])
+                       - group_terms(2, below_q[PARTIAL_STAGE-1][11:8]);
+    angle_d = partial_q - group_terms(3, below_d[STAGES-1][15:12]);
   end
 
   // ----------------------------------------------------------------------

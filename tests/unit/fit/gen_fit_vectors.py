@@ -118,7 +118,7 @@ def random_det(rng):
     return (rng.randrange(-top, top), rng.randrange(-top, top))
 
 
-def polar_det(rng, radius, phase):
+def polar_det(radius, phase):
     angle = 2.0 * math.pi * phase / 65536.0
     return (round(radius * math.cos(angle)), round(radius * math.sin(angle)))
 
@@ -176,9 +176,9 @@ def corner_cases(rng):
     # Largest unwrap excursions: increments of -32768 and +32767 in every bin
     dets = [(top - 1, 0) if index % 2 == 0 else (-top, 0) for index in range(64)]
     cases.append(bundle_pass(bundle(dets, rng, ld=[0xFFFF] * 64), 0))
-    dets = [polar_det(rng, top - 2, (32767 * index) % 65536) for index in range(64)]
+    dets = [polar_det(top - 2, (32767 * index) % 65536) for index in range(64)]
     cases.append(bundle_pass(bundle(dets, rng, ld=[0xFFFF] * 64), 0))
-    dets = [polar_det(rng, 1 << 20, (32760 * index * index) % 65536) for index in range(64)]
+    dets = [polar_det(1 << 20, (32760 * index * index) % 65536) for index in range(64)]
     cases.append(bundle_pass(bundle(dets, rng, ld=[0] * 64), 0x7FFF))
     return cases
 
