@@ -43,8 +43,13 @@ C2_SHIFT = 40
 C2_CONSTANT = math.floor((1 << (16 + C2_SHIFT)) / FIT_DEN + 0.5)
 
 # Widths
-DET_BITS = 30
-FROB_BITS = 30
+MANTISSA_BITS = 10
+DET_BITS = 22
+FROB_BITS = 22
+NORM_BITS = 14
+SPLIT_BITS = 12
+ROOT_BITS = 14
+SCALE_BITS = 15
 UNWRAP_BITS = 24
 PHASE_MASK = 0xFFFF
 
@@ -61,6 +66,12 @@ def fmod64(f):
 # Jones unit, per bin
 # ======================================================================
 
+def mantissas(a, b, c, d):
+    """The four elements of one bin on a common exponent, 10-bit signed."""
+    x = normalize_shift([*a, *b, *c, *d], MANTISSA_BITS)
+    return tuple((v[0] >> x, v[1] >> x) for v in (a, b, c, d)), x
+
+
 def determinant(a, b, c, d):
     value = complex_sub(complex_multiply(a, d), complex_multiply(b, c))
     check(value[0], DET_BITS, "det re")
@@ -74,22 +85,22 @@ def frobenius(a, b, c, d):
     return value
 
 
-def pdl_and_ld(det, frob):
-    """PDL in 1/256 dB and log2|D| in Q.10 from the determinant and the Frobenius norm."""
-    e = max(0, bitlen(frob) - 16)
+def pdl_and_ld(det, frob, exponent):
+    """PDL in 1/256 dB and log2|D| in Q.10 from the determinant and the Frobenius norm of the mantissas."""
+    e = max(0, bitlen(frob) - NORM_BITS)
     fn = frob >> e
     drn = det[0] >> e
     din = det[1] >> e
-    check(drn, 17, "drn")
-    check(din, 17, "din")
+    check(drn, NORM_BITS + 1, "drn")
+    check(din, NORM_BITS + 1, "din")
     q = drn * drn + din * din
-    check_unsigned(q, 32, "q")
+    check_unsigned(q, 2 * NORM_BITS, "q")
     disc = fn * fn - 4 * q
     if disc < 0:
         disc = 0
     root = isqrt(disc)
     s1n = fn + root
-    check_unsigned(s1n, 17, "s1n")
+    check_unsigned(s1n, NORM_BITS + 1, "s1n")
     if q == 0:
         return PDL_MAX, 0, {"e": e, "fn": fn, "q": q, "root": root, "s1n": s1n}
     log_s1 = log2_fixed(s1n)
@@ -99,7 +110,7 @@ def pdl_and_ld(det, frob):
         pdl = 0
     else:
         pdl = min(PDL_MAX, constant_multiply(p, PDL_CONSTANT, PDL_SHIFT))
-    ld = (log_q + 2048 * e + 1) >> 1
+    ld = (log_q + 2048 * (e + 2 * exponent) + 1) >> 1
     return pdl, ld, {"e": e, "fn": fn, "q": q, "root": root, "s1n": s1n, "log_s1": log_s1, "log_q": log_q, "p": p}
 
 
@@ -116,53 +127,53 @@ def dgd(previous, current):
     m12 = complex_sub(complex_multiply(b1, a), complex_multiply(a1, b))
     m21 = complex_sub(complex_multiply(c1, d), complex_multiply(d1, c))
     for value, name in ((t, "t"), (h, "h")):
-        check(value[0], 31, name)
-        check(value[1], 31, name)
+        check(value[0], 23, name)
+        check(value[1], 23, name)
     for value, name in ((m12, "m12"), (m21, "m21")):
-        check(value[0], 30, name)
-        check(value[1], 30, name)
+        check(value[0], 22, name)
+        check(value[1], 22, name)
 
-    # Split terms to 16 bits
-    g = normalize_shift([*h, *m12, *m21], 16)
+    # Split terms to 12 bits
+    g = normalize_shift([*h, *m12, *m21], SPLIT_BITS)
     hn = (h[0] >> g, h[1] >> g)
     m12n = (m12[0] >> g, m12[1] >> g)
     m21n = (m21[0] >> g, m21[1] >> g)
 
-    # Discriminant times four, to 18 bits by an even shift
+    # Discriminant times four, to 14 bits by an even shift
     product = complex_multiply(m12n, m21n)
     square = complex_multiply(hn, hn)
     gn = (square[0] + 4 * product[0], square[1] + 4 * product[1])
-    check(gn[0], 35, "gn re")
-    check(gn[1], 35, "gn im")
-    m = (normalize_shift(gn, 18) + 1) >> 1
+    check(gn[0], 27, "gn re")
+    check(gn[1], 27, "gn im")
+    m = (normalize_shift(gn, ROOT_BITS) + 1) >> 1
     gm = (gn[0] >> (2 * m), gn[1] >> (2 * m))
 
     # Complex square root
-    angle, magnitude = cordic_vector(gm[0], gm[1], 18)
-    check_unsigned(magnitude, 20, "sqrt magnitude")
+    angle, magnitude = cordic_vector(gm[0], gm[1], ROOT_BITS)
+    check_unsigned(magnitude, ROOT_BITS + 2, "sqrt magnitude")
     root = isqrt(magnitude << SQRT_PRESCALE)
     root = constant_multiply(root, SQRT_GAIN_CONSTANT, SQRT_GAIN_SHIFT)
     half = wrap(angle, ANGLE_BITS) >> 1
-    s = cordic_rotate(root, half, 18)
+    s = cordic_rotate(root, half, ROOT_BITS)
     s_exponent = m + g - SQRT_PRESCALE // 2
 
     # Common scale of t and s
     top_t = bitlen(max(abs(t[0]), abs(t[1])))
     top_s = bitlen(max(abs(s[0]), abs(s[1])))
     top = max(top_t, top_s + s_exponent if top_s else 0)
-    j = top - 16
+    j = top - (SCALE_BITS - 1)
     tj = (shift(t[0], -j), shift(t[1], -j))
     sj = (shift(s[0], s_exponent - j), shift(s[1], s_exponent - j))
-    check(tj[0], 17, "tj")
-    check(tj[1], 17, "tj")
-    check(sj[0], 17, "sj")
-    check(sj[1], 17, "sj")
+    check(tj[0], SCALE_BITS, "tj")
+    check(tj[1], SCALE_BITS, "tj")
+    check(sj[0], SCALE_BITS, "sj")
+    check(sj[1], SCALE_BITS, "sj")
 
     # (t + s) conj(t - s)
     x = tj[0] * tj[0] + tj[1] * tj[1] - sj[0] * sj[0] - sj[1] * sj[1]
     y = 2 * (sj[1] * tj[0] - sj[0] * tj[1])
-    check(x, 35, "dgd x")
-    check(y, 36, "dgd y")
+    check(x, 2 * SCALE_BITS + 1, "dgd x")
+    check(y, 2 * SCALE_BITS + 2, "dgd y")
     v = normalize_shift([x, y], 18)
     phase_angle, _ = cordic_vector(x >> v, y >> v, 18)
     phase = angle_to_phase(phase_angle)
@@ -176,15 +187,15 @@ def jones(bins):
     previous = None
     for f in range(-32, 32):
         k = fmod64(f)
-        element = tuple(bins[e][k] for e in range(4))
+        element, exponent = mantissas(*(bins[e][k] for e in range(4)))
         det = determinant(*element)
         frob = frobenius(*element)
-        pdl, ld, _ = pdl_and_ld(det, frob)
+        pdl, ld, _ = pdl_and_ld(det, frob, exponent)
         if f >= -30:
             pair_dgd, _ = dgd(previous, element)
         else:
             pair_dgd = 0
-        out.append({"f": f, "pdl": pdl, "dgd": pair_dgd, "det": det, "ld": ld, "frob": frob})
+        out.append({"f": f, "pdl": pdl, "dgd": pair_dgd, "det": det, "ld": ld, "frob": frob, "exponent": exponent})
         previous = element
     return out
 
@@ -290,11 +301,11 @@ def summary_beats(result, descriptor, thresholds):
 
 
 def capture_words(per_bin):
-    """{f mod 64: (word0, word1)} for the result SRAMs."""
+    """{f mod 64: (word0, word1)} for the result SRAMs: phase, ld and unwrap in 0, PDL and DGD in 1."""
     words = {}
     for e in per_bin:
-        word0 = e["pdl"] | (e["dgd"] << 16) | (e["phase"] << 32) | (e["ld"] << 48)
-        word1 = (e["unwrap"] & 0xFFFFFF) | (e["frob"] << 32)
+        word0 = e["phase"] | (e["ld"] << 16) | ((e["unwrap"] & 0xFFFFFF) << 32)
+        word1 = e["pdl"] | (e["dgd"] << 16)
         words[fmod64(e["f"])] = (word0, word1)
     return words
 
