@@ -57,13 +57,18 @@ module jma_regs #(
   // Port crossing
   // ----------------------------------------------------------------------
 
-  logic xreq_seen;
-  logic access;
-  logic window;
-  logic write;
-  logic read_now;
-  logic result_read;
-  logic result_done;
+  logic        xreq_seen;
+  logic        capture;
+  logic        cmd_valid;
+  logic        cmd_we;
+  logic [9:0]  cmd_addr;
+  logic [31:0] cmd_wdata;
+  logic        access;
+  logic        window;
+  logic        write;
+  logic        read_now;
+  logic        result_read;
+  logic        result_done;
   logic [31:0] read_value;
 
   jma_sync #(
@@ -76,12 +81,34 @@ module jma_regs #(
     .q   (xreq_seen)
   );
 
-  // xwe, xaddr and xwdata are stable from xreq rising until xack is seen
-  assign access      = xreq_seen & ~xack & ~res_rd_req;
-  assign window      = xaddr[9];
-  assign write       = access & xwe;
-  assign read_now    = access & ~xwe & ~window;
-  assign result_read = access & ~xwe & window;
+  // xwe, xaddr and xwdata are stable from xreq rising until xack is seen,
+  // so they are copied once, on the synchronized request, and the decode
+  // works on the copy
+  assign capture = xreq_seen & ~xack & ~cmd_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid <= 1'b0;
+    end else if (capture) begin
+      cmd_valid <= 1'b1;
+    end else if (~xreq_seen) begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      cmd_we    <= xwe;
+      cmd_addr  <= xaddr;
+      cmd_wdata <= xwdata;
+    end
+  end
+
+  assign access      = cmd_valid & xreq_seen & ~xack & ~res_rd_req;
+  assign window      = cmd_addr[9];
+  assign write       = access & cmd_we;
+  assign read_now    = access & ~cmd_we & ~window;
+  assign result_read = access & ~cmd_we & window;
   assign result_done = res_rd_req & xreq_seen & res_rd_ack;
 
   // A withdrawn request ends a waiting result read without an acknowledge.
@@ -101,7 +128,7 @@ module jma_regs #(
 
       if (result_read) begin
         res_rd_req  <= 1'b1;
-        res_rd_addr <= xaddr[8:1];
+        res_rd_addr <= cmd_addr[8:1];
       end else if (result_done | res_rd_abort) begin
         res_rd_req <= 1'b0;
       end
@@ -114,7 +141,7 @@ module jma_regs #(
     if (read_now) begin
       xrdata <= read_value;
     end else if (result_done) begin
-      xrdata <= xaddr[0] ? res_rd_data[63:32] : res_rd_data[31:0];
+      xrdata <= cmd_addr[0] ? res_rd_data[63:32] : res_rd_data[31:0];
     end
   end
 
@@ -130,13 +157,13 @@ module jma_regs #(
   logic write_cap_ctrl;
   logic write_alarm;
 
-  assign write_thr_pdl    = write & (xaddr == ADDR_THR_PDL);
-  assign write_thr_dgd    = write & (xaddr == ADDR_THR_DGD);
-  assign write_thr_disp   = write & (xaddr == ADDR_THR_DISP);
-  assign write_thr_narrow = write & (xaddr == ADDR_THR_NARROW);
-  assign write_step       = write & (xaddr == ADDR_STEP);
-  assign write_cap_ctrl   = write & (xaddr == ADDR_CAP_CTRL);
-  assign write_alarm      = write & (xaddr == ADDR_ALARM);
+  assign write_thr_pdl    = write & (cmd_addr == ADDR_THR_PDL);
+  assign write_thr_dgd    = write & (cmd_addr == ADDR_THR_DGD);
+  assign write_thr_disp   = write & (cmd_addr == ADDR_THR_DISP);
+  assign write_thr_narrow = write & (cmd_addr == ADDR_THR_NARROW);
+  assign write_step       = write & (cmd_addr == ADDR_STEP);
+  assign write_cap_ctrl   = write & (cmd_addr == ADDR_CAP_CTRL);
+  assign write_alarm      = write & (cmd_addr == ADDR_ALARM);
 
   // ----------------------------------------------------------------------
   // Thresholds and unwrap step
@@ -151,19 +178,19 @@ module jma_regs #(
       step       <= 16'h8000;
     end else begin
       if (write_thr_pdl) begin
-        thr_pdl <= xwdata[15:0];
+        thr_pdl <= cmd_wdata[15:0];
       end
       if (write_thr_dgd) begin
-        thr_dgd <= xwdata[15:0];
+        thr_dgd <= cmd_wdata[15:0];
       end
       if (write_thr_disp) begin
-        thr_disp <= xwdata;
+        thr_disp <= cmd_wdata;
       end
       if (write_thr_narrow) begin
-        thr_narrow <= xwdata;
+        thr_narrow <= cmd_wdata;
       end
       if (write_step) begin
-        step <= xwdata[15:0];
+        step <= cmd_wdata[15:0];
       end
     end
   end
@@ -181,7 +208,7 @@ module jma_regs #(
   logic        busy_next;
 
   // A write in the commit cycle is ordered after the commit.
-  assign arm_next  = write_cap_ctrl ? xwdata[8] : (cap_arm & ~cap_take);
+  assign arm_next  = write_cap_ctrl ? cmd_wdata[8] : (cap_arm & ~cap_take);
   assign busy_next = cap_commit | (status_busy & ~cap_done);
 
   always_ff @(posedge clk) begin
@@ -195,7 +222,7 @@ module jma_regs #(
       status_seq    <= '0;
     end else begin
       if (write_cap_ctrl) begin
-        cap_select <= xwdata[3:0];
+        cap_select <= cmd_wdata[3:0];
       end
       cap_arm     <= arm_next;
       status_busy <= busy_next;
@@ -233,7 +260,7 @@ module jma_regs #(
       count_flagged  <= '0;
     end else begin
       if (write_alarm) begin
-        alarm <= (alarm & ~xwdata[6:0]) | alarm_set;
+        alarm <= (alarm & ~cmd_wdata[6:0]) | alarm_set;
       end else begin
         alarm <= alarm | alarm_set;
       end
@@ -252,7 +279,7 @@ module jma_regs #(
   // ----------------------------------------------------------------------
 
   always_comb begin
-    case (xaddr)
+    case (cmd_addr)
       ADDR_ID:             read_value = ID_VALUE;
       ADDR_THR_PDL:        read_value = {16'd0, thr_pdl};
       ADDR_THR_DGD:        read_value = {16'd0, thr_dgd};
