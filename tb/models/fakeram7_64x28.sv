@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// fakeram7_64x28.sv   Simulation model of the kit SRAM macro
+// ----------------------------------------------------------------------
+
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] mem [64];
+
+  // Read during write returns the old word, and a cycle without chip
+  // enable leaves the read data unknown, as the macro does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
