@@ -766,6 +766,9 @@ module jma_fft_sched
   // Assertions
   // ----------------------------------------------------------------------
 
+  // Checks wait for a known low reset, which the synchronizer gives only
+  // after two edges from power-up
+
   // Bank state as the assertions see it: filled by a frame's last write,
   // emptied by the last read of its pass
   logic [3:0][1:0]                   bank_filled_q;
@@ -807,16 +810,16 @@ module jma_fft_sched
   end
 
   // No bank is written while its pass still has bins to read
-  assert property (@(posedge clk) disable iff (rst) (bank_write & bank_filled_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (bank_write & bank_filled_q) == '0);
 
   // A pass reads only banks that hold a whole snapshot
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_go |=> (bank_filled_q[0][pass_parity_q] & bank_filled_q[1][pass_parity_q]
                  & bank_filled_q[2][pass_parity_q] & bank_filled_q[3][pass_parity_q]));
 
   // Single-port SRAMs: never a read and a write in one cycle
-  assert property (@(posedge clk) disable iff (rst) !(tap_write_enable & (|input_read)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tap_write_enable & (|input_read)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pass_active_q & (bank_write[0][pass_parity_q] | bank_write[1][pass_parity_q]
                        | bank_write[2][pass_parity_q] | bank_write[3][pass_parity_q])));
 
@@ -834,24 +837,24 @@ module jma_fft_sched
   end
 
   for (genvar p = 0; p < FFT_PIPES; p++) begin : g_check_pipe
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       first_read_line_q[p][BIN_WRITE_DELAY-1] |-> fft_out_valid[p] & (fft_out_bin[p] == 6'd0));
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       first_read_line_q[p][BIN_WRITE_DELAY+POINTS-2] |-> fft_out_valid[p] & fft_out_last[p]);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       fft_out_valid[p] & fft_out_last[p] |-> first_read_line_q[p][BIN_WRITE_DELAY+POINTS-2]);
-    assert property (@(posedge clk) disable iff (rst) fft_out_valid[p] |-> (out_count_q[p] != '0));
-    assert property (@(posedge clk) disable iff (rst) out_count_q[p] <= (OUT_BITS + 1)'(OUT_DEPTH));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) fft_out_valid[p] |-> (out_count_q[p] != '0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) out_count_q[p] <= (OUT_BITS + 1)'(OUT_DEPTH));
   end
 
   // A slot is committed only after its previous snapshot left the pipes
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit |-> ((frame_active_q & (frame_parity_q ^ {FFT_PIPES{~commit_parity}})) == '0));
 
   // Credits bound the descriptors in flight
-  assert property (@(posedge clk) disable iff (rst) desc_count_q <= (DESC_BITS + 1)'(DESC_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(summary_release & (desc_count_q == '0)));
-  assert property (@(posedge clk) disable iff (rst) credit_count_q <= CREDIT_BITS'(FIFO_BEATS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) desc_count_q <= (DESC_BITS + 1)'(DESC_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(summary_release & (desc_count_q == '0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_count_q <= CREDIT_BITS'(FIFO_BEATS));
 
   // The reservation must cover a full-rate stream at four pipes
   assert property (@(posedge clk) RESERVE_SPAN <= DESC_DEPTH * POINTS);

@@ -289,6 +289,9 @@ module jma_summary
   // Assertions
   // ----------------------------------------------------------------------
 
+  // Checks wait for a known low reset, which the synchronizer gives only
+  // after two edges from power-up
+
   logic [1:0] stats_pending_q;
 
   always_ff @(posedge clk) begin
@@ -299,14 +302,14 @@ module jma_summary
   end
 
   // A fit result follows the last bin of its pass, never with it
-  assert property (@(posedge clk) disable iff (rst) fit_valid |-> (stats_pending_q != 2'd0));
-  assert property (@(posedge clk) disable iff (rst) stats_pending_q <= 2'd1);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fit_valid |-> (stats_pending_q != 2'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stats_pending_q <= 2'd1);
 
   // The scheduler's reservation leaves room for every summary
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> ((fifo_write_q - fifo_read_q) < (ENTRY_BITS + 1)'(SUMMARIES)));
 
   // The pipeline holds one summary at a time
-  assert property (@(posedge clk) disable iff (rst) fit_valid |-> !stage_b_q && !stage_c_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fit_valid |-> !stage_b_q && !stage_c_q);
 
 endmodule

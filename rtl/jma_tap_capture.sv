@@ -244,8 +244,11 @@ module jma_tap_capture
   // Assertions
   // ----------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) skid_count_q != 2'd3);
-  assert property (@(posedge clk) disable iff (rst) !(skid_push & ~skid_pop & (skid_count_q == 2'd2)));
-  assert property (@(posedge clk) disable iff (rst) store |-> write_open);
+  // Checks wait for a known low reset, which the synchronizer gives only
+  // after two edges from power-up
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_count_q != 2'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(skid_push & ~skid_pop & (skid_count_q == 2'd2)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) store |-> write_open);
 
 endmodule
