@@ -126,3 +126,17 @@ bench-pipes: $(foreach p,1 2 3,$(BENCH_BUILD)/pipes$(p)/workload.log)
 	done; \
 	echo "bench-pipes: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Vectors against the model
+# ----------------------------------------------------------------------
+
+.PHONY: bench-vectors
+bench-vectors:
+	mkdir -p $(BENCH_BUILD)/vectors
+	python3 model/gen_bench_cases.py --out $(BENCH_BUILD)/vectors > $(BENCH_BUILD)/vectors/cases.txt
+	@for name in bench_cases bench_beats bench_words; do \
+	  cmp -s $(BENCH_BUILD)/vectors/$$name.hex tests/cases/$$name.hex || \
+	    { echo "tests/cases/$$name.hex differs from the model; run model/gen_bench_cases.py"; exit 1; }; \
+	done
+	@echo "bench vectors match the model"

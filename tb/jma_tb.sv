@@ -85,6 +85,7 @@ module jma_tb;
   real         clk_low     = 0.355;
   real         reg_phase   = 0.0;
   int          max_errors  = 10;
+  int          stop_after  = 3000;
   int          watchdog_us = 400;
   bit          setup_done  = 1'b0;
   logic [63:0] rng [4]     = '{64'h1, 64'h2, 64'h3, 64'h4};
@@ -159,7 +160,7 @@ module jma_tb;
 
   // A failing run stops soon, so that faulty designs cost little time
   always @(posedge clk)
-    if (errors >= max_errors || (errors > 0 && cycle > first_error + 3000))
+    if (errors >= max_errors || (errors > 0 && cycle > first_error + stop_after))
       finish_bench();
 
   initial begin : watchdog
@@ -1860,6 +1861,7 @@ module jma_tb;
     void'($value$plusargs("pipes=%d", pipes));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("stop_after=%d", stop_after));
     for (int s = 0; s < 4; s++)
       rng[s] = seed_state(seed, s);
     clk_high  = real'(int'(period_ns * 1000.0) / 2) / 1000.0;

@@ -189,21 +189,19 @@ package jma_tb_pkg;
     text = "";
     case ({sram, half})
       2'b00: begin
-        text = {text, field_diff("pdl", 64'(want[15:0]), 64'(got[15:0]))};
-        text = {text, field_diff("dgd", 64'(want[31:16]), 64'(got[31:16]))};
-      end
-      2'b01: begin
         text = {text, field_diff("phi", 64'(want[15:0]), 64'(got[15:0]))};
         text = {text, field_diff("ld", 64'(want[31:16]), 64'(got[31:16]))};
       end
-      2'b10: begin
+      2'b01: begin
         text = {text, field_diff("u", 64'(want[23:0]), 64'(got[23:0]))};
-        text = {text, field_diff("[31:24]", 64'(want[31:24]), 64'(got[31:24]))};
+        text = {text, field_diff("[63:56]", 64'(want[31:24]), 64'(got[31:24]))};
       end
-      default: begin
-        text = {text, field_diff("frob[29:0]", 64'(want[29:0]), 64'(got[29:0]))};
-        text = {text, field_diff("[63:62]", 64'(want[31:30]), 64'(got[31:30]))};
+      2'b10: begin
+        text = {text, field_diff("pdl", 64'(want[15:0]), 64'(got[15:0]))};
+        text = {text, field_diff("dgd", 64'(want[31:16]), 64'(got[31:16]))};
       end
+      default:
+        text = {text, field_diff("[63:32]", 64'(want), 64'(got))};
     endcase
     return text;
   endfunction
