@@ -5,12 +5,13 @@
 module jma_fit_solve (
   input  logic               clk,
   input  logic               rst,
-  input  logic               sums_valid,
-  input  logic signed [27:0] s0,
-  input  logic signed [31:0] s1,
-  input  logic signed [36:0] s2,
-  input  logic [22:0]        p0,
-  input  logic [31:0]        p2,
+  input  logic [2:0]         sums_ready,
+  input  logic signed [26:0] s0,
+  input  logic signed [31:0] q1,
+  input  logic signed [35:0] q2,
+  input  logic [21:0]        p0,
+  input  logic [26:0]        l1,
+  input  logic [31:0]        l2,
   output logic               fit_valid,
   output logic signed [31:0] fit_c1,
   output logic signed [31:0] fit_c2,
@@ -23,39 +24,42 @@ module jma_fit_solve (
   // Coefficients of the fit over f = -31..31
   // ----------------------------------------------------------------------
 
-  // N = 63 bins, T2 = sum of f^2 = 20832, T4 = sum of f^4 = 12395040
-  localparam longint FIT_N  = 63;
-  localparam longint FIT_T2 = 20832;
-
   // round(2^56 / (N T4 - T2^2)), round(2^40 / T2) and round(2^16 / 63)
+  // for N = 63, T2 = 20832 and T4 = 12395040
   localparam longint C2_CONSTANT     = 207709475;
   localparam longint C1_CONSTANT     = 52779936;
   localparam longint MEAN63_CONSTANT = 1040;
 
-  // (N S2 - T2 S0) C2 is taken as S2 (N C2) + S0 (-T2 C2), the same
-  // integer, so the quadratic coefficients need no numerator step
-  localparam longint SQUARE_CONSTANT = FIT_N * C2_CONSTANT;
-  localparam longint PLAIN_CONSTANT  = -FIT_T2 * C2_CONSTANT;
+  // With S1 = 32 S0 - Q1 and S2 = 2 Q2 + 1024 S0 - 65 Q1, the numerator
+  // N S2 - T2 S0 is 126 Q2 - 4095 Q1 + 43680 S0, and each coefficient is
+  // one sum of products of the running sums with constants
+  localparam longint S0_CONSTANT = 43680 * C2_CONSTANT;
+  localparam longint Q1_CONSTANT = -4095 * C2_CONSTANT;
+  localparam longint Q2_CONSTANT = 126 * C2_CONSTANT;
+  localparam longint S0_LINEAR   = 32 * C1_CONSTANT;
+  localparam longint Q1_LINEAR   = -C1_CONSTANT;
 
   // ----------------------------------------------------------------------
   // Step table
   // ----------------------------------------------------------------------
 
   // Every product is formed one signed radix-256 digit of its constant a
-  // step, least significant first, and accumulated with a shift of 8 bits
-  // between digit weights. After 5, 4 and 2 shifts the accumulator holds
-  // the product shifted right by the 40, 32 and 16 bits of the model, and
-  // the last bit shifted out is its rounding bit.
+  // step, least significant first. The accumulator starts at the rounding
+  // half of its result and moves right 8 bits between digit weights, so
+  // after 5, 4 and 2 moves it holds the rounded products shifted right by
+  // the 40, 32 and 16 bits of the model. Weights with no digit keep one
+  // step for the move.
   localparam int DIGITS     = 6;
-  localparam int STEPS      = 32;
-  localparam int STEP_BITS  = 5;
+  localparam int STEPS      = 45;
+  localparam int STEP_BITS  = 6;
   localparam int FIELD_BITS = 16;
 
-  localparam logic [2:0] SELECT_S2 = 3'd0;
-  localparam logic [2:0] SELECT_S0 = 3'd1;
-  localparam logic [2:0] SELECT_P2 = 3'd2;
+  localparam logic [2:0] SELECT_S0 = 3'd0;
+  localparam logic [2:0] SELECT_Q1 = 3'd1;
+  localparam logic [2:0] SELECT_Q2 = 3'd2;
   localparam logic [2:0] SELECT_P0 = 3'd3;
-  localparam logic [2:0] SELECT_S1 = 3'd4;
+  localparam logic [2:0] SELECT_L1 = 3'd4;
+  localparam logic [2:0] SELECT_L2 = 3'd5;
 
   localparam logic [1:0] TARGET_C2   = 2'd0;
   localparam logic [1:0] TARGET_N2   = 2'd1;
@@ -78,51 +82,66 @@ module jma_fit_solve (
     return result;
   endfunction
 
-  // Entry: {target, last, shift, first, digit, select}
+  // Entry: {target, last, move, first, digit, select}
   function automatic logic [FIELD_BITS-1:0] entry(logic [2:0] select, logic [7:0] digit, logic first,
-                                                 logic shift, logic last, logic [1:0] target);
-    return {target, last, shift, first, digit, select};
+                                                 logic move, logic last, logic [1:0] target);
+    return {target, last, move, first, digit, select};
+  endfunction
+
+  // Results in step order, each with its digit weights and up to three
+  // terms, taken at each weight in the order given where their digit is
+  // nonzero
+  function automatic int weights_of(int result);
+    case (result)
+      0, 1:    return 6;
+      2:       return 5;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] select_of(int result, int term);
+    case (result)
+      0:       return (term == 0) ? SELECT_S0 : (term == 1) ? SELECT_Q1 : SELECT_Q2;
+      1:       return (term == 0) ? SELECT_P0 : (term == 1) ? SELECT_L1 : SELECT_L2;
+      2:       return (term == 0) ? SELECT_S0 : SELECT_Q1;
+      default: return SELECT_P0;
+    endcase
+  endfunction
+
+  function automatic longint constant_of(int result, int term);
+    case (result)
+      0, 1:    return (term == 0) ? S0_CONSTANT : (term == 1) ? Q1_CONSTANT : Q2_CONSTANT;
+      2:       return (term == 0) ? S0_LINEAR : (term == 1) ? Q1_LINEAR : 0;
+      default: return (term == 0) ? MEAN63_CONSTANT : 0;
+    endcase
   endfunction
 
   function automatic logic [STEPS*FIELD_BITS-1:0] step_table();
     logic [STEPS*FIELD_BITS-1:0] steps;
-    logic [8*DIGITS-1:0]         square_digits;
-    logic [8*DIGITS-1:0]         plain_digits;
-    logic [8*DIGITS-1:0]         linear_digits;
-    logic [8*DIGITS-1:0]         mean_digits;
+    logic [8*DIGITS-1:0]         digits;
+    logic [7:0]                  digit;
+    logic                        first;
+    logic                        placed;
     int                          index;
-    square_digits = digits_of(SQUARE_CONSTANT);
-    plain_digits = digits_of(PLAIN_CONSTANT);
-    linear_digits = digits_of(C1_CONSTANT);
-    mean_digits = digits_of(MEAN63_CONSTANT);
+    steps = '0;
     index = 0;
-
-    // c2 from S2 and S0, then n2 from P2 and P0, six weights of two steps
-    for (int quadratic = 0; quadratic < 2; quadratic++) begin
-      for (int weight = 0; weight < DIGITS; weight++) begin
-        steps[index*FIELD_BITS +: FIELD_BITS] =
-          entry((quadratic == 0) ? SELECT_S2 : SELECT_P2, square_digits[8*weight +: 8],
-                weight == 0, weight != 0, 1'b0, (quadratic == 0) ? TARGET_C2 : TARGET_N2);
-        index++;
-        steps[index*FIELD_BITS +: FIELD_BITS] =
-          entry((quadratic == 0) ? SELECT_S0 : SELECT_P0, plain_digits[8*weight +: 8],
-                1'b0, 1'b0, weight == DIGITS - 1, (quadratic == 0) ? TARGET_C2 : TARGET_N2);
-        index++;
+    for (int result = 0; result < 4; result++) begin
+      first = 1'b1;
+      for (int weight = 0; weight < weights_of(result); weight++) begin
+        placed = 1'b0;
+        for (int term = 0; term < 3; term++) begin
+          digits = digits_of(constant_of(result, term));
+          digit = digits[8*weight +: 8];
+          if (digit != 8'd0 || (term == 2 && !placed)) begin
+            steps[index*FIELD_BITS +: FIELD_BITS] = entry(select_of(result, term), digit, first,
+                                                          weight != 0 && !placed, 1'b0, 2'(result));
+            first = 1'b0;
+            placed = 1'b1;
+            index++;
+          end
+        end
       end
-    end
-
-    // c1 from S1, five weights
-    for (int weight = 0; weight < 5; weight++) begin
-      steps[index*FIELD_BITS +: FIELD_BITS] =
-        entry(SELECT_S1, linear_digits[8*weight +: 8], weight == 0, weight != 0, weight == 4, TARGET_C1);
-      index++;
-    end
-
-    // ld_mean from P0, three weights
-    for (int weight = 0; weight < 3; weight++) begin
-      steps[index*FIELD_BITS +: FIELD_BITS] =
-        entry(SELECT_P0, mean_digits[8*weight +: 8], weight == 0, weight != 0, weight == 2, TARGET_MEAN);
-      index++;
+      steps[(index-1)*FIELD_BITS + 13] = 1'b1;
     end
     return steps;
   endfunction
@@ -130,22 +149,75 @@ module jma_fit_solve (
   localparam logic [STEPS*FIELD_BITS-1:0] STEP_TABLE = step_table();
 
   // ----------------------------------------------------------------------
-  // Copy of the sums and sequence
+  // Copies of the sums, later the results
   // ----------------------------------------------------------------------
 
-  // S1, S2 and P2 hold for two cycles from sums_valid, S0 and P0 for the
-  // whole next pass, so only the first three are copied
-  logic signed [31:0] s1_q;
-  logic signed [36:0] s2_q;
-  logic [31:0]        p2_q;
+  // The sums of the next pass start before the solve ends, so each is
+  // copied in its one final cycle. A copy that no later step reads takes
+  // the result that ends with it: c2 in Q2, n2 in L2, c1 in Q1 and the
+  // mean in P0, held there until the next pass ends.
+  // The copies hold the complement of their value, so each takes the
+  // inverted output of its sum's flop and gives the value at its own, and
+  // the result ports need no inverter
+  logic signed [26:0] s0_n_q;
+  logic signed [31:0] q1_n_q;
+  logic signed [35:0] q2_n_q;
+  logic [21:0]        p0_n_q;
+  logic [26:0]        l1_n_q;
+  logic [31:0]        l2_n_q;
+  logic signed [26:0] s0_copy;
+  logic signed [31:0] q1_copy;
+  logic signed [35:0] q2_copy;
+  logic [21:0]        p0_copy;
+  logic [26:0]        l1_copy;
+  logic [31:0]        l2_copy;
+
+  logic               store;
+  logic [1:0]         store_target;
+  logic signed [41:0] accumulator_d;
 
   always_ff @(posedge clk) begin
-    if (sums_valid) begin
-      s1_q <= s1;
-      s2_q <= s2;
-      p2_q <= p2;
+    if (sums_ready[0]) begin
+      s0_n_q <= ~s0;
+      p0_n_q <= ~p0;
+    end else if (store && store_target == TARGET_MEAN) begin
+      p0_n_q <= ~22'(accumulator_d[15:0]);
+    end
+    if (sums_ready[1]) begin
+      q1_n_q <= ~q1;
+      l1_n_q <= ~l1;
+    end else if (store && store_target == TARGET_C1) begin
+      q1_n_q <= ~accumulator_d[31:0];
+    end
+    if (sums_ready[2]) begin
+      q2_n_q <= ~q2;
+      l2_n_q <= ~l2;
+    end else if (store && store_target == TARGET_C2) begin
+      q2_n_q <= ~36'(accumulator_d[31:0]);
+    end else if (store && store_target == TARGET_N2) begin
+      l2_n_q <= ~accumulator_d[31:0];
     end
   end
+
+  assign s0_copy = ~s0_n_q;
+  assign q1_copy = ~q1_n_q;
+  assign q2_copy = ~q2_n_q;
+  assign p0_copy = ~p0_n_q;
+  assign l1_copy = ~l1_n_q;
+  assign l2_copy = ~l2_n_q;
+
+  assign fit_c2 = q2_copy[31:0];
+  assign fit_n2 = l2_copy;
+  assign fit_c1 = q1_copy;
+  assign fit_ld_mean = p0_copy[15:0];
+
+  // ----------------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------------
+
+  // Step 0 reads S0 in the cycle after its copy, and the first weight
+  // reads Q1 and Q2 one and two cycles later, each just after its copy
+  localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(STEPS - 1);
 
   logic                 active_q;
   logic [STEP_BITS-1:0] step_q;
@@ -154,12 +226,12 @@ module jma_fit_solve (
     if (rst) begin
       active_q <= 1'b0;
       step_q <= '0;
-    end else if (sums_valid) begin
+    end else if (sums_ready[0]) begin
       active_q <= 1'b1;
       step_q <= '0;
     end else if (active_q) begin
-      active_q <= (step_q != STEP_BITS'(STEPS - 1));
-      step_q <= step_q + 1'b1;
+      active_q <= (step_q != LAST_STEP);
+      step_q <= step_q + STEP_BITS'(step_q != LAST_STEP);
     end
   end
 
@@ -170,8 +242,8 @@ module jma_fit_solve (
   logic [FIELD_BITS-1:0] field;
   logic [2:0]            select;
   logic signed [7:0]     digit;
-  logic signed [36:0]    operand;
-  logic signed [44:0]    product;
+  logic signed [35:0]    operand;
+  logic signed [41:0]    product;
 
   assign field = STEP_TABLE[int'(step_q)*FIELD_BITS +: FIELD_BITS];
   assign select = field[2:0];
@@ -179,18 +251,21 @@ module jma_fit_solve (
 
   always_comb begin
     case (select)
-      SELECT_S2: operand = s2_q;
-      SELECT_S0: operand = 37'(s0);
-      SELECT_P2: operand = 37'(p2_q);
-      SELECT_P0: operand = 37'(p0);
-      default:   operand = 37'(s1_q);
+      SELECT_S0: operand = 36'(s0_copy);
+      SELECT_Q1: operand = 36'(q1_copy);
+      SELECT_Q2: operand = q2_copy;
+      SELECT_P0: operand = 36'(p0_copy);
+      SELECT_L1: operand = 36'(l1_copy);
+      default:   operand = 36'(l2_copy);
     endcase
   end
 
+  // The accumulator never leaves 42 signed bits, so the product is formed
+  // modulo 2^42
   jma_booth_mult #(
-    .A_BITS (37),
+    .A_BITS (36),
     .B_BITS (8),
-    .P_BITS (45)
+    .P_BITS (42)
   ) u_mult_digit (
     .clk    (clk),
     .enable (1'b1),
@@ -206,7 +281,7 @@ module jma_fit_solve (
   // Controls of a step, delayed by the two cycles of the multiplier
   logic [1:0] valid_q;
   logic [1:0] first_q;
-  logic [1:0] shift_q;
+  logic [1:0] move_q;
   logic [1:0] last_q;
   logic [1:0] target_q [2];
 
@@ -217,77 +292,61 @@ module jma_fit_solve (
       valid_q <= {valid_q[0], active_q};
     end
     first_q <= {first_q[0], field[11]};
-    shift_q <= {shift_q[0], field[12]};
+    move_q <= {move_q[0], field[12]};
     last_q <= {last_q[0], field[13]};
     target_q[0] <= field[15:14];
     target_q[1] <= target_q[0];
   end
 
-  logic signed [47:0] accumulator_q;
-  logic               round_q;
+  function automatic logic signed [41:0] rounding(logic [1:0] target);
+    case (target)
+      TARGET_C2, TARGET_N2: return 42'sd1 <<< 39;
+      TARGET_C1:            return 42'sd1 <<< 31;
+      default:              return 42'sd1 <<< 15;
+    endcase
+  endfunction
+
+  logic signed [41:0] accumulator_n_q;
+  logic signed [41:0] accumulator;
+  logic signed [41:0] base;
+
+  assign accumulator = ~accumulator_n_q;
+
+  always_comb begin
+    if (first_q[1]) begin
+      base = rounding(target_q[1]);
+    end else if (move_q[1]) begin
+      base = accumulator >>> 8;
+    end else begin
+      base = accumulator;
+    end
+    accumulator_d = base + product;
+  end
 
   always_ff @(posedge clk) begin
     if (valid_q[1]) begin
-      if (first_q[1]) begin
-        accumulator_q <= 48'(product);
-      end else if (shift_q[1]) begin
-        accumulator_q <= (accumulator_q >>> 8) + 48'(product);
-        round_q <= accumulator_q[7];
-      end else begin
-        accumulator_q <= accumulator_q + 48'(product);
-      end
+      accumulator_n_q <= ~accumulator_d;
     end
   end
 
+  assign store = valid_q[1] & last_q[1];
+  assign store_target = target_q[1];
+
   // ----------------------------------------------------------------------
-  // Rounding, saturation and results
+  // Strobe
   // ----------------------------------------------------------------------
 
-  function automatic logic signed [31:0] saturate(logic signed [47:0] value);
-    if (value[47:31] == '0 || value[47:31] == '1) begin
-      return value[31:0];
-    end
-    return value[47] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
-  endfunction
-
-  logic               capture_q;
-  logic [1:0]         capture_target_q;
-  logic               fit_valid_q;
-  logic signed [47:0] rounded;
-  logic signed [31:0] c1_q;
-  logic signed [31:0] c2_q;
-  logic signed [31:0] n2_q;
-  logic [15:0]        ld_mean_q;
+  logic fit_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_q <= 1'b0;
       fit_valid_q <= 1'b0;
     end else begin
-      capture_q <= valid_q[1] & last_q[1];
-      fit_valid_q <= capture_q && (capture_target_q == TARGET_MEAN);
-    end
-    capture_target_q <= target_q[1];
-  end
-
-  assign rounded = accumulator_q + 48'(round_q);
-
-  always_ff @(posedge clk) begin
-    if (capture_q) begin
-      case (capture_target_q)
-        TARGET_C2: c2_q <= saturate(rounded);
-        TARGET_N2: n2_q <= saturate(rounded);
-        TARGET_C1: c1_q <= saturate(rounded);
-        default:   ld_mean_q <= rounded[15:0];
-      endcase
+      fit_valid_q <= store && (store_target == TARGET_MEAN);
     end
   end
 
   assign fit_valid = fit_valid_q;
-  assign fit_c1 = c1_q;
-  assign fit_c2 = c2_q;
-  assign fit_n2 = n2_q;
-  assign fit_ld_mean = ld_mean_q;
-  assign busy = active_q | (|valid_q) | capture_q | fit_valid_q;
+  assign busy = active_q | (|valid_q) | fit_valid_q;
 
 endmodule

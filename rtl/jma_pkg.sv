@@ -24,7 +24,7 @@ package jma_pkg;
   // Latencies in clk cycles, input to output
   localparam int FFT_LATENCY   = 76;
   localparam int JONES_LATENCY = 62;
-  localparam int FIT_LATENCY   = 12;
+  localparam int FIT_LATENCY   = 14;
   localparam int CORDIC_VECTOR_LATENCY = 9;
   localparam int CORDIC_ROTATE_ITERATIONS = 1;
   localparam int CORDIC_ROTATE_LATENCY = (16 + CORDIC_ROTATE_ITERATIONS - 1) / CORDIC_ROTATE_ITERATIONS;

@@ -1,6 +1,5 @@
 ../../../rtl/jma_pkg.sv
 ../../../rtl/jma_booth_mult.sv
-../../../rtl/jma_cordic_vector.sv
 ../../../rtl/jma_fit_phase.sv
 ../../../rtl/jma_fit_unwrap.sv
 ../../../rtl/jma_fit_moments.sv

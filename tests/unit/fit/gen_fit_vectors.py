@@ -65,38 +65,74 @@ def write_cordic(name, in_bits, pairs):
 
 
 # ======================================================================
+# Determinant phase
+# ======================================================================
+
+# Phase line, from bit 0: det_re 22, det_im 22, phase 16
+DET_BITS = 22
+
+
+def phase_line(det):
+    word = field(det[0], DET_BITS) | field(det[1], DET_BITS) << DET_BITS
+    word |= jma_model.det_phase(det) << (2 * DET_BITS)
+    return f"{word:015x}"
+
+
+def phase_cases(rng, count):
+    top = 1 << (DET_BITS - 1)
+    edges = [-top, -top + 1, top - 1, 0, 1, -1, 2, -2, 3]
+
+    # Both sides of every normalization step, where the shift changes
+    for k in range(15, DET_BITS - 1):
+        edges += [1 << k, (1 << k) - 1, -(1 << k), -(1 << k) - 1, -(1 << k) + 1]
+    dets = [(x, y) for x in edges for y in edges]
+
+    # Diagonals and axes at every scale, where the branch decisions tie
+    for _ in range(count // 8):
+        v = rng.randrange(-top + 1, top) >> rng.randrange(0, DET_BITS)
+        dets += [(v, v), (v, -v), (-v, v), (v, 0), (0, v), (v, 1), (v, -1), (1, v)]
+
+    # Small magnitudes, where shifts reach zero early
+    for _ in range(count // 8):
+        dets.append((rng.randrange(-64, 65), rng.randrange(-64, 65)))
+
+    for _ in range(count):
+        dets.append(random_det(rng))
+    return dets
+
+
+def write_phase(name, dets):
+    (CASES / f"fit_{name}.hex").write_text("".join(phase_line(det) + "\n" for det in dets))
+    return len(dets)
+
+
+# ======================================================================
 # Fit passes
 # ======================================================================
 
-# Bin line, from bit 0: det_re 30, det_im 30, frob 30, pdl 16, dgd 16, ld 16,
-# phase 16, unwrap 24, bin 6. Pass line: step 16, c1 32, c2 32, n2 32, ld_mean 16.
-DET_BITS = 30
-
-
+# Bin line, from bit 0: det_re 22, det_im 22, ld 16, phase 16, unwrap 24,
+# bin 6. Pass line: step 16, c1 32, c2 32, n2 32, ld_mean 16.
 def bin_line(entry):
-    word = field(entry["det"][0], DET_BITS) | field(entry["det"][1], DET_BITS) << 30
-    word |= entry["frob"] << 60 | entry["pdl"] << 90 | entry["dgd"] << 106 | entry["ld"] << 122
-    word |= entry["phase"] << 138 | field(entry["unwrap"], 24) << 154 | field(entry["f"], 6) << 178
-    return f"{word:046x}"
+    word = field(entry["det"][0], DET_BITS) | field(entry["det"][1], DET_BITS) << 22
+    word |= entry["ld"] << 44 | entry["phase"] << 60 | field(entry["unwrap"], 24) << 76
+    word |= field(entry["f"], 6) << 100
+    return f"{word:032x}"
 
 
 def pass_line(step, result):
     word = step | field(result["c1"], 32) << 16 | field(result["c2"], 32) << 48
     word |= field(result["n2"], 32) << 80 | result["ld_mean"] << 112
-    return f"{word:046x}"
+    return f"{word:032x}"
 
 
 def bundle(dets, rng, ld=None):
-    """Per-bin Jones bundle in pass order f = -32..31 around the given determinants."""
+    """Per-bin Jones early bundle in pass order f = -32..31 around the given determinants."""
     per_bin = []
     for index, f in enumerate(range(-32, 32)):
         per_bin.append({
             "f": f,
             "det": dets[index],
-            "pdl": rng.randrange(1 << 16),
-            "dgd": rng.randrange(1 << 16),
             "ld": rng.randrange(1 << 16) if ld is None else ld[index],
-            "frob": rng.randrange(1 << 30),
         })
     return per_bin
 
@@ -184,7 +220,7 @@ def corner_cases(rng):
 
 
 def write_passes(name, cases):
-    lines = [f"{len(cases):046x}"]
+    lines = [f"{len(cases):032x}"]
     for per_bin, fit_result, step in cases:
         lines.append(pass_line(step, fit_result))
         lines += [bin_line(entry) for entry in per_bin]
@@ -201,6 +237,10 @@ def main():
     configs.append(f"cordic8 8 {count}")
     (CASES / "fit_cordic_configs.txt").write_text("\n".join(configs) + "\n")
     print("\n".join(configs))
+
+    phases = f"phase {write_phase('phase', phase_cases(rng, 60000))}"
+    (CASES / "fit_phase_configs.txt").write_text(phases + "\n")
+    print(phases)
 
     passes = []
     passes.append(f"channel {write_passes('channel', channel_cases(rng))}")

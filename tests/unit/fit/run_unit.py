@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# run_unit.py   Runs of the fit unit and CORDIC testbenches
+# run_unit.py   Runs of the fit unit, phase and CORDIC testbenches
 # ----------------------------------------------------------------------
 
 import argparse
@@ -30,6 +30,12 @@ def cordic_runs():
         yield f"{name}", "cordic.f", "tb_cordic_vector", [f"-GIN_BITS={in_bits}"], plusargs
 
 
+def phase_runs():
+    for name, count in config_rows("fit_phase_configs.txt"):
+        plusargs = [f"+vectors={CASES / f'fit_{name}.hex'}", f"+count={count}"]
+        yield f"{name}", "phase.f", "tb_fit_phase", [], plusargs
+
+
 def fit_runs():
     for name, _ in config_rows("fit_pass_configs.txt"):
         for mode in MODES:
@@ -37,7 +43,7 @@ def fit_runs():
             yield f"fit_{name}_{mode}", "fit.f", "tb_fit", [], plusargs
 
 
-BENCHES = {"cordic": cordic_runs, "fit": fit_runs}
+BENCHES = {"cordic": cordic_runs, "phase": phase_runs, "fit": fit_runs}
 
 
 def verilator(run, build, seed):
@@ -53,10 +59,10 @@ def verilator(run, build, seed):
     return result.returncode, result.stdout + result.stderr
 
 
-def simulator(run, build, seed):
+def four_state(run, build, seed):
     name, file_list, top, parameters, plusargs = run
-    command = ["poppy", "sim", "-F", str(HERE / file_list), "--top", top, "--seed", str(seed),
-               "--threads", "1", *parameters, *plusargs, f"+seed={seed}"]
+    command = [str(ROOT / "tools" / "simulate_unit.sh"), str(HERE / file_list), top, str(seed),
+               *parameters, *plusargs, f"+seed={seed}"]
     result = subprocess.run(command, capture_output=True, text=True, cwd=HERE)
     return result.returncode, result.stdout + result.stderr
 
@@ -64,7 +70,7 @@ def simulator(run, build, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--build", default=str(ROOT / "build" / "fit" / "unit"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
@@ -73,7 +79,7 @@ def main():
     runs = [run for bench in args.benches for run in BENCHES[bench]()]
     build = pathlib.Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
-    runner = verilator if args.simulator == "verilator" else simulator
+    runner = verilator if args.simulator == "verilator" else four_state
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = pool.map(lambda run: (run[0], *runner(run, build, args.seed)), runs)

@@ -6,7 +6,7 @@ module tb_fit;
 
   import jma_pkg::*;
 
-  localparam int WIDTH    = 184;
+  localparam int WIDTH    = 128;
   localparam int CAPACITY = 4096;
   localparam int BINS     = 64;
   localparam int LINES    = BINS + 1;
@@ -25,23 +25,17 @@ module tb_fit;
   logic               in_first;
   logic               in_last;
   logic [5:0]         in_bin;
-  logic [15:0]        in_pdl;
-  logic [15:0]        in_dgd;
+  logic signed [21:0] in_det_re;
+  logic signed [21:0] in_det_im;
   logic [15:0]        in_ld;
-  logic signed [29:0] in_det_re;
-  logic signed [29:0] in_det_im;
-  logic [29:0]        in_frob;
   logic [15:0]        in_step;
   logic               out_valid;
   logic               out_first;
   logic               out_last;
   logic [5:0]         out_bin;
-  logic [15:0]        out_pdl;
-  logic [15:0]        out_dgd;
   logic [15:0]        out_phase;
   logic [15:0]        out_ld;
   logic signed [23:0] out_unwrap;
-  logic [29:0]        out_frob;
   logic               fit_valid;
   logic signed [31:0] fit_c1;
   logic signed [31:0] fit_c2;
@@ -71,23 +65,17 @@ module tb_fit;
     .in_first    (in_first),
     .in_last     (in_last),
     .in_bin      (in_bin),
-    .in_pdl      (in_pdl),
-    .in_dgd      (in_dgd),
-    .in_ld       (in_ld),
     .in_det_re   (in_det_re),
     .in_det_im   (in_det_im),
-    .in_frob     (in_frob),
+    .in_ld       (in_ld),
     .in_step     (in_step),
     .out_valid   (out_valid),
     .out_first   (out_first),
     .out_last    (out_last),
     .out_bin     (out_bin),
-    .out_pdl     (out_pdl),
-    .out_dgd     (out_dgd),
     .out_phase   (out_phase),
     .out_ld      (out_ld),
     .out_unwrap  (out_unwrap),
-    .out_frob    (out_frob),
     .fit_valid   (fit_valid),
     .fit_c1      (fit_c1),
     .fit_c2      (fit_c2),
@@ -165,14 +153,13 @@ module tb_fit;
         if (out_first !== (index == 0) || out_last !== (index == BINS - 1)) begin
           fail($sformatf("pass %0d bin %0d first %b last %b", pass, index, out_first, out_last));
         end
-        if (out_bin !== word[183:178] || out_pdl !== word[105:90] || out_dgd !== word[121:106]
-            || out_ld !== word[137:122] || out_frob !== word[89:60]) begin
-          fail($sformatf("pass %0d bin %0d bundle %h %h %h %h %h", pass, index,
-                         out_bin, out_pdl, out_dgd, out_ld, out_frob));
+        if (out_bin !== word[105:100] || out_ld !== word[59:44]) begin
+          fail($sformatf("pass %0d bin %0d bin %h ld %h, expected %h %h", pass, index,
+                         out_bin, out_ld, word[105:100], word[59:44]));
         end
-        if (out_phase !== word[153:138] || out_unwrap !== word[177:154]) begin
+        if (out_phase !== word[75:60] || out_unwrap !== word[99:76]) begin
           fail($sformatf("pass %0d bin %0d phase %h unwrap %h, expected %h %h", pass, index,
-                         out_phase, out_unwrap, word[153:138], word[177:154]));
+                         out_phase, out_unwrap, word[75:60], word[99:76]));
         end
         if (out_last) begin
           ended_pass.push_back(pass);
@@ -228,12 +215,9 @@ module tb_fit;
     in_first = 1'bx;
     in_last = 1'bx;
     in_bin = 'x;
-    in_pdl = 'x;
-    in_dgd = 'x;
-    in_ld = 'x;
     in_det_re = 'x;
     in_det_im = 'x;
-    in_frob = 'x;
+    in_ld = 'x;
     in_step = 'x;
   endtask
 
@@ -245,13 +229,10 @@ module tb_fit;
     in_valid = 1'b1;
     in_first = (index == 0);
     in_last = (index == BINS - 1);
-    in_bin = word[183:178];
-    in_pdl = word[105:90];
-    in_dgd = word[121:106];
-    in_ld = word[137:122];
-    in_det_re = word[29:0];
-    in_det_im = word[59:30];
-    in_frob = word[89:60];
+    in_bin = word[105:100];
+    in_det_re = word[21:0];
+    in_det_im = word[43:22];
+    in_ld = word[59:44];
     in_step = header[15:0];
     driven_pass.push_back(pass);
     driven_index.push_back(index);

@@ -1,0 +1,2 @@
+../../../rtl/jma_fit_phase.sv
+tb_fit_phase.sv
