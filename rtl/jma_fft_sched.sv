@@ -310,9 +310,11 @@ module jma_fft_sched
     end
   end
 
-  // Taps are written only into cycles that no frame reads
+  // Taps are written only into cycles that no frame reads. Frames start in
+  // order, so any start includes the first candidate, whose terms are all
+  // registers.
   always_comb begin
-    read_next = |start;
+    read_next = start[0];
     for (int p = 0; p < FFT_PIPES; p++) begin
       if (reading[p] & (frame_count_q[p][4:0] != 5'd31))
         read_next = 1'b1;
@@ -335,7 +337,7 @@ module jma_fft_sched
         .clk   (clk),
         .ce    (input_read[e] | tap_write_enable),
         .we    (tap_write_enable),
-        .addr  (tap_write_enable ? tap_write_addr : input_read_addr[e]),
+        .addr  (input_read[e] ? input_read_addr[e] : tap_write_addr),
         .wdata (tap_write_data[21*e +: 21]),
         .rdata (input_rdata[e])
       );
@@ -479,24 +481,28 @@ module jma_fft_sched
   localparam int HOLD_BITS = $clog2(BANK_HOLD);
 
   logic [1:0][HOLD_BITS-1:0] bank_hold_q;
+  logic [1:0]                bank_free_q;
 
+  // The free flag is registered beside its counter to keep the compare off
+  // the commit path
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_hold_q <= '0;
+      bank_free_q <= 2'b11;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (|(start & ~(start_parity ^ {FFT_PIPES{b[0]}})))
+        if (|(start & ~(start_parity ^ {FFT_PIPES{b[0]}}))) begin
           bank_hold_q[b] <= HOLD_BITS'(BANK_HOLD - 1);
-        else if (bank_hold_q[b] != '0)
+          bank_free_q[b] <= 1'b0;
+        end else if (bank_hold_q[b] != '0) begin
           bank_hold_q[b] <= bank_hold_q[b] - 1'b1;
+          bank_free_q[b] <= (bank_hold_q[b] == HOLD_BITS'(1));
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 2; b++)
-      bank_free[b] = (bank_hold_q[b] == '0);
-  end
+  assign bank_free = bank_free_q;
 
   // ----------------------------------------------------------------------
   // Pass timing
@@ -511,13 +517,23 @@ module jma_fft_sched
   logic                                       pass_parity_q;
   logic [5:0]                                 pass_addr;
 
-  always_comb begin
-    pass_go = 1'b0;
-    for (int k = 0; k < PASS_SLOTS; k++) begin
-      if (pass_wait_q[k] & (pass_timer_q[k] == '0))
-        pass_go = 1'b1;
+  // A timer expires a cycle ahead of the pass start, so the start is a
+  // register and the compare stays off the pass counter
+  logic pass_go_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_go_q <= 1'b0;
+    end else begin
+      pass_go_q <= 1'b0;
+      for (int k = 0; k < PASS_SLOTS; k++) begin
+        if (pass_wait_q[k] & (pass_timer_q[k] == '0))
+          pass_go_q <= 1'b1;
+      end
     end
   end
+
+  assign pass_go = pass_go_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -528,7 +544,7 @@ module jma_fft_sched
       for (int k = 0; k < PASS_SLOTS; k++) begin
         if (last_start & (pass_alloc_q == PASS_SLOT_BITS'(k))) begin
           pass_wait_q[k]  <= 1'b1;
-          pass_timer_q[k] <= PASS_TIMER_BITS'(PASS_DELAY - 1);
+          pass_timer_q[k] <= PASS_TIMER_BITS'(PASS_DELAY - 2);
         end else if (pass_wait_q[k]) begin
           if (pass_timer_q[k] == '0)
             pass_wait_q[k] <= 1'b0;
@@ -661,14 +677,20 @@ module jma_fft_sched
   // ----------------------------------------------------------------------
 
   logic [CREDIT_BITS-1:0] credit_count_q;
+  logic [CREDIT_BITS-1:0] credit_count_next;
+  logic                   credit_ok_q;
 
-  assign credit_ok = (credit_count_q >= CREDIT_BITS'(4));
+  assign credit_count_next = credit_count_q - (commit ? CREDIT_BITS'(4) : '0) + CREDIT_BITS'(credit_return);
+  assign credit_ok         = credit_ok_q;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       credit_count_q <= CREDIT_BITS'(FIFO_BEATS);
-    else
-      credit_count_q <= credit_count_q - (commit ? CREDIT_BITS'(4) : '0) + CREDIT_BITS'(credit_return);
+      credit_ok_q    <= 1'b1;
+    end else begin
+      credit_count_q <= credit_count_next;
+      credit_ok_q    <= (credit_count_next >= CREDIT_BITS'(4));
+    end
   end
 
   // ----------------------------------------------------------------------

@@ -138,6 +138,10 @@ module jma_summary
   logic [31:0] stage_c2_abs_q;
   logic [31:0] stage_n2_neg_q;
   logic        stage_n2_below_q;
+  logic [15:0] stage_thr_pdl_q;
+  logic [15:0] stage_thr_dgd_q;
+  logic [31:0] stage_thr_disp_q;
+  logic [31:0] stage_thr_narrow_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,6 +166,17 @@ module jma_summary
     end
   end
 
+  // The pass's thresholds are taken here, a cycle ahead of the compares,
+  // so the descriptor select has a cycle of its own
+  always_ff @(posedge clk) begin
+    if (fit_valid) begin
+      stage_thr_pdl_q    <= desc_thr_pdl;
+      stage_thr_dgd_q    <= desc_thr_dgd;
+      stage_thr_disp_q   <= desc_thr_disp;
+      stage_thr_narrow_q <= desc_thr_narrow;
+    end
+  end
+
   // |c2| needs 32 unsigned bits for c2 = -2^31, and -n2 counts only when n2 < 0
   always_ff @(posedge clk) begin
     if (stage_b_q) begin
@@ -173,10 +188,10 @@ module jma_summary
 
   logic [3:0] alarms;
 
-  assign alarms[0] = stage_pdl_max_q > desc_thr_pdl;
-  assign alarms[1] = stage_dgd_max_q > desc_thr_dgd;
-  assign alarms[2] = stage_c2_abs_q > desc_thr_disp;
-  assign alarms[3] = stage_n2_below_q & (stage_n2_neg_q > desc_thr_narrow);
+  assign alarms[0] = stage_pdl_max_q > stage_thr_pdl_q;
+  assign alarms[1] = stage_dgd_max_q > stage_thr_dgd_q;
+  assign alarms[2] = stage_c2_abs_q > stage_thr_disp_q;
+  assign alarms[3] = stage_n2_below_q & (stage_n2_neg_q > stage_thr_narrow_q);
 
   logic push;
 
@@ -238,28 +253,35 @@ module jma_summary
   // ----------------------------------------------------------------------
 
   // res_ready reaches the load enable and the FIFO read without a register,
-  // so a beat taken in this cycle is replaced in the same cycle.
-  logic load;
-  logic pop;
-  logic res_valid_q;
-  logic res_last_q;
+  // so a beat taken in this cycle is replaced in the same cycle. Every term
+  // but res_ready is settled from registers before the load, which keeps
+  // the pin to one gate and the enable buffers.
+  logic        load;
+  logic        pop;
+  logic        res_valid_q;
+  logic        res_last_q;
   logic [63:0] res_data_q;
+  logic [63:0] next_data;
+  logic        next_last;
 
-  assign load = res_ready | ~res_valid_q;
-  assign pop  = load & ~fifo_empty;
+  assign load      = res_ready | ~res_valid_q;
+  assign pop       = load & ~fifo_empty;
+  assign next_data = fifo_empty ? 64'd0 : head_beat;
+  assign next_last = ~fifo_empty & (fifo_beat_q == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       res_valid_q <= 1'b0;
-      res_last_q  <= 1'b0;
-      res_data_q  <= 64'd0;
-    end else begin
-      if (load) begin
-        res_valid_q <= ~fifo_empty;
-        res_last_q  <= ~fifo_empty & (fifo_beat_q == 2'd3);
-      end
-      if (pop)
-        res_data_q <= head_beat;
+    else if (load)
+      res_valid_q <= ~fifo_empty;
+  end
+
+  // Without a reset mux in front, the data loads in every cycle of a reset,
+  // because res_valid is low, and the empty FIFO gives zero
+  always_ff @(posedge clk) begin
+    if (load) begin
+      res_last_q <= next_last;
+      res_data_q <= next_data;
     end
   end
 

@@ -133,6 +133,7 @@ module jma_tap_capture
   logic [4:0]               beat_count_q;
   logic                     dropping_q;
   logic [SEQ_BITS-1:0]      seq_count_q;
+  logic                     seq_carry_q;
   logic [1:0]               slot_full_q;
   logic [1:0][SC_BITS-1:0]  slot_sc_q;
   logic [1:0][SEQ_BITS-1:0] slot_seq_q;
@@ -156,19 +157,30 @@ module jma_tap_capture
   assign beat_short = head_last & (beat_count_q != 5'd31);
   assign beat_id    = ~beat_first & (head_sc != slot_sc_q[write_slot_q]);
 
+  // The upper half of the sequence counter takes a carry registered with
+  // the lower half, which keeps the increment short
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_count_q <= '0;
+      seq_carry_q <= 1'b0;
+    end else if (store & beat_first) begin
+      seq_count_q[7:0] <= seq_count_q[7:0] + 8'd1;
+      seq_carry_q      <= (seq_count_q[7:0] == 8'hFE);
+      if (seq_carry_q)
+        seq_count_q[SEQ_BITS-1:8] <= seq_count_q[SEQ_BITS-1:8] + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot_q <= 1'b0;
       beat_count_q <= 5'd0;
       dropping_q   <= 1'b0;
-      seq_count_q  <= '0;
     end else if (drain) begin
       if (dropping_q) begin
         if (head_last)
           dropping_q <= 1'b0;
       end else begin
-        if (beat_first)
-          seq_count_q <= seq_count_q + 1'b1;
         if (beat_end) begin
           write_slot_q <= ~write_slot_q;
           beat_count_q <= 5'd0;

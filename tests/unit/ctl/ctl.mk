@@ -11,7 +11,7 @@ CTL_BUILD   := $(BUILD)/unit/ctl
 CTL_LIST    := tests/unit/ctl/ctl.f
 CTL_SOURCES := $(shell cat $(CTL_LIST))
 CTL_PIPES   ?= 1 2 3 4
-CTL_TESTS   ?= throughput framing skid credits capture
+CTL_TESTS   ?= throughput framing skid credits capture sequence
 CTL_JOBS    ?= 4
 
 CTL_RUNS := $(foreach p,$(CTL_PIPES),$(foreach t,$(CTL_TESTS),p$(p)_$(t)))

@@ -770,6 +770,15 @@ module ctl_tb;
     end
   endtask
 
+  // One-beat snapshots pass the sequence number through 255 with first
+  // beats in consecutive cycles
+  task automatic run_sequence();
+    for (int k = 0; k < 270; k++)
+      add_snapshot(1, 1, k % 16, 0);
+    send_snapshots();
+    wait_summaries(snap_count, 270 * PERIOD + 4000);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -782,6 +791,7 @@ module ctl_tb;
       "skid":       run_skid();
       "credits":    run_credits();
       "capture":    run_capture();
+      "sequence":   run_sequence();
       default: begin
         $error("unknown test %s", test);
         errors++;
