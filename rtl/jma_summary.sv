@@ -143,33 +143,47 @@ module jma_summary
   logic [31:0] stage_thr_disp_q;
   logic [31:0] stage_thr_narrow_q;
 
+  // The summary starts once the pass's bins and its fit result are both in,
+  // which may come in either order. With the bins already held it starts
+  // in the fit result's cycle, because the next pass's last bin may
+  // overwrite the hold then.
+  logic stats_ready_q;
+  logic fit_ready_q;
+  logic summary_start;
+
+  assign summary_start = stats_ready_q & (fit_valid | fit_ready_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_b_q <= 1'b0;
-      stage_c_q <= 1'b0;
+      stats_ready_q <= 1'b0;
+      fit_ready_q   <= 1'b0;
+      stage_b_q     <= 1'b0;
+      stage_c_q     <= 1'b0;
     end else begin
-      stage_b_q <= fit_valid;
-      stage_c_q <= stage_b_q;
+      stats_ready_q <= (bin_valid & bin_last) | (stats_ready_q & ~summary_start);
+      fit_ready_q   <= (fit_valid | fit_ready_q) & ~summary_start;
+      stage_b_q     <= summary_start;
+      stage_c_q     <= stage_b_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fit_valid) begin
-      stage_pdl_max_q  <= hold_pdl_max_q;
-      stage_pdl_mean_q <= pdl_scaled[31:16];
-      stage_dgd_max_q  <= hold_dgd_max_q;
-      stage_dgd_mean_q <= dgd_scaled[31:16];
-      stage_c1_q       <= fit_c1;
-      stage_c2_q       <= fit_c2;
-      stage_n2_q       <= fit_n2;
-      stage_ld_mean_q  <= fit_ld_mean;
+      stage_c1_q      <= fit_c1;
+      stage_c2_q      <= fit_c2;
+      stage_n2_q      <= fit_n2;
+      stage_ld_mean_q <= fit_ld_mean;
     end
   end
 
   // The pass's thresholds are taken here, a cycle ahead of the compares,
   // so the descriptor select has a cycle of its own
   always_ff @(posedge clk) begin
-    if (fit_valid) begin
+    if (summary_start) begin
+      stage_pdl_max_q    <= hold_pdl_max_q;
+      stage_pdl_mean_q   <= pdl_scaled[31:16];
+      stage_dgd_max_q    <= hold_dgd_max_q;
+      stage_dgd_mean_q   <= dgd_scaled[31:16];
       stage_thr_pdl_q    <= desc_thr_pdl;
       stage_thr_dgd_q    <= desc_thr_dgd;
       stage_thr_disp_q   <= desc_thr_disp;
@@ -314,24 +328,15 @@ module jma_summary
   // Checks wait for a known low reset, which the synchronizer gives only
   // after two edges from power-up
 
-  logic [1:0] stats_pending_q;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      stats_pending_q <= 2'd0;
-    else
-      stats_pending_q <= stats_pending_q + 2'(bin_valid & bin_last) - 2'(fit_valid);
-  end
-
-  // A fit result follows the last bin of its pass, never with it
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fit_valid |-> (stats_pending_q != 2'd0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) stats_pending_q <= 2'd1);
+  // Each pass gives one last bin and one fit result before the next pass's
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bin_valid & bin_last & stats_ready_q & ~summary_start));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fit_valid & fit_ready_q));
 
   // The scheduler's reservation leaves room for every summary
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> ((fifo_write_q - fifo_read_q) < (ENTRY_BITS + 1)'(SUMMARIES)));
 
   // The pipeline holds one summary at a time
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fit_valid |-> !stage_b_q && !stage_c_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) summary_start |-> !stage_b_q && !stage_c_q);
 
 endmodule

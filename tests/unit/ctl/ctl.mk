@@ -14,7 +14,8 @@ CTL_PIPES   ?= 1 2 3 4
 CTL_TESTS   ?= throughput framing skid credits capture sequence
 CTL_JOBS    ?= 4
 
-CTL_RUNS := $(foreach p,$(CTL_PIPES),$(foreach t,$(CTL_TESTS),p$(p)_$(t)))
+CTL_TOPS := $(CTL_PIPES) 4_late
+CTL_RUNS := $(foreach p,$(CTL_TOPS),$(foreach t,$(CTL_TESTS),$(p).$(t)))
 CTL_LOGS := $(foreach r,$(CTL_RUNS),$(CTL_BUILD)/verilator/$(r).log) \
             $(foreach r,$(CTL_RUNS),$(CTL_BUILD)/sim/$(r).log)
 
@@ -41,13 +42,13 @@ $(CTL_BUILD)/verilator/ctl_tb_%: $(CTL_LIST) $(CTL_SOURCES)
 
 .SECONDARY:
 .SECONDEXPANSION:
-$(CTL_BUILD)/verilator/p%.log: $(CTL_BUILD)/verilator/ctl_tb_$$(firstword $$(subst _, ,%))
-	-$< +test=$(word 2,$(subst _, ,$*)) +seed=1 +verilator+seed+1 +verilator+rand+reset+2 > $@ 2>&1
+$(CTL_BUILD)/verilator/%.log: $(CTL_BUILD)/verilator/ctl_tb_$$(basename %)
+	-$< +test=$(subst .,,$(suffix $*)) +seed=1 +verilator+seed+1 +verilator+rand+reset+2 > $@ 2>&1
 
 # ----------------------------------------------------------------------
 # Simulator, in four states
 # ----------------------------------------------------------------------
 
-$(CTL_BUILD)/sim/p%.log: $(CTL_LIST) $(CTL_SOURCES)
+$(CTL_BUILD)/sim/%.log: $(CTL_LIST) $(CTL_SOURCES)
 	mkdir -p $(@D) $(BENCH_CACHE)
-	-$(call simulate,$<,ctl_tb_$(firstword $(subst _, ,$*)),1,+test=$(word 2,$(subst _, ,$*)) +seed=1,$@)
+	-$(call simulate,$<,ctl_tb_$(basename $*),1,+test=$(subst .,,$(suffix $*)) +seed=1,$@)

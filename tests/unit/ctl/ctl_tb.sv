@@ -6,10 +6,11 @@ module ctl_tb;
   import jma_pkg::*;
 
   parameter int FFT_PIPES = 4;
+  parameter int SOLVE     = 64;
+  parameter int BIN_DELAY = 0;
 
   localparam int JONES_DELAY = 40;
   localparam int FIT_DELAY   = 24;
-  localparam int SOLVE       = 64;
   localparam int MAX_SNAP    = 400;
   localparam int PERIOD      = (FFT_PIPES == 3) ? 96 : 256 / FFT_PIPES;
 
@@ -284,15 +285,43 @@ module ctl_tb;
     .busy        (fit_busy)
   );
 
+  // The summary's bins may come later than the fit result
+  logic [40:0] bin_word;
+  logic        summary_bin_valid;
+  logic        summary_bin_first;
+  logic        summary_bin_last;
+  logic [5:0]  summary_bin_f;
+  logic [15:0] summary_bin_pdl;
+  logic [15:0] summary_bin_dgd;
+
+  if (BIN_DELAY == 0) begin : g_bins_direct
+    assign bin_word = {fit_out_valid, fit_out_first, fit_out_last, fit_out_bin, fit_out_pdl, fit_out_dgd};
+  end else begin : g_bins_delayed
+    logic [BIN_DELAY-1:0][40:0] bin_line;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        bin_line <= '0;
+      else
+        bin_line <= {bin_line[BIN_DELAY-2:0],
+                     {fit_out_valid, fit_out_first, fit_out_last, fit_out_bin, fit_out_pdl, fit_out_dgd}};
+    end
+
+    assign bin_word = bin_line[BIN_DELAY-1];
+  end
+
+  assign {summary_bin_valid, summary_bin_first, summary_bin_last, summary_bin_f, summary_bin_pdl,
+          summary_bin_dgd} = bin_word;
+
   jma_summary u_summary (
     .clk             (clk),
     .rst             (rst),
-    .bin_valid       (fit_out_valid),
-    .bin_first       (fit_out_first),
-    .bin_last        (fit_out_last),
-    .bin_f           (fit_out_bin),
-    .bin_pdl         (fit_out_pdl),
-    .bin_dgd         (fit_out_dgd),
+    .bin_valid       (summary_bin_valid),
+    .bin_first       (summary_bin_first),
+    .bin_last        (summary_bin_last),
+    .bin_f           (summary_bin_f),
+    .bin_pdl         (summary_bin_pdl),
+    .bin_dgd         (summary_bin_dgd),
     .fit_valid       (fit_valid),
     .fit_c1          (fit_c1),
     .fit_c2          (fit_c2),

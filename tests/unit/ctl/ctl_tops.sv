@@ -18,3 +18,8 @@ endmodule
 module ctl_tb_4;
   ctl_tb #(.FFT_PIPES(4)) tb ();
 endmodule
+
+// Fit result ahead of the summary's last bin
+module ctl_tb_4_late;
+  ctl_tb #(.FFT_PIPES(4), .SOLVE(8), .BIN_DELAY(21)) tb ();
+endmodule
