@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// jma_jones.sv   Jones unit: determinant, norm, PDL and DGD per bin
+// jma_jones.sv   Jones unit: determinant, PDL and DGD per bin
 // ----------------------------------------------------------------------
 
 module jma_jones
@@ -18,28 +18,45 @@ module jma_jones
   input  logic signed [13:0] c_im,
   input  logic signed [13:0] d_re,
   input  logic signed [13:0] d_im,
+  output logic               det_valid,
+  output logic [5:0]         det_bin,
+  output logic               det_first,
+  output logic               det_last,
+  output logic signed [21:0] det_re,
+  output logic signed [21:0] det_im,
+  output logic [15:0]        det_ld,
   output logic               out_valid,
   output logic [5:0]         out_bin,
   output logic               out_first,
   output logic               out_last,
   output logic [15:0]        out_pdl,
   output logic [15:0]        out_dgd,
-  output logic signed [29:0] out_det_re,
-  output logic signed [29:0] out_det_im,
-  output logic [15:0]        out_ld,
-  output logic [29:0]        out_frob,
   output logic               busy
 );
 
-  localparam int LATENCY = JONES_DGD_LATENCY;
-  localparam int ALIGN   = JONES_DGD_LATENCY - JONES_DET_LATENCY - JONES_PDL_LATENCY;
+  // Mantissas are registered in cycle 2 of a bin, counting in_valid as 0
+  localparam int AT_MANTISSA = 2;
 
   // ----------------------------------------------------------------------
   // Input registers
   // ----------------------------------------------------------------------
 
-  logic valid_q;
-  logic first_q;
+  // Order a, b, c, d
+  logic signed [13:0] bin_re_q [4];
+  logic signed [13:0] bin_im_q [4];
+  logic               valid_q;
+  logic               first_q;
+
+  always_ff @(posedge clk) begin
+    bin_re_q[0] <= a_re;
+    bin_im_q[0] <= a_im;
+    bin_re_q[1] <= b_re;
+    bin_im_q[1] <= b_im;
+    bin_re_q[2] <= c_re;
+    bin_im_q[2] <= c_im;
+    bin_re_q[3] <= d_re;
+    bin_im_q[3] <= d_im;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,156 +69,205 @@ module jma_jones
   end
 
   // ----------------------------------------------------------------------
-  // Determinant, norm and PDL
+  // Common exponent and 10-bit mantissas
   // ----------------------------------------------------------------------
 
-  logic signed [29:0] det_re;
-  logic signed [29:0] det_im;
-  logic [29:0]        frob;
+  // Bit length of |v| without a negation: ~v has the length of -v except
+  // where v = -2^k, and that case gets one more one below.
+  function automatic logic [13:0] magnitude_code(input logic signed [13:0] value);
+    logic [13:0] ones;
+    logic        run;
+    ones = value ^ {14{value[13]}};
+    run = value[13] & ~|(ones[13:1] & ~ones[12:0]);
+    return ones | ({ones[12:0], 1'b1} & {14{run}});
+  endfunction
 
-  jma_jones_det u_det (
-    .clk    (clk),
-    .a_re   (a_re),
-    .a_im   (a_im),
-    .b_re   (b_re),
-    .b_im   (b_im),
-    .c_re   (c_re),
-    .c_im   (c_im),
-    .d_re   (d_re),
-    .d_im   (d_im),
-    .det_re (det_re),
-    .det_im (det_im),
-    .frob   (frob)
-  );
+  logic [13:0] bin_code;
+  logic [2:0]  exponent;
 
-  // Determinant and norm wait so that PDL ends with DGD
-  logic signed [29:0] det_re_wait_q [ALIGN];
-  logic signed [29:0] det_im_wait_q [ALIGN];
-  logic [29:0]        frob_wait_q   [ALIGN];
-
-  always_ff @(posedge clk) begin
-    det_re_wait_q[0] <= det_re;
-    det_im_wait_q[0] <= det_im;
-    frob_wait_q[0] <= frob;
-    for (int stage = 1; stage < ALIGN; stage++) begin
-      det_re_wait_q[stage] <= det_re_wait_q[stage-1];
-      det_im_wait_q[stage] <= det_im_wait_q[stage-1];
-      frob_wait_q[stage] <= frob_wait_q[stage-1];
+  always_comb begin
+    bin_code = '0;
+    for (int element = 0; element < 4; element++) begin
+      bin_code = bin_code | magnitude_code(bin_re_q[element]) | magnitude_code(bin_im_q[element]);
+    end
+    if (bin_code[13]) begin
+      exponent = 3'd5;
+    end else if (bin_code[12]) begin
+      exponent = 3'd4;
+    end else if (bin_code[11]) begin
+      exponent = 3'd3;
+    end else if (bin_code[10]) begin
+      exponent = 3'd2;
+    end else if (bin_code[9]) begin
+      exponent = 3'd1;
+    end else begin
+      exponent = 3'd0;
     end
   end
 
-  jma_jones_pdl u_pdl (
+  // The determinant and norm take one copy and the DGD products the
+  // other, which keeps each flop near 26 Booth-row loads.
+  logic signed [9:0] mantissa_re_q     [4];
+  logic signed [9:0] mantissa_im_q     [4];
+  logic signed [9:0] dgd_mantissa_re_q [4];
+  logic signed [9:0] dgd_mantissa_im_q [4];
+  logic [2:0]        exponent_q;
+
+  always_ff @(posedge clk) begin
+    for (int element = 0; element < 4; element++) begin
+      mantissa_re_q[element] <= 10'(bin_re_q[element] >>> exponent);
+      mantissa_im_q[element] <= 10'(bin_im_q[element] >>> exponent);
+      dgd_mantissa_re_q[element] <= 10'(bin_re_q[element] >>> exponent);
+      dgd_mantissa_im_q[element] <= 10'(bin_im_q[element] >>> exponent);
+    end
+    exponent_q <= exponent;
+  end
+
+  // ----------------------------------------------------------------------
+  // Determinant and norm, PDL and log2 |D|
+  // ----------------------------------------------------------------------
+
+  logic signed [21:0] product_det_re;
+  logic signed [21:0] product_det_im;
+  logic [20:0]        norm_upper;
+  logic [20:0]        norm_lower;
+
+  jma_jones_det u_det (
     .clk        (clk),
-    .det_re     (det_re_wait_q[ALIGN-1]),
-    .det_im     (det_im_wait_q[ALIGN-1]),
-    .frob       (frob_wait_q[ALIGN-1]),
-    .pdl        (out_pdl),
-    .ld         (out_ld),
-    .det_re_out (out_det_re),
-    .det_im_out (out_det_im),
-    .frob_out   (out_frob)
+    .a_re       (mantissa_re_q[0]),
+    .a_im       (mantissa_im_q[0]),
+    .b_re       (mantissa_re_q[1]),
+    .b_im       (mantissa_im_q[1]),
+    .c_re       (mantissa_re_q[2]),
+    .c_im       (mantissa_im_q[2]),
+    .d_re       (mantissa_re_q[3]),
+    .d_im       (mantissa_im_q[3]),
+    .det_re     (product_det_re),
+    .det_im     (product_det_im),
+    .norm_upper (norm_upper),
+    .norm_lower (norm_lower)
+  );
+
+  jma_jones_pdl #(
+    .EARLY_LATENCY (JONES_EARLY_LATENCY - AT_MANTISSA - JONES_DET_LATENCY),
+    .LATE_LATENCY  (JONES_LATENCY - AT_MANTISSA - JONES_DET_LATENCY)
+  ) u_pdl (
+    .clk        (clk),
+    .det_re     (product_det_re),
+    .det_im     (product_det_im),
+    .norm_upper (norm_upper),
+    .norm_lower (norm_lower),
+    .exponent   (exponent_q),
+    .det_re_out (det_re),
+    .det_im_out (det_im),
+    .ld         (det_ld),
+    .pdl        (out_pdl)
   );
 
   // ----------------------------------------------------------------------
   // DGD of the pair (f-1, f)
   // ----------------------------------------------------------------------
 
-  // pair is low for bins -32 and -31, and it comes with the last stage
   logic pair;
 
   jma_jones_dgd u_dgd (
-    .clk       (clk),
-    .valid     (in_valid),
-    .a_re      (a_re),
-    .a_im      (a_im),
-    .b_re      (b_re),
-    .b_im      (b_im),
-    .c_re      (c_re),
-    .c_im      (c_im),
-    .d_re      (d_re),
-    .d_im      (d_im),
-    .pair      (pair),
-    .dgd       (out_dgd)
+    .clk  (clk),
+    .a_re (dgd_mantissa_re_q[0]),
+    .a_im (dgd_mantissa_im_q[0]),
+    .b_re (dgd_mantissa_re_q[1]),
+    .b_im (dgd_mantissa_im_q[1]),
+    .c_re (dgd_mantissa_re_q[2]),
+    .c_im (dgd_mantissa_im_q[2]),
+    .d_re (dgd_mantissa_re_q[3]),
+    .d_im (dgd_mantissa_im_q[3]),
+    .pair (pair),
+    .dgd  (out_dgd)
   );
 
   // ----------------------------------------------------------------------
   // Bin control
   // ----------------------------------------------------------------------
 
-  logic valid_pipe_q [LATENCY-1];
-  logic first_pipe_q [LATENCY-1];
+  // A pass is 64 bins without a gap and passes start at least 64 cycles
+  // apart, so one pass start at a time is in flight to each bundle. Each
+  // bundle counts down from the start of a pass, then counts its bins in
+  // pass order. Passes that break this rule fail a_pass_length.
+  logic       early_armed_q;
+  logic [5:0] early_wait_q;
+  logic       early_fire;
+  logic [5:0] early_next;
+  logic       late_armed_q;
+  logic [5:0] late_wait_q;
+  logic       late_fire;
+  logic [5:0] late_next;
+
+  assign early_fire = early_armed_q & (early_wait_q == '0);
+  assign late_fire = late_armed_q & (late_wait_q == '0);
+  assign early_next = early_fire ? 6'd32 : det_bin + 6'd1;
+  assign late_next = late_fire ? 6'd32 : out_bin + 6'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 0; stage < LATENCY - 1; stage++) begin
-        valid_pipe_q[stage] <= 1'b0;
-        first_pipe_q[stage] <= 1'b0;
-      end
+      early_armed_q <= 1'b0;
+      early_wait_q <= '0;
+      late_armed_q <= 1'b0;
+      late_wait_q <= '0;
     end else begin
-      valid_pipe_q[0] <= valid_q;
-      first_pipe_q[0] <= first_q;
-      for (int stage = 1; stage < LATENCY - 1; stage++) begin
-        valid_pipe_q[stage] <= valid_pipe_q[stage-1];
-        first_pipe_q[stage] <= first_pipe_q[stage-1];
+      if (first_q) begin
+        early_armed_q <= 1'b1;
+        early_wait_q <= 6'(JONES_EARLY_LATENCY - 3);
+      end else if (early_armed_q) begin
+        early_armed_q <= ~early_fire;
+        early_wait_q <= early_wait_q - 6'd1;
+      end
+      if (first_q) begin
+        late_armed_q <= 1'b1;
+        late_wait_q <= 6'(JONES_LATENCY - 3);
+      end else if (late_armed_q) begin
+        late_armed_q <= ~late_fire;
+        late_wait_q <= late_wait_q - 6'd1;
       end
     end
   end
 
-  // The bin index is counted again at the output instead of riding the
-  // pipeline, because bins arrive in pass order f = -32..31.
-  logic [5:0] next_bin;
-  logic [5:0] bin_q;
-  logic       last_q;
-
-  assign next_bin = first_pipe_q[LATENCY-3] ? 6'd32 : bin_q + 6'd1;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      bin_q <= 6'd0;
-      last_q <= 1'b0;
+      det_valid <= 1'b0;
+      det_first <= 1'b0;
+      det_last <= 1'b0;
+      det_bin <= '0;
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_bin <= '0;
     end else begin
-      if (valid_pipe_q[LATENCY-3]) begin
-        bin_q <= next_bin;
+      if (early_fire | det_valid) begin
+        det_valid <= early_fire | ~det_last;
+        det_first <= early_fire;
+        det_last <= early_next == 6'd31;
+        det_bin <= early_next;
       end
-      last_q <= valid_pipe_q[LATENCY-3] & (next_bin == 6'd31);
+      if (late_fire | out_valid) begin
+        out_valid <= late_fire | ~out_last;
+        out_first <= late_fire;
+        out_last <= late_next == 6'd31;
+        out_bin <= late_next;
+      end
     end
   end
 
-  assign out_valid = valid_pipe_q[LATENCY-2];
-  assign out_first = first_pipe_q[LATENCY-2];
-  assign out_bin = bin_q;
-  assign out_last = last_q;
-
-  // Bins -32 and -31 have no pair in the pass
-  assign pair = next_bin[5:1] != 5'b10000;
+  // Bins -32 and -31 have no pair in the pass; pair comes with the cycle
+  // in which the DGD output register loads
+  assign pair = late_next[5:1] != 5'b10000;
 
   // ----------------------------------------------------------------------
   // Busy
   // ----------------------------------------------------------------------
 
-  // The incoming bin is included so that the gated clock is running on
-  // the edge that takes it. busy_q holds the OR of the pipeline as it
-  // will be in the next cycle, which keeps the wide OR off the gate
-  // enable path.
-  logic pipe_next;
-  logic busy_q;
-
-  always_comb begin
-    pipe_next = valid_q;
-    for (int stage = 0; stage < LATENCY - 2; stage++) begin
-      pipe_next = pipe_next | valid_pipe_q[stage];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy_q <= 1'b0;
-    end else begin
-      busy_q <= pipe_next;
-    end
-  end
-
-  assign busy = in_valid | valid_q | busy_q;
+  // The incoming bin is included so that the gated clock runs on the edge
+  // that takes it. From its input register to its last output a pass
+  // keeps the late bundle armed or valid.
+  assign busy = in_valid | valid_q | late_armed_q | out_valid;
 
   // ----------------------------------------------------------------------
   // Assertions
@@ -210,11 +276,20 @@ module jma_jones
   // verilator lint_off TICKCOUNT
 
   a_latency : assert property (@(posedge clk) disable iff (rst) out_valid |-> $past(in_valid, JONES_LATENCY));
+  a_early_latency : assert property (@(posedge clk) disable iff (rst)
+                                     det_valid |-> $past(in_valid, JONES_EARLY_LATENCY));
   a_first_latency : assert property (@(posedge clk) disable iff (rst)
                                      out_first |-> $past(in_valid && in_first, JONES_LATENCY));
+  a_early_first_latency : assert property (@(posedge clk) disable iff (rst)
+                                           det_first |-> $past(in_valid && in_first, JONES_EARLY_LATENCY));
   a_first_bin : assert property (@(posedge clk) disable iff (rst) in_valid && in_first |-> in_bin == 6'd32);
   a_pass_order : assert property (@(posedge clk) disable iff (rst)
                                   in_valid && !in_first |-> $past(in_valid) && in_bin == 6'($past(in_bin) + 6'd1));
+  a_pass_length : assert property (@(posedge clk) disable iff (rst)
+                                   $past(in_valid) && $past(in_bin) != 6'd31 |-> in_valid && !in_first);
+  // Each bundle counts at least 3 cycles from its pass start and holds
+  // one pass start at a time
+  a_tracker_range : assert property (@(posedge clk) disable iff (rst) JONES_EARLY_LATENCY >= 3 && JONES_LATENCY < 64);
 
   // verilator lint_on TICKCOUNT
 

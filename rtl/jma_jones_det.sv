@@ -1,183 +1,94 @@
 // ----------------------------------------------------------------------
-// jma_jones_det.sv   Determinant and Frobenius norm of one bin
+// jma_jones_det.sv   Determinant and norm halves of one bin
 // ----------------------------------------------------------------------
 
 module jma_jones_det (
-  input  logic               clk,
-  input  logic signed [13:0] a_re,
-  input  logic signed [13:0] a_im,
-  input  logic signed [13:0] b_re,
-  input  logic signed [13:0] b_im,
-  input  logic signed [13:0] c_re,
-  input  logic signed [13:0] c_im,
-  input  logic signed [13:0] d_re,
-  input  logic signed [13:0] d_im,
-  output logic signed [29:0] det_re,
-  output logic signed [29:0] det_im,
-  output logic [29:0]        frob
+  input  logic              clk,
+  input  logic signed [9:0] a_re,
+  input  logic signed [9:0] a_im,
+  input  logic signed [9:0] b_re,
+  input  logic signed [9:0] b_im,
+  input  logic signed [9:0] c_re,
+  input  logic signed [9:0] c_im,
+  input  logic signed [9:0] d_re,
+  input  logic signed [9:0] d_im,
+  output logic signed [21:0] det_re,
+  output logic signed [21:0] det_im,
+  output logic [20:0]        norm_upper,
+  output logic [20:0]        norm_lower
 );
 
   // ----------------------------------------------------------------------
-  // Operand registers
+  // D = ad - bc
   // ----------------------------------------------------------------------
 
-  // The products and the norms take separate copies of the bin, because
-  // a multiplicand bit drives two inputs of every Booth row and one copy
-  // for both would carry some 45 loads.
-  logic signed [13:0] a_re_q;
-  logic signed [13:0] a_im_q;
-  logic signed [13:0] b_re_q;
-  logic signed [13:0] b_im_q;
-  logic signed [13:0] c_re_q;
-  logic signed [13:0] c_im_q;
-  logic signed [13:0] d_re_q;
-  logic signed [13:0] d_im_q;
-  logic signed [13:0] a_re_norm_q;
-  logic signed [13:0] a_im_norm_q;
-  logic signed [13:0] b_re_norm_q;
-  logic signed [13:0] b_im_norm_q;
-  logic signed [13:0] c_re_norm_q;
-  logic signed [13:0] c_im_norm_q;
-  logic signed [13:0] d_re_norm_q;
-  logic signed [13:0] d_im_norm_q;
-
-  always_ff @(posedge clk) begin
-    a_re_q <= a_re;
-    a_im_q <= a_im;
-    b_re_q <= b_re;
-    b_im_q <= b_im;
-    c_re_q <= c_re;
-    c_im_q <= c_im;
-    d_re_q <= d_re;
-    d_im_q <= d_im;
-    a_re_norm_q <= a_re;
-    a_im_norm_q <= a_im;
-    b_re_norm_q <= b_re;
-    b_im_norm_q <= b_im;
-    c_re_norm_q <= c_re;
-    c_im_norm_q <= c_im;
-    d_re_norm_q <= d_re;
-    d_im_norm_q <= d_im;
-  end
-
-  // ----------------------------------------------------------------------
-  // Products
-  // ----------------------------------------------------------------------
-
-  // Sums of four products miss the clock in one Booth tree, so every
-  // product sum here has two terms and the next cycle adds them.
-  logic signed [28:0] ad_re;
-  logic signed [28:0] ad_im;
-  logic signed [28:0] bc_re;
-  logic signed [28:0] bc_im;
-  logic signed [28:0] a_norm;
-  logic signed [28:0] b_norm;
-  logic signed [28:0] c_norm;
-  logic signed [28:0] d_norm;
-
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_ad (
-    .clk    (clk),
-    .enable (1'b1),
-    .a_re   (a_re_q),
-    .a_im   (a_im_q),
-    .b_re   (d_re_q),
-    .b_im   (d_im_q),
-    .p_re   (ad_re),
-    .p_im   (ad_im)
-  );
-
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_bc (
-    .clk    (clk),
-    .enable (1'b1),
-    .a_re   (b_re_q),
-    .a_im   (b_im_q),
-    .b_re   (c_re_q),
-    .b_im   (c_im_q),
-    .p_re   (bc_re),
-    .p_im   (bc_im)
-  );
-
-  // |x|^2 of each element
+  // The imaginary part takes c and d as multiplicands, so each mantissa is
+  // a multiplicand of one determinant product group and of its norm.
   jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (2'b00),
-    .P_BITS (29)
-  ) u_a_norm (
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0110),
+    .P_BITS (22)
+  ) u_det_re (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({a_im_norm_q, a_re_norm_q}),
-    .b      ({a_im_norm_q, a_re_norm_q}),
-    .p      (a_norm)
+    .a      ({b_im, b_re, a_im, a_re}),
+    .b      ({c_im, c_re, d_im, d_re}),
+    .p      (det_re)
   );
 
   jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (2'b00),
-    .P_BITS (29)
-  ) u_b_norm (
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b1100),
+    .P_BITS (22)
+  ) u_det_im (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({b_im_norm_q, b_re_norm_q}),
-    .b      ({b_im_norm_q, b_re_norm_q}),
-    .p      (b_norm)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (2'b00),
-    .P_BITS (29)
-  ) u_c_norm (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({c_im_norm_q, c_re_norm_q}),
-    .b      ({c_im_norm_q, c_re_norm_q}),
-    .p      (c_norm)
-  );
-
-  jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (14),
-    .B_BITS (14),
-    .NEGATE (2'b00),
-    .P_BITS (29)
-  ) u_d_norm (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({d_im_norm_q, d_re_norm_q}),
-    .b      ({d_im_norm_q, d_re_norm_q}),
-    .p      (d_norm)
+    .a      ({c_re, c_im, d_re, d_im}),
+    .b      ({b_im, b_re, a_im, a_re}),
+    .p      (det_im)
   );
 
   // ----------------------------------------------------------------------
-  // ad - bc and the norm sum
+  // |a|^2 + |b|^2 and |c|^2 + |d|^2
   // ----------------------------------------------------------------------
 
-  logic signed [29:0] det_re_q;
-  logic signed [29:0] det_im_q;
-  logic [29:0]        frob_q;
+  // Each half is below 2^21 and is read as unsigned
+  logic signed [20:0] upper;
+  logic signed [20:0] lower;
 
-  always_ff @(posedge clk) begin
-    det_re_q <= 30'(ad_re) - 30'(bc_re);
-    det_im_q <= 30'(ad_im) - 30'(bc_im);
-    frob_q <= 30'($unsigned(a_norm)) + 30'($unsigned(b_norm)) + 30'($unsigned(c_norm)) + 30'($unsigned(d_norm));
-  end
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0000),
+    .P_BITS (21)
+  ) u_norm_upper (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({b_im, b_re, a_im, a_re}),
+    .b      ({b_im, b_re, a_im, a_re}),
+    .p      (upper)
+  );
 
-  assign det_re = det_re_q;
-  assign det_im = det_im_q;
-  assign frob = frob_q;
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0000),
+    .P_BITS (21)
+  ) u_norm_lower (
+    .clk    (clk),
+    .enable (1'b1),
+    .a      ({d_im, d_re, c_im, c_re}),
+    .b      ({d_im, d_re, c_im, c_re}),
+    .p      (lower)
+  );
+
+  assign norm_upper = $unsigned(upper);
+  assign norm_lower = $unsigned(lower);
 
 endmodule

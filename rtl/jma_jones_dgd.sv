@@ -3,546 +3,383 @@
 // ----------------------------------------------------------------------
 
 module jma_jones_dgd (
-  input  logic               clk,
-  input  logic               valid,
-  input  logic signed [13:0] a_re,
-  input  logic signed [13:0] a_im,
-  input  logic signed [13:0] b_re,
-  input  logic signed [13:0] b_im,
-  input  logic signed [13:0] c_re,
-  input  logic signed [13:0] c_im,
-  input  logic signed [13:0] d_re,
-  input  logic signed [13:0] d_im,
-  input  logic               pair,
-  output logic [15:0]        dgd
+  input  logic              clk,
+  input  logic signed [9:0] a_re,
+  input  logic signed [9:0] a_im,
+  input  logic signed [9:0] b_re,
+  input  logic signed [9:0] b_im,
+  input  logic signed [9:0] c_re,
+  input  logic signed [9:0] c_im,
+  input  logic signed [9:0] d_re,
+  input  logic signed [9:0] d_im,
+  input  logic              pair,
+  output logic [15:0]       dgd
 );
 
   localparam int VECTOR_LATENCY = jma_pkg::CORDIC_VECTOR_LATENCY;
-  localparam int ROOT_LATENCY   = jma_pkg::isqrt_latency(32);
+  localparam int ROOT_LATENCY   = jma_pkg::isqrt_latency(28);
   localparam int ROTATE_LATENCY = jma_pkg::CORDIC_ROTATE_LATENCY;
 
-  // Cycle in which each step's result is registered
-  localparam int AT_SPLIT    = 5;
-  localparam int AT_TOP      = 7;
-  localparam int AT_DISC     = 11;
-  localparam int AT_VECTOR   = AT_DISC + VECTOR_LATENCY;
-  localparam int AT_ROOT     = AT_VECTOR + ROOT_LATENCY;
-  localparam int AT_GAIN     = AT_ROOT + 2;
-  localparam int AT_S        = AT_GAIN + ROTATE_LATENCY;
-  localparam int AT_SCALED   = AT_S + 3;
-  localparam int AT_XY       = AT_SCALED + 5;
-  localparam int AT_PHASE    = AT_XY + VECTOR_LATENCY;
-  localparam int LATENCY     = AT_PHASE + 1;
+  // Cycle in which each result is registered, bin f in cycle 0
+  localparam int AT_PRODUCT = 2;
+  localparam int AT_SPLIT   = AT_PRODUCT + 1;
+  localparam int AT_DISC    = AT_SPLIT + 2;
+  localparam int AT_NORM    = AT_DISC + 1;
+  localparam int AT_VECTOR  = AT_NORM + VECTOR_LATENCY;
+  localparam int AT_ROOT    = AT_VECTOR + ROOT_LATENCY;
+  localparam int AT_GAIN    = AT_ROOT + 2;
+  localparam int AT_S       = AT_GAIN + ROTATE_LATENCY;
+  localparam int AT_SHIFT   = AT_S + 1;
+  localparam int AT_SUM     = AT_SHIFT + 1;
+  localparam int AT_XY      = AT_SUM + 2;
+  localparam int AT_XY_NORM = AT_XY + 1;
+  localparam int AT_PHASE   = AT_XY_NORM + VECTOR_LATENCY;
 
   localparam logic [15:0] SQRT_GAIN_CONSTANT = 16'd31012;
 
+  // Bit length of |v| without a negation: ~v has the length of -v except
+  // where v = -2^k, and that case gets one more one below.
+  function automatic logic [31:0] magnitude_code(input logic signed [31:0] value);
+    logic [31:0] ones;
+    logic        run;
+    ones = value ^ {32{value[31]}};
+    run = value[31] & ~|(ones[31:1] & ~ones[30:0]);
+    return ones | ({ones[30:0], 1'b1} & {32{run}});
+  endfunction
+
   // ----------------------------------------------------------------------
-  // Bin f and bin f-1
+  // Bin f-1
   // ----------------------------------------------------------------------
 
-  // Bin f-1 is held across gaps. It has one copy for the products of the
-  // diagonal of M and one for the off-diagonal products, so that no
-  // register drives more than one multiplicand.
-  logic               valid_q;
-  logic signed [13:0] a_re_q;
-  logic signed [13:0] a_im_q;
-  logic signed [13:0] b_re_q;
-  logic signed [13:0] b_im_q;
-  logic signed [13:0] c_re_q;
-  logic signed [13:0] c_im_q;
-  logic signed [13:0] d_re_q;
-  logic signed [13:0] d_im_q;
-  logic signed [13:0] prev_a_re_q;
-  logic signed [13:0] prev_a_im_q;
-  logic signed [13:0] prev_b_re_q;
-  logic signed [13:0] prev_b_im_q;
-  logic signed [13:0] prev_c_re_q;
-  logic signed [13:0] prev_c_im_q;
-  logic signed [13:0] prev_d_re_q;
-  logic signed [13:0] prev_d_im_q;
-  logic signed [13:0] offdiag_prev_a_re_q;
-  logic signed [13:0] offdiag_prev_a_im_q;
-  logic signed [13:0] offdiag_prev_b_re_q;
-  logic signed [13:0] offdiag_prev_b_im_q;
-  logic signed [13:0] offdiag_prev_c_re_q;
-  logic signed [13:0] offdiag_prev_c_im_q;
-  logic signed [13:0] offdiag_prev_d_re_q;
-  logic signed [13:0] offdiag_prev_d_im_q;
+  // Bins of a pass come without gaps, so the bin before is always the one
+  // of the cycle before
+  logic signed [9:0] prev_a_re_q;
+  logic signed [9:0] prev_a_im_q;
+  logic signed [9:0] prev_b_re_q;
+  logic signed [9:0] prev_b_im_q;
+  logic signed [9:0] prev_c_re_q;
+  logic signed [9:0] prev_c_im_q;
+  logic signed [9:0] prev_d_re_q;
+  logic signed [9:0] prev_d_im_q;
 
   always_ff @(posedge clk) begin
-    valid_q <= valid;
-    a_re_q <= a_re;
-    a_im_q <= a_im;
-    b_re_q <= b_re;
-    b_im_q <= b_im;
-    c_re_q <= c_re;
-    c_im_q <= c_im;
-    d_re_q <= d_re;
-    d_im_q <= d_im;
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_q) begin
-      prev_a_re_q <= a_re_q;
-      prev_a_im_q <= a_im_q;
-      prev_b_re_q <= b_re_q;
-      prev_b_im_q <= b_im_q;
-      prev_c_re_q <= c_re_q;
-      prev_c_im_q <= c_im_q;
-      prev_d_re_q <= d_re_q;
-      prev_d_im_q <= d_im_q;
-      offdiag_prev_a_re_q <= a_re_q;
-      offdiag_prev_a_im_q <= a_im_q;
-      offdiag_prev_b_re_q <= b_re_q;
-      offdiag_prev_b_im_q <= b_im_q;
-      offdiag_prev_c_re_q <= c_re_q;
-      offdiag_prev_c_im_q <= c_im_q;
-      offdiag_prev_d_re_q <= d_re_q;
-      offdiag_prev_d_im_q <= d_im_q;
-    end
+    prev_a_re_q <= a_re;
+    prev_a_im_q <= a_im;
+    prev_b_re_q <= b_re;
+    prev_b_im_q <= b_im;
+    prev_c_re_q <= c_re;
+    prev_c_im_q <= c_im;
+    prev_d_re_q <= d_re;
+    prev_d_im_q <= d_im;
   end
 
   // ----------------------------------------------------------------------
-  // Products of J(f) adj J(f-1), in cycle 3
+  // J(f) adj J(f-1), cycles 1 and 2
   // ----------------------------------------------------------------------
 
-  // Primes mark bin f-1. It is the multiplicand, whose bits fan out to
-  // every Booth row, so each of its two copies serves one product group.
-  // Each product is a sum of two terms, since sums of four miss the clock.
-  logic signed [28:0] da_re;
-  logic signed [28:0] da_im;
-  logic signed [28:0] cb_re;
-  logic signed [28:0] cb_im;
-  logic signed [28:0] bc_re;
-  logic signed [28:0] bc_im;
-  logic signed [28:0] ad_re;
-  logic signed [28:0] ad_im;
-  logic signed [28:0] ba_re;
-  logic signed [28:0] ba_im;
-  logic signed [28:0] ab_re;
-  logic signed [28:0] ab_im;
-  logic signed [28:0] dc_re;
-  logic signed [28:0] dc_im;
-  logic signed [28:0] cd_re;
-  logic signed [28:0] cd_im;
+  // u = a d' - b c' and w = d a' - c b', primes marking bin f-1, give
+  // t = u + w and h = u - w; m12 = b a' - a b' and m21 = c d' - d c'.
+  // Bin f is the recoded operand of u and w and the multiplicand of m12
+  // and m21, so every flop is a multiplicand of two products.
+  logic signed [21:0] u_re;
+  logic signed [21:0] u_im;
+  logic signed [21:0] w_re;
+  logic signed [21:0] w_im;
+  logic signed [21:0] upper_re;
+  logic signed [21:0] upper_im;
+  logic signed [21:0] lower_re;
+  logic signed [21:0] lower_im;
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_da (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0110),
+    .P_BITS (22)
+  ) u_u_re (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (prev_a_re_q),
-    .a_im   (prev_a_im_q),
-    .b_re   (d_re_q),
-    .b_im   (d_im_q),
-    .p_re   (da_re),
-    .p_im   (da_im)
+    .a      ({prev_c_im_q, prev_c_re_q, prev_d_im_q, prev_d_re_q}),
+    .b      ({b_im, b_re, a_im, a_re}),
+    .p      (u_re)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_cb (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b1100),
+    .P_BITS (22)
+  ) u_u_im (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (prev_b_re_q),
-    .a_im   (prev_b_im_q),
-    .b_re   (c_re_q),
-    .b_im   (c_im_q),
-    .p_re   (cb_re),
-    .p_im   (cb_im)
+    .a      ({prev_c_re_q, prev_c_im_q, prev_d_re_q, prev_d_im_q}),
+    .b      ({b_im, b_re, a_im, a_re}),
+    .p      (u_im)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_bc (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0110),
+    .P_BITS (22)
+  ) u_w_re (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (prev_c_re_q),
-    .a_im   (prev_c_im_q),
-    .b_re   (b_re_q),
-    .b_im   (b_im_q),
-    .p_re   (bc_re),
-    .p_im   (bc_im)
+    .a      ({prev_b_im_q, prev_b_re_q, prev_a_im_q, prev_a_re_q}),
+    .b      ({c_im, c_re, d_im, d_re}),
+    .p      (w_re)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_ad (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b1100),
+    .P_BITS (22)
+  ) u_w_im (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (prev_d_re_q),
-    .a_im   (prev_d_im_q),
-    .b_re   (a_re_q),
-    .b_im   (a_im_q),
-    .p_re   (ad_re),
-    .p_im   (ad_im)
+    .a      ({prev_b_re_q, prev_b_im_q, prev_a_re_q, prev_a_im_q}),
+    .b      ({c_im, c_re, d_im, d_re}),
+    .p      (w_im)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_ba (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0110),
+    .P_BITS (22)
+  ) u_upper_re (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (offdiag_prev_a_re_q),
-    .a_im   (offdiag_prev_a_im_q),
-    .b_re   (b_re_q),
-    .b_im   (b_im_q),
-    .p_re   (ba_re),
-    .p_im   (ba_im)
+    .a      ({a_im, a_re, b_im, b_re}),
+    .b      ({prev_b_im_q, prev_b_re_q, prev_a_im_q, prev_a_re_q}),
+    .p      (upper_re)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_ab (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b1100),
+    .P_BITS (22)
+  ) u_upper_im (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (offdiag_prev_b_re_q),
-    .a_im   (offdiag_prev_b_im_q),
-    .b_re   (a_re_q),
-    .b_im   (a_im_q),
-    .p_re   (ab_re),
-    .p_im   (ab_im)
+    .a      ({a_im, a_re, b_im, b_re}),
+    .b      ({prev_b_re_q, prev_b_im_q, prev_a_re_q, prev_a_im_q}),
+    .p      (upper_im)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_dc (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b0110),
+    .P_BITS (22)
+  ) u_lower_re (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (offdiag_prev_c_re_q),
-    .a_im   (offdiag_prev_c_im_q),
-    .b_re   (d_re_q),
-    .b_im   (d_im_q),
-    .p_re   (dc_re),
-    .p_im   (dc_im)
+    .a      ({d_im, d_re, c_im, c_re}),
+    .b      ({prev_c_im_q, prev_c_re_q, prev_d_im_q, prev_d_re_q}),
+    .p      (lower_re)
   );
 
-  jma_cmult #(
-    .A_BITS (14),
-    .B_BITS (14),
-    .P_BITS (29)
-  ) u_cd (
+  jma_booth_mult #(
+    .TERMS  (4),
+    .A_BITS (10),
+    .B_BITS (10),
+    .NEGATE (4'b1100),
+    .P_BITS (22)
+  ) u_lower_im (
     .clk    (clk),
     .enable (1'b1),
-    .a_re   (offdiag_prev_d_re_q),
-    .a_im   (offdiag_prev_d_im_q),
-    .b_re   (c_re_q),
-    .b_im   (c_im_q),
-    .p_re   (cd_re),
-    .p_im   (cd_im)
+    .a      ({d_im, d_re, c_im, c_re}),
+    .b      ({prev_c_re_q, prev_c_im_q, prev_d_re_q, prev_d_im_q}),
+    .p      (lower_im)
   );
 
   // ----------------------------------------------------------------------
-  // Trace t, difference h, m12 and m21, cycle 4
+  // Split terms to 12 bits by g, trace to 15 bits, cycle 3
   // ----------------------------------------------------------------------
 
-  // t = (a d' - b c') + (d a' - c b') and h = (a d' - b c') - (d a' - c b'),
-  // m12 = b a' - a b' and m21 = c d' - d c'. Each difference is also formed
-  // the other way round, so that the magnitudes are ready in this cycle.
-  logic signed [30:0] h_re;
-  logic signed [30:0] h_im;
-  logic signed [30:0] h_re_negated;
-  logic signed [30:0] h_im_negated;
-  logic signed [29:0] upper_re;
-  logic signed [29:0] upper_im;
-  logic signed [29:0] upper_re_negated;
-  logic signed [29:0] upper_im_negated;
-  logic signed [29:0] lower_re;
-  logic signed [29:0] lower_im;
-  logic signed [29:0] lower_re_negated;
-  logic signed [29:0] lower_im_negated;
-  logic [30:0]        split_or;
-
-  assign h_re = 31'(ad_re) - 31'(bc_re) - 31'(da_re) + 31'(cb_re);
-  assign h_im = 31'(ad_im) - 31'(bc_im) - 31'(da_im) + 31'(cb_im);
-  assign h_re_negated = 31'(da_re) - 31'(cb_re) - 31'(ad_re) + 31'(bc_re);
-  assign h_im_negated = 31'(da_im) - 31'(cb_im) - 31'(ad_im) + 31'(bc_im);
-  assign upper_re = 30'(ba_re) - 30'(ab_re);
-  assign upper_im = 30'(ba_im) - 30'(ab_im);
-  assign upper_re_negated = 30'(ab_re) - 30'(ba_re);
-  assign upper_im_negated = 30'(ab_im) - 30'(ba_im);
-  assign lower_re = 30'(cd_re) - 30'(dc_re);
-  assign lower_im = 30'(cd_im) - 30'(dc_im);
-  assign lower_re_negated = 30'(dc_re) - 30'(cd_re);
-  assign lower_im_negated = 30'(dc_im) - 30'(cd_im);
-
-  assign split_or = $unsigned(h_re[30] ? h_re_negated : h_re)
-                  | $unsigned(h_im[30] ? h_im_negated : h_im)
-                  | 31'($unsigned(upper_re[29] ? upper_re_negated : upper_re))
-                  | 31'($unsigned(upper_im[29] ? upper_im_negated : upper_im))
-                  | 31'($unsigned(lower_re[29] ? lower_re_negated : lower_re))
-                  | 31'($unsigned(lower_im[29] ? lower_im_negated : lower_im));
-
-  logic signed [30:0] t_re_q;
-  logic signed [30:0] t_im_q;
-  logic signed [30:0] h_re_q;
-  logic signed [30:0] h_im_q;
-  logic signed [29:0] upper_re_q;
-  logic signed [29:0] upper_im_q;
-  logic signed [29:0] lower_re_q;
-  logic signed [29:0] lower_im_q;
-  logic [30:0]        split_or_q;
-
-  always_ff @(posedge clk) begin
-    t_re_q <= 31'(ad_re) - 31'(bc_re) + 31'(da_re) - 31'(cb_re);
-    t_im_q <= 31'(ad_im) - 31'(bc_im) + 31'(da_im) - 31'(cb_im);
-    h_re_q <= h_re;
-    h_im_q <= h_im;
-    upper_re_q <= upper_re;
-    upper_im_q <= upper_im;
-    lower_re_q <= lower_re;
-    lower_im_q <= lower_im;
-    split_or_q <= split_or;
-  end
-
-  // ----------------------------------------------------------------------
-  // Split terms to 16 bits by g, cycles 5 and 6
-  // ----------------------------------------------------------------------
-
-  logic [4:0]         split_length;
-  logic [4:0]         split_shift_q;
-  logic [30:0]        trace_or_q;
-  logic signed [30:0] t_re_d;
-  logic signed [30:0] t_im_d;
-  logic signed [30:0] h_re_d;
-  logic signed [30:0] h_im_d;
-  logic signed [29:0] upper_re_d;
-  logic signed [29:0] upper_im_d;
-  logic signed [29:0] lower_re_d;
-  logic signed [29:0] lower_im_d;
-
-  jma_bitlen #(
-    .BITS (31)
-  ) u_split_length (
-    .value  (split_or_q),
-    .length (split_length)
-  );
-
-  always_ff @(posedge clk) begin
-    split_shift_q <= (split_length > 5'd15) ? split_length - 5'd15 : 5'd0;
-    trace_or_q <= (t_re_q[30] ? -t_re_q : t_re_q) | (t_im_q[30] ? -t_im_q : t_im_q);
-    t_re_d <= t_re_q;
-    t_im_d <= t_im_q;
-    h_re_d <= h_re_q;
-    h_im_d <= h_im_q;
-    upper_re_d <= upper_re_q;
-    upper_im_d <= upper_im_q;
-    lower_re_d <= lower_re_q;
-    lower_im_d <= lower_im_q;
-  end
-
-  logic signed [15:0] h_re_split_q;
-  logic signed [15:0] h_im_split_q;
-  logic signed [15:0] upper_re_split_q;
-  logic signed [15:0] upper_im_split_q;
-  logic signed [15:0] lower_re_split_q;
-  logic signed [15:0] lower_im_split_q;
+  logic signed [22:0] t_re;
+  logic signed [22:0] t_im;
+  logic signed [22:0] h_re;
+  logic signed [22:0] h_im;
+  logic signed [22:0] h_re_negated;
+  logic signed [22:0] h_im_negated;
+  logic [22:0]        h_magnitude;
+  logic [31:0]        split_code;
+  logic [31:0]        trace_code;
+  logic [3:0]         split_shift;
   logic [4:0]         trace_length;
-  logic [4:0]         trace_length_q;
-  logic signed [30:0] t_re_e;
-  logic signed [30:0] t_im_e;
+  logic [3:0]         trace_shift;
+
+  assign t_re = 23'(u_re) + 23'(w_re);
+  assign t_im = 23'(u_im) + 23'(w_im);
+  assign h_re = 23'(u_re) - 23'(w_re);
+  assign h_im = 23'(u_im) - 23'(w_im);
+
+  // h is also formed the other way round, so that its magnitude follows
+  // its sign by one multiplexer rather than by the code below
+  assign h_re_negated = 23'(w_re) - 23'(u_re);
+  assign h_im_negated = 23'(w_im) - 23'(u_im);
+  assign h_magnitude = $unsigned(h_re[22] ? h_re_negated : h_re) | $unsigned(h_im[22] ? h_im_negated : h_im);
+
+  assign split_code = 32'(h_magnitude)
+                    | magnitude_code(32'(upper_re)) | magnitude_code(32'(upper_im))
+                    | magnitude_code(32'(lower_re)) | magnitude_code(32'(lower_im));
+  assign trace_code = magnitude_code(32'(t_re)) | magnitude_code(32'(t_im));
+
+  // g = max(0, length - 11) is the length of the code above bit 10
+  jma_bitlen #(
+    .BITS (12)
+  ) u_split_length (
+    .value  (split_code[22:11]),
+    .length (split_shift)
+  );
 
   jma_bitlen #(
-    .BITS (31)
+    .BITS (23)
   ) u_trace_length (
-    .value  (trace_or_q),
+    .value  (trace_code[22:0]),
     .length (trace_length)
   );
 
+  assign trace_shift = (trace_length > 5'd14) ? 4'(trace_length - 5'd14) : 4'd0;
+
+  logic signed [11:0] h_re_q;
+  logic signed [11:0] h_im_q;
+  logic signed [11:0] upper_re_q;
+  logic signed [11:0] upper_im_q;
+  logic signed [11:0] lower_re_q;
+  logic signed [11:0] lower_im_q;
+  logic signed [14:0] trace_re_q;
+  logic signed [14:0] trace_im_q;
+  logic [4:0]         trace_length_q;
+  logic [3:0]         split_shift_q;
+
+  // t keeps its 15 leading bits, and the common scale never shifts it
+  // right by less
   always_ff @(posedge clk) begin
-    h_re_split_q <= 16'(h_re_d >>> split_shift_q);
-    h_im_split_q <= 16'(h_im_d >>> split_shift_q);
-    upper_re_split_q <= 16'(upper_re_d >>> split_shift_q);
-    upper_im_split_q <= 16'(upper_im_d >>> split_shift_q);
-    lower_re_split_q <= 16'(lower_re_d >>> split_shift_q);
-    lower_im_split_q <= 16'(lower_im_d >>> split_shift_q);
+    h_re_q <= 12'(h_re >>> split_shift);
+    h_im_q <= 12'(h_im >>> split_shift);
+    upper_re_q <= 12'(upper_re >>> split_shift);
+    upper_im_q <= 12'(upper_im >>> split_shift);
+    lower_re_q <= 12'(lower_re >>> split_shift);
+    lower_im_q <= 12'(lower_im >>> split_shift);
+    trace_re_q <= 15'(t_re >>> trace_shift);
+    trace_im_q <= 15'(t_im >>> trace_shift);
     trace_length_q <= trace_length;
-    t_re_e <= t_re_d;
-    t_im_e <= t_im_d;
+    split_shift_q <= split_shift;
   end
 
-  // ----------------------------------------------------------------------
-  // Trace kept to its 17 leading bits, cycle 7
-  // ----------------------------------------------------------------------
+  // The trace moves on raised to a length of 14, so that the common scale
+  // only shifts it right. The scale offset top_t - g + 6 is what
+  // s_exponent needs of t and of g.
+  logic [3:0]         trace_top;
+  logic signed [14:0] trace_norm_re;
+  logic signed [14:0] trace_norm_im;
+  logic signed [5:0]  scale_offset;
 
-  // t >> (top_t - 16) loses nothing that the common scale keeps, because
-  // that scale never shifts t right by less than top_t - 16.
-  logic [3:0]         trace_shift;
-  logic signed [16:0] t_re_top_q;
-  logic signed [16:0] t_im_top_q;
-  logic [4:0]         trace_length_e;
-
-  assign trace_shift = (trace_length_q > 5'd16) ? 4'(trace_length_q - 5'd16) : 4'd0;
-
-  always_ff @(posedge clk) begin
-    t_re_top_q <= 17'(t_re_e >>> trace_shift);
-    t_im_top_q <= 17'(t_im_e >>> trace_shift);
-    trace_length_e <= trace_length_q;
-  end
+  assign trace_top = (trace_length_q > 5'd14) ? 4'd14 : 4'(trace_length_q);
+  assign trace_norm_re = trace_re_q <<< (4'd14 - trace_top);
+  assign trace_norm_im = trace_im_q <<< (4'd14 - trace_top);
+  assign scale_offset = $signed({1'b0, trace_length_q}) - $signed({2'b00, split_shift_q}) + 6'sd6;
 
   // ----------------------------------------------------------------------
-  // Discriminant times four, h^2 + 4 m12 m21, cycles 8 and 9
+  // Discriminant times four, h^2 + 4 m12 m21, cycles 4 and 5
   // ----------------------------------------------------------------------
 
-  // h^2 and m12 m21 are separate product sums, since one sum of four
-  // 16 x 18 products misses the clock. They are added in cycle 9 beside
-  // the negated sum, which gives the magnitude without a further cycle.
-  logic signed [31:0] square_re;
-  logic signed [32:0] square_im;
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  logic signed [26:0] disc_re;
+  logic signed [26:0] disc_im;
 
-  // hr^2 - hi^2
+  // hr^2 - hi^2 + 4 (m12r m21r - m12i m21i)
   jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (16),
-    .B_BITS (16),
-    .NEGATE (2'b10),
-    .P_BITS (32)
-  ) u_square_re (
+    .TERMS  (4),
+    .A_BITS (14),
+    .B_BITS (12),
+    .NEGATE (4'b1010),
+    .P_BITS (27)
+  ) u_disc_re (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({h_im_split_q, h_re_split_q}),
-    .b      ({h_im_split_q, h_re_split_q}),
-    .p      (square_re)
+    .a      ({upper_im_q, 2'b00, upper_re_q, 2'b00, 14'(h_im_q), 14'(h_re_q)}),
+    .b      ({lower_im_q, lower_re_q, h_im_q, h_re_q}),
+    .p      (disc_re)
   );
 
-  // 2 hr hi
+  // 2 hr hi + 4 (m12r m21i + m12i m21r)
   jma_booth_mult #(
-    .TERMS  (1),
-    .A_BITS (16),
-    .B_BITS (17),
-    .NEGATE (1'b0),
-    .P_BITS (33)
-  ) u_square_im (
+    .TERMS  (3),
+    .A_BITS (14),
+    .B_BITS (12),
+    .NEGATE (3'b000),
+    .P_BITS (27)
+  ) u_disc_im (
     .clk    (clk),
     .enable (1'b1),
-    .a      (h_re_split_q),
-    .b      ({h_im_split_q, 1'b0}),
-    .p      (square_im)
-  );
-
-  // m12 m21, real part
-  jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (16),
-    .B_BITS (16),
-    .NEGATE (2'b10),
-    .P_BITS (33)
-  ) u_product_re (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({upper_im_split_q, upper_re_split_q}),
-    .b      ({lower_im_split_q, lower_re_split_q}),
-    .p      (product_re)
-  );
-
-  // m12 m21, imaginary part
-  jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (16),
-    .B_BITS (16),
-    .NEGATE (2'b00),
-    .P_BITS (33)
-  ) u_product_im (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({upper_im_split_q, upper_re_split_q}),
-    .b      ({lower_re_split_q, lower_im_split_q}),
-    .p      (product_im)
+    .a      ({upper_im_q, 2'b00, upper_re_q, 2'b00, 14'(h_im_q) <<< 1}),
+    .b      ({lower_re_q, lower_im_q, h_re_q}),
+    .p      (disc_im)
   );
 
   // ----------------------------------------------------------------------
-  // Discriminant to 18 bits by an even shift 2m, cycles 9 to 11
+  // Discriminant to 14 bits by an even shift 2m, cycle 6
   // ----------------------------------------------------------------------
 
-  logic signed [34:0] disc_re;
-  logic signed [34:0] disc_im;
-  logic signed [34:0] disc_re_negated;
-  logic signed [34:0] disc_im_negated;
-  logic [34:0]        disc_or_q;
-  logic signed [34:0] disc_re_q;
-  logic signed [34:0] disc_im_q;
+  logic signed [5:0]  scale_offset_d;
+  logic [31:0]        disc_code;
+  logic [3:0]         disc_over;
+  logic [2:0]         half_shift;
+  logic signed [13:0] disc_re_norm_q;
+  logic signed [13:0] disc_im_norm_q;
+  logic signed [5:0]  trace_scale;
 
-  assign disc_re = 35'(square_re) + (35'(product_re) <<< 2);
-  assign disc_im = 35'(square_im) + (35'(product_im) <<< 2);
-  assign disc_re_negated = -35'(square_re) - (35'(product_re) <<< 2);
-  assign disc_im_negated = -35'(square_im) - (35'(product_im) <<< 2);
+  jma_jones_delay #(
+    .WIDTH (6),
+    .DEPTH (AT_DISC - AT_SPLIT)
+  ) u_offset_delay (
+    .clk (clk),
+    .in  (scale_offset),
+    .out (scale_offset_d)
+  );
 
-  always_ff @(posedge clk) begin
-    disc_or_q <= (disc_re[34] ? disc_re_negated : disc_re) | (disc_im[34] ? disc_im_negated : disc_im);
-    disc_re_q <= disc_re;
-    disc_im_q <= disc_im;
-  end
+  assign disc_code = magnitude_code(32'(disc_re)) | magnitude_code(32'(disc_im));
 
-  logic [5:0]         disc_length;
-  logic [5:0]         disc_over;
-  logic [3:0]         half_shift_q;
-  logic signed [34:0] disc_re_d;
-  logic signed [34:0] disc_im_d;
-
+  // max(0, length - 13) is the length of the code above bit 12
   jma_bitlen #(
-    .BITS (35)
+    .BITS (14)
   ) u_disc_length (
-    .value  (disc_or_q),
-    .length (disc_length)
+    .value  (disc_code[26:13]),
+    .length (disc_over)
   );
 
-  assign disc_over = (disc_length > 6'd17) ? disc_length - 6'd17 : 6'd0;
+  assign half_shift = 3'((disc_over + 4'd1) >> 1);
 
   always_ff @(posedge clk) begin
-    half_shift_q <= 4'((disc_over + 6'd1) >> 1);
-    disc_re_d <= disc_re_q;
-    disc_im_d <= disc_im_q;
+    disc_re_norm_q <= 14'(disc_re >>> {half_shift, 1'b0});
+    disc_im_norm_q <= 14'(disc_im >>> {half_shift, 1'b0});
   end
 
-  logic signed [17:0] disc_re_norm_q;
-  logic signed [17:0] disc_im_norm_q;
-
-  always_ff @(posedge clk) begin
-    disc_re_norm_q <= 18'(disc_re_d >>> {half_shift_q, 1'b0});
-    disc_im_norm_q <= 18'(disc_im_d >>> {half_shift_q, 1'b0});
-  end
-
-  // ----------------------------------------------------------------------
-  // Exponent of s, m + g, in cycle 11
-  // ----------------------------------------------------------------------
-
-  logic [4:0] split_shift_d [AT_DISC-AT_SPLIT-1];
-  logic [4:0] root_exponent_q;
-
-  always_ff @(posedge clk) begin
-    split_shift_d[0] <= split_shift_q;
-    for (int stage = 1; stage < AT_DISC - AT_SPLIT - 1; stage++) begin
-      split_shift_d[stage] <= split_shift_d[stage-1];
-    end
-    root_exponent_q <= split_shift_d[AT_DISC-AT_SPLIT-2] + 5'(half_shift_q);
-  end
+  // With s_exponent = m + g - 6, trace_scale = top_t - s_exponent decides
+  // which of t and s sets the common scale
+  assign trace_scale = scale_offset_d - $signed({3'b000, half_shift});
 
   // ----------------------------------------------------------------------
   // Complex square root of the discriminant
   // ----------------------------------------------------------------------
 
   logic [19:0] disc_angle;
-  logic [19:0] disc_magnitude;
-  logic [15:0] root;
+  logic [15:0] disc_magnitude;
+  logic [13:0] root;
 
   jma_cordic_vector #(
-    .IN_BITS (18)
+    .IN_BITS (14)
   ) u_disc_vector (
     .clk       (clk),
     .x         (disc_re_norm_q),
@@ -553,7 +390,7 @@ module jma_jones_dgd (
 
   // sqrt(magnitude * 2^12)
   jma_isqrt #(
-    .IN_BITS   (20),
+    .IN_BITS   (16),
     .ZERO_BITS (12)
   ) u_root (
     .clk   (clk),
@@ -561,267 +398,211 @@ module jma_jones_dgd (
     .root  (root)
   );
 
-  // Half angle waits for the scaled root
-  logic signed [18:0] half_angle_q [AT_GAIN-AT_VECTOR];
-
-  always_ff @(posedge clk) begin
-    half_angle_q[0] <= 19'(disc_angle >> 1);
-    for (int stage = 1; stage < AT_GAIN - AT_VECTOR; stage++) begin
-      half_angle_q[stage] <= half_angle_q[stage-1];
-    end
-  end
-
   // Gain of one vectoring and one rotation removed from the root. The
-  // rounding half up rides as a second product, 2^15 x 1, so that no
+  // rounding half up rides as a second product, 2^13 x 4, so that no
   // adder follows the multiplier.
-  logic signed [31:0] root_gain;
+  logic signed [29:0] root_gain;
 
   jma_booth_mult #(
     .TERMS  (2),
-    .A_BITS (17),
+    .A_BITS (15),
     .B_BITS (16),
     .NEGATE (2'b00),
-    .P_BITS (32)
+    .P_BITS (30)
   ) u_root_gain (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({17'd32768, 1'b0, root}),
-    .b      ({16'd1, SQRT_GAIN_CONSTANT}),
+    .a      ({15'd8192, 1'b0, root}),
+    .b      ({16'd4, SQRT_GAIN_CONSTANT}),
     .p      (root_gain)
   );
 
-  logic signed [19:0] s_re;
-  logic signed [19:0] s_im;
+  // The half angle waits for the root. The root is at most 7753, so x and
+  // y of the rotation stay within 15 bits.
+  logic signed [18:0] half_angle;
+  logic signed [14:0] s_rotated_re;
+  logic signed [14:0] s_rotated_im;
+
+  jma_jones_delay #(
+    .WIDTH (19),
+    .DEPTH (AT_GAIN - AT_VECTOR)
+  ) u_angle_delay (
+    .clk (clk),
+    .in  (disc_angle[19:1]),
+    .out (half_angle)
+  );
 
   jma_cordic_rotate #(
-    .IN_BITS (18)
+    .IN_BITS (14),
+    .WIDTH   (15)
   ) u_rotate (
     .clk   (clk),
-    .x     ({3'b000, 15'(root_gain >>> 16)}),
-    .angle ({half_angle_q[AT_GAIN-AT_VECTOR-1][18], half_angle_q[AT_GAIN-AT_VECTOR-1]}),
-    .x_out (s_re),
-    .y_out (s_im)
+    .x     (14'(root_gain >>> 16)),
+    .angle (20'(half_angle)),
+    .x_out (s_rotated_re),
+    .y_out (s_rotated_im)
   );
 
   // ----------------------------------------------------------------------
-  // Trace, its length and the exponent of s wait for s
+  // Trace and its scale wait for s
   // ----------------------------------------------------------------------
 
-  logic signed [16:0] t_re_wait_q     [AT_S-AT_TOP];
-  logic signed [16:0] t_im_wait_q     [AT_S-AT_TOP];
-  logic [4:0]         trace_wait_q    [AT_S-AT_TOP];
-  logic [4:0]         exponent_wait_q [AT_S-AT_DISC];
+  logic signed [14:0] trace_norm_re_d;
+  logic signed [14:0] trace_norm_im_d;
+  logic signed [5:0]  trace_scale_d;
 
-  always_ff @(posedge clk) begin
-    t_re_wait_q[0] <= t_re_top_q;
-    t_im_wait_q[0] <= t_im_top_q;
-    trace_wait_q[0] <= trace_length_e;
-    for (int stage = 1; stage < AT_S - AT_TOP; stage++) begin
-      t_re_wait_q[stage] <= t_re_wait_q[stage-1];
-      t_im_wait_q[stage] <= t_im_wait_q[stage-1];
-      trace_wait_q[stage] <= trace_wait_q[stage-1];
-    end
-    exponent_wait_q[0] <= root_exponent_q;
-    for (int stage = 1; stage < AT_S - AT_DISC; stage++) begin
-      exponent_wait_q[stage] <= exponent_wait_q[stage-1];
-    end
-  end
+  jma_jones_delay #(
+    .WIDTH (30),
+    .DEPTH (AT_SHIFT - AT_SPLIT)
+  ) u_trace_delay (
+    .clk (clk),
+    .in  ({trace_norm_im, trace_norm_re}),
+    .out ({trace_norm_im_d, trace_norm_re_d})
+  );
+
+  jma_jones_delay #(
+    .WIDTH (6),
+    .DEPTH (AT_S - AT_NORM + 1)
+  ) u_scale_delay (
+    .clk (clk),
+    .in  (trace_scale),
+    .out (trace_scale_d)
+  );
 
   // ----------------------------------------------------------------------
-  // Common scale of t and s, cycles AT_S + 1 to AT_S + 3
+  // Common scale of t and s, cycles AT_S + 1 and AT_S + 2
   // ----------------------------------------------------------------------
 
-  // |s| enters the bit length as a code without a carry chain. For s < 0,
-  // ~s has the bit length of -s except where ~s is a run of ones from
-  // bit 0 (s = -2^k), and that case gets one more one below.
-  function automatic logic [19:0] magnitude_code(input logic signed [19:0] value);
-    logic [19:0] ones;
-    logic        run;
-    ones = value ^ {20{value[19]}};
-    run = value[19] & ~|(ones[19:1] & ~ones[18:0]);
-    return ones | ({ones[18:0], 1'b1} & {20{run}});
-  endfunction
+  // s is raised to a length of 14 as t was. The one whose top stands
+  // lower, by top_s - trace_scale against 0, moves right by the
+  // difference, which beyond 14 leaves only its sign. Where s is 0, t
+  // stays.
+  logic [31:0]        s_code;
+  logic [3:0]         s_length;
+  logic signed [14:0] s_norm_re;
+  logic signed [14:0] s_norm_im;
+  logic signed [6:0]  scale_difference;
+  logic [3:0]         t_right_q;
+  logic [3:0]         s_right_q;
+  logic signed [14:0] s_norm_re_q;
+  logic signed [14:0] s_norm_im_q;
 
-  logic [4:0]         s_length;
-  logic [4:0]         s_length_q;
-  logic signed [19:0] s_re_q;
-  logic signed [19:0] s_im_q;
-  logic signed [16:0] t_re_s1;
-  logic signed [16:0] t_im_s1;
-  logic [4:0]         trace_s1;
-  logic [4:0]         exponent_s1;
+  assign s_code = magnitude_code(32'(s_rotated_re)) | magnitude_code(32'(s_rotated_im));
 
   jma_bitlen #(
-    .BITS (20)
+    .BITS (15)
   ) u_s_length (
-    .value  (magnitude_code(s_re) | magnitude_code(s_im)),
+    .value  (s_code[14:0]),
     .length (s_length)
   );
 
+  assign s_norm_re = s_rotated_re <<< (4'd14 - s_length);
+  assign s_norm_im = s_rotated_im <<< (4'd14 - s_length);
+  assign scale_difference = $signed({3'b000, s_length}) - 7'(trace_scale_d);
+
   always_ff @(posedge clk) begin
-    s_length_q <= s_length;
-    s_re_q <= s_re;
-    s_im_q <= s_im;
-    t_re_s1 <= t_re_wait_q[AT_S-AT_TOP-1];
-    t_im_s1 <= t_im_wait_q[AT_S-AT_TOP-1];
-    trace_s1 <= trace_wait_q[AT_S-AT_TOP-1];
-    exponent_s1 <= exponent_wait_q[AT_S-AT_DISC-1];
+    if (s_length == '0 || scale_difference <= 7'sd0) begin
+      t_right_q <= 4'd0;
+    end else begin
+      t_right_q <= (scale_difference > 7'sd14) ? 4'd14 : 4'(scale_difference);
+    end
+    if (scale_difference >= 7'sd0) begin
+      s_right_q <= 4'd0;
+    end else begin
+      s_right_q <= (scale_difference < -7'sd14) ? 4'd14 : 4'(-scale_difference);
+    end
+    s_norm_re_q <= s_norm_re;
+    s_norm_im_q <= s_norm_im;
   end
 
-  // top = max(top_t, top_s + s_exponent), with s_exponent = m + g - 6.
-  // Both shifts are right shifts of the 16-bit-raised values. The shift
-  // of s is at most 45, and it goes below 0 only for s = 0, which any
-  // shift leaves at 0, so it is not clamped.
-  logic signed [7:0]  trace_top;
-  logic signed [7:0]  s_exponent;
-  logic signed [7:0]  s_top;
-  logic signed [7:0]  scale_top;
-  logic signed [7:0]  trace_drop;
-  logic [5:0]         t_shift_q;
-  logic [5:0]         s_shift_q;
-  logic signed [19:0] s_re_d;
-  logic signed [19:0] s_im_d;
-  logic signed [16:0] t_re_s2;
-  logic signed [16:0] t_im_s2;
+  logic signed [14:0] t_re_scaled;
+  logic signed [14:0] t_im_scaled;
+  logic signed [14:0] s_re_scaled;
+  logic signed [14:0] s_im_scaled;
 
-  assign trace_top = $signed({3'b000, trace_s1});
-  assign s_exponent = $signed({3'b000, exponent_s1}) - 8'sd6;
-  assign s_top = (s_length_q == 5'd0) ? 8'sd0 : $signed({3'b000, s_length_q}) + s_exponent;
-  assign scale_top = (s_top > trace_top) ? s_top : trace_top;
-  assign trace_drop = (trace_top > 8'sd16) ? trace_top - 8'sd16 : 8'sd0;
+  assign t_re_scaled = trace_norm_re_d >>> t_right_q;
+  assign t_im_scaled = trace_norm_im_d >>> t_right_q;
+  assign s_re_scaled = s_norm_re_q >>> s_right_q;
+  assign s_im_scaled = s_norm_im_q >>> s_right_q;
+
+  // t + s and t - s
+  logic signed [15:0] sum_re_q;
+  logic signed [15:0] sum_im_q;
+  logic signed [15:0] difference_re_q;
+  logic signed [15:0] difference_im_q;
 
   always_ff @(posedge clk) begin
-    t_shift_q <= 6'(scale_top - trace_drop);
-    s_shift_q <= 6'(scale_top - s_exponent);
-    s_re_d <= s_re_q;
-    s_im_d <= s_im_q;
-    t_re_s2 <= t_re_s1;
-    t_im_s2 <= t_im_s1;
-  end
-
-  logic signed [32:0] t_re_raised;
-  logic signed [32:0] t_im_raised;
-  logic signed [35:0] s_re_raised;
-  logic signed [35:0] s_im_raised;
-  logic signed [16:0] t_re_scaled_q;
-  logic signed [16:0] t_im_scaled_q;
-  logic signed [16:0] s_re_scaled_q;
-  logic signed [16:0] s_im_scaled_q;
-
-  assign t_re_raised = {t_re_s2, 16'd0};
-  assign t_im_raised = {t_im_s2, 16'd0};
-  assign s_re_raised = {s_re_d, 16'd0};
-  assign s_im_raised = {s_im_d, 16'd0};
-
-  always_ff @(posedge clk) begin
-    t_re_scaled_q <= 17'(t_re_raised >>> t_shift_q);
-    t_im_scaled_q <= 17'(t_im_raised >>> t_shift_q);
-    s_re_scaled_q <= 17'(s_re_raised >>> s_shift_q);
-    s_im_scaled_q <= 17'(s_im_raised >>> s_shift_q);
+    sum_re_q <= 16'(t_re_scaled) + 16'(s_re_scaled);
+    sum_im_q <= 16'(t_im_scaled) + 16'(s_im_scaled);
+    difference_re_q <= 16'(t_re_scaled) - 16'(s_re_scaled);
+    difference_im_q <= 16'(t_im_scaled) - 16'(s_im_scaled);
   end
 
   // ----------------------------------------------------------------------
-  // (t + s) conj(t - s), cycles AT_SCALED + 2 and AT_SCALED + 3
+  // (t + s) conj(t - s), cycles AT_SUM + 1 and AT_SUM + 2
   // ----------------------------------------------------------------------
 
-  logic signed [34:0] trace_square;
-  logic signed [34:0] root_square;
-  logic signed [35:0] phase_y;
+  logic signed [31:0] phase_x;
+  logic signed [31:0] phase_y;
 
-  // |t|^2 and |s|^2, apart for the same reason as the discriminant
+  // Re: (t+s)r (t-s)r + (t+s)i (t-s)i
   jma_booth_mult #(
     .TERMS  (2),
-    .A_BITS (17),
-    .B_BITS (17),
+    .A_BITS (16),
+    .B_BITS (16),
     .NEGATE (2'b00),
-    .P_BITS (35)
-  ) u_trace_square (
+    .P_BITS (32)
+  ) u_phase_x (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({t_im_scaled_q, t_re_scaled_q}),
-    .b      ({t_im_scaled_q, t_re_scaled_q}),
-    .p      (trace_square)
+    .a      ({sum_im_q, sum_re_q}),
+    .b      ({difference_im_q, difference_re_q}),
+    .p      (phase_x)
   );
 
+  // Im: (t+s)i (t-s)r - (t+s)r (t-s)i, with t - s as multiplicand
   jma_booth_mult #(
     .TERMS  (2),
-    .A_BITS (17),
-    .B_BITS (17),
-    .NEGATE (2'b00),
-    .P_BITS (35)
-  ) u_root_square (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      ({s_im_scaled_q, s_re_scaled_q}),
-    .b      ({s_im_scaled_q, s_re_scaled_q}),
-    .p      (root_square)
-  );
-
-  // 2 (s_im t_re - s_re t_im)
-  jma_booth_mult #(
-    .TERMS  (2),
-    .A_BITS (17),
-    .B_BITS (18),
+    .A_BITS (16),
+    .B_BITS (16),
     .NEGATE (2'b10),
-    .P_BITS (36)
+    .P_BITS (32)
   ) u_phase_y (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({s_re_scaled_q, s_im_scaled_q}),
-    .b      ({t_im_scaled_q, 1'b0, t_re_scaled_q, 1'b0}),
+    .a      ({difference_im_q, difference_re_q}),
+    .b      ({sum_re_q, sum_im_q}),
     .p      (phase_y)
   );
 
   // ----------------------------------------------------------------------
-  // Phase vector to 18 bits, cycles AT_SCALED + 3 to AT_XY
+  // Phase vector to 18 bits, cycle AT_XY_NORM
   // ----------------------------------------------------------------------
 
-  logic signed [34:0] phase_x;
-  logic signed [34:0] phase_x_negated;
-  logic [35:0]        xy_or_q;
-  logic signed [34:0] phase_x_q;
-  logic signed [35:0] phase_y_q;
-
-  assign phase_x = trace_square - root_square;
-  assign phase_x_negated = root_square - trace_square;
-
-  always_ff @(posedge clk) begin
-    xy_or_q <= 36'($unsigned(phase_x[34] ? phase_x_negated : phase_x)) | $unsigned(phase_y[35] ? -phase_y : phase_y);
-    phase_x_q <= phase_x;
-    phase_y_q <= phase_y;
-  end
-
-  logic [5:0]         xy_length;
-  logic [4:0]         xy_shift_q;
-  logic signed [34:0] phase_x_d;
-  logic signed [35:0] phase_y_d;
-
-  jma_bitlen #(
-    .BITS (36)
-  ) u_xy_length (
-    .value  (xy_or_q),
-    .length (xy_length)
-  );
-
-  always_ff @(posedge clk) begin
-    xy_shift_q <= (xy_length > 6'd17) ? 5'(xy_length - 6'd17) : 5'd0;
-    phase_x_d <= phase_x_q;
-    phase_y_d <= phase_y_q;
-  end
-
+  logic [31:0]        xy_code;
+  logic [3:0]         xy_shift;
   logic signed [17:0] phase_x_norm_q;
   logic signed [17:0] phase_y_norm_q;
 
+  assign xy_code = magnitude_code(phase_x) | magnitude_code(phase_y);
+
+  // max(0, length - 17) is the length of the code above bit 16
+  jma_bitlen #(
+    .BITS (15)
+  ) u_xy_length (
+    .value  (xy_code[31:17]),
+    .length (xy_shift)
+  );
+
   always_ff @(posedge clk) begin
-    phase_x_norm_q <= 18'(phase_x_d >>> xy_shift_q);
-    phase_y_norm_q <= 18'(phase_y_d >>> xy_shift_q);
+    phase_x_norm_q <= 18'(phase_x >>> xy_shift);
+    phase_y_norm_q <= 18'(phase_y >>> xy_shift);
   end
 
   // ----------------------------------------------------------------------
   // Phase of l1 conj(l2) and its magnitude in 2 pi / 65536
   // ----------------------------------------------------------------------
 
-  // The magnitude of the phase vector is not needed
   logic [19:0] phase_angle;
   // verilator lint_off UNUSEDSIGNAL
   logic [19:0] phase_magnitude;
@@ -848,7 +629,7 @@ module jma_jones_dgd (
   assign rounded_down = 20'd7 - phase_angle;
 
   // pair is low for a bin without a previous bin in its pass, and it
-  // comes with the last cycle, not with the bin.
+  // comes with the last cycle, not with the bin
   always_ff @(posedge clk) begin
     if (!pair) begin
       dgd_q <= 16'd0;

@@ -1,7 +1,10 @@
 // ----------------------------------------------------------------------
-// jma_log2.sv   Pipelined log2 in Q.10 by table
+// jma_log2.sv   Log2 in Q.10 by leading one and table
 // ----------------------------------------------------------------------
 
+// The leading one and the seven bits below it are registered, and the
+// table is read after that register, so that the user can add to the
+// integer part in the same cycle.
 module jma_log2 #(
   parameter int IN_BITS  = 32,
   parameter int TOP_BITS = $clog2(IN_BITS),
@@ -16,10 +19,11 @@ module jma_log2 #(
   localparam int LENGTH_BITS = $clog2(IN_BITS + 1);
   localparam int WIDE_BITS   = IN_BITS > INDEX_BITS + 1 ? IN_BITS : INDEX_BITS + 1;
 
-  // Leading one
+  // Leading one and the bits below it
   logic [LENGTH_BITS-1:0] length;
+  logic [WIDE_BITS-1:0]   aligned;
   logic [TOP_BITS-1:0]    top_q;
-  logic [IN_BITS-1:0]     value_q;
+  logic [INDEX_BITS-1:0]  index_q;
 
   jma_bitlen #(
     .BITS (IN_BITS)
@@ -28,21 +32,12 @@ module jma_log2 #(
     .length (length)
   );
 
+  // Leading one moved to the top bit; 0 stays 0
+  assign aligned = WIDE_BITS'(value) << (WIDE_BITS - int'(length));
+
   always_ff @(posedge clk) begin
     top_q <= (length == '0) ? '0 : TOP_BITS'(length - LENGTH_BITS'(1));
-    value_q <= value;
-  end
-
-  // Seven bits below the leading one
-  logic [INDEX_BITS-1:0] index;
-  logic [TOP_BITS-1:0]   top_aligned_q;
-  logic [INDEX_BITS-1:0] index_q;
-
-  assign index = INDEX_BITS'((WIDE_BITS'(value_q) << (WIDE_BITS - 1 - int'(top_q))) >> (WIDE_BITS - 1 - INDEX_BITS));
-
-  always_ff @(posedge clk) begin
-    top_aligned_q <= top_q;
-    index_q <= index;
+    index_q <= aligned[WIDE_BITS-2 -: INDEX_BITS];
   end
 
   // Fraction table
@@ -53,8 +48,6 @@ module jma_log2 #(
     .fraction (fraction)
   );
 
-  always_ff @(posedge clk) begin
-    log <= {top_aligned_q, fraction};
-  end
+  assign log = {top_q, fraction};
 
 endmodule

@@ -23,17 +23,16 @@ package jma_pkg;
 
   // Latencies in clk cycles, input to output
   localparam int FFT_LATENCY   = 76;
-  localparam int JONES_LATENCY = 62;
+  localparam int JONES_LATENCY = 54;
+  localparam int JONES_EARLY_LATENCY = 9;
   localparam int FIT_LATENCY   = 14;
   localparam int CORDIC_VECTOR_LATENCY = 9;
   localparam int CORDIC_ROTATE_ITERATIONS = 1;
-  localparam int CORDIC_ROTATE_LATENCY = (16 + CORDIC_ROTATE_ITERATIONS - 1) / CORDIC_ROTATE_ITERATIONS;
+  localparam int CORDIC_ROTATE_LATENCY = (15 + CORDIC_ROTATE_ITERATIONS - 1) / CORDIC_ROTATE_ITERATIONS;
   localparam int ISQRT_DIGITS = 3;
   function automatic int isqrt_latency(int bits); return ((bits + 1) / 2 + ISQRT_DIGITS - 1) / ISQRT_DIGITS; endfunction
-  localparam int LOG2_LATENCY = 3;
-  localparam int JONES_DET_LATENCY = 4;
-  localparam int JONES_PDL_LATENCY = 10 + isqrt_latency(32) + LOG2_LATENCY;
-  localparam int JONES_DGD_LATENCY = 22 + 2 * CORDIC_VECTOR_LATENCY + isqrt_latency(32) + CORDIC_ROTATE_LATENCY;
+  localparam int LOG2_LATENCY = 1;
+  localparam int JONES_DET_LATENCY = 2;
 
   // Register port
   localparam int REG_ADDR_BITS = 10;
