@@ -66,6 +66,16 @@ def extreme_element(rng):
     return (rng.choice(choices), rng.choice(choices))
 
 
+def mantissa_element(rng):
+    """Parts on and next to the limits where the common exponent steps."""
+    def part():
+        k = rng.randint(9, BIN_BITS - 1)
+        value = rng.choice([1 << k, (1 << k) - 1, (1 << k) + 1, (1 << (k - 1)) + rng.getrandbits(k - 1)])
+        value = -value if rng.random() < 0.5 else value
+        return max(BIN_LOW, min(BIN_HIGH, value))
+    return (part(), part()) if rng.random() < 0.5 else (part(), rng.randint(-3, 3))
+
+
 def power_element(rng):
     def part():
         k = rng.randint(0, BIN_BITS - 2)
@@ -133,6 +143,8 @@ def random_pass(rng, kind):
             matrix = tuple(extreme_element(rng) for _ in range(4))
         elif kind == "power":
             matrix = tuple(power_element(rng) for _ in range(4))
+        elif kind == "mantissa":
+            matrix = tuple(mantissa_element(rng) for _ in range(4))
         elif kind == "singular":
             matrix = singular_matrix(rng)
         elif kind == "structured":
@@ -192,7 +204,7 @@ CHANNELS = [
 ]
 
 RANDOM_PASSES = [
-    ("uniform", 10), ("scaled", 6), ("extreme", 4), ("power", 4), ("singular", 3),
+    ("uniform", 10), ("scaled", 6), ("extreme", 4), ("power", 4), ("mantissa", 4), ("singular", 3),
     ("structured", 3), ("repeat", 4), ("zero", 1), ("mixed", 6),
 ]
 
@@ -207,8 +219,8 @@ def jones_words(passes):
             inputs = [(k, 6), (int(index == 0), 1), (0, 1)]
             for element in range(4):
                 inputs += [(bins[element][k][0], BIN_BITS), (bins[element][k][1], BIN_BITS)]
-            outputs = [(result["pdl"], 16), (result["dgd"], 16), (result["det"][0], 30), (result["det"][1], 30),
-                       (result["ld"], 16), (result["frob"], 30)]
+            outputs = [(result["pdl"], 16), (result["dgd"], 16), (result["det"][0], jma_model.DET_BITS),
+                       (result["det"][1], jma_model.DET_BITS), (result["ld"], 16)]
             word, width = pack(inputs + outputs)
             words.append(word)
     return words, width
@@ -250,24 +262,24 @@ def log2_words(rng, in_bits):
     return words, width
 
 
-def rotate_words(rng):
-    in_bits = 18
-    low = -(1 << (in_bits - 1))
-    high = (1 << (in_bits - 1)) - 1
+def rotate_words(rng, in_bits, out_bits, x_limit):
+    """x within +-x_limit, so that x and y stay within out_bits."""
     limit = 1 << 18
     cases = []
-    for x in (low, high, 0, 1, -1, low + 1):
+    for x in (-x_limit, x_limit, 0, 1, -1, 1 - x_limit):
         for angle in (-limit, limit, 0, 1, -1, limit - 1, -limit + 1, 1 << 17, -(1 << 17)):
             cases.append((x, angle))
     for _ in range(4000):
-        cases.append((rng.randint(low, high), rng.randint(-limit, limit)))
+        cases.append((rng.randint(-x_limit, x_limit), rng.randint(-limit, limit)))
     for _ in range(500):
         cases.append((rng.randint(-64, 64), rng.randint(-limit, limit)))
     words = []
     width = 0
     for x, angle in cases:
         x_out, y_out = jma_arith.cordic_rotate(x, angle, in_bits)
-        word, width = pack([(x, in_bits), (angle, 20), (x_out, in_bits + 2), (y_out, in_bits + 2)])
+        jma_arith.check(x_out, out_bits, "rotate x")
+        jma_arith.check(y_out, out_bits, "rotate y")
+        word, width = pack([(x, in_bits), (angle, 20), (x_out, out_bits), (y_out, out_bits)])
         words.append(word)
     return words, width
 
@@ -275,11 +287,14 @@ def rotate_words(rng):
 def main():
     rng = random.Random(2024)
     CASES.mkdir(parents=True, exist_ok=True)
-    for in_bits in (17, 32):
+    for in_bits in (15, 28):
         words, width = log2_words(rng, in_bits)
         write_words(f"jones_log2_{in_bits}.hex", words, width)
-    words, width = rotate_words(rng)
-    write_words("jones_rotate.hex", words, width)
+    # The DGD rotates a root of at most 7753 within 15 bits
+    words, width = rotate_words(rng, 14, 15, 7753)
+    write_words("jones_rotate_14.hex", words, width)
+    words, width = rotate_words(rng, 18, 20, (1 << 17) - 1)
+    write_words("jones_rotate_18.hex", words, width)
     words, width = jones_words(jones_passes(rng))
     write_words("jones_bins.hex", words, width)
 

@@ -1,10 +1,10 @@
 ../../../rtl/jma_pkg.sv
 ../../../rtl/jma_booth_mult.sv
-../../../rtl/jma_cmult.sv
 ../../../rtl/jma_bitlen.sv
 ../../../rtl/jma_isqrt.sv
 ../../../rtl/jma_log2_rom.sv
 ../../../rtl/jma_log2.sv
+../../../rtl/jma_jones_delay.sv
 ../../../rtl/jma_cordic_rotate.sv
 ../../../rtl/jma_cordic_vector.sv
 ../../../rtl/jma_jones_det.sv

@@ -4,12 +4,12 @@
 
 module tb_cordic_rotate;
 
+  parameter int IN_BITS    = 18;
+  parameter int OUT_BITS   = IN_BITS + 2;
   parameter int ITERATIONS = 2;
 
-  localparam int IN_BITS  = 18;
-  localparam int OUT_BITS = IN_BITS + 2;
   localparam int WIDTH    = IN_BITS + 20 + 2 * OUT_BITS;
-  localparam int LATENCY  = (16 + ITERATIONS - 1) / ITERATIONS;
+  localparam int LATENCY  = (15 + ITERATIONS - 1) / ITERATIONS;
   localparam int CAPACITY = 1 << 13;
 
   logic                       clk;
@@ -20,6 +20,7 @@ module tb_cordic_rotate;
 
   jma_cordic_rotate #(
     .IN_BITS    (IN_BITS),
+    .WIDTH      (OUT_BITS),
     .ITERATIONS (ITERATIONS)
   ) u_dut (
     .clk   (clk),
@@ -75,9 +76,9 @@ module tb_cordic_rotate;
       end
     end
     if (count == 0 || errors != 0) begin
-      $error("rotate I%0d: %0d of %0d vectors failed", ITERATIONS, errors, count);
+      $error("rotate IN%0d OUT%0d I%0d: %0d of %0d vectors failed", IN_BITS, OUT_BITS, ITERATIONS, errors, count);
     end else begin
-      $display("rotate I%0d: %0d vectors passed", ITERATIONS, count);
+      $display("rotate IN%0d OUT%0d I%0d: %0d vectors passed", IN_BITS, OUT_BITS, ITERATIONS, count);
     end
     $finish;
   end

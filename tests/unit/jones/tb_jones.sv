@@ -4,9 +4,10 @@
 
 module tb_jones;
 
-  localparam int WIDTH    = 258;
+  localparam int WIDTH    = 212;
   localparam int CAPACITY = 1 << 14;
   localparam int LATENCY  = jma_pkg::JONES_LATENCY;
+  localparam int EARLY    = jma_pkg::JONES_EARLY_LATENCY;
   localparam int OUT_LSB  = 120;
 
   logic               clk;
@@ -24,16 +25,19 @@ module tb_jones;
   logic signed [13:0] c_im;
   logic signed [13:0] d_re;
   logic signed [13:0] d_im;
+  logic               det_valid;
+  logic [5:0]         det_bin;
+  logic               det_first;
+  logic               det_last;
+  logic signed [21:0] det_re;
+  logic signed [21:0] det_im;
+  logic [15:0]        det_ld;
   logic               out_valid;
   logic [5:0]         out_bin;
   logic               out_first;
   logic               out_last;
   logic [15:0]        out_pdl;
   logic [15:0]        out_dgd;
-  logic signed [29:0] out_det_re;
-  logic signed [29:0] out_det_im;
-  logic [15:0]        out_ld;
-  logic [29:0]        out_frob;
   logic               busy;
 
   jma_jones u_dut (
@@ -50,16 +54,19 @@ module tb_jones;
     .c_im       (c_im),
     .d_re       (d_re),
     .d_im       (d_im),
+    .det_valid  (det_valid),
+    .det_bin    (det_bin),
+    .det_first  (det_first),
+    .det_last   (det_last),
+    .det_re     (det_re),
+    .det_im     (det_im),
+    .det_ld     (det_ld),
     .out_valid  (out_valid),
     .out_bin    (out_bin),
     .out_first  (out_first),
     .out_last   (out_last),
     .out_pdl    (out_pdl),
     .out_dgd    (out_dgd),
-    .out_det_re (out_det_re),
-    .out_det_im (out_det_im),
-    .out_ld     (out_ld),
-    .out_frob   (out_frob),
     .busy       (busy)
   );
 
@@ -92,10 +99,14 @@ module tb_jones;
 
   logic [WIDTH-1:0] expected [$];
   longint           sent_cycle [$];
+  logic [WIDTH-1:0] early_expected [$];
+  longint           early_sent_cycle [$];
   longint           cycle;
   int               checked;
+  int               early_checked;
   int               errors;
   int               dropped;
+  int               early_dropped;
   int               pushed;
   bit               check_dgd;
 
@@ -115,7 +126,48 @@ module tb_jones;
   endtask
 
   // ----------------------------------------------------------------------
-  // Output check, every field of every bin
+  // Early bundle check, every field of every bin
+  // ----------------------------------------------------------------------
+
+  logic [WIDTH-1:0] early_vector;
+  longint           early_sent;
+
+  always @(negedge clk) begin
+    if (!rst && det_valid) begin
+      if (early_expected.size() == 0) begin
+        errors++;
+        $display("MISMATCH early output without an input at cycle %0d", cycle);
+      end else begin
+        early_vector = early_expected.pop_front();
+        early_sent = early_sent_cycle.pop_front();
+        if (cycle - early_sent != longint'(EARLY)) begin
+          report("early latency", early_vector, cycle - early_sent, longint'(EARLY));
+        end
+        if (det_bin !== early_vector[5:0]) begin
+          report("det bin", early_vector, longint'(det_bin), longint'(early_vector[5:0]));
+        end
+        if (det_first !== early_vector[6]) begin
+          report("det first", early_vector, longint'(det_first), longint'(early_vector[6]));
+        end
+        if (det_last !== (early_vector[5:0] == 6'd31)) begin
+          report("det last", early_vector, longint'(det_last), longint'(early_vector[5:0] == 6'd31));
+        end
+        if (det_re !== early_vector[OUT_LSB+32 +: 22]) begin
+          report("det re", early_vector, longint'(det_re), longint'(early_vector[OUT_LSB+32 +: 22]));
+        end
+        if (det_im !== early_vector[OUT_LSB+54 +: 22]) begin
+          report("det im", early_vector, longint'(det_im), longint'(early_vector[OUT_LSB+54 +: 22]));
+        end
+        if (det_ld !== early_vector[OUT_LSB+76 +: 16]) begin
+          report("ld", early_vector, longint'(det_ld), longint'(early_vector[OUT_LSB+76 +: 16]));
+        end
+        early_checked++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Late bundle check, every field of every bin
   // ----------------------------------------------------------------------
 
   logic [WIDTH-1:0] vector;
@@ -146,18 +198,6 @@ module tb_jones;
         end
         if (check_dgd && out_dgd !== vector[OUT_LSB+16 +: 16]) begin
           report("dgd", vector, longint'(out_dgd), longint'(vector[OUT_LSB+16 +: 16]));
-        end
-        if (out_det_re !== vector[OUT_LSB+32 +: 30]) begin
-          report("det re", vector, longint'(out_det_re), longint'(vector[OUT_LSB+32 +: 30]));
-        end
-        if (out_det_im !== vector[OUT_LSB+62 +: 30]) begin
-          report("det im", vector, longint'(out_det_im), longint'(vector[OUT_LSB+62 +: 30]));
-        end
-        if (out_ld !== vector[OUT_LSB+92 +: 16]) begin
-          report("ld", vector, longint'(out_ld), longint'(vector[OUT_LSB+92 +: 16]));
-        end
-        if (out_frob !== vector[OUT_LSB+108 +: 30]) begin
-          report("frob", vector, longint'(out_frob), longint'(vector[OUT_LSB+108 +: 30]));
         end
         checked++;
       end
@@ -218,8 +258,10 @@ module tb_jones;
     reset_pass = passes / 2;
 
     checked = 0;
+    early_checked = 0;
     errors = 0;
     dropped = 0;
+    early_dropped = 0;
     pushed = 0;
     rst = 1'b1;
     drive_idle();
@@ -237,6 +279,8 @@ module tb_jones;
         drive_bin(vectors[64 * pass + bin]);
         expected.push_back(vectors[64 * pass + bin]);
         sent_cycle.push_back(cycle);
+        early_expected.push_back(vectors[64 * pass + bin]);
+        early_sent_cycle.push_back(cycle);
         pushed++;
       end
 
@@ -252,6 +296,9 @@ module tb_jones;
         dropped += expected.size();
         expected.delete();
         sent_cycle.delete();
+        early_dropped += early_expected.size();
+        early_expected.delete();
+        early_sent_cycle.delete();
         pass--;
         reset_pass = -1;
       end
@@ -268,11 +315,15 @@ module tb_jones;
       errors++;
       $display("MISMATCH %0d bins checked of %0d sent", checked, pushed - dropped);
     end
+    if (early_expected.size() != 0 || early_checked != pushed - early_dropped) begin
+      errors++;
+      $display("MISMATCH %0d early bins checked of %0d sent", early_checked, pushed - early_dropped);
+    end
     if (count == 0 || errors != 0) begin
       $error("jones: %0d errors over %0d bins", errors, checked);
     end else begin
-      $display("jones: %0d bins of %0d passes passed, %0d dropped by reset, latency %0d", checked, passes, dropped,
-               LATENCY);
+      $display("jones: %0d bins of %0d passes passed, %0d dropped by reset, latencies %0d and %0d", checked, passes,
+               dropped, EARLY, LATENCY);
     end
     $finish;
   end
