@@ -28,12 +28,11 @@ module jma_fit_phase (
   localparam int LIMITS      = DET_BITS - IN_BITS + 1;
 
   // Iterations of each stage, given by the first iteration of the next one
-  localparam int STAGES = 12;
-  localparam int STAGE_END [STAGES] = '{1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 14, 16};
+  localparam int STAGES = 13;
+  localparam int STAGE_END [STAGES] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 16};
 
-  // Normalization register, one register per iteration stage, the last
-  // being the angle
-  localparam int LATENCY = 1 + STAGES;
+  // One register per stage, the last being the angle
+  localparam int LATENCY = STAGES;
 
   // atan(2^-i) in units of 2pi/2^20, rounded half up
   localparam logic [19:0] ANGLE [ITERATIONS] = '{
@@ -109,28 +108,16 @@ module jma_fit_phase (
     scaled_im = IN_BITS'(in_det_im >>> shift);
   end
 
-  // Every register of the datapath holds the complement of its value, so
-  // that the inverted output of the flop is the value itself
-  logic signed [IN_BITS-1:0] scaled_re_n_q;
-  logic signed [IN_BITS-1:0] scaled_im_n_q;
-  logic signed [IN_BITS-1:0] scaled_re_q;
-  logic signed [IN_BITS-1:0] scaled_im_q;
-
-  always_ff @(posedge clk) begin
-    scaled_re_n_q <= ~scaled_re;
-    scaled_im_n_q <= ~scaled_im;
-  end
-
-  assign scaled_re_q = ~scaled_re_n_q;
-  assign scaled_im_q = ~scaled_im_n_q;
-
   // ----------------------------------------------------------------------
   // Iterations
   // ----------------------------------------------------------------------
 
-  // The stages carry the rotation directions, and the angle is summed from
-  // them at the end. The directions pass from stage to stage unchanged, so
-  // their registers alternate in polarity instead (odd stages true).
+  // The first stage normalizes and rotates at once. The stages carry the
+  // rotation directions, and the angle is summed from them at the end.
+  // Every x and y register holds the complement of its value, so that the
+  // inverted output of the flop is the value itself. The directions pass
+  // from stage to stage unchanged, so their registers alternate in
+  // polarity instead (odd stages true).
   function automatic logic flipped(int stage);
     return (stage % 2 == 0);
   endfunction
@@ -161,11 +148,11 @@ module jma_fit_phase (
 
       // Half-turn pre-rotation for x < 0
       if (stage == 0) begin
-        turn = (scaled_re_q < 0);
-        zero = (scaled_re_q == 0) && (scaled_im_q == 0);
+        turn = (scaled_re < 0);
+        zero = (scaled_re == 0) && (scaled_im == 0);
         below = '0;
-        x_value = turn ? -WIDTH'(scaled_re_q) : WIDTH'(scaled_re_q);
-        y_value = turn ? -WIDTH'(scaled_im_q) : WIDTH'(scaled_im_q);
+        x_value = turn ? -WIDTH'(scaled_re) : WIDTH'(scaled_re);
+        y_value = turn ? -WIDTH'(scaled_im) : WIDTH'(scaled_im);
       end else begin
         turn = turn_q[stage-1] ^ flipped(stage - 1);
         zero = zero_q[stage-1] ^ flipped(stage - 1);
