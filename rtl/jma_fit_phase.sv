@@ -257,26 +257,26 @@ module jma_fit_phase (
   // Bundle
   // ----------------------------------------------------------------------
 
+  // Only the first stage is reset. The core reset outlasts the pipeline,
+  // so it flushes the later stages, which therefore need no reset gate.
   // ld alternates polarity from stage to stage, so each flop's inverted
   // output feeds the next without an inverter, and the last stage holds
-  // the true value
+  // the true value.
   logic        valid_q [LATENCY];
   logic        first_q [LATENCY];
   logic [15:0] ld_q    [LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < LATENCY; k++) begin
-        valid_q[k] <= 1'b0;
-        first_q[k] <= 1'b0;
-      end
+      valid_q[0] <= 1'b0;
+      first_q[0] <= 1'b0;
     end else begin
       valid_q[0] <= in_valid;
       first_q[0] <= in_valid & in_first;
-      for (int k = 1; k < LATENCY; k++) begin
-        valid_q[k] <= valid_q[k-1];
-        first_q[k] <= first_q[k-1];
-      end
+    end
+    for (int k = 1; k < LATENCY; k++) begin
+      valid_q[k] <= valid_q[k-1];
+      first_q[k] <= first_q[k-1];
     end
   end
 
@@ -297,5 +297,12 @@ module jma_fit_phase (
       busy = busy | valid_q[k];
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // The reset has flushed every stage by the time it ends
+  assert property (@(posedge clk) $fell(rst) |-> !busy);
 
 endmodule

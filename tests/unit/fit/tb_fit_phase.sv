@@ -86,9 +86,10 @@ module tb_fit_phase;
 
     checked = 0;
     errors = 0;
+    // Reset as long as the core reset's minimum
     rst = 1'b1;
     in_valid = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (32) @(negedge clk);
     rst = 1'b0;
     for (int index = 0; index < count; index++) begin
       @(negedge clk);
