@@ -139,20 +139,25 @@ module jma_fit_phase (
     logic signed [WIDTH-1:0] y_value;
     logic signed [WIDTH-1:0] x_shift;
     logic signed [WIDTH-1:0] y_shift;
+    logic signed [WIDTH-1:0] x_size;
+    logic signed [WIDTH-1:0] y_size;
     logic [ITERATIONS-1:0]   below;
     logic                    turn;
     logic                    zero;
-    int                      first;
 
     for (int stage = 0; stage < STAGES; stage++) begin
 
-      // Half-turn pre-rotation for x < 0
+      // Half-turn pre-rotation for x < 0 and iteration 0 together: x
+      // becomes |x| + |y|, and y becomes |x| - |y| or its negative
       if (stage == 0) begin
         turn = (scaled_re < 0);
         zero = (scaled_re == 0) && (scaled_im == 0);
         below = '0;
-        x_value = turn ? -WIDTH'(scaled_re) : WIDTH'(scaled_re);
-        y_value = turn ? -WIDTH'(scaled_im) : WIDTH'(scaled_im);
+        below[0] = turn ? (scaled_im > 0) : (scaled_im < 0);
+        x_size = turn ? -WIDTH'(scaled_re) : WIDTH'(scaled_re);
+        y_size = (scaled_im < 0) ? -WIDTH'(scaled_im) : WIDTH'(scaled_im);
+        x_value = x_size + y_size;
+        y_value = below[0] ? x_size - y_size : y_size - x_size;
       end else begin
         turn = turn_q[stage-1] ^ flipped(stage - 1);
         zero = zero_q[stage-1] ^ flipped(stage - 1);
@@ -162,7 +167,7 @@ module jma_fit_phase (
       end
 
       // Rotation toward y = 0
-      for (int i = stage_begin(stage); i < STAGE_END[stage]; i++) begin
+      for (int i = (stage == 0) ? 1 : stage_begin(stage); i < STAGE_END[stage]; i++) begin
         x_shift = x_value >>> i;
         y_shift = y_value >>> i;
         below[i] = (y_value < 0);
