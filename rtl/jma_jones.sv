@@ -106,21 +106,37 @@ module jma_jones
   end
 
   // The determinant and norm take one copy and the DGD products the
-  // other, which keeps each flop near 26 Booth-row loads.
-  logic signed [9:0] mantissa_re_q     [4];
-  logic signed [9:0] mantissa_im_q     [4];
-  logic signed [9:0] dgd_mantissa_re_q [4];
-  logic signed [9:0] dgd_mantissa_im_q [4];
-  logic [2:0]        exponent_q;
+  // other, which keeps each flop near 26 Booth-row loads. The copies hold
+  // the mantissas complemented, so that the QN outputs of the kit's flops
+  // drive those loads without an inverter.
+  logic [9:0] mantissa_re_n_q     [4];
+  logic [9:0] mantissa_im_n_q     [4];
+  logic [9:0] dgd_mantissa_re_n_q [4];
+  logic [9:0] dgd_mantissa_im_n_q [4];
+  logic [2:0] exponent_q;
 
   always_ff @(posedge clk) begin
     for (int element = 0; element < 4; element++) begin
-      mantissa_re_q[element] <= 10'(bin_re_q[element] >>> exponent);
-      mantissa_im_q[element] <= 10'(bin_im_q[element] >>> exponent);
-      dgd_mantissa_re_q[element] <= 10'(bin_re_q[element] >>> exponent);
-      dgd_mantissa_im_q[element] <= 10'(bin_im_q[element] >>> exponent);
+      mantissa_re_n_q[element] <= ~10'(bin_re_q[element] >>> exponent);
+      mantissa_im_n_q[element] <= ~10'(bin_im_q[element] >>> exponent);
+      dgd_mantissa_re_n_q[element] <= ~10'(bin_re_q[element] >>> exponent);
+      dgd_mantissa_im_n_q[element] <= ~10'(bin_im_q[element] >>> exponent);
     end
     exponent_q <= exponent;
+  end
+
+  logic signed [9:0] mantissa_re     [4];
+  logic signed [9:0] mantissa_im     [4];
+  logic signed [9:0] dgd_mantissa_re [4];
+  logic signed [9:0] dgd_mantissa_im [4];
+
+  always_comb begin
+    for (int element = 0; element < 4; element++) begin
+      mantissa_re[element] = ~mantissa_re_n_q[element];
+      mantissa_im[element] = ~mantissa_im_n_q[element];
+      dgd_mantissa_re[element] = ~dgd_mantissa_re_n_q[element];
+      dgd_mantissa_im[element] = ~dgd_mantissa_im_n_q[element];
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -134,14 +150,14 @@ module jma_jones
 
   jma_jones_det u_det (
     .clk        (clk),
-    .a_re       (mantissa_re_q[0]),
-    .a_im       (mantissa_im_q[0]),
-    .b_re       (mantissa_re_q[1]),
-    .b_im       (mantissa_im_q[1]),
-    .c_re       (mantissa_re_q[2]),
-    .c_im       (mantissa_im_q[2]),
-    .d_re       (mantissa_re_q[3]),
-    .d_im       (mantissa_im_q[3]),
+    .a_re       (mantissa_re[0]),
+    .a_im       (mantissa_im[0]),
+    .b_re       (mantissa_re[1]),
+    .b_im       (mantissa_im[1]),
+    .c_re       (mantissa_re[2]),
+    .c_im       (mantissa_im[2]),
+    .d_re       (mantissa_re[3]),
+    .d_im       (mantissa_im[3]),
     .det_re     (product_det_re),
     .det_im     (product_det_im),
     .norm_upper (norm_upper),
@@ -172,14 +188,14 @@ module jma_jones
 
   jma_jones_dgd u_dgd (
     .clk  (clk),
-    .a_re (dgd_mantissa_re_q[0]),
-    .a_im (dgd_mantissa_im_q[0]),
-    .b_re (dgd_mantissa_re_q[1]),
-    .b_im (dgd_mantissa_im_q[1]),
-    .c_re (dgd_mantissa_re_q[2]),
-    .c_im (dgd_mantissa_im_q[2]),
-    .d_re (dgd_mantissa_re_q[3]),
-    .d_im (dgd_mantissa_im_q[3]),
+    .a_re (dgd_mantissa_re[0]),
+    .a_im (dgd_mantissa_im[0]),
+    .b_re (dgd_mantissa_re[1]),
+    .b_im (dgd_mantissa_im[1]),
+    .c_re (dgd_mantissa_re[2]),
+    .c_im (dgd_mantissa_im[2]),
+    .d_re (dgd_mantissa_re[3]),
+    .d_im (dgd_mantissa_im[3]),
     .pair (pair),
     .dgd  (out_dgd)
   );

@@ -22,7 +22,8 @@ module jma_jones_dgd (
 
   // Cycle in which each result is registered, bin f in cycle 0
   localparam int AT_PRODUCT = 2;
-  localparam int AT_SPLIT   = AT_PRODUCT + 1;
+  localparam int AT_TRACE   = AT_PRODUCT + 1;
+  localparam int AT_SPLIT   = AT_TRACE + 1;
   localparam int AT_DISC    = AT_SPLIT + 2;
   localparam int AT_NORM    = AT_DISC + 1;
   localparam int AT_VECTOR  = AT_NORM + VECTOR_LATENCY;
@@ -33,7 +34,6 @@ module jma_jones_dgd (
   localparam int AT_SUM     = AT_SHIFT + 1;
   localparam int AT_XY      = AT_SUM + 2;
   localparam int AT_XY_NORM = AT_XY + 1;
-  localparam int AT_PHASE   = AT_XY_NORM + VECTOR_LATENCY;
 
   localparam logic [15:0] SQRT_GAIN_CONSTANT = 16'd31012;
 
@@ -52,7 +52,28 @@ module jma_jones_dgd (
   // ----------------------------------------------------------------------
 
   // Bins of a pass come without gaps, so the bin before is always the one
-  // of the cycle before
+  // of the cycle before. It is held complemented, as bin f is, so that the
+  // QN outputs drive the Booth rows.
+  logic [9:0] prev_a_re_n_q;
+  logic [9:0] prev_a_im_n_q;
+  logic [9:0] prev_b_re_n_q;
+  logic [9:0] prev_b_im_n_q;
+  logic [9:0] prev_c_re_n_q;
+  logic [9:0] prev_c_im_n_q;
+  logic [9:0] prev_d_re_n_q;
+  logic [9:0] prev_d_im_n_q;
+
+  always_ff @(posedge clk) begin
+    prev_a_re_n_q <= ~a_re;
+    prev_a_im_n_q <= ~a_im;
+    prev_b_re_n_q <= ~b_re;
+    prev_b_im_n_q <= ~b_im;
+    prev_c_re_n_q <= ~c_re;
+    prev_c_im_n_q <= ~c_im;
+    prev_d_re_n_q <= ~d_re;
+    prev_d_im_n_q <= ~d_im;
+  end
+
   logic signed [9:0] prev_a_re_q;
   logic signed [9:0] prev_a_im_q;
   logic signed [9:0] prev_b_re_q;
@@ -62,16 +83,14 @@ module jma_jones_dgd (
   logic signed [9:0] prev_d_re_q;
   logic signed [9:0] prev_d_im_q;
 
-  always_ff @(posedge clk) begin
-    prev_a_re_q <= a_re;
-    prev_a_im_q <= a_im;
-    prev_b_re_q <= b_re;
-    prev_b_im_q <= b_im;
-    prev_c_re_q <= c_re;
-    prev_c_im_q <= c_im;
-    prev_d_re_q <= d_re;
-    prev_d_im_q <= d_im;
-  end
+  assign prev_a_re_q = ~prev_a_re_n_q;
+  assign prev_a_im_q = ~prev_a_im_n_q;
+  assign prev_b_re_q = ~prev_b_re_n_q;
+  assign prev_b_im_q = ~prev_b_im_n_q;
+  assign prev_c_re_q = ~prev_c_re_n_q;
+  assign prev_c_im_q = ~prev_c_im_n_q;
+  assign prev_d_re_q = ~prev_d_re_n_q;
+  assign prev_d_im_q = ~prev_d_im_n_q;
 
   // ----------------------------------------------------------------------
   // J(f) adj J(f-1), cycles 1 and 2
@@ -203,61 +222,96 @@ module jma_jones_dgd (
   );
 
   // ----------------------------------------------------------------------
-  // Split terms to 12 bits by g, trace to 15 bits, cycle 3
+  // t = u + w and h = u - w, cycle 3
   // ----------------------------------------------------------------------
 
+  // The sums take a cycle of their own, since a sum, its length and the
+  // shift by it miss the clock together. Their length codes come with them
+  // (that of h from bit 11 up only), and m12 and m21 wait beside them with
+  // their part of g.
   logic signed [22:0] t_re;
   logic signed [22:0] t_im;
   logic signed [22:0] h_re;
   logic signed [22:0] h_im;
-  logic signed [22:0] h_re_negated;
-  logic signed [22:0] h_im_negated;
-  logic [22:0]        h_magnitude;
-  logic [31:0]        split_code;
+  logic [31:0]        h_code;
   logic [31:0]        trace_code;
-  logic [3:0]         split_shift;
-  logic [4:0]         trace_length;
-  logic [3:0]         trace_shift;
+  logic [31:0]        upper_lower_code;
+  logic [3:0]         upper_lower_shift;
+  logic [11:0]        h_code_q;
+  logic [22:0]        trace_code_q;
+  logic signed [22:0] t_re_q;
+  logic signed [22:0] t_im_q;
+  logic signed [22:0] h_re_q;
+  logic signed [22:0] h_im_q;
+  logic signed [21:0] upper_re_q;
+  logic signed [21:0] upper_im_q;
+  logic signed [21:0] lower_re_q;
+  logic signed [21:0] lower_im_q;
+  logic [3:0]         upper_lower_shift_q;
 
   assign t_re = 23'(u_re) + 23'(w_re);
   assign t_im = 23'(u_im) + 23'(w_im);
   assign h_re = 23'(u_re) - 23'(w_re);
   assign h_im = 23'(u_im) - 23'(w_im);
-
-  // h is also formed the other way round, so that its magnitude follows
-  // its sign by one multiplexer rather than by the code below
-  assign h_re_negated = 23'(w_re) - 23'(u_re);
-  assign h_im_negated = 23'(w_im) - 23'(u_im);
-  assign h_magnitude = $unsigned(h_re[22] ? h_re_negated : h_re) | $unsigned(h_im[22] ? h_im_negated : h_im);
-
-  assign split_code = 32'(h_magnitude)
-                    | magnitude_code(32'(upper_re)) | magnitude_code(32'(upper_im))
-                    | magnitude_code(32'(lower_re)) | magnitude_code(32'(lower_im));
+  assign h_code = magnitude_code(32'(h_re)) | magnitude_code(32'(h_im));
   assign trace_code = magnitude_code(32'(t_re)) | magnitude_code(32'(t_im));
+  assign upper_lower_code = magnitude_code(32'(upper_re)) | magnitude_code(32'(upper_im))
+                          | magnitude_code(32'(lower_re)) | magnitude_code(32'(lower_im));
 
-  // g = max(0, length - 11) is the length of the code above bit 10
+  // max(0, length - 11) is the length of the code above bit 10
   jma_bitlen #(
     .BITS (12)
-  ) u_split_length (
-    .value  (split_code[22:11]),
-    .length (split_shift)
+  ) u_upper_lower_length (
+    .value  (upper_lower_code[22:11]),
+    .length (upper_lower_shift)
+  );
+
+  always_ff @(posedge clk) begin
+    t_re_q <= t_re;
+    t_im_q <= t_im;
+    h_re_q <= h_re;
+    h_im_q <= h_im;
+    h_code_q <= h_code[22:11];
+    trace_code_q <= trace_code[22:0];
+    upper_re_q <= upper_re;
+    upper_im_q <= upper_im;
+    lower_re_q <= lower_re;
+    lower_im_q <= lower_im;
+    upper_lower_shift_q <= upper_lower_shift;
+  end
+
+  // ----------------------------------------------------------------------
+  // Split terms to 12 bits by g, trace to 15 bits, cycle 4
+  // ----------------------------------------------------------------------
+
+  logic [3:0]  h_shift;
+  logic [3:0]  split_shift;
+  logic [4:0]  trace_length;
+  logic [3:0]  trace_shift;
+
+  jma_bitlen #(
+    .BITS (12)
+  ) u_h_length (
+    .value  (h_code_q),
+    .length (h_shift)
   );
 
   jma_bitlen #(
     .BITS (23)
   ) u_trace_length (
-    .value  (trace_code[22:0]),
+    .value  (trace_code_q),
     .length (trace_length)
   );
 
+  assign split_shift = (h_shift > upper_lower_shift_q) ? h_shift : upper_lower_shift_q;
   assign trace_shift = (trace_length > 5'd14) ? 4'(trace_length - 5'd14) : 4'd0;
 
-  logic signed [11:0] h_re_q;
-  logic signed [11:0] h_im_q;
-  logic signed [11:0] upper_re_q;
-  logic signed [11:0] upper_im_q;
-  logic signed [11:0] lower_re_q;
-  logic signed [11:0] lower_im_q;
+  logic signed [11:0] h_re_split_q;
+  logic signed [11:0] h_im_split_q;
+  logic signed [11:0] upper_re_split_q;
+  logic signed [11:0] upper_im_split_q;
+  logic signed [11:0] lower_re_split_q;
+  logic signed [11:0] lower_im_split_q;
   logic signed [14:0] trace_re_q;
   logic signed [14:0] trace_im_q;
   logic [4:0]         trace_length_q;
@@ -266,14 +320,14 @@ module jma_jones_dgd (
   // t keeps its 15 leading bits, and the common scale never shifts it
   // right by less
   always_ff @(posedge clk) begin
-    h_re_q <= 12'(h_re >>> split_shift);
-    h_im_q <= 12'(h_im >>> split_shift);
-    upper_re_q <= 12'(upper_re >>> split_shift);
-    upper_im_q <= 12'(upper_im >>> split_shift);
-    lower_re_q <= 12'(lower_re >>> split_shift);
-    lower_im_q <= 12'(lower_im >>> split_shift);
-    trace_re_q <= 15'(t_re >>> trace_shift);
-    trace_im_q <= 15'(t_im >>> trace_shift);
+    h_re_split_q <= 12'(h_re_q >>> split_shift);
+    h_im_split_q <= 12'(h_im_q >>> split_shift);
+    upper_re_split_q <= 12'(upper_re_q >>> split_shift);
+    upper_im_split_q <= 12'(upper_im_q >>> split_shift);
+    lower_re_split_q <= 12'(lower_re_q >>> split_shift);
+    lower_im_split_q <= 12'(lower_im_q >>> split_shift);
+    trace_re_q <= 15'(t_re_q >>> trace_shift);
+    trace_im_q <= 15'(t_im_q >>> trace_shift);
     trace_length_q <= trace_length;
     split_shift_q <= split_shift;
   end
@@ -292,7 +346,7 @@ module jma_jones_dgd (
   assign scale_offset = $signed({1'b0, trace_length_q}) - $signed({2'b00, split_shift_q}) + 6'sd6;
 
   // ----------------------------------------------------------------------
-  // Discriminant times four, h^2 + 4 m12 m21, cycles 4 and 5
+  // Discriminant times four, h^2 + 4 m12 m21, cycles 5 and 6
   // ----------------------------------------------------------------------
 
   logic signed [26:0] disc_re;
@@ -308,8 +362,8 @@ module jma_jones_dgd (
   ) u_disc_re (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({upper_im_q, 2'b00, upper_re_q, 2'b00, 14'(h_im_q), 14'(h_re_q)}),
-    .b      ({lower_im_q, lower_re_q, h_im_q, h_re_q}),
+    .a      ({upper_im_split_q, 2'b00, upper_re_split_q, 2'b00, 14'(h_im_split_q), 14'(h_re_split_q)}),
+    .b      ({lower_im_split_q, lower_re_split_q, h_im_split_q, h_re_split_q}),
     .p      (disc_re)
   );
 
@@ -323,13 +377,13 @@ module jma_jones_dgd (
   ) u_disc_im (
     .clk    (clk),
     .enable (1'b1),
-    .a      ({upper_im_q, 2'b00, upper_re_q, 2'b00, 14'(h_im_q) <<< 1}),
-    .b      ({lower_re_q, lower_im_q, h_re_q}),
+    .a      ({upper_im_split_q, 2'b00, upper_re_split_q, 2'b00, 14'(h_im_split_q) <<< 1}),
+    .b      ({lower_re_split_q, lower_im_split_q, h_re_split_q}),
     .p      (disc_im)
   );
 
   // ----------------------------------------------------------------------
-  // Discriminant to 14 bits by an even shift 2m, cycle 6
+  // Discriminant to 14 bits by an even shift 2m, cycle 7
   // ----------------------------------------------------------------------
 
   logic signed [5:0]  scale_offset_d;

@@ -20,10 +20,7 @@ module jma_jones_pdl #(
 
   // The exponent comes with the mantissas, this many cycles before D and F
   localparam int EXPONENT_LEAD = jma_pkg::JONES_DET_LATENCY;
-  // The root takes two digits a stage: PDL waits for DGD in any case, and
-  // narrower stages are smaller than the flops of the longer wait
-  localparam int ROOT_DIGITS   = 2;
-  localparam int ROOT_LATENCY  = (14 + ROOT_DIGITS - 1) / ROOT_DIGITS;
+  localparam int ROOT_LATENCY  = jma_pkg::isqrt_latency(28);
   localparam int LOG_LATENCY   = jma_pkg::LOG2_LATENCY;
 
   // Cycle in which each result is registered, D and F in cycle 0
@@ -200,8 +197,7 @@ module jma_jones_pdl #(
   logic [13:0] root;
 
   jma_isqrt #(
-    .IN_BITS (28),
-    .DIGITS  (ROOT_DIGITS)
+    .IN_BITS (28)
   ) u_root (
     .clk   (clk),
     .value (disc_q),

@@ -23,7 +23,7 @@ package jma_pkg;
 
   // Latencies in clk cycles, input to output
   localparam int FFT_LATENCY   = 76;
-  localparam int JONES_LATENCY = 54;
+  localparam int JONES_LATENCY = 55;
   localparam int JONES_EARLY_LATENCY = 9;
   localparam int FIT_LATENCY   = 14;
   localparam int CORDIC_VECTOR_LATENCY = 9;

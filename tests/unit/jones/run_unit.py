@@ -30,7 +30,7 @@ RUNS = [
     ("isqrt_32_d3", "isqrt.f", "tb_isqrt", ["-GIN_BITS=32", "-GDIGITS=3"], []),
     ("isqrt_32_d1", "isqrt.f", "tb_isqrt", ["-GIN_BITS=32", "-GDIGITS=1"], []),
     ("isqrt_16_z12_d3", "isqrt.f", "tb_isqrt", ["-GIN_BITS=16", "-GZERO_BITS=12", "-GDIGITS=3"], []),
-    ("isqrt_28_d2", "isqrt.f", "tb_isqrt", ["-GIN_BITS=28", "-GDIGITS=2"], []),
+    ("isqrt_28_d3", "isqrt.f", "tb_isqrt", ["-GIN_BITS=28", "-GDIGITS=3"], []),
     ("log2_15", "log2.f", "tb_log2", ["-GIN_BITS=15"], [f"+vectors={CASES / 'jones_log2_15.hex'}"]),
     ("log2_28", "log2.f", "tb_log2", ["-GIN_BITS=28"], [f"+vectors={CASES / 'jones_log2_28.hex'}"]),
     ("rotate_18_i1", "cordic_rotate.f", "tb_cordic_rotate", ["-GIN_BITS=18", "-GITERATIONS=1"],
@@ -52,6 +52,7 @@ SEEDS = {"jones": [1, 2, 3]}
 def verilator(run, build, seed):
     name, file_list, top, parameters, plusargs = run
     folder = build / "verilator" / name
+    folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-Wno-fatal", "-Wno-DECLFILENAME",
                "-F", str(HERE / file_list), "--top", top, *parameters, "--Mdir", str(folder), "-o", "sim"]
     result = subprocess.run(command, capture_output=True, text=True)
