@@ -49,31 +49,32 @@ module jma_fit_moments (
   // the second Q1 = sum (32 - f) u(f), the third sum Q2 = sum
   // (32 - f)(33 - f)/2 u(f), and likewise for log-amplitude. With
   // |u(f)| <= 2^15 (f + 32), S0, Q1 and Q2 fit 27, 32 and 36 bits.
-  logic signed [26:0] s0_q;
-  logic signed [31:0] q1_q;
-  logic signed [35:0] q2_q;
-  logic [21:0]        p0_q;
-  logic [26:0]        l1_q;
-  logic [31:0]        l2_q;
+  // Each sum register holds the complement of the sum, so that the
+  // inverted output of its flop is the sum itself
+  logic signed [26:0] s0_n_q;
+  logic signed [31:0] q1_n_q;
+  logic signed [35:0] q2_n_q;
+  logic [21:0]        p0_n_q;
+  logic [26:0]        l1_n_q;
+  logic [31:0]        l2_n_q;
 
-  // Each sum is added in the complement domain, a + b = ~(~a + ~b + 1),
-  // since the flops give the complement of the sums and of the bin values
+  assign s0 = ~s0_n_q;
+  assign p0 = ~p0_n_q;
+  assign q1 = ~q1_n_q;
+  assign l1 = ~l1_n_q;
+  assign q2 = ~q2_n_q;
+  assign l2 = ~l2_n_q;
+
   always_ff @(posedge clk) begin
-    s0_q <= ~((start_q[0] ? '1 : ~s0_q) + ~27'(unwrap) + 27'd1);
-    p0_q <= ~((start_q[0] ? '1 : ~p0_q) + ~22'(ld) + 22'd1);
-    q1_q <= ~((start_q[1] ? '1 : ~q1_q) + ~32'(s0_q) + 32'd1);
-    l1_q <= ~((start_q[1] ? '1 : ~l1_q) + ~27'(p0_q) + 27'd1);
-    q2_q <= ~((start_q[2] ? '1 : ~q2_q) + ~36'(q1_q) + 36'd1);
-    l2_q <= ~((start_q[2] ? '1 : ~l2_q) + ~32'(l1_q) + 32'd1);
+    s0_n_q <= ~((start_q[0] ? 27'sd0 : s0) + 27'(unwrap));
+    p0_n_q <= ~((start_q[0] ? 22'd0 : p0) + 22'(ld));
+    q1_n_q <= ~((start_q[1] ? 32'sd0 : q1) + 32'(s0));
+    l1_n_q <= ~((start_q[1] ? 27'd0 : l1) + 27'(p0));
+    q2_n_q <= ~((start_q[2] ? 36'sd0 : q2) + 36'(q1));
+    l2_n_q <= ~((start_q[2] ? 32'd0 : l2) + 32'(l1));
   end
 
   assign sums_ready = last_q;
-  assign s0 = s0_q;
-  assign p0 = p0_q;
-  assign q1 = q1_q;
-  assign l1 = l1_q;
-  assign q2 = q2_q;
-  assign l2 = l2_q;
   assign busy = |last_q;
 
   // ----------------------------------------------------------------------

@@ -28,8 +28,8 @@ module jma_fit_phase (
   localparam int LIMITS      = DET_BITS - IN_BITS + 1;
 
   // Iterations of each stage, given by the first iteration of the next one
-  localparam int STAGES = 13;
-  localparam int STAGE_END [STAGES] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 16};
+  localparam int STAGES = 12;
+  localparam int STAGE_END [STAGES] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 16};
 
   // One register per stage, the last being the angle
   localparam int LATENCY = STAGES;
@@ -266,7 +266,7 @@ module jma_fit_phase (
   // so it flushes the later stages, which therefore need no reset gate.
   // ld alternates polarity from stage to stage, so each flop's inverted
   // output feeds the next without an inverter, and the last stage holds
-  // the true value.
+  // the complement.
   logic        valid_q [LATENCY];
   logic        first_q [LATENCY];
   logic [15:0] ld_q    [LATENCY];
@@ -286,7 +286,7 @@ module jma_fit_phase (
   end
 
   always_ff @(posedge clk) begin
-    ld_q[0] <= in_ld ^ {16{LATENCY % 2 == 0}};
+    ld_q[0] <= in_ld ^ {16{LATENCY % 2 == 1}};
     for (int k = 1; k < LATENCY; k++) begin
       ld_q[k] <= ~ld_q[k-1];
     end
@@ -294,7 +294,7 @@ module jma_fit_phase (
 
   assign phase_valid = valid_q[LATENCY-1];
   assign phase_first = first_q[LATENCY-1];
-  assign phase_ld = ld_q[LATENCY-1];
+  assign phase_ld = ~ld_q[LATENCY-1];
 
   always_comb begin
     busy = 1'b0;

@@ -155,10 +155,9 @@ module jma_fit_solve (
   // The sums of the next pass start before the solve ends, so each is
   // copied in its one final cycle. A copy that no later step reads takes
   // the result that ends with it: c2 in Q2, n2 in L2, c1 in Q1 and the
-  // mean in P0, held there until the next pass ends.
-  // The copies hold the complement of their value, so each takes the
-  // inverted output of its sum's flop and gives the value at its own, and
-  // the result ports need no inverter
+  // mean in P0, held there until the next pass ends. The copies hold the
+  // complement of their value, so the inverted output of each flop gives
+  // the value to the multiplier and to the result ports.
   logic signed [26:0] s0_n_q;
   logic signed [31:0] q1_n_q;
   logic signed [35:0] q2_n_q;

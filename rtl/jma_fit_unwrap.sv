@@ -28,69 +28,78 @@ module jma_fit_unwrap (
 
   // A pass is 64 bins without gaps from f = -32, so the bin index is a
   // count from the first bin. The output registers hold the complement of
-  // their value, so the inverted output of each flop drives the port.
-  logic        valid_q;
-  logic        first_q;
-  logic [5:0]  bin_n_q;
+  // their value, so the inverted output of each flop drives the port. As
+  // in the phase bundle, the core reset clears the first stage and
+  // flushes the second.
+  logic        valid_q [2];
+  logic        first_q [2];
+  logic [15:0] ld_q;
   logic [15:0] ld_n_q;
+  logic [5:0]  bin_n_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q <= 1'b0;
-      first_q <= 1'b0;
+      valid_q[0] <= 1'b0;
+      first_q[0] <= 1'b0;
     end else begin
-      valid_q <= phase_valid;
-      first_q <= phase_first;
+      valid_q[0] <= phase_valid;
+      first_q[0] <= phase_first;
     end
+    valid_q[1] <= valid_q[0];
+    first_q[1] <= first_q[0];
   end
 
   always_ff @(posedge clk) begin
-    bin_n_q <= ~(phase_first ? BIN_NYQUIST : ~bin_n_q + 6'd1);
-    ld_n_q <= ~phase_ld;
+    ld_q <= phase_ld;
+    ld_n_q <= ~ld_q;
+    bin_n_q <= ~(first_q[0] ? BIN_NYQUIST : ~bin_n_q + 6'd1);
+  end
+
+  // ----------------------------------------------------------------------
+  // Increment
+  // ----------------------------------------------------------------------
+
+  // The step is taken with bin -32, while the pass still holds it at the
+  // input. Bin -31 follows first_q and starts from its own wrapped phase.
+  logic [15:0] step_q;
+  logic [15:0] phase_q [2];
+  logic [15:0] increment_q;
+
+  always_ff @(posedge clk) begin
+    if (phase_first) begin
+      step_q <= step;
+    end
+    phase_q[0] <= phase;
+    phase_q[1] <= phase_q[0];
+    increment_q <= first_q[0] ? phase : phase - phase_q[0] - step_q;
   end
 
   // ----------------------------------------------------------------------
   // Unwrapped phase
   // ----------------------------------------------------------------------
 
-  // The step is taken with bin -32, the pass holding it until its last
-  // bin has left the input. Bin -31 sees first_q and starts from its own
-  // wrapped phase, bin -32 clears the sum.
-  logic [15:0]        step_q;
-  logic [15:0]        phase_q;
+  // The one recursion of the unit, a single add of the increment computed
+  // ahead. Bin -31 starts from at most 2^15 and each later bin adds at
+  // most 2^15, so the sum never leaves 22 bits and the 24-bit result is
+  // its sign extension. Bin -32 clears it.
   logic signed [21:0] unwrap_n_q;
   logic signed [21:0] unwrap;
-  logic [15:0]        increment;
-
-  always_ff @(posedge clk) begin
-    if (phase_first) begin
-      step_q <= step;
-    end
-  end
-
-  // The one recursion of the unit, an add in a single cycle. Bin -31
-  // starts from at most 2^15 and each later bin adds at most 2^15, so the
-  // sum never leaves 22 bits and the 24-bit result is its sign extension.
-  always_comb begin
-    increment = phase - (first_q ? 16'd0 : phase_q) - (first_q ? 16'd0 : step_q);
-  end
 
   assign unwrap = ~unwrap_n_q;
 
   always_ff @(posedge clk) begin
-    phase_q <= phase;
-    if (phase_first) begin
+    if (first_q[0]) begin
       unwrap_n_q <= '1;
     end else begin
-      unwrap_n_q <= ~(unwrap + 22'(signed'(increment)));
+      unwrap_n_q <= ~(unwrap + 22'(signed'(increment_q)));
     end
   end
 
-  assign out_valid = valid_q;
-  assign out_first = first_q;
-  assign out_last = valid_q && (out_bin == BIN_LAST);
+  assign out_valid = valid_q[1];
+  assign out_first = first_q[1];
+  assign out_last = valid_q[1] && (out_bin == BIN_LAST);
   assign out_bin = ~bin_n_q;
-  assign out_phase = phase_q;
+  assign out_phase = phase_q[1];
   assign out_ld = ~ld_n_q;
   assign out_unwrap = 24'(unwrap);
 
