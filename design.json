@@ -15,6 +15,7 @@
     "rtl/jma_fft_bf2i.sv",
     "rtl/jma_fft_bf2ii.sv",
     "rtl/jma_fft_pipe.sv",
+    "rtl/jma_jones_delay.sv",
     "rtl/jma_bitlen.sv",
     "rtl/jma_log2_rom.sv",
     "rtl/jma_log2.sv",

@@ -39,11 +39,11 @@ module jma_fft_sched
   output logic [3:0][BIN_BITS-1:0]           jones_re,
   output logic [3:0][BIN_BITS-1:0]           jones_im,
 
-  // Pass progress downstream
-  input  logic                               jones_out_valid,
-  input  logic                               jones_out_last,
-  input  logic                               fit_out_valid,
-  input  logic                               fit_out_last,
+  // Pass progress: the fit unit input and the per-bin result stream
+  input  logic                               fit_in_valid,
+  input  logic                               fit_in_last,
+  input  logic                               stream_valid,
+  input  logic                               stream_last,
   output logic [15:0]                        fit_step,
   output logic                               stream_capture,
   output logic                               stream_buffer,
@@ -753,21 +753,21 @@ module jma_fft_sched
     end else begin
       if (commit)
         desc_write_q <= desc_write_q + 1'b1;
-      if (jones_out_valid & jones_out_last)
+      if (fit_in_valid & fit_in_last)
         desc_fit_q <= desc_fit_q + 1'b1;
-      if (fit_out_valid & fit_out_last)
+      if (stream_valid & stream_last)
         desc_stream_q <= desc_stream_q + 1'b1;
       if (summary_release)
         desc_summary_q <= desc_summary_q + 1'b1;
     end
   end
 
-  // Sequence number of the pass that last left the fit unit, held for the
-  // capture status after the last result write
+  // Sequence number of the pass that last left the result stream, held
+  // for the capture status after the last result write
   always_ff @(posedge clk) begin
     if (rst)
       cap_done_seq <= '0;
-    else if (fit_out_valid & fit_out_last)
+    else if (stream_valid & stream_last)
       cap_done_seq <= desc_seq_q[desc_stream_q];
   end
 

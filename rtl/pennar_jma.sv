@@ -115,28 +115,28 @@ module pennar_jma
   logic [3:0][BIN_BITS-1:0]           jones_in_re;
   logic [3:0][BIN_BITS-1:0]           jones_in_im;
 
+  logic                               det_valid;
+  logic [5:0]                         det_bin;
+  logic                               det_first;
+  logic                               det_last;
+  logic signed [21:0]                 det_re;
+  logic signed [21:0]                 det_im;
+  logic [LOG_BITS-1:0]                det_ld;
   logic                               jones_valid;
   logic [5:0]                         jones_bin;
   logic                               jones_first;
   logic                               jones_last;
   logic [15:0]                        jones_pdl;
   logic [15:0]                        jones_dgd;
-  logic signed [DET_BITS-1:0]         jones_det_re;
-  logic signed [DET_BITS-1:0]         jones_det_im;
-  logic [LOG_BITS-1:0]                jones_ld;
-  logic [FROB_BITS-1:0]               jones_frob;
   logic                               jones_busy;
 
   logic                               fit_out_valid;
   logic                               fit_out_first;
   logic                               fit_out_last;
   logic [5:0]                         fit_out_bin;
-  logic [15:0]                        fit_out_pdl;
-  logic [15:0]                        fit_out_dgd;
   logic [PHASE_BITS-1:0]              fit_out_phase;
   logic [LOG_BITS-1:0]                fit_out_ld;
   logic signed [UNWRAP_BITS-1:0]      fit_out_unwrap;
-  logic [FROB_BITS-1:0]               fit_out_frob;
   logic                               fit_valid;
   logic signed [31:0]                 fit_c1;
   logic signed [31:0]                 fit_c2;
@@ -198,10 +198,10 @@ module pennar_jma
     .jones_bin          (jones_in_bin),
     .jones_re           (jones_in_re),
     .jones_im           (jones_in_im),
-    .jones_out_valid    (jones_valid),
-    .jones_out_last     (jones_last),
-    .fit_out_valid      (fit_out_valid),
-    .fit_out_last       (fit_out_last),
+    .fit_in_valid       (det_valid),
+    .fit_in_last        (det_last),
+    .stream_valid       (jones_valid),
+    .stream_last        (jones_last),
     .fit_step           (fit_step),
     .stream_capture     (stream_capture),
     .stream_buffer      (stream_buffer),
@@ -285,16 +285,19 @@ module pennar_jma
     .c_im       (jones_in_im[2]),
     .d_re       (jones_in_re[3]),
     .d_im       (jones_in_im[3]),
+    .det_valid  (det_valid),
+    .det_bin    (det_bin),
+    .det_first  (det_first),
+    .det_last   (det_last),
+    .det_re     (det_re),
+    .det_im     (det_im),
+    .det_ld     (det_ld),
     .out_valid  (jones_valid),
     .out_bin    (jones_bin),
     .out_first  (jones_first),
     .out_last   (jones_last),
     .out_pdl    (jones_pdl),
     .out_dgd    (jones_dgd),
-    .out_det_re (jones_det_re),
-    .out_det_im (jones_det_im),
-    .out_ld     (jones_ld),
-    .out_frob   (jones_frob),
     .busy       (jones_busy)
   );
 
@@ -306,7 +309,7 @@ module pennar_jma
 
   jma_clock_gate u_fit_gate (
     .clk         (clk),
-    .enable      (rst | fit_busy | jones_valid),
+    .enable      (rst | fit_busy | det_valid),
     .test_enable (scan_en),
     .gated_clk   (fit_clk)
   );
@@ -314,27 +317,21 @@ module pennar_jma
   jma_fit u_fit (
     .clk         (fit_clk),
     .rst         (rst),
-    .in_valid    (jones_valid),
-    .in_first    (jones_first),
-    .in_last     (jones_last),
-    .in_bin      (jones_bin),
-    .in_pdl      (jones_pdl),
-    .in_dgd      (jones_dgd),
-    .in_ld       (jones_ld),
-    .in_det_re   (jones_det_re),
-    .in_det_im   (jones_det_im),
-    .in_frob     (jones_frob),
+    .in_valid    (det_valid),
+    .in_first    (det_first),
+    .in_last     (det_last),
+    .in_bin      (det_bin),
+    .in_det_re   (det_re),
+    .in_det_im   (det_im),
+    .in_ld       (det_ld),
     .in_step     (fit_step),
     .out_valid   (fit_out_valid),
     .out_first   (fit_out_first),
     .out_last    (fit_out_last),
     .out_bin     (fit_out_bin),
-    .out_pdl     (fit_out_pdl),
-    .out_dgd     (fit_out_dgd),
     .out_phase   (fit_out_phase),
     .out_ld      (fit_out_ld),
     .out_unwrap  (fit_out_unwrap),
-    .out_frob    (fit_out_frob),
     .fit_valid   (fit_valid),
     .fit_c1      (fit_c1),
     .fit_c2      (fit_c2),
@@ -354,12 +351,12 @@ module pennar_jma
   jma_summary u_summary (
     .clk             (clk),
     .rst             (rst),
-    .bin_valid       (fit_out_valid),
-    .bin_first       (fit_out_first),
-    .bin_last        (fit_out_last),
-    .bin_f           (fit_out_bin),
-    .bin_pdl         (fit_out_pdl),
-    .bin_dgd         (fit_out_dgd),
+    .bin_valid       (jones_valid),
+    .bin_first       (jones_first),
+    .bin_last        (jones_last),
+    .bin_f           (jones_bin),
+    .bin_pdl         (jones_pdl),
+    .bin_dgd         (jones_dgd),
     .fit_valid       (fit_valid),
     .fit_c1          (fit_c1),
     .fit_c2          (fit_c2),
@@ -398,16 +395,35 @@ module pennar_jma
   logic        res_rd_ack;
   logic [63:0] res_rd_data;
 
-  assign capture_word0 = {fit_out_ld, fit_out_phase, fit_out_dgd, fit_out_pdl};
-  assign capture_word1 = {2'd0, fit_out_frob, 8'd0, fit_out_unwrap};
+  // The fit unit's phase, ld and unwrap leave CAPTURE_SKEW cycles ahead
+  // of the Jones unit's PDL and DGD for the same bin. The result capture
+  // writes both words of a bin in one cycle, so the fit fields wait for
+  // the Jones bundle, which then frames the result stream.
+  localparam int CAPTURE_SKEW = JONES_LATENCY - JONES_EARLY_LATENCY - FIT_LATENCY;
+
+  logic [PHASE_BITS-1:0]         capture_phase;
+  logic [LOG_BITS-1:0]           capture_ld;
+  logic signed [UNWRAP_BITS-1:0] capture_unwrap;
+
+  jma_jones_delay #(
+    .WIDTH (PHASE_BITS + LOG_BITS + UNWRAP_BITS),
+    .DEPTH (CAPTURE_SKEW)
+  ) u_capture_skew (
+    .clk (clk),
+    .in  ({fit_out_phase, fit_out_ld, fit_out_unwrap}),
+    .out ({capture_phase, capture_ld, capture_unwrap})
+  );
+
+  assign capture_word0 = {8'd0, capture_unwrap, capture_ld, capture_phase};
+  assign capture_word1 = {32'd0, jones_dgd, jones_pdl};
 
   jma_result_capture u_result (
     .clk             (clk),
     .rst             (rst),
-    .bin_valid       (fit_out_valid),
-    .bin_f           (fit_out_bin),
-    .bin_first       (fit_out_first),
-    .bin_last        (fit_out_last),
+    .bin_valid       (jones_valid),
+    .bin_f           (jones_bin),
+    .bin_first       (jones_first),
+    .bin_last        (jones_last),
     .word0           (capture_word0),
     .word1           (capture_word1),
     .pass_capture    (stream_capture),
@@ -481,5 +497,28 @@ module pennar_jma
     .xack      (xack),
     .xrdata    (xrdata)
   );
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // The delayed fit bins meet the Jones bundle bin for bin
+  logic [CAPTURE_SKEW-1:0][6:0] fit_bin_line_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_bin_line_q <= '0;
+    end else begin
+      fit_bin_line_q[0] <= {fit_out_valid, fit_out_bin};
+      for (int stage = 1; stage < CAPTURE_SKEW; stage++)
+        fit_bin_line_q[stage] <= fit_bin_line_q[stage-1];
+    end
+  end
+
+  assert property (@(posedge clk) CAPTURE_SKEW > 0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    fit_bin_line_q[CAPTURE_SKEW-1][6] == jones_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    jones_valid |-> (fit_bin_line_q[CAPTURE_SKEW-1][5:0] == jones_bin));
 
 endmodule
