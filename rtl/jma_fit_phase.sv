@@ -29,10 +29,11 @@ module jma_fit_phase (
 
   // Iterations of each stage, given by the first iteration of the next one
   localparam int STAGES = 12;
-  localparam int STAGE_END [STAGES] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 16};
+  localparam int STAGE_END [STAGES] = '{1,2,3,4,5,6,7,8,9,11,13,16};
 
-  // One register per stage, the last being the angle
-  localparam int LATENCY = STAGES;
+  // The normalization register, then one register per stage, the last
+  // being the angle
+  localparam int LATENCY = 1 + STAGES;
 
   // atan(2^-i) in units of 2pi/2^20, rounded half up
   localparam logic [19:0] ANGLE [ITERATIONS] = '{
@@ -83,41 +84,68 @@ module jma_fit_phase (
   // ----------------------------------------------------------------------
 
   // The model shifts by the bit length of the larger magnitude, so each
-  // shift step is a magnitude compare against one power of two, and -2^k
-  // takes one shift more than its two's complement width needs
+  // shift is a magnitude compare against one power of two. In ones'
+  // complement a negative value is |v| - 1, so -2^k shows as all ones
+  // below bit k and takes one shift more than its two's complement width
+  // needs.
   function automatic logic reaches(logic signed [DET_BITS-1:0] value, int bits);
-    logic signed [DET_BITS:0] wide;
-    logic signed [DET_BITS:0] limit;
-    wide = (DET_BITS + 1)'(value);
-    limit = (DET_BITS + 1)'(1) <<< bits;
-    return (wide >= limit) || (wide <= -limit);
+    logic [DET_BITS-2:0] ones;
+    logic                above;
+    logic                corner;
+    ones = value[DET_BITS-2:0] ^ {(DET_BITS - 1){value[DET_BITS-1]}};
+    above = 1'b0;
+    corner = value[DET_BITS-1];
+    for (int i = 0; i < DET_BITS - 1; i++) begin
+      if (i >= bits) begin
+        above = above | ones[i];
+      end else begin
+        corner = corner & ones[i];
+      end
+    end
+    return above | corner;
   endfunction
 
+  // The limits are reached in order, so the shift is one-hot between
+  // them. The registers hold the complement of the scaled values, so that
+  // the inverted output of each flop is the value itself.
   logic [LIMITS-1:0]         beyond;
-  logic [2:0]                shift;
+  logic signed [IN_BITS-1:0] shifted_re;
+  logic signed [IN_BITS-1:0] shifted_im;
+  logic signed [IN_BITS-1:0] scaled_re_n_q;
+  logic signed [IN_BITS-1:0] scaled_im_n_q;
   logic signed [IN_BITS-1:0] scaled_re;
   logic signed [IN_BITS-1:0] scaled_im;
 
   always_comb begin
-    shift = '0;
     for (int k = 0; k < LIMITS; k++) begin
       beyond[k] = reaches(in_det_re, IN_BITS - 1 + k) || reaches(in_det_im, IN_BITS - 1 + k);
-      shift = shift + 3'(beyond[k]);
     end
-    scaled_re = IN_BITS'(in_det_re >>> shift);
-    scaled_im = IN_BITS'(in_det_im >>> shift);
+    shifted_re = IN_BITS'(in_det_re);
+    shifted_im = IN_BITS'(in_det_im);
+    for (int k = 0; k < LIMITS; k++) begin
+      if (beyond[k] && (k == LIMITS - 1 || !beyond[k+1])) begin
+        shifted_re = IN_BITS'(in_det_re >>> (k + 1));
+        shifted_im = IN_BITS'(in_det_im >>> (k + 1));
+      end
+    end
   end
+
+  always_ff @(posedge clk) begin
+    scaled_re_n_q <= ~shifted_re;
+    scaled_im_n_q <= ~shifted_im;
+  end
+
+  assign scaled_re = ~scaled_re_n_q;
+  assign scaled_im = ~scaled_im_n_q;
 
   // ----------------------------------------------------------------------
   // Iterations
   // ----------------------------------------------------------------------
 
-  // The first stage normalizes and rotates at once. The stages carry the
-  // rotation directions, and the angle is summed from them at the end.
-  // Every x and y register holds the complement of its value, so that the
-  // inverted output of the flop is the value itself. The directions pass
-  // from stage to stage unchanged, so their registers alternate in
-  // polarity instead (odd stages true).
+  // The stages carry the rotation directions, and the angle is summed
+  // from them at the end. The x and y registers hold complements like the
+  // scaled values. The directions pass from stage to stage unchanged, so
+  // their registers alternate in polarity instead (odd stages true).
   function automatic logic flipped(int stage);
     return (stage % 2 == 0);
   endfunction

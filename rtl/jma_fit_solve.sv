@@ -146,7 +146,8 @@ module jma_fit_solve (
     return steps;
   endfunction
 
-  localparam logic [STEPS*FIELD_BITS-1:0] STEP_TABLE = step_table();
+  // Entries past the last step stay zero, so the table has 2^STEP_BITS
+  localparam logic [(1 << STEP_BITS)*FIELD_BITS-1:0] STEP_TABLE = ((1 << STEP_BITS)*FIELD_BITS)'(step_table());
 
   // ----------------------------------------------------------------------
   // Copies of the sums, later the results

@@ -25,7 +25,7 @@ package jma_pkg;
   localparam int FFT_LATENCY   = 76;
   localparam int JONES_LATENCY = 55;
   localparam int JONES_EARLY_LATENCY = 9;
-  localparam int FIT_LATENCY   = 14;
+  localparam int FIT_LATENCY   = 15;
   localparam int CORDIC_VECTOR_LATENCY = 9;
   localparam int CORDIC_ROTATE_ITERATIONS = 1;
   localparam int CORDIC_ROTATE_LATENCY = (15 + CORDIC_ROTATE_ITERATIONS - 1) / CORDIC_ROTATE_ITERATIONS;
