@@ -292,9 +292,9 @@ module jma_fit_phase (
 
   // Only the first stage is reset. The core reset outlasts the pipeline,
   // so it flushes the later stages, which therefore need no reset gate.
-  // ld alternates polarity from stage to stage, so each flop's inverted
-  // output feeds the next without an inverter, and the last stage holds
-  // the complement.
+  // first and ld alternate polarity from stage to stage, so each flop's
+  // inverted output feeds the next without an inverter, and the last ld
+  // stage holds the complement.
   logic        valid_q [LATENCY];
   logic        first_q [LATENCY];
   logic [15:0] ld_q    [LATENCY];
@@ -309,7 +309,7 @@ module jma_fit_phase (
     end
     for (int k = 1; k < LATENCY; k++) begin
       valid_q[k] <= valid_q[k-1];
-      first_q[k] <= first_q[k-1];
+      first_q[k] <= ~first_q[k-1];
     end
   end
 
@@ -321,7 +321,7 @@ module jma_fit_phase (
   end
 
   assign phase_valid = valid_q[LATENCY-1];
-  assign phase_first = first_q[LATENCY-1];
+  assign phase_first = first_q[LATENCY-1] ^ (LATENCY % 2 == 0);
   assign phase_ld = ~ld_q[LATENCY-1];
 
   always_comb begin

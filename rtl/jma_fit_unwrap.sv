@@ -62,16 +62,17 @@ module jma_fit_unwrap (
   // The step is taken with bin -32, while the pass still holds it at the
   // input. Bin -31 follows first_q and starts from its own wrapped phase.
   logic [15:0] step_q;
-  logic [15:0] phase_q [2];
+  logic [15:0] phase_q;
+  logic [15:0] phase_n_q;
   logic [15:0] increment_q;
 
   always_ff @(posedge clk) begin
     if (phase_first) begin
       step_q <= step;
     end
-    phase_q[0] <= phase;
-    phase_q[1] <= phase_q[0];
-    increment_q <= first_q[0] ? phase : phase - phase_q[0] - step_q;
+    phase_q <= phase;
+    phase_n_q <= ~phase_q;
+    increment_q <= first_q[0] ? phase : phase - phase_q - step_q;
   end
 
   // ----------------------------------------------------------------------
@@ -99,7 +100,7 @@ module jma_fit_unwrap (
   assign out_first = first_q[1];
   assign out_last = valid_q[1] && (out_bin == BIN_LAST);
   assign out_bin = ~bin_n_q;
-  assign out_phase = phase_q[1];
+  assign out_phase = ~phase_n_q;
   assign out_ld = ~ld_n_q;
   assign out_unwrap = 24'(unwrap);
 
