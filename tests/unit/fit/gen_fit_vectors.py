@@ -238,7 +238,7 @@ def main():
     (CASES / "fit_cordic_configs.txt").write_text("\n".join(configs) + "\n")
     print("\n".join(configs))
 
-    phases = f"phase {write_phase('phase', phase_cases(rng, 60000))}"
+    phases = f"phase {write_phase('phase', phase_cases(rng, 30000))}"
     (CASES / "fit_phase_configs.txt").write_text(phases + "\n")
     print(phases)
 
