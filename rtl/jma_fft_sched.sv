@@ -92,8 +92,8 @@ module jma_fft_sched
   localparam int BANK_HOLD       = 2 * POINTS;
 
   localparam int PIPE_BITS       = (FFT_PIPES > 1) ? $clog2(FFT_PIPES) : 1;
-  localparam int OUT_DEPTH       = PASS_SLOTS;
-  localparam int OUT_BITS        = (OUT_DEPTH > 1) ? $clog2(OUT_DEPTH) : 1;
+  localparam int OUT_BITS        = (PASS_SLOTS > 1) ? $clog2(PASS_SLOTS) : 1;
+  localparam int OUT_DEPTH       = 2 ** OUT_BITS;
 
   localparam int DESC_DEPTH      = FIFO_BEATS / 4;
   localparam int DESC_BITS       = $clog2(DESC_DEPTH);
@@ -420,7 +420,7 @@ module jma_fft_sched
   // FFT output frames
   // ----------------------------------------------------------------------
 
-  // Each pipe may hold up to OUT_DEPTH frames between start and last
+  // Each pipe may hold up to PASS_SLOTS frames between start and last
   // output, because a frame's outputs begin more than 64 cycles after it.
   logic [FFT_PIPES-1:0][OUT_DEPTH-1:0] out_parity_q;
   logic [FFT_PIPES-1:0][OUT_BITS-1:0]  out_head_q;
@@ -435,9 +435,9 @@ module jma_fft_sched
     end else begin
       for (int p = 0; p < FFT_PIPES; p++) begin
         if (pipe_start[p])
-          out_tail_q[p] <= (out_tail_q[p] == OUT_BITS'(OUT_DEPTH - 1)) ? '0 : out_tail_q[p] + 1'b1;
+          out_tail_q[p] <= out_tail_q[p] + 1'b1;
         if (fft_out_valid[p] & fft_out_last[p])
-          out_head_q[p] <= (out_head_q[p] == OUT_BITS'(OUT_DEPTH - 1)) ? '0 : out_head_q[p] + 1'b1;
+          out_head_q[p] <= out_head_q[p] + 1'b1;
       end
     end
   end
@@ -866,7 +866,7 @@ module jma_fft_sched
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       fft_out_valid[p] & fft_out_last[p] |-> first_read_line_q[p][BIN_WRITE_DELAY+POINTS-2]);
     assert property (@(posedge clk) disable iff (rst !== 1'b0) fft_out_valid[p] |-> (out_count_q[p] != '0));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) out_count_q[p] <= (OUT_BITS + 1)'(OUT_DEPTH));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) out_count_q[p] <= (OUT_BITS + 1)'(PASS_SLOTS));
   end
 
   // A slot is committed only after its previous snapshot left the pipes
