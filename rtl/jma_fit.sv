@@ -43,6 +43,7 @@ module jma_fit
   logic [15:0] phase_ld;
   logic [15:0] phase;
   logic        phase_busy;
+  logic        unwrap_busy;
 
   jma_fit_phase u_phase (
     .clk         (clk),
@@ -73,7 +74,8 @@ module jma_fit
     .out_bin     (out_bin),
     .out_phase   (out_phase),
     .out_ld      (out_ld),
-    .out_unwrap  (out_unwrap)
+    .out_unwrap  (out_unwrap),
+    .busy        (unwrap_busy)
   );
 
   // ----------------------------------------------------------------------
@@ -132,7 +134,7 @@ module jma_fit
 
   // The gate of the unit follows busy, so it covers the bin at the input,
   // every stage, the copies of the sums and the solve up to fit_valid
-  assign busy = in_valid | phase_busy | out_valid | moments_busy | solve_busy;
+  assign busy = in_valid | phase_busy | unwrap_busy | moments_busy | solve_busy;
 
   // ----------------------------------------------------------------------
   // Assertions

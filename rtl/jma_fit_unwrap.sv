@@ -16,7 +16,8 @@ module jma_fit_unwrap (
   output logic [5:0]         out_bin,
   output logic [15:0]        out_phase,
   output logic [15:0]        out_ld,
-  output logic signed [23:0] out_unwrap
+  output logic signed [23:0] out_unwrap,
+  output logic               busy
 );
 
   localparam logic [5:0] BIN_NYQUIST = 6'd32;
@@ -103,5 +104,6 @@ module jma_fit_unwrap (
   assign out_phase = ~phase_n_q;
   assign out_ld = ~ld_n_q;
   assign out_unwrap = 24'(unwrap);
+  assign busy = valid_q[0] | valid_q[1];
 
 endmodule
