@@ -34,6 +34,7 @@
     "rtl/jma_tap_capture.sv",
     "rtl/jma_fft_sched.sv",
     "rtl/jma_summary.sv",
+    "rtl/jma_capture_writer.sv",
     "rtl/jma_result_capture.sv",
     "rtl/jma_regs.sv",
     "rtl/jma_reg_port.sv",

@@ -47,6 +47,8 @@ module jma_fft_sched
   output logic [15:0]                        fit_step,
   output logic                               stream_capture,
   output logic                               stream_buffer,
+  output logic                               fit_capture,
+  output logic                               fit_buffer,
   output logic [SEQ_BITS-1:0]                cap_done_seq,
 
   // Summary
@@ -774,6 +776,8 @@ module jma_fft_sched
   assign fit_step           = desc_step_q[desc_fit_q];
   assign stream_capture     = desc_capture_q[desc_stream_q];
   assign stream_buffer      = desc_buffer_q[desc_stream_q];
+  assign fit_capture        = desc_capture_q[desc_fit_q];
+  assign fit_buffer         = desc_buffer_q[desc_fit_q];
 
   assign summary_sc         = desc_sc_q[desc_summary_q];
   assign summary_seq        = desc_seq_q[desc_summary_q];

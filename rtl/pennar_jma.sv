@@ -147,6 +147,8 @@ module pennar_jma
   logic [15:0]                        fit_step;
   logic                               stream_capture;
   logic                               stream_buffer;
+  logic                               fit_capture;
+  logic                               fit_buffer;
   logic [SEQ_BITS-1:0]                cap_done_seq;
 
   logic [SC_BITS-1:0]                 summary_sc;
@@ -205,6 +207,8 @@ module pennar_jma
     .fit_step           (fit_step),
     .stream_capture     (stream_capture),
     .stream_buffer      (stream_buffer),
+    .fit_capture        (fit_capture),
+    .fit_buffer         (fit_buffer),
     .cap_done_seq       (cap_done_seq),
     .summary_sc         (summary_sc),
     .summary_seq        (summary_seq),
@@ -395,39 +399,28 @@ module pennar_jma
   logic        res_rd_ack;
   logic [63:0] res_rd_data;
 
-  // The fit unit's phase, ld and unwrap leave CAPTURE_SKEW cycles ahead
-  // of the Jones unit's PDL and DGD for the same bin. The result capture
-  // writes both words of a bin in one cycle, so the fit fields wait for
-  // the Jones bundle, which then frames the result stream.
-  localparam int CAPTURE_SKEW = JONES_LATENCY - JONES_EARLY_LATENCY - FIT_LATENCY;
-
-  logic [PHASE_BITS-1:0]         capture_phase;
-  logic [LOG_BITS-1:0]           capture_ld;
-  logic signed [UNWRAP_BITS-1:0] capture_unwrap;
-
-  jma_jones_delay #(
-    .WIDTH (PHASE_BITS + LOG_BITS + UNWRAP_BITS),
-    .DEPTH (CAPTURE_SKEW)
-  ) u_capture_skew (
-    .clk (clk),
-    .in  ({fit_out_phase, fit_out_ld, fit_out_unwrap}),
-    .out ({capture_phase, capture_ld, capture_unwrap})
-  );
-
-  assign capture_word0 = {8'd0, capture_unwrap, capture_ld, capture_phase};
+  // Word 0 follows the fit unit's stream and word 1 the Jones unit's late
+  // bundle, each into its own macro
+  assign capture_word0 = {8'd0, fit_out_unwrap, fit_out_ld, fit_out_phase};
   assign capture_word1 = {32'd0, jones_dgd, jones_pdl};
 
   jma_result_capture u_result (
     .clk             (clk),
     .rst             (rst),
-    .bin_valid       (jones_valid),
-    .bin_f           (jones_bin),
-    .bin_first       (jones_first),
-    .bin_last        (jones_last),
+    .bin0_valid      (fit_out_valid),
+    .bin0_f          (fit_out_bin),
+    .bin0_first      (fit_out_first),
+    .bin0_last       (fit_out_last),
     .word0           (capture_word0),
+    .pass0_capture   (fit_capture),
+    .pass0_buffer    (fit_buffer),
+    .bin1_valid      (jones_valid),
+    .bin1_f          (jones_bin),
+    .bin1_first      (jones_first),
+    .bin1_last       (jones_last),
     .word1           (capture_word1),
-    .pass_capture    (stream_capture),
-    .pass_buffer     (stream_buffer),
+    .pass1_capture   (stream_capture),
+    .pass1_buffer    (stream_buffer),
     .cap_done        (cap_done),
     .cap_done_buffer (cap_done_buffer),
     .res_rd_req      (res_rd_req),
@@ -497,28 +490,5 @@ module pennar_jma
     .xack      (xack),
     .xrdata    (xrdata)
   );
-
-  // ----------------------------------------------------------------------
-  // Assertions
-  // ----------------------------------------------------------------------
-
-  // The delayed fit bins meet the Jones bundle bin for bin
-  logic [CAPTURE_SKEW-1:0][6:0] fit_bin_line_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fit_bin_line_q <= '0;
-    end else begin
-      fit_bin_line_q[0] <= {fit_out_valid, fit_out_bin};
-      for (int stage = 1; stage < CAPTURE_SKEW; stage++)
-        fit_bin_line_q[stage] <= fit_bin_line_q[stage-1];
-    end
-  end
-
-  assert property (@(posedge clk) CAPTURE_SKEW > 0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    fit_bin_line_q[CAPTURE_SKEW-1][6] == jones_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    jones_valid |-> (fit_bin_line_q[CAPTURE_SKEW-1][5:0] == jones_bin));
 
 endmodule
