@@ -158,7 +158,10 @@ module jma_fit_solve (
   // the result that ends with it: c2 in Q2, n2 in L2, c1 in Q1 and the
   // mean in P0, held there until the next pass ends. The copies hold the
   // complement of their value, so the inverted output of each flop gives
-  // the value to the multiplier and to the result ports.
+  // the value to the multiplier and to the result ports. The results are
+  // the low 32 bits of the accumulator: the model's checks of S1 and of
+  // the 44-bit numerators keep c1, c2 and n2 below 2^31 in magnitude, so
+  // its saturation never acts.
   logic signed [26:0] s0_n_q;
   logic signed [31:0] q1_n_q;
   logic signed [35:0] q2_n_q;
