@@ -269,17 +269,17 @@ module jma_fft_pipe
 
   // Frames are 64 samples without gaps. Stage 1 counts the position of
   // the previous sample.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    in_first |-> in_valid);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    in_valid && !in_first |-> $past(in_valid) && u_stage1.position_q != 6'd63);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    $past(in_valid) && u_stage1.position_q != 6'd63 |-> in_valid && !in_first);
 
   // Stage latencies add up to the package's FFT_LATENCY. The cycle-exact
   // latency is checked by the unit testbench: a $past over 76 cycles reads
   // across a reset and fails from a random start.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    LATENCY == FFT_LATENCY);
 
 endmodule

@@ -142,24 +142,24 @@ module jma_fit
 
   // The bin index and last flag are counted from the first bin, and the
   // step is sampled once per pass, so passes must come whole and in order
-  assert property (@(posedge clk) disable iff (rst) in_valid && in_first |-> in_bin == 6'd32);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid && in_first |-> in_bin == 6'd32);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    in_valid && !in_first |-> $past(in_valid) && in_bin == $past(in_bin) + 6'd1);
-  assert property (@(posedge clk) disable iff (rst) in_valid |-> in_last == (in_bin == 6'd31));
-  assert property (@(posedge clk) disable iff (rst) in_valid && !in_first |-> in_step == $past(in_step));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> in_last == (in_bin == 6'd31));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid && !in_first |-> in_step == $past(in_step));
 
   // Latency of the bins and of the solve
-  assert property (@(posedge clk) disable iff (rst) out_valid |-> $past(in_valid, FIT_LATENCY));
-  assert property (@(posedge clk) disable iff (rst) $past(in_valid, FIT_LATENCY) |-> out_valid);
-  assert property (@(posedge clk) disable iff (rst) out_valid |-> out_bin == $past(in_bin, FIT_LATENCY));
-  assert property (@(posedge clk) disable iff (rst) out_valid |-> out_last == $past(in_last, FIT_LATENCY));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid |-> $past(in_valid, FIT_LATENCY));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(in_valid, FIT_LATENCY) |-> out_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid |-> out_bin == $past(in_bin, FIT_LATENCY));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid |-> out_last == $past(in_last, FIT_LATENCY));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    fit_valid |-> $past(out_valid && out_last, SUMS_LATENCY + SOLVE_LATENCY));
 
   // A core reset drops the solve of a pass that ended before it. The reset
   // lasts at least 32 cycles, so one inside the solve shows at one of the
   // two samples.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    $past(out_valid && out_last, SUMS_LATENCY + SOLVE_LATENCY) && !$past(rst, 17)
                    && !$past(rst, 33) |-> fit_valid);
 

@@ -82,6 +82,6 @@ module jma_fit_moments (
   // ----------------------------------------------------------------------
 
   // Passes of 64 bins, so no restart falls on a cycle in which a sum is final
-  assert property (@(posedge clk) disable iff (rst) |(start_q & last_q) == 1'b0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) |(start_q & last_q) == 1'b0);
 
 endmodule

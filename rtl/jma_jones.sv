@@ -291,21 +291,21 @@ module jma_jones
 
   // verilator lint_off TICKCOUNT
 
-  a_latency : assert property (@(posedge clk) disable iff (rst) out_valid |-> $past(in_valid, JONES_LATENCY));
-  a_early_latency : assert property (@(posedge clk) disable iff (rst)
+  a_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid |-> $past(in_valid, JONES_LATENCY));
+  a_early_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                      det_valid |-> $past(in_valid, JONES_EARLY_LATENCY));
-  a_first_latency : assert property (@(posedge clk) disable iff (rst)
+  a_first_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                      out_first |-> $past(in_valid && in_first, JONES_LATENCY));
-  a_early_first_latency : assert property (@(posedge clk) disable iff (rst)
+  a_early_first_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                            det_first |-> $past(in_valid && in_first, JONES_EARLY_LATENCY));
-  a_first_bin : assert property (@(posedge clk) disable iff (rst) in_valid && in_first |-> in_bin == 6'd32);
-  a_pass_order : assert property (@(posedge clk) disable iff (rst)
+  a_first_bin : assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid && in_first |-> in_bin == 6'd32);
+  a_pass_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                   in_valid && !in_first |-> $past(in_valid) && in_bin == 6'($past(in_bin) + 6'd1));
-  a_pass_length : assert property (@(posedge clk) disable iff (rst)
+  a_pass_length : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                    $past(in_valid) && $past(in_bin) != 6'd31 |-> in_valid && !in_first);
   // Each bundle counts at least 3 cycles from its pass start and holds
   // one pass start at a time
-  a_tracker_range : assert property (@(posedge clk) disable iff (rst) JONES_EARLY_LATENCY >= 3 && JONES_LATENCY < 64);
+  a_tracker_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) JONES_EARLY_LATENCY >= 3 && JONES_LATENCY < 64);
 
   // verilator lint_on TICKCOUNT
 
