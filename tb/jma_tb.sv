@@ -1139,9 +1139,9 @@ module jma_tb;
     int     start;
     measure_latency();
 
-    // Full rate straight from an empty pipeline, res_ready always high
+    // Full rate straight from an empty pipeline, res_ready always high, past sequence number 255
     start = first_beats.size();
-    for (int i = 0; i < 120; i++)
+    for (int i = 0; i < 260; i++)
       send(any_case(), 4'(pick(RNG_MAIN, 16)));
     drain();
     spacing(start + WARMUP, total, count, largest);
@@ -1483,6 +1483,25 @@ module jma_tb;
     mid_pass_writes(0, 1'b1);
     drain();
     reg_write(ADDR_STEP, RESET_STEP);
+
+    // Thresholds at each snapshot's own values or one below, so that every threshold bit in use counts
+    ready_mode = READY_HIGH;
+    for (int i = 0; i < 24; i++) begin
+      logic [255:0]       fields;
+      logic signed [32:0] c2;
+      logic signed [32:0] n2;
+      int                 index;
+      index  = any_case();
+      fields = case_summary(index);
+      c2 = 33'(signed'(fields[191:160]));
+      n2 = 33'(signed'(fields[223:192]));
+      reg_write(ADDR_THR_PDL, 32'(fields[47:32]) - ((fields[47:32] != 0) ? 32'(pick(RNG_MAIN, 2)) : 32'd0));
+      reg_write(ADDR_THR_DGD, 32'(fields[79:64]) - ((fields[79:64] != 0) ? 32'(pick(RNG_MAIN, 2)) : 32'd0));
+      reg_write(ADDR_THR_DISP, 32'((c2 < 0) ? -c2 : c2) - 32'(pick(RNG_MAIN, 2)));
+      reg_write(ADDR_THR_NARROW, (n2 < 0) ? 32'(-n2) - 32'(pick(RNG_MAIN, 2)) : draw(RNG_MAIN));
+      send(index, 4'(pick(RNG_MAIN, 16)));
+      drain();
+    end
     for (int a = ADDR_THR_PDL; a <= ADDR_THR_NARROW; a++)
       reg_write(10'(a), reset_value(10'(a), pipes));
     ready_mode = READY_HIGH;
