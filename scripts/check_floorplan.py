@@ -20,6 +20,7 @@ PORT_CHAIN = 15
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
 CORNER_SHARE = 0.05
+SCAN_ENABLE_FANOUT = 64
 
 SRAM_INPUT = "fakeram7_64x21"
 SRAM_BIN = "fakeram7_64x28"
@@ -396,6 +397,26 @@ def check_scan(report, layout, outputs):
     flops = {name for name, item in layout.components.items() if item["master"].startswith("SDFH")}
     plain = [name for name, item in layout.components.items() if item["master"].startswith(("DFFHQN", "DFFHQx"))]
     report.check(not plain, "every flop is a scan flop (%d left plain)" % len(plain))
+
+    # Scan enable: every scan flop behind a tree of buffers, no net overloaded
+    reached = set()
+    widest = 0
+    pending = [port_net.get("scan_en")]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        loads = readers.get(net, [])
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            master = layout.components[inst]["master"]
+            if master.startswith("SDFH") and pin == "SE":
+                reached.add(inst)
+            elif master.startswith(("BUF", "HB")) and pin == "A":
+                pending.append(net_of.get((inst, "Y")))
+    report.check(reached == flops and widest <= SCAN_ENABLE_FANOUT,
+                 "scan_en reaches %d of %d scan flops through buffers, at most %d loads a net (limit %d)"
+                 % (len(reached & flops), len(flops), widest, SCAN_ENABLE_FANOUT))
 
     chains = {}
     seen = set()

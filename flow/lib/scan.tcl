@@ -243,52 +243,54 @@ proc stitch_scan_chains {core_clock port_clock core_chains port_chain band} {
   return $chains
 }
 
-# Two-level buffer tree on the scan enable: a buffer for each run of
-# consecutive flops of a chain, and one for each chain above those
+# Buffer tree on the scan enable, one per chain: runs of consecutive flops
+# share a buffer, runs of those buffers share the next, until one buffer
+# per chain hangs on the port
 proc build_enable_tree {chains enable_port buffer fanout} {
-  set db     [ord::get_db]
-  set block  [ord::get_db_block]
-  set master [$db findMaster $buffer]
-  set root   [port_net $enable_port]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [port_net $enable_port]
 
   set number 0
   foreach chain $chains {
-    set trunk_net [odb::dbNet_create $block "scan_en_chain_$number"]
-    set trunk [odb::dbInst_create $block $master "scan_en_chain_buffer_$number"]
-    [$trunk findITerm A] connect $root
-    [$trunk findITerm Y] connect $trunk_net
-
-    set xs {}
-    set ys {}
-    set run 0
-    for {set start 0} {$start < [llength $chain]} {incr start $fanout} {
-      set flops [lrange $chain $start [expr {$start + $fanout - 1}]]
-      set leaf_net [odb::dbNet_create $block "scan_en_leaf_${number}_$run"]
-      set leaf [odb::dbInst_create $block $master "scan_en_leaf_buffer_${number}_$run"]
-      [$leaf findITerm A] connect $trunk_net
-      [$leaf findITerm Y] connect $leaf_net
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach inst $flops {
-        set enable [$inst findITerm SE]
-        $enable disconnect
-        $enable connect $leaf_net
-        lassign [centre $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    set loads [lmap inst $chain { $inst findITerm SE }]
+    set level 0
+    while {1} {
+      set parents {}
+      set run 0
+      for {set start 0} {$start < [llength $loads]} {incr start $fanout} {
+        lappend parents [enable_buffer $master "${number}_${level}_$run" \
+                           [lrange $loads $start [expr {$start + $fanout - 1}]]]
+        incr run
       }
-      set x [expr {$sum_x / [llength $flops]}]
-      set y [expr {$sum_y / [llength $flops]}]
-      $leaf setLocation [dbu $x] [dbu $y]
-      $leaf setPlacementStatus PLACED
-      lappend xs $x
-      lappend ys $y
-      incr run
+      set loads [lmap inst $parents { $inst findITerm A }]
+      incr level
+      if {[llength $parents] == 1} {
+        break
+      }
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $trunk setLocation [dbu $x] [dbu $y]
-    $trunk setPlacementStatus PLACED
+    [lindex $loads 0] connect $root
     incr number
   }
+}
+
+# One buffer of the enable tree, placed at the centre of its loads
+proc enable_buffer {master suffix loads} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block "scan_en_$suffix"]
+  set inst [odb::dbInst_create $block $master "scan_en_buffer_$suffix"]
+  [$inst findITerm Y] connect $net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+    lassign [centre [$load getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [dbu [expr {$sum_x / [llength $loads]}]] [dbu [expr {$sum_y / [llength $loads]}]]
+  $inst setPlacementStatus PLACED
+  return $inst
 }

@@ -17,11 +17,12 @@ set_thread_count $::env(FLOW_THREADS)
 # Outline
 # ----------------------------------------------------------------------
 
-# Core of the first full synthesis with scan flops: 27,052 um2 of cells and
-# macros and about 4,200 taps at 63% utilization, 1.6:1 wide east-west.
-# Fixed from then on; a width or height of 0 sizes the core from the netlist.
-set core_width  262.656
-set core_height 164.160
+# Core of the first synthesis of the design's file list, with scan flops:
+# 19,413 um2 of cells and macros and about 3,000 taps at 63% utilization,
+# 1.6:1 wide east-west. Fixed from then on; a width or height of 0 sizes the
+# core from the netlist.
+set core_width  222.480
+set core_height 139.050
 
 # A scratch run of one unit brings its own core size
 if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
