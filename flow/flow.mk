@@ -16,9 +16,10 @@ export FLOW_SDC
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_THREADS = $(THREADS)
 export FLOW_CORE
+export FLOW_FLAVOURS
 
 CHECK_SETTINGS = $(addprefix --settings $(SETTINGS)/,floorplan.tcl scan.tcl place.tcl)
-CHECK_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+CHECK_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                fakeram7_64x21.lef fakeram7_64x28.lef fakeram7_128x64.lef)
 
 SETTINGS       = flow/pennar_jma/settings
