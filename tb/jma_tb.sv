@@ -1004,19 +1004,31 @@ module jma_tb;
     return (pipes == 3) ? 96 : 256 / pipes;
   endfunction
 
-  // Mean and largest spacing of summary first beats from `start` to the end
+  // At three pipelines the spacing alternates, two snapshots to 192 cycles
+  function automatic int rate_pattern();
+    return (pipes == 3) ? 2 : 1;
+  endfunction
+
+  // Mean spacing of summary first beats from `start` over whole patterns, and the largest span of one
+  // pattern divided by its length
   function automatic void spacing(int start, output longint total, output int count, output longint largest);
-    total = 0;
-    count = 0;
+    int pattern;
+    int last;
+    pattern = rate_pattern();
+    total   = 0;
     largest = 0;
-    for (int i = start + 1; i < first_beats.size(); i++) begin
-      longint gap;
-      gap = first_beats[i] - first_beats[i - 1];
-      total += gap;
-      count++;
-      if (gap > largest)
-        largest = gap;
+    count   = (first_beats.size() - 1 - start) / pattern * pattern;
+    if (count < 0)
+      count = 0;
+    last = start + count;
+    for (int i = start + pattern; i <= last; i++) begin
+      longint per;
+      per = (first_beats[i] - first_beats[i - pattern] + pattern - 1) / pattern;
+      if (per > largest)
+        largest = per;
     end
+    if (count > 0)
+      total = first_beats[last] - first_beats[start];
   endfunction
 
   function automatic string mean_text(longint total, int count);
