@@ -63,6 +63,7 @@ define write_equiv_job
 	  "constants: {$(EQUIV_CONSTANTS)}" \
 	  "reset: {$(EQUIV_RESETS)}" \
 	  "reset_cycles: $(EQUIV_RESET_CYCLES)" \
+	  "unset_registers: chosen_after_reset" \
 	  "hints: ['in/stages']" \
 	  "report_json: 'report.json'" \
 	  "budget_wall_s: 3600" \
