@@ -1,3 +1,7 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 first_synthesis,10636b4,synth,,,,,,24668.0,157373,LVT and RVT at SS; estimate misses 709 ps by 24 ps; 1.85 times the planned cells
 first_placement,bb129f9,place,-111.4,-123543.2,-8.7,0.099,,28175.8,172470,ideal clocks at SS; scan stitched; 10136 sliced registers; checks pass
+design_list_synthesis,d7b8c0a,synth,,,,,,17716.0,107905,synthesis of the design.json file list; LVT and RVT; estimate misses 709 ps by 75 ps
+resized_placement,d7b8c0a,place,-129.6,-99557.4,-8.7,0.099,,20215.3,118210,outline 222.480 x 139.050 um; ideal clocks at SS; checks and early pass
+slvt_trial,d7b8c0a,place,-103.8,-48916.7,-8.7,,,19975.0,117316,scratch run with SLVT added; 8.4% SLVT cells
+clock_trial,d7b8c0a,clock,1.7,0.0,10.1,,,21011.4,126656,tree builder's tree then repair; placement parasitics
