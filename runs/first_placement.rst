@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run record: first placement of the top
-=====================================
+======================================
 
 1. What ran
 ===========

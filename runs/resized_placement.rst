@@ -22,7 +22,7 @@ top-level instance of that synthesis, LVT and RVT at SS.
 =====================  =======  =========  =========
 Unit                   Cells    Registers  Area um2
 =====================  =======  =========  =========
-``g_fft[0]`` to ``[3]``  34,926   8,644      5,638.9
+``g_fft[0..3]``         34,926   8,644      5,638.9
 ``u_jones``            48,721   6,428      6,971.6
 ``u_fit``              7,417    1,428      1,082.2
 ``u_summary``          8,487    2,210      1,271.8
@@ -99,8 +99,8 @@ first placement. ``make early`` gave SIGNOFF PARTIAL with lock, placement
 (taps), exceptions, constrained and sdc passed. ``make eqcheck`` proved the
 synthesized netlist equal to the RTL in under a minute (EQUIVALENT, exit 0),
 with both resets named, registers without a reset free after it and
-``scan_en`` at 0. Without the resets named, the same job ended after 45
-minutes without an answer, and ``signoff run --only lock,design`` passed.
+``scan_en`` at 0. Without the resets named, the same job had ended after 45
+minutes without an answer. ``signoff run --only lock,design`` passed.
 
 6. Trials
 =========
