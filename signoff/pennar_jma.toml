@@ -112,17 +112,11 @@ modes  = ["func"]
 reason = "outside pins, each read only by its two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-modes  = ["func"]
-reason = "the tester holds the scan inputs, and with scan_en low no flop selects them"
-
-[[crossing]]
 scheme = "synchroniser"
-from   = ["xreq", "xack"]
+from   = ["u_port.xreq", "u_regs.xack"]
 reason = "register-port handshake; request and acknowledge each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["xaddr", "xwdata", "xwe", "xrdata"]
+from   = ["u_port.xaddr", "u_port.xwdata", "u_port.xwe", "u_regs.xrdata"]
 reason = "held stable in the source domain from before the request rises until the acknowledge falls"
