@@ -98,11 +98,18 @@ $(FLOW_DIR)/clock.def: $(FLOW_DIR)/clock.stamp
 check-floorplan: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS)
 
-# A copy of the placed DEF with one tap input pin moved to the north edge
-# must fail the check
+# A scratch copy of the placed DEF with one tap input pin moved to the
+# middle of the north edge must fail the check on that pin
 check-floorplan-fault: $(FLOW_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS) \
-	  --move-pin 'tap_data[25]' --expect-fail
+	mkdir -p $(FLOW_DIR)/faults
+	awk '/^DIEAREA/ { east = $$7 / 2; north = $$8 - 42 } \
+	     /- tap_data\[25\] \+ NET/ { moving = 1 } \
+	     moving && /\+ (FIXED|PLACED) \(/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " east " " north " )"); moving = 0 } \
+	     { print }' $< > $(FLOW_DIR)/faults/pin_moved.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/faults/pin_moved.def --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS) \
+	  > $(FLOW_DIR)/faults/pin_moved.log; test $$? -eq 1
+	grep "FAIL pin sides.*tap_data\[25\] on the north edge" $(FLOW_DIR)/faults/pin_moved.log
+	@echo "the floorplan check failed on the moved pin, as it must"
 
 check-slices: $(FLOW_DIR)/placed.def
 	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)

@@ -458,18 +458,12 @@ def main():
     parser.add_argument("--start", help="floorplan DEF of the first stage, for the starting utilization")
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--move-pin", help="move this pin to the north edge first, to see the check fail")
-    parser.add_argument("--expect-fail", action="store_true")
     args = parser.parse_args()
 
     sizes, outputs = read_lef(args.lef)
     settings = read_tcl_settings(args.settings)
     layout = Layout(args.placed)
     start = Layout(args.start) if args.start else None
-    if args.move_pin:
-        pin = layout.pins[args.move_pin]
-        pin["place"] = (pin["place"][0] + (layout.die[2] - layout.die[0]) / 2, layout.die[3])
-        print("note: %s moved to (%.2f, %.2f)" % (args.move_pin, pin["place"][0], pin["place"][1]))
 
     report = Report()
     core = core_box(layout)
@@ -484,9 +478,6 @@ def main():
 
     failed = bool(report.failures)
     print("%d checks failed" % len(report.failures) if failed else "floorplan check passed")
-    if args.expect_fail:
-        print("the check %s on the faulty input, as it must" % ("failed" if failed else "PASSED"))
-        return 0 if failed else 1
     return 1 if failed else 0
 
 
