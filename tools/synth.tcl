@@ -49,7 +49,7 @@ file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
 
 report_results                  > $out_dir/synth_results.txt
-report_cell_usage               > $out_dir/synth_cells_by_unit.txt
+report_cell_usage               > $out_dir/synth_cells_by_module.txt
 report_cell_usage -flat         > $out_dir/synth_cells.txt
 report_estimate -path_count 4   > $out_dir/synth_estimate.txt
 report_checks -path_count 20    > $out_dir/synth_paths.txt
