@@ -117,3 +117,13 @@ parasitics, at 126,656 instances and 67.9% utilization. Latency was 287 to
 298 ps at the flops, 11 ps of skew. The slice check still passed on that
 database. Extracted parasitics, routing and the gated branches' balance are
 not judged yet.
+
+7. Port buffers
+===============
+
+Sign-off asks for a buffer at every port that switches, so placement now
+buffers the ports (149 inputs and 116 outputs) and gives the scan enable one
+root buffer above the chains' trees and the clock gates' test enables. The
+run after that change gave a setup WNS of -129.6 ps, a TNS of -99,190 ps and a
+hold WNS of +9.4 ps at 118,475 instances: the input buffers cover the 10 ps
+of hold uncertainty at the tap pin registers. All four checks passed again.

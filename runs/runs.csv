@@ -5,3 +5,4 @@ design_list_synthesis,d7b8c0a,synth,,,,,,17716.0,107905,synthesis of the design.
 resized_placement,d7b8c0a,place,-129.6,-99557.4,-8.7,0.099,,20215.3,118210,outline 222.480 x 139.050 um; ideal clocks at SS; checks and early pass
 slvt_trial,d7b8c0a,place,-103.8,-48916.7,-8.7,,,19975.0,117316,scratch run with SLVT added; 8.4% SLVT cells
 clock_trial,d7b8c0a,clock,1.7,0.0,10.1,,,21011.4,126656,tree builder's tree then repair; placement parasitics
+port_buffers,d6369cc,place,-129.6,-99190.3,9.4,,,20238.5,118475,ports buffered and scan enable root buffer; checks pass

@@ -271,6 +271,11 @@ proc build_enable_tree {chains enable_port buffer fanout} {
     [lindex $loads 0] connect $root
     incr number
   }
+
+  # One buffer at the port takes the chains' trees and the clock gates'
+  # test enables, so that the port itself sees a single load
+  enable_buffer $master root [lmap iterm [$root getITerms] { set iterm }]
+  [[[ord::get_db_block] findInst scan_en_buffer_root] findITerm A] connect $root
 }
 
 # One buffer of the enable tree, placed at the centre of its loads

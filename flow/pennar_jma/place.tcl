@@ -36,6 +36,9 @@ save_stage stitched
 # Repair and legalization
 # ----------------------------------------------------------------------
 
+# Every switching port gets a buffer of its own; the scan enable, held in
+# this mode, has its root buffer already
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
