@@ -2,6 +2,9 @@
 # flow.mk   Synthesis and layout stages of pennar_jma
 # ----------------------------------------------------------------------
 
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR
+
 # A scratch run of one unit names its top, folder, files, constraints and
 # core, such as FLOW_TOP=jma_fft_pipe FLOW_DIR=build/scratch/fft
 # FLOW_CORE="207.36 129.6"; "0 0" sizes the core from the netlist
