@@ -2,9 +2,6 @@
 # tools.mk   Command lines of synthesis, layout and equivalence tools
 # ----------------------------------------------------------------------
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export PLATFORM_DIR
-
 comma := ,
 empty :=
 space := $(empty) $(empty)
