@@ -283,6 +283,7 @@ module jma_tb;
   int          capture_case    = -1;
   logic [15:0] capture_seq     = '0;
   int          capture_buffer  = -1;
+  logic [15:0] done_seq        = '0;
   int          previous_case   = -1;
   int          captures        = 0;
 
@@ -320,6 +321,7 @@ module jma_tb;
     arm_acked       = NEVER;
     capture_pending = 1'b0;
     capture_buffer  = 0;
+    done_seq        = '0;
     previous_case   = -1;
     sticky          = '0;
     analyzed        = 0;
@@ -1067,6 +1069,13 @@ module jma_tb;
   endtask
 
   // Waits for the capture taken by a summary, then checks its status and buffer
+  // Until a capture is done, CAP_STATUS keeps the buffer and sequence number of the one before
+  function automatic void check_busy_status(logic [31:0] status, string what);
+    if (status[2] && (status[1] !== capture_buffer[0] || status[31:16] !== done_seq))
+      fail($sformatf("%s: CAP_STATUS %h while busy, buffer and sequence number of the last completed capture are %0d and %0d",
+                     what, status, capture_buffer, done_seq));
+  endfunction
+
   task automatic finish_capture(int words, string what, output int buffer);
     logic [31:0] status;
     int          polls;
@@ -1076,6 +1085,7 @@ module jma_tb;
     polls = 0;
     do begin
       reg_read(ADDR_CAP_STATUS, status);
+      check_busy_status(status, what);
       polls++;
     end while (!status[0] && polls < 400);
     if (!status[0]) begin
@@ -1090,6 +1100,7 @@ module jma_tb;
     if (status[1] == capture_buffer[0])
       fail($sformatf("%s: capture went to buffer %0d, the buffer of the previous capture", what, status[1]));
     capture_buffer  = status[1];
+    done_seq        = status[31:16];
     capture_pending = 1'b0;
     buffer = status[1];
     if (shadow[ADDR_CAP_CTRL][8]) begin
@@ -1381,6 +1392,7 @@ module jma_tb;
       reg_read(ADDR_CAP_STATUS, status);
       if (status[2] && !status[0])
         busy_seen = 1'b1;
+      check_busy_status(status, "capture A");
     end
     if (!busy_seen)
       fail("CAP_STATUS busy never seen while a capture ran");
@@ -1496,21 +1508,25 @@ module jma_tb;
     drain();
     reg_write(ADDR_STEP, RESET_STEP);
 
-    // Thresholds at each snapshot's own values or one below, so that every threshold bit in use counts
+    // Thresholds at each snapshot's own values (every set bit then keeps an alarm off) or one below
+    // (every clear bit then keeps it on). The choice alternates every eight snapshots, the summaries that
+    // the block holds, so that each descriptor in turn sees both.
     ready_mode = READY_HIGH;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 64; i++) begin
       logic [255:0]       fields;
       logic signed [32:0] c2;
       logic signed [32:0] n2;
+      logic [31:0]        below;
       int                 index;
       index  = any_case();
       fields = case_summary(index);
       c2 = 33'(signed'(fields[191:160]));
       n2 = 33'(signed'(fields[223:192]));
-      reg_write(ADDR_THR_PDL, 32'(fields[47:32]) - ((fields[47:32] != 0) ? 32'(pick(RNG_MAIN, 2)) : 32'd0));
-      reg_write(ADDR_THR_DGD, 32'(fields[79:64]) - ((fields[79:64] != 0) ? 32'(pick(RNG_MAIN, 2)) : 32'd0));
-      reg_write(ADDR_THR_DISP, 32'((c2 < 0) ? -c2 : c2) - 32'(pick(RNG_MAIN, 2)));
-      reg_write(ADDR_THR_NARROW, (n2 < 0) ? 32'(-n2) - 32'(pick(RNG_MAIN, 2)) : draw(RNG_MAIN));
+      below = 32'((i / 8) % 2);
+      reg_write(ADDR_THR_PDL, 32'(fields[47:32]) - ((fields[47:32] != 0) ? below : 32'd0));
+      reg_write(ADDR_THR_DGD, 32'(fields[79:64]) - ((fields[79:64] != 0) ? below : 32'd0));
+      reg_write(ADDR_THR_DISP, 32'((c2 < 0) ? -c2 : c2) - below);
+      reg_write(ADDR_THR_NARROW, (n2 < 0) ? 32'(-n2) - below : draw(RNG_MAIN));
       send(index, 4'(pick(RNG_MAIN, 16)));
       drain();
     end
