@@ -18,8 +18,10 @@ proc load_stage {name} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Every stage leaves a database for the next one and a DEF for the open tools
+# Every stage leaves a database for the next one and a DEF for the open
+# tools; cells added since the grid get their supply pins tied first
 proc save_stage {name} {
+  global_connect
   write_db  $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }
