@@ -5,12 +5,76 @@
 DESIGN  := pennar_jma
 BUILD   := build
 THREADS ?= 8
+SIGNOFF := signoff run signoff/$(DESIGN).toml
 
 .PHONY: all help
 all: help
 
 help:
-	@echo "make model | bench | flow | signoff | ci  (see README.md)"
+	@echo "make model      compare the reference model with floating point"
+	@echo "make unit       unit testbenches of every block"
+	@echo "make function   sign-off lock, design, bench, coverage and mutants"
+	@echo "make place      synthesis through placed timing"
+	@echo "make checks     floorplan, scan and slice targets, each with its fault run"
+	@echo "make ci         what continuous integration runs"
+	@echo "make signoff    the full sign-off run"
 
 include tools/tools.mk
 include flow/flow.mk
+include tb/bench.mk
+include tests/unit/ctl/ctl.mk
+include tests/unit/regs/regs.mk
+
+# ----------------------------------------------------------------------
+# Model and unit tests
+# ----------------------------------------------------------------------
+
+.PHONY: model unit unit-fft unit-jones unit-fit
+
+model:
+	python3 model/compare_float.py
+
+unit-fft:
+	python3 tests/unit/fft/run_unit.py
+
+unit-jones:
+	python3 tests/unit/jones/run_unit.py
+
+unit-fit:
+	python3 tests/unit/fit/run_unit.py
+
+unit: unit-fft unit-jones unit-fit unit-ctl unit-regs
+
+# ----------------------------------------------------------------------
+# Sign-off groups
+# ----------------------------------------------------------------------
+
+.PHONY: function signoff
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
+
+signoff:
+	$(SIGNOFF) -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Layout targets and their own fault runs
+# ----------------------------------------------------------------------
+
+.PHONY: checks
+
+checks: check-floorplan check-floorplan-fault check-slices check-slices-fault
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The function checks and the layout flow run side by side
+.PHONY: ci ci-layout
+
+ci-layout:
+	$(MAKE) place
+	$(MAKE) checks early eqcheck picture
+
+ci:
+	$(MAKE) -j 2 function ci-layout
