@@ -9,8 +9,9 @@ pennar-jma is the equalizer-tap Jones matrix analyzer of the 1.6T coherent DSP. 
 snapshots of the 2x2 butterfly equalizer taps of the sixteen digital subcarriers, transforms
 each of the four tap sets into 64 frequency bins, and reports polarization-dependent loss (PDL),
 differential group delay (DGD), residual dispersion and filter narrowing for every snapshot. It
-is one flat ASAP7 hard macro of about 85,000 standard cells and 14 SRAM macros, closed at 709 ps
-(1.41 GHz) at SS, 0.63 V, 100 C. The top-level module is ``pennar_jma``.
+is one flat ASAP7 hard macro of 107,905 synthesized standard cells (85,000 planned) and 14 SRAM
+macros, to be closed at 709 ps (1.41 GHz) at SS, 0.63 V, 100 C. The top-level module is
+``pennar_jma``.
 
 The sizing parameter ``FFT_PIPES`` is the number of FFT pipelines, from 1 to 4 and 4 at plan. A
 snapshot is analyzed every 256/``FFT_PIPES`` cycles at 1, 2 and 4 pipelines and every 96 cycles
@@ -29,12 +30,12 @@ FFT scheduler      ``jma_fft_sched``            Frame starts, input and bin SRAM
                                                 interlock, pass timing, descriptors, FIFO credits
 FFT pipeline       ``jma_fft_pipe``             64-point radix-2\ :sup:`2` single-path delay
                    (``FFT_PIPES`` of them)      feedback FFT, one point per cycle
-Jones unit         ``jma_jones``                Per bin D, F, PDL and log2 \|D\|, per adjacent pair
-                                                DGD, one bin per cycle
-Fit unit           ``jma_fit``                  Determinant phase, unwrap, moment sums, solve
+Jones unit         ``jma_jones``                Bin mantissas, per bin D, PDL and log2 \|D\|, per
+                                                adjacent pair DGD, one bin per cycle
+Fit unit           ``jma_fit``                  Determinant phase, unwrap, running sums, solve
 Summary            ``jma_summary``              Alarms, four-beat summary, 32-beat output FIFO
 Result capture     ``jma_result_capture``       Per-bin words of an armed capture into the result
-                                                SRAMs, port reads of them
+                                                SRAMs, each from its own stream, port reads
 Register port      ``jma_reg_port`` (reg_clk),  Host handshake, crossing, register file
                    ``jma_regs`` (clk)
 =================  ===========================  ===================================================
@@ -115,6 +116,23 @@ for 64 cycles. Bank read data is registered at once, so the first bin reaches th
 cycles after the pass starts. A committed pass never slips, because nothing after the banks
 stalls and the FIFO space was reserved at the commit.
 
+The Jones unit gives each bin twice. An early bundle (D and ld) feeds the fit unit, and a late
+bundle (PDL and DGD) feeds the summary and the result capture. The table gives the latencies of
+the pass, as rtl/jma_pkg.sv and the units' own assertions fix them.
+
+=======================  ======  ========================================================
+Name                     Cycles  From and to
+=======================  ======  ========================================================
+``JONES_EARLY_LATENCY``  9       bin into the Jones unit, D and ld out to the fit unit
+``JONES_LATENCY``        55      bin into the Jones unit, PDL and DGD out
+``FIT_LATENCY``          15      D into the fit unit, phase, ld and unwrap out
+Fit result               49      last bin out of the fit unit, ``fit_valid``
+=======================  ======  ========================================================
+
+For a pass that starts in cycle P, bin f enters the Jones unit in cycle P + 34 + f, leaves the fit
+unit in cycle P + 58 + f and the late bundle in cycle P + 89 + f. The fit result comes in cycle
+P + 138, 18 cycles after the last late bin, and the summary starts in that cycle.
+
 A bin SRAM has one port, so a bank is read only after its last write and written only after its
 last read. Snapshot N + 2 writes the banks that pass N reads, so its frames may start only 128
 cycles or more after N's last frame start L. Pass N reads in cycles L + 142 to L + 205, and the
@@ -129,7 +147,7 @@ that no bank is written while its pass still has bins to read.
 Each commit reserves four beats of the summary FIFO, and one beat of credit returns as each beat
 leaves the FIFO. The FIFO must hold every summary of the snapshots in flight, from commit to the
 last beat out, or the reservation holds frames back. The table gives that span at
-``FFT_PIPES`` = 4, with the Jones and fit latencies J and F from rtl/jma_pkg.sv.
+``FFT_PIPES`` = 4, with J and F the Jones and fit latencies.
 
 ==========================================================  =============
 Step                                                        Cycles
@@ -145,9 +163,14 @@ Commit to the last credit returned                          280 + J + F
 
 At 64 cycles per snapshot, snapshot N's credit must be back by the commit of N + 8 when the FIFO
 holds 32 beats (eight summaries), so 280 + J + F must not exceed 8 x 64 = 512, and J + F must stay
-at or below 232 cycles. The scheduler asserts this. A 16-beat FIFO allows only 4 x 64 = 256 cycles,
-less than the 280 cycles that the schedule takes before any Jones or fit latency. With the present
-J = 25 and F = 12 the span is 317 cycles, 195 cycles inside the limit.
+at or below 232 cycles. A 16-beat FIFO allows only 4 x 64 = 256 cycles, less than the 280 cycles
+that the schedule takes before any Jones or fit latency.
+
+The scheduler takes J = ``JONES_LATENCY`` = 55 and F = ``FIT_LATENCY`` = 15, which bounds both
+paths into the summary. The late bundle ends J cycles after the last bin enters the Jones unit,
+and the fit result ``JONES_EARLY_LATENCY`` + F + 49 = 73 cycles after it, within J + F + 64 = 134.
+The bound is 350 cycles, 162 inside the limit, and the scheduler asserts it. The span that the
+pass actually takes is 142 + 2 + 64 + 73 + 8 = 289 cycles.
 
 Under back-pressure on the result stream the credits run out, commits stop, the input slots fill,
 and ``tap_ready`` falls. Back-pressure therefore moves in whole snapshots, and no summary is lost.
@@ -193,8 +216,10 @@ Results      fakeram7_128x64  2      16.72 x 21.60   {buffer, f mod 64}; capture
 
 The input SRAMs are written by the tap capture and read by the scheduler, the bin SRAMs written
 by the FFT pipelines and read by the pass, and the result SRAMs written by the result capture and
-read through the register port. A port read of the results waits for a cycle without a capture
-write (at most one burst of 64 bins). The SRAM views exist at the typical corner only, so their
+read through the register port. Result SRAM 0 is written from the fit unit's stream and result
+SRAM 1 from the Jones unit's late bundle, 31 cycles later for the same bin. A port read of the
+results waits only for a cycle without a capture write to the SRAM that it reads (at most one
+burst of 64 bins). The SRAM views exist at the typical corner only, so their
 access time of 218 ps is taken with a 10% late derate (240 ps), and figures that rest on them are
 estimates.
 
@@ -321,54 +346,73 @@ index is the 7 bits below the leading one (``(v >> (top - 7)) & 127`` when top >
 ``(v << (7 - top)) & 127``), and ``log2 = 1024 top + LOG_TABLE[index]`` with
 ``LOG_TABLE[i] = floor(1024 log2(1 + i/128) + 0.5)``. The square root is the floor square root.
 
-4.6 Determinant, norm, PDL and log-magnitude
---------------------------------------------
+4.6 Bin mantissas, determinant, norm, PDL and log-magnitude
+-----------------------------------------------------------
 
-For bin f the Jones matrix is J = [[a, b], [c, d]] with a to d the xx, xy, yx and yy bins. Every
-bin f = -32 to 31 gets the following results.
+For bin f the Jones matrix is J = [[a, b], [c, d]] with a to d the xx, xy, yx and yy bins. The
+Jones unit first puts the eight components of a bin on one exponent. With
+``x = max(0, bitlen(M) - 9)``, where M is the largest magnitude among the eight components, every
+component is shifted right by x into a 10-bit signed mantissa. x is 0 to 5 for 14-bit bins, and
+everything below works on the mantissas of one bin (a DGD pair on those of two bins).
 
-- The determinant ``D = a d - b c`` has 30-bit signed components.
-- The Frobenius norm ``F = |a|^2 + |b|^2 + |c|^2 + |d|^2`` is 30 bits unsigned. It equals
-  s1\ :sup:`2` + s2\ :sup:`2`, the sum of the squared singular values.
-- F and D are normalized by the shift of F: ``e = max(0, bitlen(F) - 16)``, ``fn = F >> e``
-  (16 bits), ``drn = Re D >> e`` and ``din = Im D >> e`` (17 bits signed), and
-  ``q = drn^2 + din^2`` (32 bits unsigned).
+Taking out a common power of two is exact for PDL, DGD and the phase of D. The shift scales J by
+2\ :sup:`-x`, which scales both singular values alike, multiplies D by the positive real factor
+2\ :sup:`-2x`, and multiplies the adjugate product of a pair by a positive real factor, so that
+the ratio s1/s2, the phase of D and the phase difference of the two eigenvalues are unchanged.
+Only ld depends on the scale, and it adds the exponent back as 2x in its integer part. The one
+loss is the low x bits that the shift drops from each component, which is nothing for bins below
+512 in every component. The channel taps of section 4.10 give bins of at most 191, so there the
+mantissas are the bins themselves.
+
+Every bin f = -32 to 31 then gets the following results.
+
+- The determinant ``D = a d - b c`` of the mantissas has 22-bit signed components.
+- The Frobenius norm ``F = |a|^2 + |b|^2 + |c|^2 + |d|^2`` of the mantissas is 22 bits unsigned.
+  It equals s1\ :sup:`2` + s2\ :sup:`2`, the sum of the squared singular values of the mantissa
+  matrix.
+- F and D are normalized by the shift of F: ``e = max(0, bitlen(F) - 14)``, ``fn = F >> e``
+  (14 bits), ``drn = Re D >> e`` and ``din = Im D >> e`` (15 bits signed), and
+  ``q = drn^2 + din^2`` (28 bits unsigned).
 - The discriminant ``fn^2 - 4 q`` is clamped at 0, since the truncation can make it negative, and
-  ``s1n = fn + isqrt(fn^2 - 4 q)`` (17 bits unsigned) is 2 s1\ :sup:`2`/2\ :sup:`e`.
+  ``s1n = fn + isqrt(fn^2 - 4 q)`` (15 bits unsigned) is 2 s1\ :sup:`2`/2\ :sup:`e`.
 - When q = 0, pdl = 0xFFFF and ld = 0.
 - Otherwise ``p = 2 log2(s1n) - 2048 - log2(q)`` is log2(s1\ :sup:`2`/s2\ :sup:`2`) in Q.10,
   because s1\ :sup:`2`/s2\ :sup:`2` = s1\ :sup:`4`/\|D\|\ :sup:`2` = s1n\ :sup:`2`/(4q). s2 is
   never formed, which avoids the cancellation of F - sqrt(F\ :sup:`2` - 4\|D\|\ :sup:`2`).
 - ``pdl = 0`` when p <= 0, and otherwise ``min(0xFFFF, (p * 49321 + 2^15) >> 16)`` in units of
   1/256 dB. The constant is ``round(10 log10(2) * 256/1024 * 2^16) = 49321``.
-- ``ld = (log2(q) + 2048 e + 1) >> 1`` is log2 \|D\| in Q.10, 16 bits unsigned.
+- ``ld = (log2(q) + 2048 (e + 2x) + 1) >> 1`` is log2 \|D\| of the bins in Q.10, 16 bits unsigned.
+
+The early bundle carries D of the mantissas and ld to the fit unit (section 2.4).
 
 4.7 DGD
 -------
 
-DGD is taken for the pair (f - 1, f), f = -30 to 31, with J(f - 1) = [[a, b], [c, d]] and
-J(f) = [[a', b'], [c', d']]. The product M = J(f) adj J(f - 1), adj J = [[d, -b], [-c, a]], needs
-no division, and its eigenvalues are (t +- s)/2. Their phase difference is the DGD phase.
+DGD is taken for the pair (f - 1, f), f = -30 to 31, with the mantissas J(f - 1) = [[a, b], [c, d]]
+and J(f) = [[a', b'], [c', d']], each bin on its own exponent. The product
+M = J(f) adj J(f - 1), adj J = [[d, -b], [-c, a]], needs no division, and its eigenvalues are
+(t +- s)/2. Their phase difference is the DGD phase.
 
 - ``p1 = a' d``, ``p2 = b' c``, ``p3 = c' b``, ``p4 = d' a``.
-- ``t = (p1 - p2) + (p4 - p3)`` is the trace and ``h = (p1 - p2) - (p4 - p3)``, both 31 bits.
-- ``m12 = b' a - a' b`` and ``m21 = c' d - d' c`` are the off-diagonal terms, 30 bits.
+- ``t = (p1 - p2) + (p4 - p3)`` is the trace and ``h = (p1 - p2) - (p4 - p3)``, both 23 bits.
+- ``m12 = b' a - a' b`` and ``m21 = c' d - d' c`` are the off-diagonal terms, 22 bits.
 - ``s^2 = h^2 + 4 m12 m21`` equals t\ :sup:`2` - 4 det M without forming det M.
-- h, m12 and m21 are normalized together to 16 bits by a shift g, giving hn, m12n and m21n.
-- ``gn = hn^2 + 4 m12n m21n`` (complex, 35 bits). With r the shift that normalizes gn to 18 bits,
+- h, m12 and m21 are normalized together to 12 bits by a shift g, giving hn, m12n and m21n.
+- ``gn = hn^2 + 4 m12n m21n`` (complex, 27 bits). With r the shift that normalizes gn to 14 bits,
   ``m = (r + 1) >> 1`` and ``gm = gn >> 2m``, an even shift so that the root shifts by m.
-- The complex square root of gm: vectoring gives (angle, magnitude) with a 20-bit magnitude,
-  ``root = isqrt(magnitude << 12)``, then ``root = (root * 31012 + 2^15) >> 16``. The constant
-  ``round(2^16 / K^1.5) = 31012`` removes the gain K\ :sup:`0.5` left under the root by the
-  vectoring and the gain K of the rotation that follows. ``half = wrap20(angle) >> 1`` is at most
-  2\ :sup:`18` in magnitude, and s is the rotation of (root, 0) by half. The true root is
-  s 2\ :sup:`x` with ``x = m + g - 6``.
+- The complex square root of gm: vectoring of the 14-bit gm gives (angle, magnitude) with a 16-bit
+  magnitude, ``root = isqrt(magnitude << 12)``, then ``root = (root * 31012 + 2^15) >> 16``. The
+  constant ``round(2^16 / K^1.5) = 31012`` removes the gain K\ :sup:`0.5` left under the root by
+  the vectoring and the gain K of the rotation that follows. ``half = wrap20(angle) >> 1`` is at
+  most 2\ :sup:`18` in magnitude, and s is the rotation of (root, 0) by half, with a 14-bit input.
+  The true root is s 2\ :sup:`w` with ``w = m + g - 6``.
 - Common scale: ``top_t = bitlen(max(|Re t|, |Im t|))``, ``top_s = bitlen(max(|Re s|, |Im s|))``,
-  ``top = max(top_t, top_s + x)`` (the second term only when s is non-zero) and ``j = top - 16``.
-  t is shifted right by j and s by j - x (a negative amount shifts left), giving tj and sj of
-  17 bits signed.
-- ``(t + s) conj(t - s) = X + jY`` with ``X = |tj|^2 - |sj|^2`` (35 bits) and
-  ``Y = 2 (Im sj Re tj - Re sj Im tj)`` (36 bits).
+  ``top = max(top_t, top_s + w)`` (the second term only when s is non-zero) and ``j = top - 14``.
+  t is shifted right by j and s by j - w (a negative amount shifts left), giving tj and sj of
+  15 bits signed.
+- ``(t + s) conj(t - s) = X + jY`` with ``X = |tj|^2 - |sj|^2`` (31 bits) and
+  ``Y = 2 (Im sj Re tj - Re sj Im tj)`` (32 bits). The RTL forms X and Y as that product of
+  tj + sj and tj - sj.
 - X and Y are normalized to 18 bits and vectored. The phase is the angle converted to 16 bits, and
   dgd is the magnitude of that phase taken as signed, 0 to 32,768, in units of 2 pi/65,536 per bin
   spacing. A DGD of one tap spacing gives 1,024 units.
@@ -377,8 +421,10 @@ no division, and its eigenvalues are (t +- s)/2. Their phase difference is the D
 4.8 Phase, unwrap and fits
 --------------------------
 
-The fit unit takes the phase of the determinant, ``phi(f)``, by normalizing D to 18 bits and
-vectoring it (0 for D = 0). It unwraps the phase across the bins, with the step s of the
+The fit unit takes the phase of the determinant, ``phi(f)``, by normalizing the 22-bit D of the
+early bundle to 18 bits and vectoring it (0 for D = 0). The unit has its own CORDIC for this,
+which keeps no magnitude: a normalization register and 12 stages of one to three iterations
+(13 cycles), followed by two cycles of unwrap. It unwraps the phase across the bins, with the step s of the
 descriptor::
 
     u(-32) = 0,  u(-31) = wrap16(phi(-31)),
@@ -394,7 +440,9 @@ main tap at an integer m the nominal step is -2048 m mod 65,536, so the reset va
 16, and at 15 it leaves a residual slope of 2,048 units per bin, well inside the wrap range.
 
 The unwrap is a one-cycle recursion at one bin per cycle. It is a single adder on u, because the
-wrapped difference uses only the phases of two adjacent bins and is computed ahead.
+wrapped difference uses only the phases of two adjacent bins and is registered a cycle ahead.
+u(-31) is at most 2\ :sup:`15` in magnitude and every later bin adds at most 2\ :sup:`15`, so
+\|u(f)\| <= 2\ :sup:`15` (f + 32), u never leaves 22 bits, and the wrap to 24 bits never acts.
 
 The moment sums run over the 63 bins f = -31 to 31: ``S0 = sum u`` (28 bits), ``S1 = sum f u``
 (32 bits), ``S2 = sum f^2 u`` (37 bits), ``P0 = sum ld`` (23 bits unsigned) and
@@ -410,8 +458,28 @@ so the least-squares fit of u = c0 + c1 f + c2 f\ :sup:`2` has constant coeffici
   f\ :sup:`2` only, which gives the same coefficient on this grid.
 - ``ld_mean = (P0 * 1040 + 2^15) >> 16`` is the mean log2 \|D\| in Q.10.
 
-The solve works on a copy of the sums, so the next pass can accumulate at once, and it gives its
-results at most 64 cycles after the last bin of its pass. A quadratic phase of b/2 f\ :sup:`2` rad on
+The fit unit forms the same results without a multiplier per bin. Three running sums in cascade,
+each restarted at f = -31 and each a cycle behind the one before, give by summation by parts::
+
+    S0 = sum u,  Q1 = sum (32 - f) u,  Q2 = sum (32 - f)(33 - f)/2 u,
+    S1 = 32 S0 - Q1,  S2 = 2 Q2 + 1024 S0 - 65 Q1,
+    63 S2 - 20832 S0 = 126 Q2 - 4095 Q1 + 43680 S0,
+
+and P0, L1 and L2 of ld likewise. By the bound on u, S0, Q1 and Q2 fit 27, 32 and 36 bits signed,
+and P0, L1 and L2 fit 22, 27 and 32 bits unsigned. Each sum is final for one cycle after the last
+bin, in which it is copied, so the next pass can start its sums at once.
+
+The solve runs on the copies with one Booth multiplier of 36 by 8 bits. Each result is one sum of
+products of the copies with merged constants: 43680 C2, -4095 C2 and 126 C2 on S0, Q1 and Q2 for
+c2 (P0, L1 and L2 for n2), 32 C1 and -C1 on S0 and Q1 for c1, and 1040 on P0 for ld_mean, with C1
+and C2 the constants above. Each step multiplies a copy by one signed radix-256 digit of its
+constant, least significant first. A 42-bit accumulator starts at the rounding half of its result
+and moves right by 8 bits between digit weights, so after the last digit it holds exactly the
+model's rounded shift by 40, 32 or 16 bits. The four results take 45 steps, and each is written
+into a copy that no later step reads, where it is held until the next pass ends. c1, c2 and n2
+are the low 32 bits of the accumulator. The model's checks on S1 and on the 44-bit numerators keep
+them below 2\ :sup:`31` in magnitude, so the saturation of the model never acts. ``fit_valid``
+comes 49 cycles after the last bin leaves the fit unit. A quadratic phase of b/2 f\ :sup:`2` rad on
 each element gives c2 = b 65,536/(2 pi) 2\ :sup:`16`, and a roll-off of exp(-a f\ :sup:`2`) on each
 element gives n2 = -(2a/ln 2) 1024 2\ :sup:`16`.
 
@@ -445,48 +513,51 @@ model/compare_float.py runs the model on taps from model/jma_channel.py with the
 and 16, PDL, DGD, dispersion and narrowing swept, and noise of 0.5 and 2 LSB. For every case the
 floating-point reference is computed from the same quantized taps, with a floating-point FFT,
 singular values, eigenvalues of J(f) adj J(f - 1), the same detrended unwrap and least squares.
-It is also compared with the channel parameters. The table holds its output at commit 762b01a
-(``python3 model/compare_float.py``). PDL bin and DGD pair are the largest errors over 63 bins
-and 62 pairs, the other columns signed errors. PDL is in dB, DGD in units of 2 pi/65,536 per bin,
-c2 in units per bin\ :sup:`2` and n2 in ld units (Q.10 of log2) per bin\ :sup:`2`.
+It is also compared with the channel parameters. The table holds its output at commit deaaa01
+(``python3 model/compare_float.py``), whose model is that of commit 3a38c9e. PDL bin and DGD pair
+are the largest errors over 63 bins and 62 pairs, the other columns signed errors. PDL is in dB,
+DGD in units of 2 pi/65,536 per bin, c2 in units per bin\ :sup:`2` and n2 in ld units (Q.10 of
+log2) per bin\ :sup:`2`.
 
 ==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
 Error           Model against float on the same taps                     Float against the channel
 --------------  -------------------------------------------------------  ------------------------------------
 Case            PDL bin  PDL mean  DGD pair  DGD mean  c2       n2       PDL mean  DGD mean  c2       n2
 ==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
-base            0.163    -0.032    258.3     22.9      -0.041   -0.001   0.008     243.1     0.063    -0.018
-main 15         0.147    -0.009    198.5     13.7      0.003    -0.002   0.005     249.3     0.001    -0.018
-pdl 0.5         0.120    -0.010    261.4     14.6      0.034    0.000    -0.001    243.4     0.029    -0.019
+base            0.163    -0.032    259.3     21.9      -0.041   -0.001   0.008     243.1     0.063    -0.018
+main 15         0.147    -0.009    200.5     12.7      0.003    -0.002   0.005     249.3     0.001    -0.018
+pdl 0.5         0.129    -0.018    260.4     13.6      0.034    -0.000   -0.001    243.4     0.029    -0.019
 pdl 3           0.172    -0.015    321.6     28.7      -0.018   0.000    0.007     240.3     0.082    -0.023
-pdl 6           0.152    -0.023    175.5     -5.4      0.002    -0.001   0.008     243.4     -0.001   -0.013
+pdl 6           0.152    -0.027    173.5     -6.4      0.002    -0.001   0.008     243.4     -0.001   -0.013
 dgd 0.25        0.133    -0.004    257.5     -0.8      0.027    0.002    0.008     163.8     0.035    0.004
 dgd 1           0.129    -0.019    175.2     0.6       -0.019   -0.002   0.004     -5.6      0.074    -0.128
-dgd 2           0.104    -0.003    160.6     -0.1      -0.031   -0.000   -0.013    0.1       -0.001   0.001
-disp 0.001      0.116    -0.009    264.8     7.8       0.030    -0.002   -0.003    245.2     0.041    -0.022
-disp -0.002     0.166    -0.014    235.1     1.2       -0.025   -0.002   0.002     244.8     -0.023   -0.023
-disp 0.004      0.140    -0.005    250.7     -16.2     0.015    -0.002   0.013     218.2     0.113    -0.024
-main 15 disp    0.159    -0.019    283.7     5.1       -0.010   0.006    0.004     237.9     0.045    -0.016
-narrow 0.0002   0.141    -0.013    279.3     12.9      0.024    0.001    0.001     224.1     0.045    -0.018
-narrow 0.0005   0.158    -0.016    315.6     -0.5      0.042    0.007    0.009     215.5     0.079    -0.022
-main 15 narrow  0.150    -0.009    223.7     -3.9      -0.032   -0.004   0.005     221.9     -0.058   -0.018
-all             0.129    -0.009    334.3     5.2       -0.015   -0.001   0.009     -7.2      -0.037   -0.128
-noise 0.5       0.128    -0.013    218.3     -8.2      -0.000   0.006    0.001     246.2     -0.030   -0.016
-noise 2         0.111    -0.005    214.6     13.1      0.020    -0.000   0.091     315.9     0.282    0.016
-noise 2 disp    0.089    -0.006    203.2     29.5      -0.004   -0.001   0.060     271.5     0.068    -0.008
-largest         0.172    0.032     334.3     29.5      0.042    0.007    0.091     315.9     0.282    0.128
+dgd 2           0.104    -0.003    158.9     -0.1      -0.031   -0.000   -0.013    0.1       -0.001   0.001
+disp 0.001      0.118    -0.009    264.8     6.8       0.030    -0.002   -0.003    245.2     0.041    -0.022
+disp -0.002     0.166    -0.014    234.1     1.2       -0.025   -0.002   0.002     244.8     -0.023   -0.023
+disp 0.004      0.140    -0.009    251.7     -16.2     0.015    -0.002   0.013     218.2     0.113    -0.024
+main 15 disp    0.198    -0.023    282.7     6.1       -0.010   0.006    0.004     237.9     0.045    -0.016
+narrow 0.0002   0.141    -0.013    280.3     12.9      0.024    0.001    0.001     224.1     0.045    -0.018
+narrow 0.0005   0.158    -0.016    316.6     -1.5      0.042    0.007    0.009     215.5     0.079    -0.022
+main 15 narrow  0.150    -0.009    221.7     -3.9      -0.032   -0.004   0.005     221.9     -0.058   -0.018
+all             0.129    -0.009    334.3     5.2       -0.015   -0.000   0.009     -7.2      -0.037   -0.128
+noise 0.5       0.152    -0.017    216.3     -9.2      -0.000   0.007    0.001     246.2     -0.030   -0.016
+noise 2         0.111    -0.005    214.6     12.1      0.020    -0.000   0.091     315.9     0.282    0.016
+noise 2 disp    0.120    -0.009    202.2     29.5      -0.004   -0.000   0.060     271.5     0.068    -0.008
+largest         0.198    0.032     334.3     29.5      0.042    0.007    0.091     315.9     0.282    0.128
 ==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
 
-The model follows floating point within 0.17 dB of PDL per bin and 0.03 dB in the mean, within
-0.042 units/bin\ :sup:`2` of c2 (against 10.4 for 0.001 rad/bin\ :sup:`2`) and within 0.007 of n2.
-DGD differs by up to 334 units on a single pair but by at most 30 units in the mean. The pairwise
-error comes from the bins, not from the Jones arithmetic: against floating point on the model's
-own integer bins the same run gives 0.063 dB of PDL and 1.6 units of DGD. Taps with one dominant
-main tap of 400 give bins of about 100 LSB (the largest component over all cases is 191), because
-the FFT scaling is sized for 32 aligned full-scale taps (section 4.2), and the rounding of the
-scaled stages and twiddles then limits the phase difference of adjacent bins. The channel columns
-measure the quantized 32-tap sets themselves: at fractional DGD the per-pair phase of the taps
-scatters, and its mean lies up to 316 units above 1,024 times the DGD.
+The model follows floating point within 0.20 dB of PDL per bin and 0.032 dB in the mean, within
+0.042 units/bin\ :sup:`2` of c2 (against 10.4 for 0.001 rad/bin\ :sup:`2`) and within 0.007 of
+n2. DGD differs by up to 334 units on a single pair but by at most 30 units in the mean. The
+pairwise error comes from the bins, not from the Jones arithmetic: against floating point on the
+model's own integer bins the same run gives 0.082 dB of PDL and 17.3 units of DGD, which is what
+the narrower paths of sections 4.6 and 4.7 cost (0.063 dB and 1.6 units at the widths before
+them). Taps with one dominant main tap of 400 give bins of about 100 LSB (the largest component
+over all cases is 191), because the FFT scaling is sized for 32 aligned full-scale taps (section
+4.2), and the rounding of the scaled stages and twiddles then limits the phase difference of
+adjacent bins. The channel columns measure the quantized 32-tap sets themselves: at fractional
+DGD the per-pair phase of the taps scatters, and its mean lies up to 316 units above 1,024 times
+the DGD.
 
 4.11 Constants
 --------------
@@ -512,6 +583,21 @@ FIT_DEN                   346915296         N T4 - T2^2
 C1_CONSTANT, shift        52779936, 32      round(2^40/T2)
 C2_CONSTANT, shift        207709475, 40     round(2^56/DEN), also for n2
 Reset step                32768             pi per bin
+========================  ================  =========================================
+
+The table gives the widths that the model checks, in bits, as model/jma_model.py names them.
+
+========================  ================  =========================================
+Name                      Bits              Values held
+========================  ================  =========================================
+MANTISSA_BITS             10                bin mantissas, signed
+DET_BITS                  22                components of D, signed
+FROB_BITS                 22                F, unsigned
+NORM_BITS                 14                fn (drn and din 15, q 28, s1n 15)
+SPLIT_BITS                12                hn, m12n and m21n
+ROOT_BITS                 14                gm and the rotation input (magnitude 16)
+SCALE_BITS                15                tj and sj (X 31, Y 32)
+UNWRAP_BITS               24                u, signed
 ========================  ================  =========================================
 
 The table gives the CORDIC angle table in units of 2 pi/2\ :sup:`20`.
@@ -707,71 +793,88 @@ by the flow.
 7 Physical design
 =================
 
-7.1 Cell estimate
------------------
+7.1 Cell count
+--------------
 
-The table gives the cell estimate per unit at ``FFT_PIPES`` = 4. All counts are estimates until the
-first synthesis, whose figures are recorded under runs/.
+The table gives the cells and registers of each top-level instance in the synthesis of the
+design's file list at ``FFT_PIPES`` = 4 (LVT and RVT at SS, commit d7b8c0a,
+runs/resized_placement.rst), beside the plan's estimate.
 
-==========================  ===============  ==============================================
-Unit                        Cells            Main contents
-==========================  ===============  ==============================================
-FFT pipelines               32,000           8,000 each: 63 delay-line entries of up to 28
-                                             bits, six butterflies, two twiddle multipliers
-Jones unit                  40,000           about 40 real multipliers, three CORDICs, two
-                                             square roots, logarithms
-Fit unit                    7,000            phase CORDIC, unwrap, moment sums, solve
-Tap capture and scheduler   1,500            pin registers, skid buffer, descriptors
-Summary and FIFO            3,000            32 x 64 FIFO, alarms
-Result capture              500              write stage, read path
-Register file and port      1,000            registers, crossing
-Total                       85,000
-==========================  ===============  ==============================================
+==========================  =================  =======  =========  ====================
+Unit                        Instance           Cells    Registers  Plan
+==========================  =================  =======  =========  ====================
+FFT pipelines               ``g_fft[0..3]``    34,926   8,644      32,000
+Jones unit                  ``u_jones``        48,721   6,428      40,000
+Fit unit                    ``u_fit``          7,417    1,428      7,000
+Summary and FIFO            ``u_summary``      8,487    2,210      3,000
+FFT scheduler               ``u_sched``        4,705    1,476      1,500 (with capture)
+Tap capture                 ``u_capture``      1,137    424
+Result capture              ``u_result``       532      156        500
+Register file               ``u_regs``         1,178    296        1,000 (with port)
+Register port               ``u_port``         172      80
+Resets, gates, top                             630      4
+Total                                          107,905  21,146     85,000
+==========================  =================  =======  =========  ====================
 
-At ``FFT_PIPES`` = 1 the pipelines take 8,000 cells plus the selects, and the total falls to about
-61,000. The first synthesis sets ``FFT_PIPES`` within 1 to 4 to come nearest 85,000 cells, after
-the counts per unit are checked. Sign-off of one ASAP7 level fits this machine up to about 110,000
-synthesized cells.
+The block is 1.27 times the planned 85,000 cells and just under the 110,000 synthesized cells
+that sign-off of one ASAP7 level fits on this machine. The Jones unit takes the largest part of
+the excess (8,700 of 22,900 cells). Its arithmetic (sections 4.6 and 4.7) needs 62 real products
+of two operands where the estimate assumed about 40: 16 for D and F, 3 for q and fn\ :sup:`2`, 32
+for the adjugate product, 7 for the discriminant and 4 for X and Y. Two constant products and
+three CORDICs of 16 iterations (vectoring and rotation for the square root, vectoring for the DGD
+phase) come on top. The summary and FIFO add 5,500 cells and the scheduler and tap capture 4,300
+over their estimates, the FFT pipelines 2,900.
+
+The first synthesis, of the arithmetic before the bin mantissa stage and of a capture that
+aligned both streams in one delay line, gave 157,373 cells with 93,704 in the Jones unit
+(runs/first_synthesis.rst). The mantissa stage, the narrower paths of sections 4.6 and 4.7, the
+result SRAMs written from their own streams and the running sums of the fit unit brought it to
+the figures above.
+
+The four pipelines hold 8,685 to 8,787 cells each, so a single pipeline would leave about 82,000
+cells plus its selects. ``FFT_PIPES`` stays at 4, which the 64-cycle rate needs.
 
 7.2 Outline and regions
 -----------------------
 
-The outline is a rectangle at 1.6:1, wide east-west, sized for 63% utilization. The estimate is
-85,000 cells at about 0.176 um\ :sup:`2` each (15,000 um\ :sup:`2`) and 1,671 um\ :sup:`2` of
-macros (4 x 61.7, 8 x 87.8 and 2 x 361.2 um\ :sup:`2`), so the core is 26,460 um\ :sup:`2`, near
-206 x 129 um. The first synthesis replaces these figures, and the outline is fixed at RTL freeze.
+The outline is a rectangle at 1.6:1, wide east-west, sized for 63% utilization from the synthesis
+of the design's file list with every flop counted as a scan flop. Its 19,413 um\ :sup:`2` of cells
+and macros, of which 1,671 um\ :sup:`2` are macros (4 x 61.7, 8 x 87.8 and 2 x 361.2), and about
+3,000 taps give a core of 222.480 x 139.050 um (30,936 um\ :sup:`2`), which starts at 63.1%. The
+outline is fixed from then on (flow/pennar_jma/setup.tcl).
 
 The regions follow the data flow from west to east. The two macro columns are set by the macro
-widths plus room for halo and pins (14.63 and 16.72 um in 16.5 and 18.5 um), and the west column
-by the input SRAMs and the tap pin registers. The logic regions share the rest in proportion to
-their cell area. The table gives the resulting regions with the estimate above.
+widths plus room for halo and pins (14.63 and 16.72 um in 17.80 and 20.02 um), and the west
+column by the input SRAMs and the tap pin registers. The logic regions share the rest in
+proportion to their cell area. The table gives the regions of the flow's floorplan settings
+(flow/pennar_jma/settings/floorplan.tcl) with the area that the placement of the resized outline
+put in each (cells, taps and SRAMs, runs/resized_placement.rst).
 
-===========  ==========  =========  ===========  ===========  ===========  ===========
-Region       x share     Width um   Area um2     Macros um2   Cells um2    Utilization
-===========  ==========  =========  ===========  ===========  ===========  ===========
-West         0 to 6%     12.4       1,594        247          265          32%
-FFT bands    6 to 37%    63.9       8,238        0            5,647        69%
-Bin column   37 to 45%   16.5       2,126        702          0            33%
-Jones, fit   45 to 91%   94.8       12,224       0            8,294        68%
-East         91 to 100%  18.5       2,392        722          794          63%
-Core         100%        206        26,574       1,671        15,000       63%
-===========  ==========  =========  ===========  ===========  ===========  ===========
+===========  ==========  =========  ===========  ===========  ===========
+Region       x share     Width um   Area um2     Placed um2   Utilization
+===========  ==========  =========  ===========  ===========  ===========
+West         0 to 6%     13.35      1,856        1,008        54.3%
+FFT bands    6 to 37%    68.97      9,590        6,620        69.0%
+Bin column   37 to 45%   17.80      2,475        1,656        66.9%
+Jones, fit   45 to 91%   102.34     14,230       9,085        63.8%
+East         91 to 100%  20.02      2,784        1,847        66.3%
+Core         100%        222.48     30,936       20,215       65.3%
+===========  ==========  =========  ===========  ===========  ===========
 
-The first plan gave the Jones and fit region 37% of the width, which put 47,000 cells at 86%
-before the 8 to 24% growth of scan, clock tree and repair, while the FFT bands sat at 59%. With the
-shares above both logic regions start near 68%, and reach 73 to 85% after that growth. The
-placement script reports the utilization of every region, and the shares are reset from the first
-synthesis.
+The placed figures include the scan flops, the scan enable tree, the port buffers and the repair
+of placement. The first plan gave the Jones and fit region 37% of the width, which put it at 86%
+before that growth while the FFT bands sat at 59%. The placement script reports the utilization
+of every region.
 
 The regions hold the following.
 
 - West column: the tap pin registers, the four input SRAMs, one flush with the west edge at the
   north end of each FFT band with its pins facing east, and the tap capture and scheduler in the
   free height.
-- FFT bands: four bands of 32.2 um stacked north to south, band k for tap set k, stages in order
+- FFT bands: four bands of 34.76 um stacked north to south, band k for tap set k, stages in order
   from west to east.
 - Bin column: the two banks of element k stacked at the middle of band k, mirrored so that their
-  pins face east. The west halo reaches 1.4 um into the FFT bands.
+  pins face east. The west keep-out reaches 0.07 um into the FFT bands.
 - Jones and fit: the bank read registers beside the bin SRAM pins, the Jones datapath from west to
   east and the fit unit in the north part.
 - East column: the two result SRAMs stacked flush with the east and north edges, pins facing west,
@@ -789,7 +892,7 @@ A flow script places the FFT delay lines, the FFT stage registers and the Booth 
 registers of the Jones and fit multipliers in bit-sliced rows before global placement. Each
 register group gets a slot region with one row per bit in bit order and one flop-wide column per
 delay stage or lane. One column per delay stage would be 63 columns of SDFHx1 (1.35 um), 85 um,
-wider than a 63.9 um band, so a group folds into tiers: the 32-deep delay line in one tier
+wider than a 68.97 um band, so a group folds into tiers: the 32-deep delay line in one tier
 (43 um) and the 16- to 1-deep lines in the next (42 um), each in bit order. The script finds the
 registers by name pattern, places and fixes them, and all other logic is placed around them. A
 check after legalization reports every sliced register inside its slot region, in bit order, with
@@ -801,16 +904,19 @@ none outside. Register names therefore keep their bit indices through synthesis.
 The clock enters at the southwest corner, and the Jones unit and the result SRAMs lie at the far
 east. A pre-placed trunk of strong buffers on M6 and M7 with double width and spacing runs from
 the pin to the core centre and feeds an H-tree of 16 taps, one at the centre of each cell of a
-4 x 4 grid (51.5 x 32.2 um). The tree builder works only below the taps. Clock gates sit at the
+4 x 4 grid (55.6 x 34.8 um). The tree builder works only below the taps. Clock gates sit at the
 taps, so every sink sees the same depth: a gated unit gets one gate for each tap region that it
 covers, and ungated logic gets an always-enabled gate at its tap. The SRAM clock pins hang on the
 register tree.
 
-The target is at most 380 ps of insertion delay and 60 ps of skew at every corner. The estimate is
-near 300 ps at SS. The path to a sink is about 168 um of trunk to the centre, 125 um of H-tree
-(51.5, 32.2, 25.8 and 16.1 um) and at most 42 um below the tap, about 335 um at the far corner,
-driven through six buffer stages, one clock gate and a leaf level. The measured figures are kept in
-the clock tree run record under runs/.
+The target is at most 380 ps of insertion delay and 60 ps of skew at every corner. The path to a
+sink is about 181 um of trunk to the centre, 136 um of H-tree (55.6, 34.8, 27.8 and 17.4 um) and
+at most 45 um below the tap, about 362 um at the far corner, driven through six buffer stages, one
+clock gate and a leaf level. The plan's estimate was near 300 ps at SS for the first outline. The
+flow's clock stage so far builds the tree builder's own tree without the trunk and the H-tree,
+and on the resized outline it gave 287 to 298 ps at the flops and 11 ps of skew with placement
+parasitics (runs/resized_placement.rst). Extracted figures and the balance of the gated branches
+are not measured yet.
 
 7.5 Power grid
 --------------
@@ -823,7 +929,7 @@ supply pins are the M9 straps.
 
 The limit is 3% static IR drop on each rail. The analysis feeds each net at the M9 straps and uses
 the typical corner, the activity of the sustained workload, and 2 mW for each 64-word SRAM and
-3 mW for each 128x64 SRAM. The macros alone then take 30 mW, 1.1 W/mm\ :sup:`2` over the core. The
+3 mW for each 128x64 SRAM. The macros alone then take 30 mW, 0.97 W/mm\ :sup:`2` over the core. The
 3% is the block's own limit, and the DSP top adds its own drop to it (doc/integration.rst).
 
 7.6 Timing budget
