@@ -202,28 +202,31 @@ Beat    Bits     Field             Format
 The host selects a subcarrier and arms a capture by writing CAP_CTRL. The next snapshot of that
 subcarrier to be committed writes its per-bin results into one of two result buffers, and the arm
 clears at that commit. CAP_STATUS shows busy while the capture is under way, and done, the buffer
-and the sequence number once its last word is written. The host then reads the 128 words of the
-buffer through the result window. A new arm writes the other buffer, so the buffer that done
-reports keeps its contents until a second capture after it is committed. The first capture after a
-core reset writes buffer 1.
+and the sequence number once the last word is written in both result SRAMs. The host then reads
+the 128 words of the buffer through the result window. A new arm writes the other buffer, so the
+buffer that done reports keeps its contents until a second capture after it is committed. The
+first capture after a core reset writes buffer 1.
 
 5.2 Word layout
 ---------------
 
 Every bin f = -32 to 31 of a captured pass writes one 64-bit word into each of the two result
-SRAMs at word address {buffer, f mod 64}. The table gives the layout.
+SRAMs at word address {buffer, f mod 64}. Each SRAM is written from its own stream: word 0 from
+the fit unit's per-bin stream and word 1 from the Jones unit's late bundle. The two words of one
+bin are therefore written in different cycles, word 1 of a bin 31 clk cycles after its word 0,
+and each SRAM takes its 64 words in one burst. The table gives the layout, in which every bit not
+listed as a field is written 0.
 
 =====  =======  ======================================================================
 SRAM   Bits     Field
 =====  =======  ======================================================================
-0      15:0     pdl(f), unsigned, 1/256 dB (0xFFFF when q is 0, doc/plan.rst section 4.6)
-0      31:16    dgd(f) of the pair (f - 1, f), unsigned phase units, 0 for f = -32, -31
-0      47:32    phi(f) = arg D(f), phase units
-0      63:48    ld(f) = log2 \|D(f)\|, unsigned Q.10
-1      23:0     u(f), signed, unwrapped phase less the nominal step, 0 for f = -32
-1      31:24    0
-1      61:32    F(f), the Frobenius norm, 30 bits unsigned
-1      63:62    0
+0      15:0     phi(f) = arg D(f), phase units
+0      31:16    ld(f) = log2 \|D(f)\|, unsigned Q.10
+0      55:32    u(f), signed, unwrapped phase less the nominal step, 0 for f = -32
+0      63:56    0
+1      15:0     pdl(f), unsigned, 1/256 dB (0xFFFF when q is 0, doc/plan.rst section 4.6)
+1      31:16    dgd(f) of the pair (f - 1, f), unsigned phase units, 0 for f = -32, -31
+1      63:32    0
 =====  =======  ======================================================================
 
 The window at word addresses 0x200 to 0x3FF maps these words as
@@ -248,6 +251,15 @@ With the core out of reset, ``reg_ack`` rises at most 6 reg_clk cycles after ``r
 a register and at most 16 cycles for the result window, whose read can wait behind a capture burst.
 It falls at most 2 cycles after ``reg_req`` falls.
 
+The design gives 5, 15 and 2 cycles at the worst. Edge 1 is the first rising edge of ``reg_clk``
+that samples ``reg_req`` high, and edge 2 raises the internal request. The core acknowledges a
+register access within 6 clk periods of edge 2 (4.25 ns): the crossing, two synchronizer stages,
+the copy of the command, the acknowledge register and the crossing back, each at most one clk
+period. The acknowledge is therefore sampled at edge 3, leaves the port's synchronizer at edge 4
+and raises ``reg_ack`` at edge 5. A read of the result window takes 2 clk cycles more and waits at
+most 64 cycles behind a burst to the SRAM that it reads, 72 clk periods (51.1 ns) in all, so
+``reg_ack`` rises by edge 15. ``reg_ack`` falls at the second edge after ``reg_req`` falls.
+
 6.2 Crossing
 ------------
 
@@ -255,10 +267,12 @@ The host handshake ends in the port domain (``jma_reg_port``). A second four-pha
 between ``jma_reg_port`` and ``jma_regs`` in the core domain, on an internal request and
 acknowledge, each through a two-flop synchronizer. The port side raises its request only while it
 sees the acknowledge low, drops it as soon as it sees the acknowledge high, and only then raises
-``reg_ack``. The core performs the access when it sees the request, raises its acknowledge, and
-drops it when it sees the request low. Direction, address and write data are held in the port
-domain and the read data in a core hold register for the whole handshake, so they cross as
-qualified data. The hold register is kept through a core reset.
+``reg_ack``. In the clk cycle after its synchronizer shows the request, the core copies direction,
+address and write data into its own registers. It performs the access from that copy in the next
+cycle, raises its acknowledge, and drops it when it sees the request low. Direction, address and
+write data are held in the port domain and the read data in a core hold register for the whole
+handshake, so they cross as qualified data, and every crossing path runs from flop to flop. The
+hold register is kept through a core reset.
 
 6.3 Register map
 ----------------
@@ -296,8 +310,8 @@ CAP_CTRL.arm is set by writing 1 and cleared by writing 0. It reads 1 while an a
 commit that takes it clears it, which is the commit of the next snapshot whose ID equals the select
 once no capture is in flight. Writing arm = 1 also clears CAP_STATUS.done.
 
-CAP_STATUS.busy is set by the commit of a capture and cleared when its last result word is written.
-At that point buffer and the sequence number take the values of that capture, and done is set
+CAP_STATUS.busy is set by the commit of a capture and cleared when the last result word of both
+SRAMs is written, which is the last word 1. At that point buffer and the sequence number take the values of that capture, and done is set
 unless an arm is pending. done therefore always refers to the latest arm.
 
 ALARM holds sticky copies of the summary's four alarm bits and three framing flags. A bit is set
@@ -341,11 +355,14 @@ meets a reset. Where it says the order is free, either outcome is correct.
 | Result read and capture write on one | The read waits for the first cycle in which the capture does   |
 | result SRAM                          | not write that SRAM, at most 65 clk cycles, and is then        |
 |                                      | served. Captures are never back to back, so one burst is the   |
-|                                      | longest wait.                                                  |
+|                                      | longest wait. A burst to the other SRAM does not hold the      |
+|                                      | read.                                                          |
 +--------------------------------------+----------------------------------------------------------------+
 | Result read of the buffer that a     | Returns the word that the SRAM holds in the cycle of the read, |
-| capture is writing                   | from the earlier capture or the new one. Only after done is    |
-|                                      | the buffer the new capture's.                                  |
+| capture is writing                   | from the earlier capture or the new one. The two words of a    |
+|                                      | bin are written 31 cycles apart, so they can come from         |
+|                                      | different captures. Only after done is the buffer the new      |
+|                                      | capture's.                                                     |
 +--------------------------------------+----------------------------------------------------------------+
 | Result read of a buffer not written  | Acknowledged, with unspecified data.                           |
 | since the core reset                 |                                                                |
