@@ -7,8 +7,9 @@ pennar-jma integration notes
 
 pennar-jma is one flat ASAP7 hard macro, ``pennar_jma``, placed in the DSP top between the
 equalizer array on its west and the path to the performance monitor on its east. The core is a
-rectangle at 1.6:1, near 206 x 129 um in the plan, with a 1.08 um margin to the die edge. The
-outline is fixed at RTL freeze, and the LEF gives its final size. The block uses every metal layer
+rectangle of 222.480 x 139.050 um (1.6:1) with a 1.08 um margin to the die edge, so the die is
+224.640 x 141.210 um. The outline was sized from the synthesis of the design's file list and is
+fixed from then on, and the LEF gives the final size. The block uses every metal layer
 up to M9, signals on M2 to M7 and power on M8 and M9, so the top routes around it. Ports,
 streams and registers are specified in doc/interface.rst, and the design in doc/plan.rst.
 
@@ -69,8 +70,10 @@ every output with a 4 fF load (doc/interface.rst, section 2.2).
 
 ``clk`` enters at a pin on the southwest corner, where the modem's clock spine ends. Inside the
 block a trunk runs to the core centre and feeds an H-tree of 16 taps. The insertion delay from the
-pin to the registers is at most 380 ps at every corner (near 300 ps at SS in the plan), with at
-most 60 ps of skew, and the Liberty model carries the measured value. The top balances its spine
+pin to the registers is at most 380 ps at every corner, with at most 60 ps of skew, and the
+Liberty model carries the measured value. A trial clock tree on the fixed outline gave 287 to
+298 ps at SS with placement parasitics, so the top should plan for about 300 ps until the routed
+figure is known. The top balances its spine
 to that insertion delay.
 
 ``reg_clk`` (5 ns) is asynchronous to ``clk``. The only path between the two domains is the
@@ -94,8 +97,8 @@ only at the block edge, because the block's IR analysis feeds each net along tho
 The block holds its static IR drop to 3% per rail, measured from its M9 straps with the typical
 corner, the sustained workload and the SRAM powers of doc/plan.rst, section 7.5. That 3% is the
 block's own limit. The drop of the top's grid from the bumps to the straps adds to it, so the chip
-budget must hold the sum. The macros alone draw 30 mW, 1.1 W/mm\ :sup:`2` over the core, and a top
-grid fed from bumps adds about 1 to 2% at that density.
+budget must hold the sum. The macros alone draw 30 mW, 0.97 W/mm\ :sup:`2` over the core, and a
+top grid fed from bumps adds about 1 to 2% at that density.
 
 6 Scan
 ======
