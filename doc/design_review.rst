@@ -151,14 +151,14 @@ Testbench runs are named exactly as design.json lists them.
 |         |           | against the 85,000 planned and the     | as 10-bit mantissas on a common        | unit) and every bench run of         |
 |         |           | 110,000 that sign-off of one ASAP7     | exponent, with norm, split, root and   | design.json, each checking its       |
 |         |           | level fits on this machine. The Jones  | scale paths of 14, 12, 14 and 15 bits  | summaries bit-exactly against the    |
-|         |           | unit alone held 93,704, 63,136 of them | (doc/plan.rst, 4.6 and 4.7). The       | model. ``+test=registers +seed=5``,  |
-|         |           | in the DGD path, against 40,000        | result SRAMs are written from their    | ``+test=workload`` and               |
-|         |           | planned for the whole unit.            | own streams, which drops the delay     | ``+test=port_reset +seed=11`` also   |
-|         |           |                                        | line that aligned the two (about 1,900 | read capture words back, the first   |
-|         |           |                                        | flops), and the fit unit uses running  | of full-scale snapshots whose bins   |
-|         |           |                                        | sums and solves on one multiplier      | take exponents above 0.              |
-|         |           |                                        | (4.8). The block is now 107,905 cells  | model/compare_float.py for the       |
-|         |           |                                        | (7.1).                                 | accuracy (doc/plan.rst, 4.10).       |
+|         |           | unit alone held 93,704, 63,136 of them | (doc/plan.rst, 4.6 and 4.7). An early  | model. ``+test=registers +seed=5``,  |
+|         |           | in the DGD path, against 40,000        | bundle feeds the fit unit and a late   | ``+test=workload`` and               |
+|         |           | planned for the whole unit.            | one the summary, and each result SRAM  | ``+test=port_reset +seed=11`` also   |
+|         |           |                                        | is written from its own stream, so no  | read capture words back, the first   |
+|         |           |                                        | stream is delayed to meet another.     | of full-scale snapshots whose bins   |
+|         |           |                                        | Running sums replace the moment        | take exponents above 0.              |
+|         |           |                                        | multipliers of the fit unit (4.8). The | model/compare_float.py for the       |
+|         |           |                                        | block is now 107,905 cells (7.1).      | accuracy (doc/plan.rst, 4.10).       |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
 | R3-2    | moderate  | The core's register decode and read    | jma_regs copies direction, address and | The crossing paths in the placed     |
 |         |           | multiplexer worked on the port's held  | write data into core registers once,   | timing of the resized outline        |

@@ -424,8 +424,8 @@ M = J(f) adj J(f - 1), adj J = [[d, -b], [-c, a]], needs no division, and its ei
 The fit unit takes the phase of the determinant, ``phi(f)``, by normalizing the 22-bit D of the
 early bundle to 18 bits and vectoring it (0 for D = 0). The unit has its own CORDIC for this,
 which keeps no magnitude: a normalization register and 12 stages of one to three iterations
-(13 cycles), followed by two cycles of unwrap. It unwraps the phase across the bins, with the step s of the
-descriptor::
+(13 cycles), followed by two cycles of unwrap. It unwraps the phase across the bins, with the
+step s of the descriptor::
 
     u(-32) = 0,  u(-31) = wrap16(phi(-31)),
     u(f) = wrap24(u(f-1) + wrap16(phi(f) - phi(f-1) - s))  for f = -30 to 31.
@@ -444,9 +444,9 @@ wrapped difference uses only the phases of two adjacent bins and is registered a
 u(-31) is at most 2\ :sup:`15` in magnitude and every later bin adds at most 2\ :sup:`15`, so
 \|u(f)\| <= 2\ :sup:`15` (f + 32), u never leaves 22 bits, and the wrap to 24 bits never acts.
 
-The moment sums run over the 63 bins f = -31 to 31: ``S0 = sum u`` (28 bits), ``S1 = sum f u``
-(32 bits), ``S2 = sum f^2 u`` (37 bits), ``P0 = sum ld`` (23 bits unsigned) and
-``P2 = sum f^2 ld`` (32 bits unsigned). On the symmetric grid f is orthogonal to 1 and f\ :sup:`2`,
+The moment sums run over the 63 bins f = -31 to 31. The model forms them directly and checks
+``S0 = sum u`` in 28 bits, ``S1 = sum f u`` in 32, ``S2 = sum f^2 u`` in 37, ``P0 = sum ld`` in 23
+unsigned and ``P2 = sum f^2 ld`` in 32 unsigned. On the symmetric grid f is orthogonal to 1 and f\ :sup:`2`,
 so the least-squares fit of u = c0 + c1 f + c2 f\ :sup:`2` has constant coefficients. With N = 63,
 ``T2 = sum f^2 = 20832``, ``T4 = sum f^4 = 12395040`` and ``DEN = N T4 - T2^2 = 346915296``:
 
@@ -465,8 +465,8 @@ each restarted at f = -31 and each a cycle behind the one before, give by summat
     S1 = 32 S0 - Q1,  S2 = 2 Q2 + 1024 S0 - 65 Q1,
     63 S2 - 20832 S0 = 126 Q2 - 4095 Q1 + 43680 S0,
 
-and P0, L1 and L2 of ld likewise. By the bound on u, S0, Q1 and Q2 fit 27, 32 and 36 bits signed,
-and P0, L1 and L2 fit 22, 27 and 32 bits unsigned. Each sum is final for one cycle after the last
+and P0, L1 and L2 of ld likewise. By the bound on u, the RTL holds S0, Q1 and Q2 in 27, 32 and
+36 bits signed, and P0, L1 and L2 in 22, 27 and 32 bits unsigned. Each sum is final for one cycle after the last
 bin, in which it is copied, so the next pass can start its sums at once.
 
 The solve runs on the copies with one Booth multiplier of 36 by 8 bits. Each result is one sum of
@@ -825,11 +825,12 @@ three CORDICs of 16 iterations (vectoring and rotation for the square root, vect
 phase) come on top. The summary and FIFO add 5,500 cells and the scheduler and tap capture 4,300
 over their estimates, the FFT pipelines 2,900.
 
-The first synthesis, of the arithmetic before the bin mantissa stage and of a capture that
-aligned both streams in one delay line, gave 157,373 cells with 93,704 in the Jones unit
-(runs/first_synthesis.rst). The mantissa stage, the narrower paths of sections 4.6 and 4.7, the
-result SRAMs written from their own streams and the running sums of the fit unit brought it to
-the figures above.
+The first synthesis, of the arithmetic before the bin mantissa stage, gave 157,373 cells with
+93,704 in the Jones unit and 11,940 in the fit unit (runs/first_synthesis.rst). The mantissa stage
+and the narrower paths of sections 4.6 and 4.7 brought the Jones unit to the figure above. The
+Jones unit's early bundle and the result SRAMs written from their own streams keep PDL, DGD and
+the norm out of the fit unit's pipeline and need no line that delays one stream to meet the
+other, and the running sums replace the fit unit's moment multipliers.
 
 The four pipelines hold 8,685 to 8,787 cells each, so a single pipeline would leave about 82,000
 cells plus its selects. ``FFT_PIPES`` stays at 4, which the 64-cycle rate needs.
