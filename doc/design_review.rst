@@ -82,11 +82,11 @@ Testbench runs are named exactly as design.json lists them.
 |         |           |                                        |                                        | ``+test=stalls +seed=7``, with every |
 |         |           |                                        |                                        | summary checked once and in order.   |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
-| DR-9    | serious   | 47,000 Jones and fit cells at 0.18 um2 | Region shares by cell area: west 0 to  | The placement's per-region           |
-|         |           | in 37% of a 206 x 129 um core gave     | 6%, FFT 6 to 37%, bin column 37 to     | utilization report, recorded in the  |
-|         |           | 86%, and 93 to 107% after growth,      | 45%, Jones and fit 45 to 91%, east 91  | trial-netlist run record under runs/ |
-|         |           | while the FFT bands sat at 59%.        | to 100%, small units in the free       | and rechecked at the first full      |
-|         |           |                                        | height of the macro columns. Both      | pass.                                |
+| DR-9    | serious   | 47,000 Jones and fit cells at 0.18 um2 | Region shares by cell area: west 0 to  | The placement script's per-region    |
+|         |           | in 37% of a 206 x 129 um core gave     | 6%, FFT 6 to 37%, bin column 37 to     | utilization, recorded in             |
+|         |           | 86%, and 93 to 107% after growth,      | 45%, Jones and fit 45 to 91%, east 91  | runs/first_placement.rst and         |
+|         |           | while the FFT bands sat at 59%.        | to 100%, small units in the free       | runs/resized_placement.rst, and      |
+|         |           |                                        | height of the macro columns. Both      | rechecked at the first full pass.    |
 |         |           |                                        | logic regions start near 68%           |                                      |
 |         |           |                                        | (doc/plan.rst, 7.2).                   |                                      |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
@@ -111,10 +111,10 @@ Testbench runs are named exactly as design.json lists them.
 |         |           |                                        |                                        | (``+test=directed +seed=8`` ends on  |
 |         |           |                                        |                                        | one).                                |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
-| DR-13   | moderate  | One flop-wide column per delay stage   | A register group folds into tiers, the | The slice check after legalization.  |
-|         |           | is 63 columns of SDFHx1, 85 um, in a   | 32-deep line in one and the 16- to     |                                      |
-|         |           | narrower band, before the stage        | 1-deep lines in the next, each in bit  |                                      |
-|         |           | registers and multipliers.             | order. The slice check works per tier. |                                      |
+| DR-13   | moderate  | One flop-wide column per delay stage   | A register group folds into tiers, the | The slice check after legalization,  |
+|         |           | is 63 columns of SDFHx1, 85 um, in a   | 32-deep line in one and the 16- to     | passed in runs/first_placement.rst   |
+|         |           | narrower band, before the stage        | 1-deep lines in the next, each in bit  | and runs/resized_placement.rst, with |
+|         |           | registers and multipliers.             | order. The slice check works per tier. | its fault run.                       |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
 | DR-14   | moderate, | The block was said to use the whole 3% | The 3% is the requirement for this     | The IR analysis of the first full    |
 |         | partly    | IR budget, while the DSP top's own     | block and stays its limit, since the   | pass, with the feed at the M9 straps |
