@@ -15,8 +15,8 @@ package jma_pkg;
   localparam int RES_BITS   = 64;
 
   // Jones and fit results
-  localparam int DET_BITS   = 30;
-  localparam int FROB_BITS  = 30;
+  localparam int DET_BITS   = 22;
+  localparam int FROB_BITS  = 22;
   localparam int PHASE_BITS = 16;
   localparam int LOG_BITS   = 16;
   localparam int UNWRAP_BITS = 24;
