@@ -299,3 +299,66 @@ proc enable_buffer {master suffix loads} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# Setup repair buffers some flop outputs with inverter pairs, which hides
+# the chain from a trace through buffers. Each scan input or output so
+# hidden gets a buffer of its own at the chain's source, on the last net
+# before the first inverter; moving the load itself would hang a long wire
+# on the source.
+proc rejoin_scan_loads {buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set loads [lmap inst [scan_flops] { $inst findITerm SI }]
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+      lappend loads $bterm
+    }
+  }
+
+  set added 0
+  foreach load $loads {
+    set path [list [$load getNet]]
+    set drivers {}
+    while {1} {
+      set driver "NULL"
+      foreach iterm [[lindex $path end] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lappend drivers $driver
+      if {$driver eq "NULL" || ![string match {*[BIH][UNB][FVx]*} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend path [pin_net $driver A]
+    }
+    set target [expr {[llength $path] - 1}]
+    while {$target > 0 && [string match {[BH][UB]*} [[[lindex $drivers [expr {$target - 1}]] getMaster] getName]]} {
+      incr target -1
+    }
+    if {$target == 0} {
+      continue
+    }
+
+    set source [lindex $drivers $target]
+    set name "[$load getName]_scan_load"
+    set repeater [odb::dbInst_create $block $master "${name}_buffer"]
+    set net [odb::dbNet_create $block $name]
+    if {$source ne "NULL"} {
+      $repeater setLocation {*}[$source getLocation]
+    } elseif {[string match *ITerm* $load]} {
+      $repeater setLocation {*}[[$load getInst] getLocation]
+    } else {
+      lassign [$load getFirstPinLocation] found x y
+      $repeater setLocation $x $y
+    }
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect [lindex $path $target]
+    [$repeater findITerm Y] connect $net
+    $load disconnect
+    $load connect $net
+    remove_dead_drivers [lindex $path 0]
+    incr added
+  }
+  return $added
+}

@@ -7,6 +7,17 @@ proc plain_name {inst} {
   string map {\\ ""} [$inst getName]
 }
 
+# Registers that the slice stage fixed in their slots
+proc sliced_registers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # Taken x spans of every row, from fixed cells, macros with their halo and
 # placement blockages, in database units
 proc build_row_map {} {

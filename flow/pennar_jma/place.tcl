@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------
-# place.tcl   Global placement, scan stitching and legalization
+# place.tcl   Global placement, scan stitching, repair and legalization
 # ----------------------------------------------------------------------
 
 source flow/pennar_jma/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/reports.tcl
+source flow/lib/slices.tcl
 
 load_stage slice
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -43,6 +44,24 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# ----------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------
+
+# The sliced registers keep their cells during repair, because a larger
+# flop would no longer fit its slot
+set sliced [sliced_registers]
+foreach inst $sliced {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+foreach inst $sliced {
+  $inst setDoNotTouch 0
+}
+rejoin_scan_loads $scan_load_buffer
+detailed_placement
 check_placement -verbose
 save_stage placed
 

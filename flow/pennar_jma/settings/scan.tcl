@@ -11,3 +11,4 @@ set scan_core_chains 15
 set scan_port_chain  15
 set scan_en_buffer   BUFx6f_ASAP7_75t_L
 set scan_en_fanout   24
+set scan_load_buffer BUFx2_ASAP7_75t_L
