@@ -6,3 +6,4 @@ resized_placement,d7b8c0a,place,-129.6,-99557.4,-8.7,0.099,,20215.3,118210,outli
 slvt_trial,d7b8c0a,place,-103.8,-48916.7,-8.7,,,19975.0,117316,scratch run with SLVT added; 8.4% SLVT cells
 clock_trial,d7b8c0a,clock,1.7,0.0,10.1,,,21011.4,126656,tree builder's tree then repair; placement parasitics
 port_buffers,d6369cc,place,-129.6,-99190.3,9.4,,,20238.5,118475,ports buffered and scan enable root buffer; checks pass
+placed_repair,dffdd88,place,8.4,0.0,17.3,,,20804.8,124717,setup repair with 15 ps margin; sliced registers untouched; scan loads buffered past repair's inverters; checks and early pass
