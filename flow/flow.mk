@@ -60,17 +60,22 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/slice.def flow/pennar_jma/place.tcl $(FLOW_
 $(FLOW_DIR)/clock.stamp: $(FLOW_DIR)/placed.def flow/pennar_jma/clock.tcl $(FLOW_SETTINGS) flow-inputs
 	$(call content_stamp,$(FLOW_DIR)/placed.def flow/pennar_jma/clock.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/clock.def flow/pennar_jma/route.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/clock.def flow/pennar_jma/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan slice place clock
+.PHONY: synth floorplan slice place clock route gds
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.def
 slice: $(FLOW_DIR)/slice.def
 place: $(FLOW_DIR)/placed.def
 clock: $(FLOW_DIR)/clock.def
+route: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
@@ -91,6 +96,23 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.stamp
 $(FLOW_DIR)/clock.def: $(FLOW_DIR)/clock.stamp
 	$(call run_layout,flow/pennar_jma/clock.tcl,$(FLOW_DIR)/clock.log)
 	@cat $(FLOW_DIR)/clock_timing_summary.txt
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.stamp
+	$(call run_layout,flow/pennar_jma/route.tcl,$(FLOW_DIR)/route.log)
+	@cat $(FLOW_DIR)/global_route_timing_summary.txt
+
+# The cells' GDS is merged under the routed DEF by the open layout viewer,
+# with a run-time copy of the kit's technology file whose LEF paths would
+# otherwise count from the DEF's folder. The SRAMs have no GDS.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %SL_1x_220121a.lef,$(CHECK_LEFS))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	sed 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FLOW_DIR)/final.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$< -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/final.lyt -rd layer_map= -rd seal_file= \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds)" \
+	  -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------
 # Checks

@@ -318,6 +318,9 @@ proc rejoin_scan_loads {buffer} {
   set added 0
   foreach load $loads {
     set path [list [$load getNet]]
+    if {[lindex $path 0] eq "NULL"} {
+      continue
+    }
     set drivers {}
     while {1} {
       set driver "NULL"
@@ -330,7 +333,11 @@ proc rejoin_scan_loads {buffer} {
       if {$driver eq "NULL" || ![string match {*[BIH][UNB][FVx]*} [[$driver getMaster] getName]]} {
         break
       }
-      lappend path [pin_net $driver A]
+      set input [pin_net $driver A]
+      if {$input eq "NULL"} {
+        break
+      }
+      lappend path $input
     }
     set target [expr {[llength $path] - 1}]
     while {$target > 0 && [string match {[BH][UB]*} [[[lindex $drivers [expr {$target - 1}]] getMaster] getName]]} {
@@ -341,7 +348,11 @@ proc rejoin_scan_loads {buffer} {
     }
 
     set source [lindex $drivers $target]
-    set name "[$load getName]_scan_load"
+    set base "[$load getName]_scan_load"
+    set name $base
+    for {set count 1} {[$block findNet $name] ne "NULL" || [$block findInst ${name}_buffer] ne "NULL"} {incr count} {
+      set name ${base}_$count
+    }
     set repeater [odb::dbInst_create $block $master "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     if {$source ne "NULL"} {

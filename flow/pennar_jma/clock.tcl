@@ -2,9 +2,13 @@
 # clock.tcl   Clock tree, constraints after the tree, timing repair
 # ----------------------------------------------------------------------
 
+set timing_corners {slow fast}
 source flow/pennar_jma/setup.tcl
 source flow/lib/reports.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/slices.tcl
+source flow/lib/clock.tcl
 
 load_stage placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,12 +18,17 @@ set_dont_use $dont_use_cells
 # Tree
 # ----------------------------------------------------------------------
 
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops, so their clock pins leave the net until the
+# register tree stands
+set sram_clocks [detach_macro_clocks]
+
 # Clock wires are estimated on M5, whose resistance is far below the kit's
 # default clock figure
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size
-set_propagated_clock [all_clocks]
+attach_macro_clocks $sram_clocks
 
 # ----------------------------------------------------------------------
 # Constraints after the tree
@@ -28,16 +37,35 @@ set_propagated_clock [all_clocks]
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
 
+set sliced [sliced_registers]
+foreach inst $sliced {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $clock_setup_margin
+
+foreach inst $sliced {
+  $inst setDoNotTouch 0
+}
+
+# Scan loads are rejoined ahead of hold repair, which then pads the new
+# buffers' short paths
+rejoin_scan_loads $scan_load_buffer
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 save_stage clock
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
 
 report_region_utilization $build_dir/clock_regions.txt
 estimate_parasitics -placement

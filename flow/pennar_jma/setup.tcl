@@ -2,7 +2,7 @@
 # setup.tcl   Libraries, outline and design of pennar_jma
 # ----------------------------------------------------------------------
 
-foreach settings {libraries synth floorplan slice scan place clock} {
+foreach settings {libraries synth floorplan slice scan place clock route} {
   source flow/pennar_jma/settings/$settings.tcl
 }
 source flow/lib/stage.tcl
@@ -40,6 +40,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty $lib
+# Stages behind the clock tree set timing_corners, and time hold at FF too
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_cell_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty $lib
+  }
 }

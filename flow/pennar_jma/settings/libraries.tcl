@@ -27,6 +27,17 @@ foreach flavour $cell_flavours {
     $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
 
+# FF views for hold behind the clock tree; the SRAMs have one view only
+set fast_cell_libs {}
+foreach flavour $cell_flavours {
+  lappend fast_cell_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
+}
+
 set macro_masters {fakeram7_64x21 fakeram7_64x28 fakeram7_128x64}
 set macro_libs    [lmap master $macro_masters { file join $lib_dir $master.lib }]
 set macro_lefs    [lmap master $macro_masters { file join $lef_dir $master.lef }]
