@@ -7,3 +7,5 @@ slvt_trial,d7b8c0a,place,-103.8,-48916.7,-8.7,,,19975.0,117316,scratch run with 
 clock_trial,d7b8c0a,clock,1.7,0.0,10.1,,,21011.4,126656,tree builder's tree then repair; placement parasitics
 port_buffers,d6369cc,place,-129.6,-99190.3,9.4,,,20238.5,118475,ports buffered and scan enable root buffer; checks pass
 placed_repair,dffdd88,place,8.4,0.0,17.3,,,20804.8,124717,setup repair with 15 ps margin; sliced registers untouched; scan loads buffered past repair's inverters; checks and early pass
+first_clock,daf394f,clock,-10.3,-132.9,10.0,,,21090.2,127662,tree builder's tree; SDC read again; setup at SS and hold at FF repaired; SRAM clocks on leaf nets; placement parasitics
+first_global_route,daf394f,route,-91.4,-5314.8,-16.2,0,,21090.2,127662,global route on M2-M7 without overflow; no repair yet; detailed route stopped by SRAM pins off the track grid (DRT-0073)
