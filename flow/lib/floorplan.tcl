@@ -29,8 +29,13 @@ proc macro_size {inst} {
 # the placer off the strip in front of its pins
 proc place_sram {inst x y orient pin_side} {
   lassign [macro_size $inst] width height
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  # The macro is snapped so that its pins lie on the routing tracks, so the
+  # keep-out strip follows where it ended
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x [microns [$box xMin]]
+  set y [microns [$box yMin]]
 
   set halo $::macro_pin_halo
   set block [ord::get_db_block]
