@@ -28,49 +28,75 @@ router runs only if the global route ends without overflow.
 2. Results
 ==========
 
-The run started from the placement of the setup repair record (setup WNS
-+8.4 ps at placement). Timing in this table is at SS for setup and at FF
-for hold.
+The first attempt stopped in the detailed router with DRT-0073. None of the
+1,000 signal pins of the 14 SRAMs had an access point, because the
+floorplan placed the SRAMs exactly where it asked, off the track grid of
+their M4 pins. The floorplan now lets ``place_macro`` snap each SRAM onto
+the tracks, a shift of a few nanometres, and the keep-out strip in front of
+its pins follows the snapped place. The outline and regions are unchanged,
+and the floorplan and slice checks pass.
 
-=============================  ==================  ==================
-Figure                         After the tree      At global route
-=============================  ==================  ==================
-Parasitics                     placement estimate  global routes
-Setup WNS                      -10.3 ps            -91.4 ps
-Setup TNS                      -133 ps             -5,315 ps
-Hold WNS                       +10.0 ps            -16.2 ps
-Instances                      127,662             127,662
-Cell area, um2                 21,090.2            21,090.2
-Stage runtime (8 threads)      47 s                10 s
-=============================  ==================  ==================
+The table gives every stage of that run from synthesis on (flow of commit
+d6bd443). Timing is at SS for setup and at FF for hold.
 
-The tree of ``clk`` has 1,155 buffers over 21,064 sinks, seven levels deep::
+============================  ==========  ==========  =============
+Figure                        Placed      Tree        Global route
+============================  ==========  ==========  =============
+Parasitics                    placement   placement   global routes
+Setup WNS                     +8.5 ps     -1.3 ps     -167.4 ps
+Setup TNS                     0 ps        -1.7 ps     -18,949 ps
+Hold WNS                      +17.3 ps    +10.2 ps    -12.5 ps
+Instances                     125,529     128,021     128,021
+Cell area, um2                20,888.2    21,195.2    21,195.2
+============================  ==========  ==========  =============
 
-  [INFO CTS-0901]  Latency 266.7 - 277.7 ps, skew 11.0 ps, largest slew at a register 37.2 ps, wire 21878 um
-  [INFO CTS-0901]  Latency 61.8 - 62.7 ps, skew 0.9 ps, largest slew at a register 23.2 ps, wire 126 um
+The tree of ``clk`` reaches 21,064 sinks, seven levels deep::
 
-Hold repair added 1,849 buffers (60 in the setup pass, 1,789 in its own).
-The floorplan check and the slice check pass on the clock stage's DEF, and
-every SRAM clock pin sits on a leaf net of the register tree.
+  [INFO CTS-0901]  Latency 270.7 - 286.2 ps, skew 15.5 ps, largest slew at a register 37.4 ps, wire 21979 um
+  [INFO CTS-0901]  Latency 66.0 - 66.6 ps, skew 0.6 ps, largest slew at a register 20.7 ps, wire 146 um
 
-Global routing ended without overflow after five extra rounds (23,738
-tracks short in the first routes), with 1,296,732 um of wire and 951,653
-vias::
+Hold repair added 1,786 buffers (121 in the setup pass, 1,665 in its own).
+Every SRAM clock pin sits on a leaf net of the register tree.
 
-  [INFO GRT-9011] Tightest area (188.1, 77.5) (190.4, 79.8) um: 121% of what detailed routing can fill; 17.7% of the die is above 100%.
+Global routing ended without overflow after its extra rounds, so the
+detailed router ran. Its results are in the next table.
+
+================================  ==============
+Figure                            Value
+================================  ==============
+Global route wire                 1,328,805 um
+Detailed route wire               1,068,644 um
+Router violations left            5
+Global route runtime              4.5 s
+Detailed route runtime            58 s
+Clock stage runtime               about 50 s
+Floorplan to routed DEF           about 2.5 min
+================================  ==============
+
+The tightest global route area was::
+
+  [INFO GRT-9011] Tightest area (183.5, 78.7) (185.8, 80.9) um: 120% of what detailed routing can fill; 18.0% of the die is above 100%.
+
+All five router violations are M4 metal spacing at SRAM pins, four at
+x = 99.0 um beside the second bank of each bin SRAM pair and one beside
+``u_result.u_sram_res1.u_ram``::
+
+  [WARNING DRT-9910] 5 violations are left after 4 rounds; this layout does not close.
+
+``make gds`` merged the cells' GDS under the routed DEF. The SRAMs have no
+GDS and stay empty cells.
 
 3. Open points
 ==============
 
-The detailed router stopped before routing with DRT-0073. None of the 1,000
-signal pins of the 14 SRAMs has an access point, because the SRAMs are
-placed off the track grid of their pin layer. The floorplan must place
-them on tracks before detailed routing can run, so there is no router DRC
-count and no GDS yet.
-
-Setup at global route misses by 91 ps and hold by 16 ps, and no repair runs
-on global routes yet. The clock gate ``u_jones_gate.u_icg`` is clocked about
-190 ps ahead of the registers, which costs its enable path 202 ps of setup
-skew. The planned trunk and H-tree, the gated branches' balance and any
-extracted timing are unchecked. These stages are not part of continuous
-integration.
+Setup at global route misses by 167 ps and hold by 12.5 ps, and no repair
+runs on global routes yet. The worst path starts at an SDFHx1 in
+``u_summary`` that drives 28.5 fF at 448 ps of slew, which the placement
+estimate had priced far lower. Repair on global routes, and timing on
+extracted parasitics after detailed routing, come next. The five spacing
+violations at the SRAM pins need the pin strips or the pin access looked
+at. The clock gate ``u_jones_gate.u_icg`` is clocked about 190 ps ahead of
+the registers, which costs its enable path about 200 ps of setup skew. The
+planned trunk and H-tree are not built, and the gated branches' balance is
+unchecked. None of these stages runs in continuous integration, and no
+sign-off group has been run on the routed layout.

@@ -9,3 +9,5 @@ port_buffers,d6369cc,place,-129.6,-99190.3,9.4,,,20238.5,118475,ports buffered a
 placed_repair,dffdd88,place,8.4,0.0,17.3,,,20804.8,124717,setup repair with 15 ps margin; sliced registers untouched; scan loads buffered past repair's inverters; checks and early pass
 first_clock,daf394f,clock,-10.3,-132.9,10.0,,,21090.2,127662,tree builder's tree; SDC read again; setup at SS and hold at FF repaired; SRAM clocks on leaf nets; placement parasitics
 first_global_route,daf394f,route,-91.4,-5314.8,-16.2,0,,21090.2,127662,global route on M2-M7 without overflow; no repair yet; detailed route stopped by SRAM pins off the track grid (DRT-0073)
+first_route_tree,d6bd443,clock,-1.3,-1.7,10.2,,,21195.2,128021,SRAMs snapped onto tracks; tree builder's tree; setup at SS and hold at FF repaired; placement parasitics
+first_route,d6bd443,route,-167.4,-18949.2,-12.5,0,5,21195.2,128021,global route parasitics and no repair yet; 5 M4 spacing violations at SRAM pins; detailed route 58 s
