@@ -78,3 +78,15 @@ ci-layout:
 
 ci:
 	$(MAKE) -j 2 function ci-layout
+
+# ----------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------
+
+# Drawn from the placed DEF and reduced to 16 colours (ImageMagick)
+.PHONY: doc-picture
+
+doc-picture: $(FLOW_DIR)/placed.def flow/pennar_jma/picture.tcl
+	mkdir -p doc/images
+	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme.png FLOW_RESOLUTION=0.2 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme.log)
+	convert $(FLOW_DIR)/readme.png -resize 900x -colors 16 PNG8:doc/images/placed.png
