@@ -125,12 +125,14 @@ check-floorplan: $(FLOW_DIR)/placed.def
 
 # A scratch copy of the placed DEF with one tap input pin moved to the
 # middle of the north edge must fail the check on that pin
-check-floorplan-fault: $(FLOW_DIR)/placed.def
-	mkdir -p $(FLOW_DIR)/faults
-	awk '/^DIEAREA/ { east = $$7 / 2; north = $$8 - 42 } \
+MOVE_TAP_PIN = awk '/^DIEAREA/ { east = $$7 / 2; north = $$8 - 42 } \
 	     /- tap_data\[25\] \+ NET/ { moving = 1 } \
 	     moving && /\+ (FIXED|PLACED) \(/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " east " " north " )"); moving = 0 } \
-	     { print }' $< > $(FLOW_DIR)/faults/pin_moved.def
+	     { print }'
+
+check-floorplan-fault: $(FLOW_DIR)/placed.def
+	mkdir -p $(FLOW_DIR)/faults
+	$(MOVE_TAP_PIN) $< > $(FLOW_DIR)/faults/pin_moved.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/faults/pin_moved.def --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS) \
 	  > $(FLOW_DIR)/faults/pin_moved.log; test $$? -eq 1
 	grep "FAIL pin sides.*tap_data\[25\] on the north edge" $(FLOW_DIR)/faults/pin_moved.log
@@ -146,6 +148,59 @@ check-slices-fault: $(FLOW_DIR)/placed.def
 
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/pennar_jma.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/pennar_jma.early
+
+# Own checks of the routed layout
+.PHONY: checks-routed checks-routed-fault
+
+ROUTED_DEF ?= $(FLOW_DIR)/final.def
+CHECKS_DIR ?= $(BUILD)/checks
+SLVT_LEF    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+CHECK_CELLS     = python3 scripts/check_cells.py --settings $(SETTINGS)/floorplan.tcl $(CHECK_LEFS) --slvt-lef $(SLVT_LEF)
+CHECK_SLICES    = python3 scripts/check_slices.py --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS)
+
+# Every script runs even after an earlier one fails
+checks-routed: $(ROUTED_DEF)
+	@status=0; \
+	{ $(CHECK_CELLS) --def $< || status=1; \
+	  $(CHECK_SLICES) --def $< || status=1; \
+	  $(CHECK_FLOORPLAN) --def $< || status=1; } > $(FLOW_DIR)/checks-routed.log 2>&1; \
+	cat $(FLOW_DIR)/checks-routed.log; \
+	exit $$status
+
+# Scratch copies of the routed DEF, each of which must fail its own check:
+# every second logic cell on its SLVT twin, every placed cell doubled, half
+# of the cells between 50 and 80% of the width moved into the east column,
+# two bits of a slice swapped, and a tap pin on the north edge
+checks-routed-fault: $(ROUTED_DEF)
+	mkdir -p $(CHECKS_DIR)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && $$1 == "-" && $$3 ~ /_75t_[LR]$$/ && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && swapped++ % 2 == 0 { sub(/_75t_[LR]$$/, "_75t_SL", $$3) } \
+	     { print }' $< > $(CHECKS_DIR)/slvt_swapped.def
+	$(CHECK_CELLS) --def $(CHECKS_DIR)/slvt_swapped.def > $(CHECKS_DIR)/slvt_swapped.log; test $$? -eq 1
+	grep "^FAIL SLVT share" $(CHECKS_DIR)/slvt_swapped.log
+
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     { print } \
+	     inside && $$1 == "-" && / PLACED / { $$2 = $$2 "_copy"; print }' $< > $(CHECKS_DIR)/cells_doubled.def
+	$(CHECK_CELLS) --def $(CHECKS_DIR)/cells_doubled.def > $(CHECKS_DIR)/cells_doubled.log; test $$? -eq 1
+	grep "^FAIL utilization" $(CHECKS_DIR)/cells_doubled.log
+
+	awk '/^DIEAREA/ { width = $$7 } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && $$1 == "-" { for (at = 4; at < NF; at++) if ($$at == "PLACED") { x = $$(at + 2); \
+	       if (x > 0.5 * width && x < 0.8 * width && moved++ % 2 == 0) $$(at + 2) = int(0.95 * width) } } \
+	     { print }' $< > $(CHECKS_DIR)/east_crowded.def
+	$(CHECK_CELLS) --def $(CHECKS_DIR)/east_crowded.def > $(CHECKS_DIR)/east_crowded.log; test $$? -eq 1
+	grep "^FAIL region east" $(CHECKS_DIR)/east_crowded.log
+
+	$(CHECK_SLICES) --def $< --swap-first --expect-fail > $(CHECKS_DIR)/slices_swapped.log
+	grep "^FAIL every sliced register inside its slot" $(CHECKS_DIR)/slices_swapped.log
+
+	$(MOVE_TAP_PIN) $< > $(CHECKS_DIR)/pin_moved.def
+	$(CHECK_FLOORPLAN) --def $(CHECKS_DIR)/pin_moved.def > $(CHECKS_DIR)/pin_moved.log; test $$? -eq 1
+	grep "FAIL pin sides.*tap_data\[25\] on the north edge" $(CHECKS_DIR)/pin_moved.log
+	@echo "every check of the routed layout failed on its faulty copy, as it must"
 
 # ----------------------------------------------------------------------
 # Picture
@@ -174,3 +229,22 @@ eqcheck: $(FLOW_DIR)/synth.v
 	$(call write_equiv_job,$(EQUIV_DIR),$(FLOW_TOP),synth.v)
 	$(call run_equivalence,$(EQUIV_DIR))
 	@tail -3 $(EQUIV_DIR)/eqcheck.log
+
+# ----------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ----------------------------------------------------------------------
+
+# Scan is held off by the job's constants; taps and fill are left out of
+# the netlist
+.PHONY: eqcheck-routed
+
+EQUIV_ROUTED_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck_routed
+
+eqcheck-routed: $(FLOW_DIR)/final.def
+	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
+	cp $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/in/final.v
+	cp -r $(FLOW_DIR)/stages $(EQUIV_ROUTED_DIR)/in/stages
+	$(call write_reference,$(FLOW_TOP),$(EQUIV_ROUTED_DIR)/in/reference.v,$(RTL_FILES))
+	$(call write_equiv_job,$(EQUIV_ROUTED_DIR),$(FLOW_TOP),final.v)
+	$(call run_equivalence,$(EQUIV_ROUTED_DIR))
+	@tail -3 $(EQUIV_ROUTED_DIR)/eqcheck.log
