@@ -16,12 +16,15 @@ help:
 	@echo "make function   sign-off lock, design, bench, coverage and mutants"
 	@echo "make place      synthesis through placed timing"
 	@echo "make checks     floorplan, scan and slice targets, each with its fault run"
+	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
+	@echo "make xprop-sim  control outputs known after every reset, RTL and netlist"
 	@echo "make ci         what continuous integration runs"
 	@echo "make signoff    the full sign-off run"
 
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/netsim.mk
 include tests/unit/ctl/ctl.mk
 include tests/unit/regs/regs.mk
 
