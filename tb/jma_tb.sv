@@ -741,6 +741,7 @@ module jma_tb;
         repeat (4) @(posedge clk);
         #(SETTLE);
         core_in_reset = 1'b1;
+        $asserton;
         repeat (28) @(posedge clk);
         #(core_fraction());
         rst_n         = 1'b1;
@@ -1924,6 +1925,10 @@ module jma_tb;
     $display("NOTE test %s seed %0d clk %0.3f ns reg_clk phase %0.3f ns", test, seed, period_ns, reg_phase);
     load_vectors();
     reset_shadows();
+
+    // From a random start the reset synchronizer can hold rst low for its first two edges, and
+    // the design's assertions would judge that state. They are switched on once rst is high.
+    $assertoff;
     setup_done = 1'b1;
 
     initial_reset();
