@@ -1483,6 +1483,115 @@ module jma_tb;
     end
   endtask
 
+  localparam int SWEEP_DRAWS = 12;
+  localparam int SWEEP_LIMIT = 400;
+
+  logic [63:0] sweep_reached [8][THRESHOLD_FIELDS];
+
+  function automatic logic [31:0] threshold_in_force(int field);
+    case (field)
+      0:       return 32'(current_epoch().pdl);
+      1:       return 32'(current_epoch().dgd);
+      2:       return current_epoch().disp;
+      default: return current_epoch().narrow;
+    endcase
+  endfunction
+
+  function automatic bit sweep_complete(int slot);
+    for (int f = 0; f < THRESHOLD_FIELDS; f++)
+      if (sweep_reached[slot][f] != reach_mask(f))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Total gain of the best thresholds for one snapshot in one descriptor
+  function automatic int sweep_gain(int index, int slot, output logic [31:0] thresholds [THRESHOLD_FIELDS]);
+    int gain;
+    gain = 0;
+    for (int f = 0; f < THRESHOLD_FIELDS; f++)
+      gain += best_threshold(compared_value(case_summary(index), f), f, sweep_reached[slot][f], thresholds[f]);
+    return gain;
+  endfunction
+
+  // Every bit of every threshold in every descriptor must change an alarm when stuck at 0 and at 1.
+  // Descriptors are told apart by sequence number modulo eight, the summaries that the block holds.
+  // A bit above the compared value needs a threshold of its own, so about twenty snapshots go to each.
+  task automatic threshold_sweep();
+    logic [31:0] chosen [THRESHOLD_FIELDS];
+    logic [31:0] trial [THRESHOLD_FIELDS];
+    logic [9:0]  address [THRESHOLD_FIELDS] = '{ADDR_THR_PDL, ADDR_THR_DGD, ADDR_THR_DISP, ADDR_THR_NARROW};
+    int          candidates [$];
+    int          slot;
+    int          index;
+    int          gain;
+    int          best;
+    int          sent;
+    int          accepted;
+    bit          complete;
+    foreach (workload_cases[i])
+      candidates.push_back(workload_cases[i]);
+    foreach (random_cases[i])
+      candidates.push_back(random_cases[i]);
+    foreach (sweep_reached[s, f])
+      sweep_reached[s][f] = '0;
+
+    drain();
+    ready_mode = READY_HIGH;
+    sent = 0;
+    complete = 1'b0;
+    while (!complete && sent < SWEEP_LIMIT && !finished) begin
+      slot = int'(seq_next[2:0]);
+      for (int f = 0; f < THRESHOLD_FIELDS; f++)
+        chosen[f] = threshold_in_force(f);
+      index = candidates[pick(RNG_MAIN, candidates.size())];
+
+      // A few random draws first, then every case before giving up on the descriptor
+      if (!sweep_complete(slot)) begin
+        best = 0;
+        for (int k = 0; k < SWEEP_DRAWS + candidates.size(); k++) begin
+          int draw_index;
+          if (k >= SWEEP_DRAWS && best > 0)
+            break;
+          draw_index = (k < SWEEP_DRAWS) ? candidates[pick(RNG_MAIN, candidates.size())]
+                                         : candidates[k - SWEEP_DRAWS];
+          gain = sweep_gain(draw_index, slot, trial);
+          if (gain > best) begin
+            best   = gain;
+            index  = draw_index;
+            chosen = trial;
+          end
+        end
+        if (best == 0) begin
+          fail($sformatf("threshold sweep: no snapshot reaches the missing bits of descriptor %0d", slot));
+          break;
+        end
+      end
+
+      for (int f = 0; f < THRESHOLD_FIELDS; f++)
+        if (chosen[f] != threshold_in_force(f))
+          reg_write(address[f], chosen[f]);
+      accepted = snapshots_sent;
+      send(index, 4'(pick(RNG_MAIN, 16)));
+      while (snapshots_sent == accepted && !finished)
+        @(posedge clk);
+      for (int f = 0; f < THRESHOLD_FIELDS; f++)
+        sweep_reached[slot][f] |= threshold_reach(compared_value(case_summary(index), f), chosen[f], f);
+      sent++;
+
+      // The next writes begin after this snapshot's commit, so its summary has one register state
+      wait_cycles(int'(LATENCY_MARGIN) + 8);
+
+      complete = 1'b1;
+      for (int s = 0; s < 8; s++)
+        complete &= sweep_complete(s);
+    end
+    drain();
+    if (complete)
+      note($sformatf("threshold sweep: %0d snapshots reach every threshold bit of eight descriptors", sent));
+    else
+      fail($sformatf("threshold sweep incomplete after %0d snapshots", sent));
+  endtask
+
   task automatic run_midpass();
     int buffer;
     int twins [$];
@@ -1531,6 +1640,7 @@ module jma_tb;
       send(index, 4'(pick(RNG_MAIN, 16)));
       drain();
     end
+    threshold_sweep();
     for (int a = ADDR_THR_PDL; a <= ADDR_THR_NARROW; a++)
       reg_write(10'(a), reset_value(10'(a), pipes));
     ready_mode = READY_HIGH;

@@ -150,6 +150,83 @@ package jma_tb_pkg;
   endfunction
 
   // ======================================================================
+  // Threshold bit reach
+  // ======================================================================
+
+  localparam int THRESHOLD_FIELDS = 4;
+
+  // PDL and DGD thresholds are 16 bits wide, dispersion and narrowing 32
+  function automatic int threshold_width(int field);
+    return (field < 2) ? 16 : 32;
+  endfunction
+
+  function automatic logic [63:0] reach_mask(int field);
+    logic [31:0] bits;
+    bits = (threshold_width(field) == 32) ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+    return {bits, bits};
+  endfunction
+
+  // The summary value that a field's threshold is compared with, 0 where no threshold can raise the alarm
+  function automatic logic [32:0] compared_value(logic [255:0] summary, int field);
+    logic signed [32:0] c2;
+    logic signed [32:0] n2;
+    c2 = 33'(signed'(summary[128 + 32 +: 32]));
+    n2 = 33'(signed'(summary[192 +: 32]));
+    case (field)
+      0:       return 33'(summary[47:32]);
+      1:       return 33'(summary[64 +: 16]);
+      2:       return (c2 < 0) ? 33'(-c2) : 33'(c2);
+      default: return (n2 < 0) ? 33'(-n2) : 33'd0;
+    endcase
+  endfunction
+
+  // Threshold bits that would change the alarm if stuck: [31:0] stuck at 0, [63:32] stuck at 1
+  function automatic logic [63:0] threshold_reach(logic [32:0] value, logic [31:0] threshold, int field);
+    logic [63:0] reach;
+    logic        alarm;
+    reach = '0;
+    alarm = value > 33'(threshold);
+    for (int b = 0; b < threshold_width(field); b++) begin
+      reach[b]      = alarm != (value > 33'(threshold & ~(32'(1) << b)));
+      reach[32 + b] = alarm != (value > 33'(threshold | (32'(1) << b)));
+    end
+    return reach;
+  endfunction
+
+  // Of the thresholds next to the value (multiples of a power of two just at or above it, and just
+  // below such a multiple under it), the one whose reach adds most to `reached`
+  function automatic int best_threshold(logic [32:0] value, int field, logic [63:0] reached,
+                                        output logic [31:0] threshold);
+    logic [33:0] limit;
+    logic [33:0] low_bits;
+    logic [33:0] candidate [2];
+    logic [63:0] reach;
+    int          gain;
+    int          best;
+    best      = -1;
+    threshold = '0;
+    limit     = 34'(1) << threshold_width(field);
+    if (value == 0)
+      return 0;
+    for (int j = 0; j < threshold_width(field); j++) begin
+      low_bits     = (34'(1) << j) - 34'd1;
+      candidate[0] = ((34'(value) - 34'd1) | low_bits) + 34'd1;
+      candidate[1] = (34'(value) & ~low_bits) - 34'd1;
+      foreach (candidate[c]) begin
+        if (candidate[c] >= limit)
+          continue;
+        reach = threshold_reach(value, 32'(candidate[c]), field);
+        gain  = $countones(reach & ~reached);
+        if (gain > best) begin
+          best      = gain;
+          threshold = 32'(candidate[c]);
+        end
+      end
+    end
+    return (best < 0) ? 0 : best;
+  endfunction
+
+  // ======================================================================
   // Field reports
   // ======================================================================
 
