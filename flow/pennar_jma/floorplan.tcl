@@ -59,7 +59,7 @@ foreach inst [instances_of fakeram7_64x28] {
   lassign [band_span $element] band_south band_north
   set middle [expr {($band_south + $band_north) / 2}]
   set x [expr {$bins_east - $width - $macro_pin_halo}]
-  set y [expr {$bank == 0 ? $middle : $middle - $height}]
+  set y [expr {$bank == 0 ? $middle : $middle - $height - $macro_stack_gap}]
   place_sram $inst $x $y MY east
 }
 
@@ -68,10 +68,10 @@ foreach inst [instances_of fakeram7_64x28] {
 # ----------------------------------------------------------------------
 
 # Stacked flush with the core's east and north edges, pins facing west
-set y $core_top
+set y [expr {$core_top + $macro_stack_gap}]
 foreach inst [instances_of fakeram7_128x64] {
   lassign [macro_size $inst] width height
-  set y [expr {$y - $height}]
+  set y [expr {$y - $height - $macro_stack_gap}]
   place_sram $inst [expr {$core_right - $width}] $y R0 west
 }
 set result_sram_south $y

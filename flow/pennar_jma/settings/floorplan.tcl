@@ -21,6 +21,10 @@ set tap_distance   25
 set macro_halo     1.080
 set macro_pin_halo 2.160
 
+# Stacked SRAMs stand apart, because a wire into the top pin of the lower
+# one breaks M4 spacing to the obstruction of the upper one
+set macro_stack_gap 0.540
+
 set pin_hor_layer  M4
 set pin_ver_layer  M5
 
