@@ -16,8 +16,12 @@ set_dont_use $dont_use_cells
 # Global placement
 # ----------------------------------------------------------------------
 
-# The sliced registers are fixed, so everything else is placed around them
-global_placement -timing_driven -density $place_density
+# The sliced registers are fixed, so everything else is placed around them.
+# Cells swell where routes would fill more than the target share of the
+# tracks, because the summary and Jones logic at the core's centre asked
+# for more than the detailed router can fill.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target \
+  -density $place_density
 save_stage global
 
 # ----------------------------------------------------------------------
@@ -73,3 +77,8 @@ report_region_utilization $build_dir/placed_regions.txt
 
 estimate_parasitics -placement
 report_placed_timing $build_dir/placed $timing_paths
+
+# A global route of the placed cells shows the congestion early
+set congestion $build_dir/placed_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -allow_congestion

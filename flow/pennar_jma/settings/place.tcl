@@ -12,6 +12,9 @@ set clock_layers     M4-M7
 set min_signal_layer M2
 set max_signal_layer M7
 
+# Routing demand over capacity that the placer's cell swelling aims at
+set place_route_target 0.7
+
 # ----------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------
