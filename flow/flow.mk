@@ -63,18 +63,26 @@ $(FLOW_DIR)/clock.stamp: $(FLOW_DIR)/placed.def flow/pennar_jma/clock.tcl $(FLOW
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/clock.def flow/pennar_jma/route.tcl $(FLOW_SETTINGS) flow-inputs
 	$(call content_stamp,$(FLOW_DIR)/clock.def flow/pennar_jma/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/detailed.def flow/pennar_jma/eco.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/detailed.def flow/pennar_jma/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/eco.def flow/pennar_jma/finish.tcl $(FLOW_SETTINGS) flow-inputs
+	$(call content_stamp,$(FLOW_DIR)/eco.def flow/pennar_jma/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan slice place clock route gds
+.PHONY: synth floorplan slice place clock route eco finish gds
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.def
 slice: $(FLOW_DIR)/slice.def
 place: $(FLOW_DIR)/placed.def
 clock: $(FLOW_DIR)/clock.def
-route: $(FLOW_DIR)/final.def
+route: $(FLOW_DIR)/detailed.def
+eco: $(FLOW_DIR)/eco.def
+finish: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
@@ -97,14 +105,23 @@ $(FLOW_DIR)/clock.def: $(FLOW_DIR)/clock.stamp
 	$(call run_layout,flow/pennar_jma/clock.tcl,$(FLOW_DIR)/clock.log)
 	@cat $(FLOW_DIR)/clock_timing_summary.txt
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.stamp
+$(FLOW_DIR)/detailed.def: $(FLOW_DIR)/route.stamp
 	$(call run_layout,flow/pennar_jma/route.tcl,$(FLOW_DIR)/route.log)
-	@cat $(FLOW_DIR)/global_route_timing_summary.txt
+	@cat $(FLOW_DIR)/global_route_timing_summary.txt $(FLOW_DIR)/repaired_timing_summary.txt $(FLOW_DIR)/detailed_timing_summary.txt
+
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.stamp
+	$(call run_layout,flow/pennar_jma/eco.tcl,$(FLOW_DIR)/eco.log)
+	@cat $(FLOW_DIR)/eco_timing_summary.txt
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.stamp
+	$(call run_layout,flow/pennar_jma/finish.tcl,$(FLOW_DIR)/finish.log)
+	@cat $(FLOW_DIR)/routed_timing_summary.txt
 
 # The cells' GDS is merged under the routed DEF by the open layout viewer,
 # with a run-time copy of the kit's technology file whose LEF paths would
 # otherwise count from the DEF's folder. The SRAMs have no GDS.
-GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %SL_1x_220121a.lef,$(CHECK_LEFS))
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+             fakeram7_64x21.lef fakeram7_64x28.lef fakeram7_128x64.lef)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	sed 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
@@ -208,9 +225,9 @@ checks-routed-fault: $(ROUTED_DEF)
 
 .PHONY: picture
 
-picture: $(FLOW_DIR)/placed.png
+picture: $(FLOW_DIR)/routed.png
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/pennar_jma/picture.tcl
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/pennar_jma/picture.tcl
 	FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_RESOLUTION=0.12 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/picture.log)
 
 # ----------------------------------------------------------------------

@@ -79,3 +79,38 @@ proc report_placed_timing {prefix paths} {
                [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] $cells $area]
   close $out
 }
+
+# Signal nets with two or more pins but no wire, and supply pins on no net
+proc report_connectivity {file} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+
+  set floating {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
+  set out [open $file w]
+  puts $out "unrouted_nets [llength $unrouted]"
+  puts $out "unconnected_supply_pins [llength $floating]"
+  foreach name [lrange $unrouted 0 49] {
+    puts $out "unrouted $name"
+  }
+  foreach name [lrange $floating 0 49] {
+    puts $out "floating $name"
+  }
+  close $out
+}

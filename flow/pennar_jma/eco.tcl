@@ -1,12 +1,66 @@
 # ----------------------------------------------------------------------
-# eco.tcl   Changes on the routed database
+# eco.tcl   Timing repair on the routed database
 # ----------------------------------------------------------------------
 
+set timing_corners {slow fast}
 source flow/pennar_jma/setup.tcl
+source flow/lib/reports.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/slices.tcl
+source flow/lib/eco.tcl
 
-# An ECO starts from the routed database, which make rebuilds from the
-# frozen RTL and scripts; the edits of a change follow as plain commands
-load_stage routed
+set ::clock_tree_built 1
+load_stage detailed
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+read_spef $build_dir/detailed.spef
 
+# ----------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------
+
+# Only new, resized and moved cells change place; the rest stay locked
+set before [net_signatures]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set sliced [sliced_registers]
+foreach inst $sliced {
+  $inst setDoNotTouch 1
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach inst $sliced {
+  $inst setDoNotTouch 0
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------
+
+set changed [changed_nets $before]
+puts "eco: [llength $changed] nets changed"
+unroute_nets $changed
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+detailed_route -output_drc $build_dir/eco_drc.rpt \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -droute_time_limit $route_time_limit
 save_stage eco
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+report_placed_timing $build_dir/eco $timing_paths

@@ -4,3 +4,34 @@
 
 set route_guides      route.guide
 set route_time_limit  1200
+
+# ----------------------------------------------------------------------
+# Repair after global route
+# ----------------------------------------------------------------------
+
+# In ps; hold keeps the margin of the tree stage
+set route_setup_margin 5
+
+# ----------------------------------------------------------------------
+# Fill and netlist
+# ----------------------------------------------------------------------
+
+# Both flavours, since the filler of each gap follows the implant beside it
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set netlist_skip_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# Full capacity on every layer; the router's own tracks decide. Held-back
+# shares of 0.15 left overflow but no more routing or timing success.
+set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+
+# ----------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------
+
+# In ps, on extracted parasitics
+set eco_setup_margin 5
+set eco_hold_margin  10
