@@ -34,7 +34,7 @@ draw_layout = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) 
 # Equivalence
 # ----------------------------------------------------------------------
 
-EQUIV_LIBS = $(foreach flavour,LVT RVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122 SIMPLE_$(flavour)_SS_nldm_211120 AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122 SIMPLE_$(flavour)_SS_nldm_211120 AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
              $(foreach macro,fakeram7_64x21 fakeram7_64x28 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 EQUIV_CLOCKS       ?= clk reg_clk
