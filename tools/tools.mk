@@ -21,7 +21,7 @@ write_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --fin
 # ----------------------------------------------------------------------
 
 # $(call run_layout,SCRIPT,LOG)
-run_layout = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+run_layout = FLOW_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 # ----------------------------------------------------------------------
 # Pictures
