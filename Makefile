@@ -23,6 +23,7 @@ help:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/clock_tree.mk
 include tb/bench.mk
 include tb/netsim.mk
 include tests/unit/ctl/ctl.mk
@@ -64,9 +65,22 @@ signoff:
 # Layout targets and their own fault runs
 # ----------------------------------------------------------------------
 
-.PHONY: checks
+.PHONY: checks check-routed check-routed-fault
 
 checks: check-floorplan check-floorplan-fault check-slices check-slices-fault
+
+ROUTED_RESULTS = --connectivity $(FLOW_DIR)/routed_connectivity.txt --timing $(FLOW_DIR)/routed_timing_summary.txt \
+                 --pending signoff/pending
+
+check-routed: $(FLOW_DIR)/final.def
+	python3 scripts/check_routed.py $(ROUTED_RESULTS) --drc $(FLOW_DIR)/eco_drc.rpt
+
+# One router violation more than the routed database has must fail
+check-routed-fault: $(FLOW_DIR)/final.def
+	mkdir -p $(FLOW_DIR)/faults
+	cp $(FLOW_DIR)/eco_drc.rpt $(FLOW_DIR)/faults/route_drc_added.rpt
+	printf 'violation type: Metal Spacing\n\tsrcs: net:added\n' >> $(FLOW_DIR)/faults/route_drc_added.rpt
+	python3 scripts/check_routed.py $(ROUTED_RESULTS) --drc $(FLOW_DIR)/faults/route_drc_added.rpt --expect-fail
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -76,8 +90,9 @@ checks: check-floorplan check-floorplan-fault check-slices check-slices-fault
 .PHONY: ci ci-layout
 
 ci-layout:
-	$(MAKE) place
-	$(MAKE) checks early eqcheck picture
+	$(MAKE) gds
+	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault early \
+	  eqcheck-routed scan-sim scan-sim-fault xprop-sim xprop-sim-fault picture
 
 ci:
 	$(MAKE) -j 2 function ci-layout
@@ -86,10 +101,10 @@ ci:
 # README picture
 # ----------------------------------------------------------------------
 
-# Drawn from the placed DEF and reduced to 16 colours (ImageMagick)
+# Drawn from the routed DEF and reduced to 16 colours (ImageMagick)
 .PHONY: doc-picture
 
-doc-picture: $(FLOW_DIR)/placed.def flow/pennar_jma/picture.tcl
+doc-picture: $(FLOW_DIR)/final.def flow/pennar_jma/picture.tcl
 	mkdir -p doc/images
-	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme.png FLOW_RESOLUTION=0.2 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme.log)
-	convert $(FLOW_DIR)/readme.png -resize 900x -colors 16 PNG8:doc/images/placed.png
+	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme.png FLOW_FLAVOURS='LVT RVT SLVT' FLOW_RESOLUTION=0.2 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme.log)
+	convert $(FLOW_DIR)/readme.png -resize 900x -colors 16 PNG8:doc/images/routed.png

@@ -121,14 +121,14 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.stamp
 # with a run-time copy of the kit's technology file whose LEF paths would
 # otherwise count from the DEF's folder. The SRAMs have no GDS.
 GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-             fakeram7_64x21.lef fakeram7_64x28.lef fakeram7_128x64.lef)
+             asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x21.lef fakeram7_64x28.lef fakeram7_128x64.lef)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	sed 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FLOW_DIR)/final.lyt
 	GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$< -rd out_file=$@ \
 	  -rd tech_file=$(FLOW_DIR)/final.lyt -rd layer_map= -rd seal_file= \
-	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds)" \
+	  -rd in_files="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
 	  -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------
@@ -228,7 +228,7 @@ checks-routed-fault: $(ROUTED_DEF)
 picture: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/pennar_jma/picture.tcl
-	FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_RESOLUTION=0.12 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/picture.log)
+	FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_FLAVOURS='LVT RVT SLVT' FLOW_RESOLUTION=0.12 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/picture.log)
 
 # ----------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL

@@ -2,6 +2,9 @@
 # eco.tcl   Timing repair on the routed database
 # ----------------------------------------------------------------------
 
+# The ECO may swap a cell on a late path for its SLVT twin, which has the
+# same footprint and pins, so later stages read that flavour too
+set ::env(FLOW_FLAVOURS) {LVT RVT SLVT}
 set timing_corners {slow fast}
 source flow/pennar_jma/setup.tcl
 source flow/lib/reports.tcl
@@ -16,6 +19,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 read_spef $build_dir/detailed.spef
+
+# Settings of the layout tool's own, where it has any
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]} {
+  source $::env(FLOW_HOOKS)/eco.tcl
+}
 
 # ----------------------------------------------------------------------
 # Repair on extracted parasitics

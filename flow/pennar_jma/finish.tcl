@@ -2,6 +2,8 @@
 # finish.tcl   Fill, final views and extracted timing
 # ----------------------------------------------------------------------
 
+# SLVT cells may stand since the ECO
+set ::env(FLOW_FLAVOURS) {LVT RVT SLVT}
 set timing_corners {slow fast}
 source flow/pennar_jma/setup.tcl
 source flow/lib/reports.tcl
