@@ -9,9 +9,10 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/slices.tcl
 source flow/lib/clock.tcl
+source flow/lib/htree.tcl
 
 load_stage placed
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $htree_layers
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------
@@ -23,12 +24,19 @@ set_dont_use $dont_use_cells
 # register tree stands
 set sram_clocks [detach_macro_clocks]
 
+# Trunk, H-tree and the gates at its taps are placed by script and kept from
+# every later step. The tree builder works only below the gates, so every
+# gate output is listed, and reg_clk gets a tree of its own.
+set gated_nets [build_htree clk]
+set tree_nets  [concat [lmap net $gated_nets { $net getName }] reg_clk]
+
 # Clock wires are estimated on M5, whose resistance is far below the kit's
 # default clock figure
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size
-attach_macro_clocks $sram_clocks
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -clk_nets $tree_nets
+attach_macro_clocks_to_taps $sram_clocks
+balance_gate_trees $gated_nets
 
 # ----------------------------------------------------------------------
 # Constraints after the tree
