@@ -188,9 +188,12 @@ def check_outline(report, layout, core, margin):
                  "core %.2f um inside the die on every side" % margin)
 
 
+# Fill and decap are room, not cells
 def cell_area(layout, sizes, macros):
     area = 0.0
     for component in layout.components.values():
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes[component["master"]]
         area += width * height
     return area
