@@ -11,3 +11,5 @@ first_clock,daf394f,clock,-10.3,-132.9,10.0,,,21090.2,127662,tree builder's tree
 first_global_route,daf394f,route,-91.4,-5314.8,-16.2,0,,21090.2,127662,global route on M2-M7 without overflow; no repair yet; detailed route stopped by SRAM pins off the track grid (DRT-0073)
 first_route_tree,d6bd443,clock,-1.3,-1.7,10.2,,,21195.2,128021,SRAMs snapped onto tracks; tree builder's tree; setup at SS and hold at FF repaired; placement parasitics
 first_route,d6bd443,route,-167.4,-18949.2,-12.5,0,5,21195.2,128021,global route parasitics and no repair yet; 5 M4 spacing violations at SRAM pins; detailed route 58 s
+clock_stock_tree,73cb96c,clock,-7.7,-42.1,10.0,,,21141.1,127731,tree builder's tree on the placement that the planned tree used; insertion 284.6-352.6 ps and skew 68.0 ps at SS over every sink; 1801 hold buffers
+clock_htree,388015c,clock,-3.7,-13.0,10.1,,,21234.1,127619,trunk; 16-tap H-tree; gates at the taps; insertion 290.5-318.5 ps and skew 28.0 ps at SS; 187.3-204.6 ps and 17.3 ps at FF; 1008 hold buffers; placement parasitics
