@@ -111,7 +111,10 @@ difference on a stitched netlist. The check ended without a verdict after
 2,426 s of its budget. It found no partner for 9,609 registers, and it
 notes that the designs differ if the clocks do not tick in step at first,
 which is what a register behind a gate does before the gate's latch has
-seen the clock low. Equivalence after the tree is therefore not shown.
+seen the clock low. A second run that counted the reset in rounds of
+both clocks also ended without a verdict, after 1,225 s, having found no
+relation between the registers. Equivalence after the tree is therefore
+not shown.
 
 5. Open points
 ==============
