@@ -348,7 +348,8 @@ proc rejoin_scan_loads {buffer} {
     }
 
     set source [lindex $drivers $target]
-    set base "[$load getName]_scan_load"
+    # A port's bus index would read as one in the name of a new cell
+    set base "[string map {\\[ _ \\] _ [ _ ] _ / _} [$load getName]]_scan_load"
     set name $base
     for {set count 1} {[$block findNet $name] ne "NULL" || [$block findInst ${name}_buffer] ne "NULL"} {incr count} {
       set name ${base}_$count
