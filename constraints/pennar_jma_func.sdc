@@ -38,8 +38,14 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x21 */fak
 # Mode
 # ----------------------------------------------------------------------
 
-# Scan enable is tied low by the tester in functional operation; shift mode times it as a port
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is tied low by the tester in functional operation; shift mode
+# times it as a port. The layout stages after the tree leave it free, since
+# the always-enabled tap gates take its inverse as their enable, and a held
+# enable would stop the timer's clock there. Shift paths then get hold
+# repair too.
+if {![info exists ::flow_scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------
 # Drivers and loads
@@ -108,8 +114,10 @@ set_input_delay  {*}$port_edge -min 0    $scan_port_inputs
 set_output_delay {*}$port_edge -max 3000 $scan_port_outputs
 set_output_delay {*}$port_edge -min 0    $scan_port_outputs
 
-# Chain heads select nothing while scan_en is low, and shift mode times them
-set_false_path -from [concat $scan_core_inputs $scan_port_inputs]
+# Chain heads select nothing while scan_en is low, and shift mode times
+# their setup. Hold stays timed, since it does not follow the period and
+# the layout stages repair it here with scan_en free.
+set_false_path -setup -from [concat $scan_core_inputs $scan_port_inputs]
 
 # Chain ends are observed only while shifting, and shift mode times them
 set_false_path -to [concat $scan_core_outputs $scan_port_outputs]

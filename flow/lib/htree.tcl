@@ -202,9 +202,11 @@ proc build_tap_gates {port taps sinks} {
     }
   }
 
-  # The tautology keeps both pins of an always-enabled gate live for the
-  # timer, since a tied pin stops OpenSTA passing the rising edge
-  set reset [reset_net $::htree_reset_register]
+  # An always-enabled gate takes scan_en and its inverse, so that both pins
+  # stay live for the timer, since a tied pin stops OpenSTA passing the
+  # rising edge. A port keeps them known in a four-state simulation, where
+  # the synchronized reset was unknown before the first reset.
+  set scan_enable [[$block findBTerm scan_en] getNet]
 
   dict for {unit regions} $groups {
     set gate [dict get $units $unit]
@@ -223,10 +225,10 @@ proc build_tap_gates {port taps sinks} {
         set cell [place_clock_cell htree_free_gate_c${column}_r${row} $::tap_gate $x $y]
         set inverter [place_clock_cell htree_free_inverter_c${column}_r${row} $::free_gate_inverter $x [expr {$y - 0.27}]]
         set inverted [odb::dbNet_create $block htree_free_enable_c${column}_r${row}]
-        [$inverter findITerm A] connect $reset
+        [$inverter findITerm A] connect $scan_enable
         [$inverter findITerm Y] connect $inverted
-        [$cell findITerm ENA] connect $reset
-        [$cell findITerm SE] connect $inverted
+        [$cell findITerm ENA] connect $inverted
+        [$cell findITerm SE] connect $scan_enable
         set output [new_clock_net htree_free_gclk_c${column}_r${row}]
         [$cell findITerm GCLK] connect $output
       } elseif {$region eq $home} {

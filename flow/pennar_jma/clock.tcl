@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 set timing_corners {slow fast}
+set ::flow_scan_enable_free 1
 source flow/pennar_jma/setup.tcl
 source flow/lib/reports.tcl
 source flow/lib/floorplan.tcl

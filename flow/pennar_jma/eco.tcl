@@ -6,6 +6,7 @@
 # same footprint and pins, so later stages read that flavour too
 set ::env(FLOW_FLAVOURS) {LVT RVT SLVT}
 set timing_corners {slow fast}
+set ::flow_scan_enable_free 1
 source flow/pennar_jma/setup.tcl
 source flow/lib/reports.tcl
 source flow/lib/floorplan.tcl
@@ -43,6 +44,7 @@ foreach inst $sliced {
   $inst setDoNotTouch 1
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 foreach inst $sliced {
   $inst setDoNotTouch 0

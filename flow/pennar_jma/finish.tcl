@@ -5,6 +5,7 @@
 # SLVT cells may stand since the ECO
 set ::env(FLOW_FLAVOURS) {LVT RVT SLVT}
 set timing_corners {slow fast}
+set ::flow_scan_enable_free 1
 source flow/pennar_jma/setup.tcl
 source flow/lib/reports.tcl
 source flow/lib/floorplan.tcl
