@@ -55,3 +55,7 @@ set m6_width     0.288
 set m6_pitch     5.400
 set mesh_width   1.600
 set mesh_pitch   6.400
+
+# The M8 straps land on the M5 straps through stacked vias whose M6 and M7
+# pads take the M8 width, and M6 allows no shape over 0.64 um tall
+set m8_width     0.544
