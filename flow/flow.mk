@@ -251,15 +251,16 @@ eqcheck: $(FLOW_DIR)/synth.v
 # Equivalence of the routed netlist with the RTL
 # ----------------------------------------------------------------------
 
-# Scan is held off by the job's constants; taps and fill are left out of
-# the netlist
+# Scan is held off by the job's constants, and the compared copy ties the
+# scan outputs low as the RTL does; taps and fill are left out of the
+# netlist
 .PHONY: eqcheck-routed
 
 EQUIV_ROUTED_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck_routed
 
 eqcheck-routed: $(FLOW_DIR)/final.def
 	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
-	cp $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/in/final.v
+	python3 scripts/tie_scan_outputs.py $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/in/final.v
 	cp -r $(FLOW_DIR)/stages $(EQUIV_ROUTED_DIR)/in/stages
 	$(call write_reference,$(FLOW_TOP),$(EQUIV_ROUTED_DIR)/in/reference.v,$(RTL_FILES))
 	$(call write_equiv_job,$(EQUIV_ROUTED_DIR),$(FLOW_TOP),final.v)
