@@ -5,10 +5,14 @@
 include = "signoff/pennar_jma.limits.toml"
 design  = "design.json"
 
+# The flow's folder; a trial layout in another folder is judged with -D
+[vars]
+layout = "build/pennar_jma"
+
 [files]
-synth = "build/pennar_jma/synth.v"
-def   = "build/pennar_jma/final.def"
-gds   = "build/pennar_jma/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
