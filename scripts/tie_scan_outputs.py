@@ -28,7 +28,14 @@ def main():
 
     text = driven.sub(lambda match: ".Y(scan_out_tied_%s)" % match.group(1), text)
     text = assigned.sub("", text)
-    ties = "".join(" wire scan_out_tied_%s;\n assign scan_out[%s] = 1'b0;\n" % (bit, bit) for bit in sorted(bits, key=int))
+    order = sorted(bits, key=int)
+    wires = "".join(" wire scan_out_tied_%s;\n" % bit for bit in order)
+    ties = "".join(" assign scan_out[%s] = 1'b0;\n" % bit for bit in order)
+    first_wire = re.search(r"^ wire ", text, re.M)
+    if first_wire is None:
+        print("tie_scan_outputs: no wire declarations in %s" % args.netlist)
+        return 1
+    text = text[:first_wire.start()] + wires + text[first_wire.start():]
     end = text.rindex("endmodule")
     text = text[:end] + ties + text[end:]
 
