@@ -34,6 +34,42 @@ proc changed_nets {before} {
   return $changed
 }
 
+# Cells on the late paths take their SLVT twins, which have the same
+# footprint and pins, so no wire moves. Returns the count swapped.
+proc swap_late_paths_to_slvt {rounds paths} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base] || [string match {*DFF*} $base] || [string match {ICG*} $base]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          incr changed
+        }
+      }
+    }
+    incr swapped $changed
+    puts [format "eco: round %d, %d cells to SLVT, setup WNS %.1f ps" $round $changed \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
 # Their wires go, so that the routers take them up again
 proc unroute_nets {nets} {
   foreach net $nets {

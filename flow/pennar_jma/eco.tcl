@@ -16,6 +16,11 @@ source flow/lib/eco.tcl
 
 set ::clock_tree_built 1
 load_stage detailed
+
+# The database keeps only the libraries that it was written with
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -46,6 +51,7 @@ foreach inst $sliced {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths
 foreach inst $sliced {
   $inst setDoNotTouch 0
 }
