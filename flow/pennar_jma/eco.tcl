@@ -73,9 +73,24 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 detailed_route -output_drc $build_dir/eco_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -droute_time_limit $route_time_limit
+
+# ----------------------------------------------------------------------
+# SLVT swaps on the extracted wires
+# ----------------------------------------------------------------------
+
+# Hold buffers and the new wires take back some of the earlier swaps. Swaps
+# move no wire, and the router then restores the patches that extraction
+# drops.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths
+detailed_route -output_drc $build_dir/eco_drc.rpt \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -droute_time_limit $route_time_limit
 save_stage eco
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef

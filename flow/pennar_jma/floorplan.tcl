@@ -159,6 +159,10 @@ add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {$m5_pitch /
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# The SRAMs' M5 straps reached the mesh only through M6 and the core's
+# straps beside them, and the bin SRAMs read 12% drop; they take M8 straight
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+
 pdngen
 
 # ----------------------------------------------------------------------

@@ -16,8 +16,9 @@ set route_setup_margin 5
 # Fill and netlist
 # ----------------------------------------------------------------------
 
-# Both flavours, since the filler of each gap follows the implant beside it
-set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every flavour, since the filler of each gap follows the implant beside it
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set netlist_skip_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
 
 # ----------------------------------------------------------------------
