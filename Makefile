@@ -91,8 +91,9 @@ check-routed-fault: $(FLOW_DIR)/final.def
 
 ci-layout:
 	$(MAKE) gds
-	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault early \
-	  eqcheck-routed scan-sim scan-sim-fault xprop-sim xprop-sim-fault picture
+	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault \
+	  clock-tree-report clock-tree-report-fault early eqcheck \
+	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault picture
 
 ci:
 	$(MAKE) -j 2 function ci-layout
