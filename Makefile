@@ -58,8 +58,18 @@ unit: unit-fft unit-jones unit-fit unit-ctl unit-regs
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
 
+# The layout is rebuilt to GDS, then the project's own checks and the full
+# sign-off run, which takes about 47 minutes and 20 GB at four jobs; the
+# sign-off runs whatever the own checks gave
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault \
+                clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault
+
 signoff:
-	$(SIGNOFF) -j $(THREADS)
+	$(MAKE) gds
+	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Layout targets and their own fault runs
