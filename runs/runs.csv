@@ -13,3 +13,8 @@ first_route_tree,d6bd443,clock,-1.3,-1.7,10.2,,,21195.2,128021,SRAMs snapped ont
 first_route,d6bd443,route,-167.4,-18949.2,-12.5,0,5,21195.2,128021,global route parasitics and no repair yet; 5 M4 spacing violations at SRAM pins; detailed route 58 s
 clock_stock_tree,73cb96c,clock,-7.7,-42.1,10.0,,,21141.1,127731,tree builder's tree on the placement that the planned tree used; insertion 284.6-352.6 ps and skew 68.0 ps at SS over every sink; 1801 hold buffers
 clock_htree,388015c,clock,-3.7,-13.0,10.1,,,21234.1,127619,trunk; 16-tap H-tree; gates at the taps; insertion 290.5-318.5 ps and skew 28.0 ps at SS; 187.3-204.6 ps and 17.3 ps at FF; 1008 hold buffers; placement parasitics
+route_incremental,3541034,route,-14.5,-1084.3,10.3,0,38213,21557.9,132530,repair at global route then incremental global route; router left 38213 violations
+route_full_grt,3541034,route,-18.4,-1261.0,9.2,0,0,21557.9,132530,scratch run: repair at global route then a full global route; extracted timing after detailed route
+full1,388015c,signoff,-17.9,,-42.9,0,0,19749.1,127799,first full sign-off (uncommitted tree before 388015c); FAIL: power ir parasitics slack electrical drc exceptions
+full2,e4bb34f,signoff,-30.2,,11.0,0,0,19724.0,,second full sign-off in build/next2; FAIL: ir (12.0% at the bin SRAMs) slack record
+full3,52ad2c3,signoff,4.7,,7.0,0,0,19753.2,127792,full sign-off of the layout in build/next4 (rebuilt alike by CI); FAIL: ir only (3.25% VDD and 3.67% VSS at SRAMs); slack drc routing lvs equiv gatesim power pass
