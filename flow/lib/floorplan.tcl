@@ -113,3 +113,74 @@ proc size_outline {utilization ratio swap_map} {
   puts [format "outline: core %.3f x %.3f um for %.1f um2 of cells, macros and %d taps" $width $height $area [expr {round($taps)}]]
   list $width $height
 }
+
+# ----------------------------------------------------------------------
+# Power grid clean-up
+# ----------------------------------------------------------------------
+
+# Where a mesh strap only grazes the end of a strap cut short at an SRAM,
+# the grid generator leaves a stack whose bottom pad overhangs the strap end
+# and breaks the rectangle rule. Such stacks carry next to no current, so
+# the whole stack and its fill patches are taken out.
+proc drop_overhanging_stacks {nets layer} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set straps {}
+    set vias {}
+    set patches {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias $box
+        } elseif {[[$box getTechLayer] getName] eq $layer} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          lappend patches $box
+        }
+      }
+    }
+
+    set sites {}
+    foreach box $vias {
+      foreach shape [$box getViaBoxes] {
+        if {[[$shape getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set inside 0
+        foreach strap $straps {
+          lassign $strap x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          lappend sites [$box getViaXY]
+        }
+      }
+    }
+
+    set doomed {}
+    foreach site [lsort -unique $sites] {
+      lassign $site x y
+      foreach box $vias {
+        if {[$box getViaXY] eq $site} {
+          lappend doomed $box
+        }
+      }
+      foreach box $patches {
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          lappend doomed $box
+        }
+      }
+      puts [format "grid: stack of %s at (%.3f, %.3f) dropped, its %s pad overhangs the strap" $name [microns $x] [microns $y] $layer]
+      incr dropped
+    }
+    foreach box [lsort -unique $doomed] {
+      odb::dbSBox_destroy $box
+    }
+  }
+  return $dropped
+}

@@ -96,20 +96,6 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Net of the synchronized core reset at its register, either polarity
-proc reset_net {pattern} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          return [$iterm getNet]
-        }
-      }
-    }
-  }
-  error "htree: no register matches $pattern"
-}
-
 # ----------------------------------------------------------------------
 # Trunk and H-tree
 # ----------------------------------------------------------------------

@@ -141,7 +141,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$mesh_pitch / 2 - $m8_width}] -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -155,7 +155,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM supply pins run east-west on M4; M5 straps cross every one of them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 4 - $m5_width}] -pitch [expr {$m5_pitch / 2}] -offset 0.300
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing [expr {$m5_pitch / 4 - $sram_m5_width}] -pitch [expr {$m5_pitch / 2}] -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
@@ -164,6 +164,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
+drop_overhanging_stacks {VDD VSS} M5
 
 # ----------------------------------------------------------------------
 # Scan flops

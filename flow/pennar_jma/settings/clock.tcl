@@ -35,9 +35,8 @@ set htree_layers     M6-M7
 
 # Every gate takes the stronger master; ICGx1 gave the region trees 55 ps
 # edges and 20 ps more insertion delay
-set tap_gate             ICGx3_ASAP7_75t_L
-set free_gate_inverter   INVx2_ASAP7_75t_L
-set htree_reset_register u_core_reset.sync_q*
+set tap_gate           ICGx3_ASAP7_75t_L
+set free_gate_inverter INVx2_ASAP7_75t_L
 
 # A unit's sinks in a region where it has fewer join its nearest gate
 set htree_min_gate_sinks 16

@@ -47,15 +47,22 @@ set port_pins_span {0.70 0.90}
 
 # Rails on M1 and M2, straps on M5 and M6 over cells and SRAMs, mesh on M8
 # and M9 whose straps are the block's supply pins
-set rail_width   0.018
-set rail_pitch   0.540
-set m5_width     0.120
-set m5_pitch     5.400
-set m6_width     0.288
-set m6_pitch     5.400
-set mesh_width   1.600
-set mesh_pitch   6.400
+set rail_width    0.018
+set rail_pitch    0.540
+set m5_width      0.120
+set m5_pitch      5.400
+set m6_width      0.288
+set m6_pitch      5.400
+set mesh_width    1.600
+set mesh_pitch    6.400
+
+# Static drop at the SRAMs was 3.25% on VDD and 3.67% on VSS with 0.12 um
+# SRAM straps and M8 at the M9 pitch, most of it in the few via stacks
+# nearest each SRAM's centre. Wider SRAM straps take more cuts a stack, and
+# M8 at half the pitch gives a 6 um tall SRAM two straps of each net.
+set sram_m5_width 0.408
+set m8_pitch      3.200
 
 # The M8 straps land on the M5 straps through stacked vias whose M6 and M7
 # pads take the M8 width, and M6 allows no shape over 0.64 um tall
-set m8_width     0.544
+set m8_width      0.544
