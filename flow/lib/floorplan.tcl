@@ -181,6 +181,45 @@ proc drop_overhanging_stacks {nets layer} {
     foreach box [lsort -unique $doomed] {
       odb::dbSBox_destroy $box
     }
+
+    # A strap stub between two stacked SRAMs hung on its dropped stack alone
+    set left {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend left [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set near 0
+        foreach site $sites {
+          lassign $site x y
+          if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] - 100 <= $y && $y <= [$box yMax] + 100} {
+            set near 1
+          }
+        }
+        if {!$near} {
+          continue
+        }
+        set held 0
+        foreach via $left {
+          lassign $via x0 y0 x1 y1
+          if {$x0 <= [$box xMax] && [$box xMin] <= $x1 && $y0 <= [$box yMax] && [$box yMin] <= $y1} {
+            set held 1
+            break
+          }
+        }
+        if {!$held} {
+          puts [format "grid: %s strap stub at (%.3f, %.3f) dropped with its stack" $name [microns [$box xMin]] [microns [$box yMin]]]
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
   }
   return $dropped
 }
