@@ -62,7 +62,7 @@ function:
 # sign-off run, which takes about 47 minutes and 20 GB at four jobs; the
 # sign-off runs whatever the own checks gave
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault \
+OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault eqcheck-routed eqcheck-routed-fault \
                 clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault
 
 signoff:
@@ -102,20 +102,22 @@ check-routed-fault: $(FLOW_DIR)/final.def
 ci-layout:
 	$(MAKE) gds
 	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault \
-	  clock-tree-report clock-tree-report-fault early eqcheck \
+	  clock-tree-report clock-tree-report-fault early eqcheck-routed eqcheck-routed-fault \
 	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault picture
 
 ci:
 	$(MAKE) -j 2 function ci-layout
 
 # ----------------------------------------------------------------------
-# README picture
+# README pictures
 # ----------------------------------------------------------------------
 
-# Drawn from the routed DEF and reduced to 16 colours (ImageMagick)
+# Drawn from the routed DEF, the whole block reduced to 16 colours (ImageMagick)
 .PHONY: doc-picture
 
 doc-picture: $(FLOW_DIR)/final.def flow/pennar_jma/picture.tcl
 	mkdir -p doc/images
 	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme.png FLOW_FLAVOURS='LVT RVT SLVT' FLOW_RESOLUTION=0.2 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme.log)
 	convert $(FLOW_DIR)/readme.png -resize 900x -colors 16 PNG8:doc/images/routed.png
+	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme_grid.png FLOW_FLAVOURS='LVT RVT SLVT' FLOW_RESOLUTION=0.02 FLOW_AREA='80 40 104 62' $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme_grid.log)
+	convert $(FLOW_DIR)/readme_grid.png -resize 700x PNG8:doc/images/grid_bins.png

@@ -253,16 +253,38 @@ eqcheck: $(FLOW_DIR)/synth.v
 
 # Scan is held off by the job's constants, and the compared copy ties the
 # scan outputs low as the RTL does; taps and fill are left out of the
-# netlist
-.PHONY: eqcheck-routed
+# netlist. The checker finds no answer across the clock tree's copies of
+# the unit gates and its always-enabled gates, so the copy has them as
+# buffers, after a structural check that each copy takes its unit gate's
+# enable, test enable and clock through buffers, and each always-enabled
+# gate the scan enable's inverse and the scan enable.
+.PHONY: eqcheck-routed eqcheck-routed-fault
 
 EQUIV_ROUTED_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck_routed
 
 eqcheck-routed: $(FLOW_DIR)/final.def
 	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
-	python3 scripts/tie_scan_outputs.py $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/in/final.v
+	python3 scripts/fold_tap_gates.py $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/folded.v
+	python3 scripts/tie_scan_outputs.py $(EQUIV_ROUTED_DIR)/folded.v $(EQUIV_ROUTED_DIR)/in/final.v
 	cp -r $(FLOW_DIR)/stages $(EQUIV_ROUTED_DIR)/in/stages
 	$(call write_reference,$(FLOW_TOP),$(EQUIV_ROUTED_DIR)/in/reference.v,$(RTL_FILES))
 	$(call write_equiv_job,$(EQUIV_ROUTED_DIR),$(FLOW_TOP),final.v)
 	$(call run_equivalence,$(EQUIV_ROUTED_DIR))
 	@tail -3 $(EQUIV_ROUTED_DIR)/eqcheck.log
+
+# The tap gate check must fail on a copy that takes another unit's enable,
+# and the comparison on an inverter before the D pin of a result register
+EQUIV_FAULT_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck_routed_fault
+EQUIV_FAULT_REGISTER = u_summary.res_data_q[5]$$_DFFE_PP_
+
+eqcheck-routed-fault: eqcheck-routed
+	python3 scripts/fold_tap_gates.py $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/swapped.v --swap-first --expect-fail
+	rm -rf $(EQUIV_FAULT_DIR) && mkdir -p $(EQUIV_FAULT_DIR)/in
+	python3 scripts/invert_register_input.py $(EQUIV_ROUTED_DIR)/in/final.v $(EQUIV_FAULT_DIR)/in/final.v \
+	  --register '$(EQUIV_FAULT_REGISTER)'
+	cp -r $(EQUIV_ROUTED_DIR)/in/stages $(EQUIV_ROUTED_DIR)/in/reference.v $(EQUIV_ROUTED_DIR)/in/reference.v.boxes $(EQUIV_FAULT_DIR)/in/
+	$(call write_equiv_job,$(EQUIV_FAULT_DIR),$(FLOW_TOP),final.v)
+	status=0; $(call run_equivalence,$(EQUIV_FAULT_DIR)) || status=$$?; \
+	  tail -2 $(EQUIV_FAULT_DIR)/eqcheck.log; \
+	  if [ $$status -eq 1 ]; then echo "the routed comparison failed on the inverted register input, as it must"; \
+	  else echo "FAIL the routed comparison gave exit $$status on the inverted register input, not 1"; exit 1; fi

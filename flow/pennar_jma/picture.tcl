@@ -10,8 +10,18 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FLOW_DEF)
 
-# Cells, pins and signal wires; the supply grid would hide them
-save_image -resolution $::env(FLOW_RESOLUTION) \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(FLOW_PICTURE)
+# Whole block: cells, pins and signal wires, since the supply grid would
+# hide them. A window (FLOW_AREA in um) shows the grid below M9 instead.
+if {[info exists ::env(FLOW_AREA)]} {
+  save_image -resolution $::env(FLOW_RESOLUTION) -area $::env(FLOW_AREA) \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Layers/M9 false} \
+    -display_option {Layers/V8 false} \
+    $::env(FLOW_PICTURE)
+} else {
+  save_image -resolution $::env(FLOW_RESOLUTION) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(FLOW_PICTURE)
+}
