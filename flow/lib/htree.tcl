@@ -192,7 +192,13 @@ proc build_tap_gates {port taps sinks} {
   # stay live for the timer, since a tied pin stops OpenSTA passing the
   # rising edge. A port keeps them known in a four-state simulation, where
   # the synchronized reset was unknown before the first reset.
-  set scan_enable [[$block findBTerm scan_en] getNet]
+  # They hang on the enable tree's root buffer, because repair later split
+  # the port's own net and left gates on it unbuffered
+  set enable_root [$block findInst scan_en_buffer_root]
+  if {$enable_root eq "NULL"} {
+    error "htree: no scan_en_buffer_root to drive the always-enabled gates"
+  }
+  set scan_enable [[$enable_root findITerm Y] getNet]
 
   dict for {unit regions} $groups {
     set gate [dict get $units $unit]

@@ -37,13 +37,7 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]}
 
 # Only new, resized and moved cells change place; the rest stay locked
 set before [net_signatures]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_placed_cells]
 set sliced [sliced_registers]
 foreach inst $sliced {
   $inst setDoNotTouch 1
@@ -56,6 +50,9 @@ foreach inst $sliced {
   $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Slew of the sliced registers' pins, which the first repair may not touch
+repair_design
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -89,6 +86,26 @@ swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths
 detailed_route -output_drc $build_dir/eco_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -droute_time_limit $route_time_limit
+
+# ----------------------------------------------------------------------
+# Detoured nets
+# ----------------------------------------------------------------------
+
+# Where it is crowded, the router mends its markers by long detours: 54
+# nets, most of them new buffers', came out at three to nine times their
+# bounding box. Such nets are routed again on their own.
+set detoured [detoured_nets $eco_detour_ratio $eco_detour_slack]
+puts "eco: [llength $detoured] detoured nets routed again"
+if {[llength $detoured] > 0} {
+  global_route -start_incremental
+  unroute_nets $detoured
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -droute_time_limit $route_time_limit
+  puts "eco: [llength [detoured_nets $eco_detour_ratio $eco_detour_slack]] nets still detoured"
+}
+check_placement -verbose
 save_stage eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -37,6 +37,11 @@ set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set eco_setup_margin 5
 set eco_hold_margin  10
 
+# A net routed longer than this many times its bounding box plus this many
+# um is routed again after the ECO
+set eco_detour_ratio 3
+set eco_detour_slack 30
+
 # SLVT swaps on the late paths left after repair, within the plan's 28%
 set eco_slvt_rounds  6
 set eco_slvt_paths   2000
