@@ -129,3 +129,51 @@ proc detoured_nets {ratio slack} {
   }
   return $detoured
 }
+
+# A port whose net meets logic other than a buffer or an inverter gets a
+# buffer of its own beside its pin; returns the ports so buffered
+proc buffer_bare_ports {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {($input || [$iterm isOutputSignal]) && ![regexp {^(BUF|INV)x} $cell]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name [$bterm getName]
+    set inside [odb::dbNet_create $block "${name}_port_net"]
+    set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inside
+    }
+    if {$input} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inside
+    } else {
+      [$buffer findITerm A] connect $inside
+      [$buffer findITerm Y] connect $net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: port $name buffered"
+    lappend buffered $name
+  }
+  return $buffered
+}

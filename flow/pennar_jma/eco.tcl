@@ -53,6 +53,9 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 # Slew of the sliced registers' pins, which the first repair may not touch
 repair_design
+
+# Repair split the net of res_ready and left logic on the port itself
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

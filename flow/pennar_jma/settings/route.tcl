@@ -37,6 +37,9 @@ set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set eco_setup_margin 5
 set eco_hold_margin  10
 
+# Buffer of a port that repair left bare
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # A net routed longer than this many times its bounding box plus this many
 # um is routed again after the ECO
 set eco_detour_ratio 3
