@@ -18,3 +18,4 @@ route_full_grt,3541034,route,-18.4,-1261.0,9.2,0,0,21557.9,132530,scratch run: r
 full1,388015c,signoff,-17.9,,-42.9,0,0,19749.1,127799,first full sign-off (uncommitted tree before 388015c); FAIL: power ir parasitics slack electrical drc exceptions
 full2,e4bb34f,signoff,-30.2,,11.0,0,0,19724.0,,second full sign-off in build/next2; FAIL: ir (12.0% at the bin SRAMs) slack record
 full3,52ad2c3,signoff,4.7,,7.0,0,0,19753.2,127792,full sign-off of the layout in build/next4 (rebuilt alike by CI); FAIL: ir only (3.25% VDD and 3.67% VSS at SRAMs); slack drc routing lvs equiv gatesim power pass
+full6,7fd05a5,signoff,5.5,,7.3,0,0,19900.1,128899,grid of 0.408 um SRAM straps and M8 at 3.2 um; OPEN: electrical slew at 9 SI pins (0.457 ns at SS) listed; ir 1.10%/1.12%; slack drc lvs equiv power pass
