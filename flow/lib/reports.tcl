@@ -45,17 +45,25 @@ proc report_region_utilization {file} {
 
 proc write_chain_table {chains file} {
   set out [open $file w]
-  puts $out "chain\tposition\tinstance"
+  puts $out "chain\tposition\tinstance\thop_um"
   set number 0
   foreach chain $chains {
     if {$number == $::scan_core_chains} {
       set number $::scan_port_chain
     }
     set position 0
+    set total 0.0
+    set longest 0.0
     foreach inst $chain {
-      puts $out "$number\t$position\t[$inst getName]"
+      lassign [centre $inst] x y
+      set hop [expr {$position == 0 ? 0.0 : abs($x - $last_x) + abs($y - $last_y)}]
+      set total [expr {$total + $hop}]
+      set longest [expr {max($longest, $hop)}]
+      puts $out [format "%d\t%d\t%s\t%.2f" $number $position [$inst getName] $hop]
+      lassign [list $x $y] last_x last_y
       incr position
     }
+    puts [format "scan: chain %d hops %.0f um, longest %.1f um" $number $total $longest]
     incr number
   }
   close $out

@@ -115,8 +115,9 @@ proc strip_order {flops band} {
       lappend east [list $row [expr {-$along}] $inst]
     }
   }
-  set west [lsort -real -index 1 [lsort -integer -index 0 $west]]
-  set east [lsort -real -index 1 [lsort -integer -decreasing -index 0 $east]]
+  # Sorted along the band first and by band last, since lsort is stable
+  set west [lsort -integer -index 0 [lsort -real -index 1 $west]]
+  set east [lsort -integer -decreasing -index 0 [lsort -real -index 1 $east]]
   concat [lmap item $west { lindex $item 2 }] [lmap item $east { lindex $item 2 }]
 }
 
