@@ -147,6 +147,14 @@ MOVE_TAP_PIN = awk '/^DIEAREA/ { east = $$7 / 2; north = $$8 - 42 } \
 	     moving && /\+ (FIXED|PLACED) \(/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " east " " north " )"); moving = 0 } \
 	     { print }'
 
+# A second copy with every other scan flop mirrored north to south must
+# fail on the hops between chain neighbours
+MIRROR_SCAN_FLOPS = awk '/^DIEAREA/ { north = $$8 } \
+	     /^ *- .* SDFH.* \+ (PLACED|FIRM) \(/ && flops++ % 2 == 0 { match($$0, /\( -?[0-9]+ -?[0-9]+ \)/); \
+	       split(substr($$0, RSTART + 2, RLENGTH - 4), at, " "); \
+	       $$0 = substr($$0, 1, RSTART - 1) "( " at[1] " " north - at[2] - 270 " )" substr($$0, RSTART + RLENGTH) } \
+	     { print }'
+
 check-floorplan-fault: $(FLOW_DIR)/placed.def
 	mkdir -p $(FLOW_DIR)/faults
 	$(MOVE_TAP_PIN) $< > $(FLOW_DIR)/faults/pin_moved.def
@@ -154,6 +162,11 @@ check-floorplan-fault: $(FLOW_DIR)/placed.def
 	  > $(FLOW_DIR)/faults/pin_moved.log; test $$? -eq 1
 	grep "FAIL pin sides.*tap_data\[25\] on the north edge" $(FLOW_DIR)/faults/pin_moved.log
 	@echo "the floorplan check failed on the moved pin, as it must"
+	$(MIRROR_SCAN_FLOPS) $< > $(FLOW_DIR)/faults/scan_scattered.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/faults/scan_scattered.def --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS) \
+	  > $(FLOW_DIR)/faults/scan_scattered.log; test $$? -eq 1
+	grep "FAIL chain 0: mean hop" $(FLOW_DIR)/faults/scan_scattered.log
+	@echo "the floorplan check failed on the scattered chain neighbours, as it must"
 
 check-slices: $(FLOW_DIR)/placed.def
 	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)

@@ -21,6 +21,7 @@ TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
 CORNER_SHARE = 0.05
 SCAN_ENABLE_FANOUT = 64
+SCAN_BAND_ROWS = 10
 
 SRAM_INPUT = "fakeram7_64x21"
 SRAM_BIN = "fakeram7_64x28"
@@ -334,7 +335,7 @@ def check_layers(report, layout, settings):
     report.check(not routed, "no signal wire above M%d%s" % (TOP_SIGNAL_LAYER, (": " + ", ".join(routed)) if routed else ""))
 
 
-def check_scan(report, layout, outputs):
+def check_scan(report, layout, outputs, band):
     driver = {}
     readers = {}
     for net, item in layout.nets.items():
@@ -450,6 +451,18 @@ def check_scan(report, layout, outputs):
         if chain:
             report.check("meta_q" not in chain[-1], "chain %d does not end on a synchronizer's first stage (%s)" % (number, chain[-1]))
 
+    # Stitched by location, neighbours in a chain lie within a band of the
+    # snake on average
+    for number, chain in chains.items():
+        places = [layout.components[inst]["place"] for inst in chain]
+        if len(places) < 2 or None in places:
+            report.check(False, "chain %d: hops between placed flops" % number)
+            continue
+        hops = [abs(x - last_x) + abs(y - last_y) for (last_x, last_y), (x, y) in zip(places, places[1:])]
+        mean = sum(hops) / len(hops)
+        report.check(mean <= band, "chain %d: mean hop %.2f um, longest %.1f um, %.0f um in all (mean at most %.2f um)"
+                     % (number, mean, max(hops), sum(hops), band))
+
 
 # ----------------------------------------------------------------------
 # Main
@@ -477,7 +490,7 @@ def main():
     check_keepouts(report, layout, sizes, macros, float(settings["macro_halo"]), float(settings["macro_pin_halo"]))
     check_pins(report, layout, settings, core)
     check_layers(report, layout, settings)
-    check_scan(report, layout, outputs)
+    check_scan(report, layout, outputs, SCAN_BAND_ROWS * float(settings["row_height"]))
 
     failed = bool(report.failures)
     print("%d checks failed" % len(report.failures) if failed else "floorplan check passed")
