@@ -18,6 +18,7 @@ help:
 	@echo "make checks     floorplan, scan and slice targets, each with its fault run"
 	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
 	@echo "make xprop-sim  control outputs known after every reset, RTL and netlist"
+	@echo "make gate-sim   unit clock gates closed while the block idles, RTL"
 	@echo "make ci         what continuous integration runs"
 	@echo "make signoff    the full sign-off run"
 
@@ -26,6 +27,7 @@ include flow/flow.mk
 include flow/clock_tree.mk
 include tb/bench.mk
 include tb/netsim.mk
+include tb/gates.mk
 include tests/unit/ctl/ctl.mk
 include tests/unit/regs/regs.mk
 
@@ -63,7 +65,8 @@ function:
 # sign-off runs whatever the own checks gave
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault eqcheck-routed eqcheck-routed-fault \
-                clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault
+                clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault \
+                gate-sim gate-sim-fault
 
 signoff:
 	$(MAKE) gds
@@ -103,7 +106,7 @@ ci-layout:
 	$(MAKE) gds
 	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault \
 	  clock-tree-report clock-tree-report-fault early eqcheck-routed eqcheck-routed-fault \
-	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault picture
+	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault picture
 
 ci:
 	$(MAKE) -j 2 function ci-layout
