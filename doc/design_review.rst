@@ -10,7 +10,7 @@ requirements and the plan. They worked concrete cases through it and reported on
 they could show with a failing case. The plan was fixed, and a second review of the fixed plan
 found three more cases (R2-1 to R2-3) and one fault in the text of a fix (DR-2a). Two later
 findings changed the architecture after the first synthesis and the first placement, and are kept
-in the same form (R3-1 and R3-2). The table keeps every finding with its failing case, its
+in the same form (R3-1 and R3-2), as is one difference between the plan and the frozen RTL (R3-3). The table keeps every finding with its failing case, its
 severity, the fix or the reason for none, and the testbench run or run record that covers it.
 Testbench runs are named exactly as design.json lists them.
 
@@ -171,4 +171,13 @@ Testbench runs are named exactly as design.json lists them.
 |         |           | before the clock tree, routing and     |                                        | ``+test=port_reset +seed=11`` check  |
 |         |           | repair.                                |                                        | the acknowledge bounds and every     |
 |         |           |                                        |                                        | read value.                          |
++---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
+| R3-3    | minor     | The plan gave the capture writer a     | The writers stay on the free clock,    | The power check of the full sign-off |
+|         |           | clock gate of its own, and the frozen  | and section 5.6 of the plan now says   | (runs/third_signoff.rst). The gate   |
+|         |           | RTL has none. Both writers hold 150 of | so. A gate enabled on captured bins    | rule of the other units is checked   |
+|         |           | 21,146 registers, and their address    | would save at most the clock power of  | by ``make gate-sim``.                |
+|         |           | and word registers already load only   | those registers, about 0.1 mW of the   |                                      |
+|         |           | on captured bins through their enables.| block's clock power, and would add     |                                      |
+|         |           |                                        | gated branches to the tree at the      |                                      |
+|         |           |                                        | result SRAMs' taps.                    |                                      |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+

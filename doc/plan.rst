@@ -760,8 +760,10 @@ and at every cycle offset of a register read and of a write.
 ---------------
 
 Every clock gate is an ICG (``ICGx1_ASAP7_75t_R``) behind the wrapper ``jma_clock_gate``, with its
-test enable on ``scan_en``. Each FFT pipeline, the Jones unit, the fit unit and the capture writer
-have their own gate. A gate's enable is the unit's reset ORed with its busy output, which is high
+test enable on ``scan_en``. Each FFT pipeline, the Jones unit and the fit unit have their own
+gate. The two capture writers run on the free clock: their 150 registers load through their own
+enables on captured bins, so a gate would save at most their clock power, about 0.1 mW (finding
+R3-3 of doc/design_review.rst). A gate's enable is the unit's reset ORed with its busy output, which is high
 while the unit holds any work: pipeline drain, the fit solve, and a summary not yet in the FIFO
 included. The reset is part of every enable because a gated flop sees a synchronous reset only on
 a clock edge. The layout replicates a unit's gate at every clock tap that the unit covers (section
