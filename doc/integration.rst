@@ -71,10 +71,9 @@ every output with a 4 fF load (doc/interface.rst, section 2.2).
 ``clk`` enters at a pin on the southwest corner, where the modem's clock spine ends. Inside the
 block a trunk runs to the core centre and feeds an H-tree of 16 taps. The insertion delay from the
 pin to the registers is at most 380 ps at every corner, with at most 60 ps of skew, and the
-Liberty model carries the measured value. A trial clock tree on the fixed outline gave 287 to
-298 ps at SS with placement parasitics, so the top should plan for about 300 ps until the routed
-figure is known. The top balances its spine
-to that insertion delay.
+Liberty model carries the measured value. The routed block's mean insertion delay is 283 ps at
+SS, 221 ps at TT and 185 ps at FF, with 32 ps of skew (run full7 of runs/third_signoff.rst). The
+top balances its spine to that insertion delay.
 
 ``reg_clk`` (5 ns) is asynchronous to ``clk``. The only path between the two domains is the
 register access, whose request and acknowledge pass two-flop synchronizers inside the block while

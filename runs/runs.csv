@@ -19,3 +19,8 @@ full1,388015c,signoff,-17.9,,-42.9,0,0,19749.1,127799,first full sign-off (uncom
 full2,e4bb34f,signoff,-30.2,,11.0,0,0,19724.0,,second full sign-off in build/next2; FAIL: ir (12.0% at the bin SRAMs) slack record
 full3,52ad2c3,signoff,4.7,,7.0,0,0,19753.2,127792,full sign-off of the layout in build/next4 (rebuilt alike by CI); FAIL: ir only (3.25% VDD and 3.67% VSS at SRAMs); slack drc routing lvs equiv gatesim power pass
 full6,7fd05a5,signoff,5.5,,7.3,0,0,19900.1,128899,grid of 0.408 um SRAM straps and M8 at 3.2 um; OPEN: electrical slew at 9 SI pins (0.457 ns at SS) listed; ir 1.10%/1.12%; slack drc lvs equiv power pass
+order0,bcb54e7,place,-7.8,-92.5,10.0,,,21354.5,128526,flow of the old chain order stopped after placement; 498668 um of chain hops (mean 23.6 um; 6483 over 30 um)
+order1,69dc249,place,13.2,0.0,13.8,,,20645.4,121095,chains snake by band; 25770 um of chain hops (mean 1.22 um; longest 53 um)
+order1_eco,69dc249,eco,0.1,0.0,10.7,0,0,21117.5,125619,flow extraction after the ECO; 470378 um of wire; no detoured net; SLVT 0.2%
+se1,2086c22,signoff,4.5,,10.1,0,,,,slack and electrical only; every slew item passes (worst 0.263 ns at SS); pending list emptied
+full7,2086c22,signoff,4.5,,10.1,0,0,19345.7,122160,SIGNOFF PASS with 28 checks passed; power 189.4 mW; ir 0.87%/1.06%; latency 283 ps and skew 32.1 ps; coverage 99.8/99.1%; 16 of 20 control mutants
