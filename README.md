@@ -76,9 +76,9 @@ Open:
   structural check of their enables and clocks (scripts/fold_tap_gates.py). The netlist as
   routed, gates included, ends without an answer in every job tried (tools/README.rst). The
   sign-off command's own equiv and rtl checks pass on the routed netlist.
-- Setup at SS has 4.5 ps to spare in sign-off. The flow's extraction reads more wire
-  capacitance than sign-off's (7.8% on the layout of the first pass, tools/README.rst), so the
-  flow's routed setup (+0.1 ps) is pessimistic against sign-off's.
+- Setup at SS has 4.5 ps to spare in sign-off. The flow's extraction reads 13.0% more wire
+  capacitance than sign-off's on the same layout (tools/README.rst), so the flow's routed setup
+  (+0.1 ps) is pessimistic against sign-off's.
 - Four control mutants survive the bench. One holds FFT pipe 2's gate open, which no port
   shows; `make gate-sim` catches it, but sign-off's count does not run that check. Two are
   summary-ready terms whose case the schedule never produces, and one a status-buffer load that
