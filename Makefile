@@ -15,6 +15,7 @@ help:
 	@echo "make unit       unit testbenches of every block"
 	@echo "make function   sign-off lock, design, bench, coverage and mutants"
 	@echo "make place      synthesis through placed timing"
+	@echo "make views      hand-off views of the routed block in build/pennar_jma/views"
 	@echo "make checks     floorplan, scan and slice targets, each with its fault run"
 	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
 	@echo "make xprop-sim  control outputs known after every reset, RTL and netlist"
@@ -106,7 +107,7 @@ ci-layout:
 	$(MAKE) gds
 	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault \
 	  clock-tree-report clock-tree-report-fault early eqcheck-routed eqcheck-routed-fault \
-	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault picture
+	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault views picture
 
 ci:
 	$(MAKE) -j 2 function ci-layout

@@ -16,16 +16,20 @@ streams and registers are specified in doc/interface.rst, and the design in doc/
 2 Hand-off views
 ================
 
-The Makefile builds the views from the final routed database. The table lists them.
+``make views`` builds the views from the final routed database into build/pennar_jma/views. The
+table lists them.
 
 ==============  ======================================================================
 View            Content
 ==============  ======================================================================
-GDS             Full layout with the kit's cells and the 14 fakeram7 macros merged
+GDS             Full layout with the kit's cells merged; the 14 fakeram7 macros stand as
+                empty cells, since the kit has no layout of them
 LEF             Abstract with the signal pins on the die edges, the M9 supply straps as
                 power pins, and obstructions over the block on every layer
 Liberty         Timing model of the block at the slow (SS, 0.63 V, 100 C) and fast
-                corners, clock insertion delay included
+                (FF, 0.77 V, 0 C) corners, clock insertion delay included, each
+                written on its own from the routed parasitics and the functional SDC
+                without the inputs' driving cell
 Netlist         Final Verilog netlist with the scan chains, referencing kit cells and
                 the fakeram7 macros
 SPEF            Parasitics extracted from the final routing
@@ -33,7 +37,8 @@ SDC             constraints/pennar_jma_func.sdc and constraints/pennar_jma_shift
                 per mode
 ==============  ======================================================================
 
-The SRAM views of the kit exist at the typical corner only. The block's timing through them is
+The timing model leaves out the SDC's exceptions that name ``-through`` or ``-to`` points, so it is
+pessimistic on those paths. The SRAM views of the kit exist at the typical corner only. The block's timing through them is
 derated by 10% and marked as an estimate, and so is any top-level path that the Liberty model of
 the block carries through an SRAM.
 

@@ -132,6 +132,33 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	  -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Liberty at SS and FF, each written in a session of its own, and the LEF
+# abstract; the netlist, SPEF, GDS and SDC are copied beside them
+VIEW_DIR = $(FLOW_DIR)/views
+
+.PHONY: views
+
+$(VIEW_DIR)/view.sdc: $(FLOW_SDC) $(FLOW_DIR)/final.def
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEW_DIR)/$(FLOW_TOP)_%.lib: $(VIEW_DIR)/view.sdc flow/pennar_jma/views.tcl
+	FLOW_VIEW_CORNER=$* $(call run_layout,flow/pennar_jma/views.tcl,$(VIEW_DIR)/views_$*.log)
+
+$(VIEW_DIR)/$(FLOW_TOP).lef: $(VIEW_DIR)/$(FLOW_TOP)_slow.lib
+
+views: $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_DIR)/$(FLOW_TOP)_fast.lib $(VIEW_DIR)/$(FLOW_TOP).lef $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(FLOW_TOP).v
+	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/$(FLOW_TOP).spef
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(FLOW_TOP).gds
+	cp $(FLOW_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+	@ls -l $(VIEW_DIR)
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
