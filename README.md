@@ -62,7 +62,8 @@ testbench (tb/), unit testbenches (tests/unit/), constraints for the `func` and 
 (constraints/), and the flow to GDS (flow/): synthesis, floorplan, grid, scan swap and 16
 stitched chains, slice placement, routability-driven placement, the planned clock tree (trunk,
 16-tap H-tree, gates at the taps, runs/clock_htree.rst), global route with repair, detailed
-route, an ECO with SLVT swaps on extracted parasitics, fill, GDS merge. The project's own
+route, an ECO with SLVT swaps on extracted parasitics, fill, GDS merge, and the hand-off views
+(`make views`: Liberty at SS and FF, LEF abstract, netlist, SPEF, GDS, SDC). The project's own
 checks (scripts/, tb/netsim.mk, tb/gates.mk, flow/clock_tree.mk) each run with a fault that
 must fail: the floorplan, pin sides and macro orientation, the hops between chain neighbours,
 the slice check on the routed DEF, SLVT share, utilization and per-region utilization, the
@@ -100,8 +101,8 @@ the layout flow through detailed routing, ECO and GDS (about 8 minutes at 8 thre
 the routed-database gate against signoff/pending, the floorplan, slice, cell and clock tree
 checks with their fault runs, the early sign-off run on the placed DEF, the equivalence check of
 the routed netlist with its fault runs, the scan shift and reset simulations of the final
-netlist, the clock gate check on the RTL and a picture. The whole took 17 minutes on a clean
-clone. `make signoff` rebuilds the layout to GDS, runs the project's own checks and then the
+netlist, the clock gate check on the RTL, the hand-off views and a picture. The whole took 17
+minutes on a clean clone before the views were added. `make signoff` rebuilds the layout to GDS, runs the project's own checks and then the
 full sign-off (72 minutes at four jobs for run full7, beside other runs). Other targets are
 listed by `make help`.
 
