@@ -64,8 +64,10 @@ RTL does not have. The plan now states that they run on the free clock
 
 Run ``full7`` judged the layout that the flow builds at commit 2086c22,
 which is the layout of commit 69dc249, and ended in SIGNOFF PASS. It was
-started with ``--record``, so runs/signoff.csv holds its figures. From its
-report:
+started with ``--record``, so runs/signoff.csv holds its figures. Power and
+drop were judged at the typical corner with the workload run's activity
+and the locked SRAM powers, each supply fed over its 35 M9 pin shapes, as
+the integration notes ask of the top. From its report:
 
 .. code-block:: text
 
