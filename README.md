@@ -26,8 +26,8 @@ builds at commit 2086c22, ended in SIGNOFF PASS: all 28 checks that apply passed
 checks that do not apply are frozen, antenna (the kit has no antenna rules), rebuilt, levels,
 faults and record (the run wrote runs/signoff.csv). The design is one flat level, so its timing
 in sign-off is already flat. runs/first_signoff.rst, runs/second_signoff.rst and
-runs/third_signoff.rst record the seven full runs; the last of them found that the scan chains
-had been stitched out of order, which had doubled the routed wire.
+runs/third_signoff.rst record the runs full1 to full7. The last of these records tells how the
+scan chains were found stitched out of order, which had more than doubled the routed wire.
 
 RTL freeze is declared: no RTL file changed since the first full pass, and later RTL changes need
 a reason from a report, a review or a failing test. The frozen netlist has 107,891 cells. At
