@@ -24,3 +24,4 @@ order1,69dc249,place,13.2,0.0,13.8,,,20645.4,121095,chains snake by band; 25770 
 order1_eco,69dc249,eco,0.1,0.0,10.7,0,0,21117.5,125619,flow extraction after the ECO; 470378 um of wire; no detoured net; SLVT 0.2%
 se1,2086c22,signoff,4.5,,10.1,0,,,,slack and electrical only; every slew item passes (worst 0.263 ns at SS); pending list emptied
 full7,2086c22,signoff,4.5,,10.1,0,0,19345.7,122160,SIGNOFF PASS with 28 checks passed; power 189.4 mW; ir 0.87%/1.06%; latency 283 ps and skew 32.1 ps; coverage 99.8/99.1%; 16 of 20 control mutants
+rel1,23a7c47,signoff,4.5,,10.1,0,0,19345.7,122160,release run of the full7 layout; SIGNOFF PASS with 29 checks passed; record within 2% of runs/signoff.csv

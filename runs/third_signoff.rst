@@ -105,6 +105,14 @@ README), the routed equivalence on the folded copy included. The
 continuous-integration script, run on a clean clone of commit 82aca80,
 rebuilt the same routed DEF and netlist at 8 threads and passed.
 
+A release run, ``rel1``, on commit 23a7c47 with the same layout, applied
+the release bars and compared its figures with runs/signoff.csv:
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pennar_jma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 4. Not checked
 ==============
 

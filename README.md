@@ -24,8 +24,9 @@ The design is **signed off**. Run `full7` of the sign-off command, on the layout
 builds at commit 2086c22, ended in SIGNOFF PASS: all 28 checks that apply passed in both modes,
 `func` and `shift`, at the slow, typical and fast corners, and signoff/pending is empty. The
 checks that do not apply are frozen, antenna (the kit has no antenna rules), rebuilt, levels,
-faults and record (the run wrote runs/signoff.csv). The design is one flat level, so its timing
-in sign-off is already flat. runs/first_signoff.rst, runs/second_signoff.rst and
+faults and record (the run wrote runs/signoff.csv). A release run of the same layout, `rel1` at
+commit 23a7c47, passed as well, with its figures within the record's bounds (29 checks). The
+design is one flat level, so its timing in sign-off is already flat. runs/first_signoff.rst, runs/second_signoff.rst and
 runs/third_signoff.rst record the runs full1 to full7. The last of these records tells how the
 scan chains were found stitched out of order, which had more than doubled the routed wire.
 
