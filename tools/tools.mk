@@ -68,4 +68,4 @@ define write_equiv_job
 endef
 
 # $(call run_equivalence,FOLDER): in the real folder, inputs one level below
-run_equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+run_equivalence = cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1
