@@ -65,7 +65,7 @@ function:
 # sign-off run, which takes about 47 minutes and 20 GB at four jobs; the
 # sign-off runs whatever the own checks gave
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault eqcheck-routed eqcheck-routed-fault \
+OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault equiv-routed equiv-routed-fault \
                 clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault \
                 gate-sim gate-sim-fault
 
@@ -106,7 +106,7 @@ check-routed-fault: $(FLOW_DIR)/final.def
 ci-layout:
 	$(MAKE) gds
 	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault \
-	  clock-tree-report clock-tree-report-fault early eqcheck-routed eqcheck-routed-fault \
+	  clock-tree-report clock-tree-report-fault early equiv-routed equiv-routed-fault \
 	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault views picture
 
 ci:

@@ -274,18 +274,18 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/pennar_jma/picture.tcl
 # Equivalence of the synthesized netlist with the RTL
 # ----------------------------------------------------------------------
 
-.PHONY: eqcheck
+.PHONY: equiv
 
-EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck
+EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv
 
-eqcheck: $(FLOW_DIR)/synth.v
+equiv: $(FLOW_DIR)/synth.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(FLOW_DIR)/synth.v $(EQUIV_DIR)/in/synth.v
 	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call write_reference,$(FLOW_TOP),$(EQUIV_DIR)/in/reference.v,$(RTL_FILES))
 	$(call write_equiv_job,$(EQUIV_DIR),$(FLOW_TOP),synth.v)
 	$(call run_equivalence,$(EQUIV_DIR))
-	@tail -3 $(EQUIV_DIR)/eqcheck.log
+	@tail -3 $(EQUIV_DIR)/equiv.log
 
 # ----------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
@@ -298,11 +298,11 @@ eqcheck: $(FLOW_DIR)/synth.v
 # buffers, after a structural check that each copy takes its unit gate's
 # enable, test enable and clock through buffers, and each always-enabled
 # gate the scan enable's inverse and the scan enable.
-.PHONY: eqcheck-routed eqcheck-routed-fault
+.PHONY: equiv-routed equiv-routed-fault
 
-EQUIV_ROUTED_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck_routed
+EQUIV_ROUTED_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv_routed
 
-eqcheck-routed: $(FLOW_DIR)/final.def
+equiv-routed: $(FLOW_DIR)/final.def
 	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
 	python3 scripts/fold_tap_gates.py $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/folded.v
 	python3 scripts/tie_scan_outputs.py $(EQUIV_ROUTED_DIR)/folded.v $(EQUIV_ROUTED_DIR)/in/final.v
@@ -310,14 +310,14 @@ eqcheck-routed: $(FLOW_DIR)/final.def
 	$(call write_reference,$(FLOW_TOP),$(EQUIV_ROUTED_DIR)/in/reference.v,$(RTL_FILES))
 	$(call write_equiv_job,$(EQUIV_ROUTED_DIR),$(FLOW_TOP),final.v)
 	$(call run_equivalence,$(EQUIV_ROUTED_DIR))
-	@tail -3 $(EQUIV_ROUTED_DIR)/eqcheck.log
+	@tail -3 $(EQUIV_ROUTED_DIR)/equiv.log
 
 # The tap gate check must fail on a copy that takes another unit's enable,
 # and the comparison on an inverter before the D pin of a result register
-EQUIV_FAULT_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/eqcheck_routed_fault
+EQUIV_FAULT_DIR = $(shell mkdir -p $(FLOW_DIR) && cd $(FLOW_DIR) && pwd -P)/equiv_routed_fault
 EQUIV_FAULT_REGISTER = u_summary.res_data_q[5]$$_DFFE_PP_
 
-eqcheck-routed-fault: eqcheck-routed
+equiv-routed-fault: equiv-routed
 	python3 scripts/fold_tap_gates.py $(FLOW_DIR)/final.v $(EQUIV_ROUTED_DIR)/swapped.v --swap-first --expect-fail
 	rm -rf $(EQUIV_FAULT_DIR) && mkdir -p $(EQUIV_FAULT_DIR)/in
 	python3 scripts/invert_register_input.py $(EQUIV_ROUTED_DIR)/in/final.v $(EQUIV_FAULT_DIR)/in/final.v \
@@ -325,6 +325,6 @@ eqcheck-routed-fault: eqcheck-routed
 	cp -r $(EQUIV_ROUTED_DIR)/in/stages $(EQUIV_ROUTED_DIR)/in/reference.v $(EQUIV_ROUTED_DIR)/in/reference.v.boxes $(EQUIV_FAULT_DIR)/in/
 	$(call write_equiv_job,$(EQUIV_FAULT_DIR),$(FLOW_TOP),final.v)
 	status=0; $(call run_equivalence,$(EQUIV_FAULT_DIR)) || status=$$?; \
-	  tail -2 $(EQUIV_FAULT_DIR)/eqcheck.log; \
+	  tail -2 $(EQUIV_FAULT_DIR)/equiv.log; \
 	  if [ $$status -eq 1 ]; then echo "the routed comparison failed on the inverted register input, as it must"; \
 	  else echo "FAIL the routed comparison gave exit $$status on the inverted register input, not 1"; exit 1; fi

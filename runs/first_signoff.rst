@@ -150,4 +150,4 @@ Each open class and how it closes:
   sign-off reads +4.7 ps. A margin in the ECO and the trunk on M6-M7 in the
   router's layer settings come next.
 - Equivalence of the routed netlist by the project's checker stays
-  undecided (eqcheck_routed); sign-off's equiv and rtl pass.
+  undecided (equiv_routed); sign-off's equiv and rtl pass.

@@ -96,7 +96,7 @@ slew and load, so such flops keep their smallest size until timing repair.
 
 The floorplan check, the slice check and both fault targets behaved as in the
 first placement. ``make early`` gave SIGNOFF PARTIAL with lock, placement
-(taps), exceptions, constrained and sdc passed. ``make eqcheck`` proved the
+(taps), exceptions, constrained and sdc passed. ``make equiv`` proved the
 synthesized netlist equal to the RTL in under a minute (EQUIVALENT, exit 0),
 with both resets named, registers without a reset free after it and
 ``scan_en`` at 0. Without the resets named, the same job had ended after 45

@@ -49,7 +49,7 @@ sign-off run; the others from the flow's own reports and checks of the same layo
 | SLVT share | at most 28% | 0.2% of logic cells (ECO swaps) | make checks-routed |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | full7 |
 | Clock gates | closed while a unit has no work (plan, 5.6) | every unit gate closed from the second idle cycle in all 12 bench runs | make gate-sim |
-| Equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; own check equal on a copy with the tree's tap gates folded into buffers (see Open) | full7, make eqcheck-routed |
+| Equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; own check equal on a copy with the tree's tap gates folded into buffers (see Open) | full7, make equiv-routed |
 | Scan | 16 chains shift through the final netlist | 16 of 16, lengths 1,404 to 1,405 and 82, mean hop 0.83 to 2.08 um | make scan-sim, make check-floorplan |
 | Control outputs | known after every reset | no unknown sample on RTL and netlist | make xprop-sim |
 | Routing, DRC, LVS | clean | router 0 (also in the router's own report), deck 0 (69 of 345 windows), LVS pass | full7 routing, drc, lvs |
