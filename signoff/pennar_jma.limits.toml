@@ -47,49 +47,52 @@ uncertainty_ns = [0.010, 0.150]
 # Ports
 # ----------------------------------------------------------------------
 
+# Functional ports keep their budgets in both modes, since the tester
+# holds them while the chains shift
+
 # Tap stream, equalizer array abutting on the west
 [[timing.port]]
 name      = "tap_*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.285]
 output_ns = [0.0, 0.285]
 
 # Result stream, performance monitor across the die
 [[timing.port]]
 name      = "res_*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
 # Register port on the port clock
 [[timing.port]]
 name     = "reg_req"
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name     = "reg_we"
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name     = "reg_addr*"
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name     = "reg_wdata*"
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name      = "reg_ack"
-modes     = ["func"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 2.25]
 
 [[timing.port]]
 name      = "reg_rdata*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 2.25]
 
 # Scan ports at the 100 MHz shift clock
@@ -123,3 +126,9 @@ fakeram7_128x64 = 3.0
 [[goal]]
 figure = "bench_snapshot_cycles"
 max    = 64
+
+# Outline fixed at RTL freeze: 1.6:1 and 63% starting utilization of the
+# frozen netlist (core 222.480 x 139.050 um, die 224.640 x 141.210 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 31721.5

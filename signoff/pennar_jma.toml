@@ -27,53 +27,6 @@ name = "shift"
 sdc  = ["constraints/pennar_jma_shift.sdc"]
 
 # ----------------------------------------------------------------------
-# Port budgets in shift mode
-# ----------------------------------------------------------------------
-
-# The functional ports keep their functional budgets while the chains shift
-[[timing.port]]
-name      = "tap_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.285]
-output_ns = [0.0, 0.285]
-
-[[timing.port]]
-name      = "res_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-[[timing.port]]
-name     = "reg_req"
-modes    = ["shift"]
-input_ns = [0.0, 2.25]
-
-[[timing.port]]
-name     = "reg_we"
-modes    = ["shift"]
-input_ns = [0.0, 2.25]
-
-[[timing.port]]
-name     = "reg_addr*"
-modes    = ["shift"]
-input_ns = [0.0, 2.25]
-
-[[timing.port]]
-name     = "reg_wdata*"
-modes    = ["shift"]
-input_ns = [0.0, 2.25]
-
-[[timing.port]]
-name      = "reg_ack"
-modes     = ["shift"]
-output_ns = [0.0, 2.25]
-
-[[timing.port]]
-name      = "reg_rdata*"
-modes     = ["shift"]
-output_ns = [0.0, 2.25]
-
-# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 

@@ -87,8 +87,6 @@ Open:
   only coincides with its enable; neither changes an output after reset. The mutants bars pass.
 - The capture writers have no clock gate, unlike the first plan; the plan and the review table
   (R3-3) give the reason.
-- The locked limits give no port budgets for the functional ports in shift mode;
-  signoff/pennar_jma.toml gives them their functional budgets (no limit is eased).
 - The DRC deck runs on 69 of the die's 345 windows in each sign-off run.
 
 ## Building and testing
