@@ -945,3 +945,36 @@ pipelined to the same depth. Input and bin SRAM read data is registered at once 
 (240 ps of derated access plus wire and setup). The unwrap is the one recursion that no pipelining
 removes. ``res_ready`` drives the output register's load enable and the FIFO read through a
 buffered enable, about 150 ps against the 333 ps left after its input delay and the uncertainty.
+
+7.7 Spare cells
+---------------
+
+The block carries spare cells for metal-only ECOs. A change of that kind typically needs a few
+gates and a register near the logic that it mends, so the spares come in small groups spread over
+the logic rather than in one bank. Each group holds the cells below, 12 cells and 1.49 um\ :sup:`2`
+in one row of 5.5 um.
+
+==================  =====  =============================================
+Cell                Count  Use
+==================  =====  =============================================
+SDFHx1 (RVT)        2      register, the design's own scan flop
+NAND2x1, NOR2x1     2, 2   logic
+INVx2               2      inversion
+BUFx4               2      drive of a longer ECO net
+TIELOx1, TIEHIx1    1, 1   constant sources
+==================  =====  =============================================
+
+48 groups give 576 cells, 0.47% of the 122,000 placed cells, and 71 um\ :sup:`2`, 0.23% of the
+core. At one group for every 400 um\ :sup:`2` of placed logic, no register is more than about 15 um
+from a group in the dense regions, a wire of a few picoseconds at SS. The groups are shared among
+the regions of section 7.2 in proportion to their standard-cell area after global placement, and
+within a region each group goes to the centroid of the logic in one tile of a grid, the tiles with
+the most logic first.
+
+The groups are created after global placement and scan stitching, so they stay out of the chains.
+Every input is tied to the group's TIELO cell and every output is left open. The flops take the
+functional clock, so they stand on the clock tree like other registers and an ECO only has to
+rewire their data pins. The gates, the tie cells and the tie nets are kept from repair by
+dont_touch. The flops stay free, because the tree builder must move their clock pins. Every cell is
+named ``spare_<region>_<group>_<kind>_<index>``, for example ``spare_jones_07_nand2_1``, so that
+``get_cells spare_jones_*_nand2_*`` finds the NAND2 gates of the Jones region.

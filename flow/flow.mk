@@ -182,6 +182,10 @@ MIRROR_SCAN_FLOPS = awk '/^DIEAREA/ { north = $$8 } \
 	       $$0 = substr($$0, 1, RSTART - 1) "( " at[1] " " north - at[2] - 270 " )" substr($$0, RSTART + RLENGTH) } \
 	     { print }'
 
+# A third with one spare gate input taken off its tie cell must fail on the
+# spare cells
+OPEN_SPARE_INPUT = sed 's/ ( spare_jones_00_nand2_0 A )//'
+
 check-floorplan-fault: $(FLOW_DIR)/placed.def
 	mkdir -p $(FLOW_DIR)/faults
 	$(MOVE_TAP_PIN) $< > $(FLOW_DIR)/faults/pin_moved.def
@@ -194,6 +198,11 @@ check-floorplan-fault: $(FLOW_DIR)/placed.def
 	  > $(FLOW_DIR)/faults/scan_scattered.log; test $$? -eq 1
 	grep "FAIL chain 0: mean hop" $(FLOW_DIR)/faults/scan_scattered.log
 	@echo "the floorplan check failed on the scattered chain neighbours, as it must"
+	$(OPEN_SPARE_INPUT) $< > $(FLOW_DIR)/faults/spare_open.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/faults/spare_open.def --start $(FLOW_DIR)/floorplan.def $(CHECK_SETTINGS) $(CHECK_LEFS) \
+	  > $(FLOW_DIR)/faults/spare_open.log; test $$? -eq 1
+	grep "FAIL spare inputs.*spare_jones_00_nand2_0/A open" $(FLOW_DIR)/faults/spare_open.log
+	@echo "the floorplan check failed on the open spare input, as it must"
 
 check-slices: $(FLOW_DIR)/placed.def
 	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)

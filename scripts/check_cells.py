@@ -149,7 +149,7 @@ def main():
     args = parser.parse_args()
 
     lefs = args.lef + [path for path in args.slvt_lef if path not in args.lef]
-    sizes, _ = read_lef(lefs)
+    sizes, _, _ = read_lef(lefs)
     classes = read_classes(lefs)
     slvt_masters = set().union(*(read_masters(path) for path in args.slvt_lef))
     settings = read_tcl_settings(args.settings)

@@ -22,6 +22,8 @@ SUPPLY_PIN_LAYER = "M9"
 CORNER_SHARE = 0.05
 SCAN_ENABLE_FANOUT = 64
 SCAN_BAND_ROWS = 10
+SPARE_PREFIX = "spare_"
+SPARE_REACH_MAX = 30.0
 
 SRAM_INPUT = "fakeram7_64x21"
 SRAM_BIN = "fakeram7_64x28"
@@ -35,6 +37,7 @@ SRAM_RESULT = "fakeram7_128x64"
 def read_lef(paths):
     sizes = {}
     outputs = {}
+    inputs = {}
     for path in paths:
         macro = None
         pin = None
@@ -45,15 +48,18 @@ def read_lef(paths):
             if words[0] == "MACRO":
                 macro = words[1]
                 outputs[macro] = set()
+                inputs[macro] = set()
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
                 pin = words[1]
             elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
                 outputs[macro].add(pin)
+            elif macro and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                inputs[macro].add(pin)
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, outputs
+    return sizes, outputs, inputs
 
 
 def unescape(name):
@@ -136,6 +142,10 @@ def read_tcl_settings(paths):
     text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set (\w+)\s+(\S+)\s*$", text, re.M):
         values[match.group(1)] = match.group(2)
+    spares = re.search(r"set spare_cells \{(.*?)\}", text, re.S)
+    if spares:
+        words = spares.group(1).split()
+        values["spare_cells"] = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
     regions = re.search(r"set regions \{(.*?)\}", text, re.S)
     if regions:
         words = regions.group(1).split()
@@ -398,7 +408,8 @@ def check_scan(report, layout, outputs, band):
                     pending.append(net_of.get((inst, "Y")))
         return False
 
-    flops = {name for name, item in layout.components.items() if item["master"].startswith("SDFH")}
+    flops = {name for name, item in layout.components.items()
+             if item["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     plain = [name for name, item in layout.components.items() if item["master"].startswith(("DFFHQN", "DFFHQx"))]
     report.check(not plain, "every flop is a scan flop (%d left plain)" % len(plain))
 
@@ -464,6 +475,92 @@ def check_scan(report, layout, outputs, band):
                      % (number, mean, max(hops), sum(hops), band))
 
 
+def check_spares(report, layout, outputs, inputs, settings):
+    kinds = settings.get("spare_cells")
+    expected_groups = int(settings.get("spare_groups", 0))
+    if not kinds or not expected_groups:
+        report.check(False, "spare cell settings (spare_groups, spare_cells) read")
+        return
+    pattern = re.compile(r"%s([a-z]+)_(\d+)_([a-z0-9]+)_(\d+)$" % SPARE_PREFIX)
+    groups = {}
+    misnamed = []
+    for name, item in layout.components.items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = pattern.match(name)
+        if not match or match.group(3) not in kinds or kinds[match.group(3)][0] != item["master"]:
+            misnamed.append(name)
+            continue
+        groups.setdefault((match.group(1), match.group(2)), []).append((name, match.group(3)))
+    report.check(not misnamed, "spare cells named spare_<region>_<group>_<kind>_<index> with their kind's cell%s"
+                 % ((": " + ", ".join(misnamed[:5])) if misnamed else ""))
+
+    # Every group complete
+    short = [region + "_" + group for (region, group), cells in groups.items()
+             if sorted(kind for _, kind in cells) != sorted(kind for kind, (_, count) in kinds.items() for _ in range(count))]
+    report.check(len(groups) == expected_groups and not short,
+                 "%d spare groups of %d cells (%d expected)%s" % (len(groups), sum(count for _, count in kinds.values()),
+                                                                  expected_groups, (": incomplete " + ", ".join(short[:5])) if short else ""))
+
+    # Inputs on the group's tie-low cell, clocks on the clock port, outputs open
+    net_of = {}
+    terms_of = {}
+    for net, item in layout.nets.items():
+        for term in item["terms"]:
+            net_of[term] = net
+            if term[0].startswith(SPARE_PREFIX):
+                terms_of.setdefault(term[0], []).append(term)
+    wrong = []
+    for (region, group), cells in groups.items():
+        low = [name for name, kind in cells if kind == "low"]
+        low_net = net_of.get((low[0], "L")) if low else None
+        for name, kind in cells:
+            master = layout.components[name]["master"]
+            for term in terms_of.get(name, []):
+                net = net_of[term]
+                pin = term[1]
+                if pin in outputs.get(master, ()):
+                    loads = [t for t in layout.nets[net]["terms"] if t != term]
+                    good = kind == "low" or not loads
+                    if kind == "low":
+                        good = all(t[0].startswith("%s%s_%s_" % (SPARE_PREFIX, region, group)) for t in loads)
+                elif pin == "CLK":
+                    good = net == "clk" or ("PIN", "clk") in layout.nets[net]["terms"]
+                else:
+                    good = net == low_net
+                if not good:
+                    wrong.append("%s/%s" % (name, pin))
+        for name, kind in cells:
+            connected = {pin for _, pin in terms_of.get(name, [])}
+            for pin in sorted(inputs.get(layout.components[name]["master"], set()) - connected):
+                wrong.append("%s/%s open" % (name, pin))
+    report.check(not wrong, "spare inputs on their group's tie-low cell, flop clocks on clk, outputs open%s"
+                 % ((": " + ", ".join(wrong[:5])) if wrong else ""))
+
+    # Spread over the regions, in reach of the logic
+    per_region = {}
+    for region, _ in groups:
+        per_region[region] = per_region.get(region, 0) + 1
+    missing = [region for region in settings["regions"] if region not in per_region]
+    report.check(not missing, "spare groups in every region (%s)" % ", ".join(
+        "%s %d" % (region, per_region.get(region, 0)) for region in settings["regions"]))
+    centres = []
+    for cells in groups.values():
+        places = [layout.components[name]["place"] for name, _ in cells if layout.components[name]["place"]]
+        if places:
+            centres.append((sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places)))
+    reach = []
+    for name, item in layout.components.items():
+        if item["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX) and item["place"] and centres:
+            x, y = item["place"]
+            reach.append(min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres))
+    reach.sort()
+    report.check(bool(reach) and reach[-1] <= SPARE_REACH_MAX,
+                 "every flop within %.0f um of a spare group (median %.1f um, 95%% %.1f um, farthest %.1f um)"
+                 % (SPARE_REACH_MAX, reach[len(reach) // 2] if reach else 0, reach[int(0.95 * len(reach))] if reach else 0,
+                    reach[-1] if reach else 0))
+
+
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
@@ -476,7 +573,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
-    sizes, outputs = read_lef(args.lef)
+    sizes, outputs, inputs = read_lef(args.lef)
     settings = read_tcl_settings(args.settings)
     layout = Layout(args.placed)
     start = Layout(args.start) if args.start else None
@@ -491,6 +588,7 @@ def main():
     check_pins(report, layout, settings, core)
     check_layers(report, layout, settings)
     check_scan(report, layout, outputs, SCAN_BAND_ROWS * float(settings["row_height"]))
+    check_spares(report, layout, outputs, inputs, settings)
 
     failed = bool(report.failures)
     print("%d checks failed" % len(report.failures) if failed else "floorplan check passed")

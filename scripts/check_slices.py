@@ -30,7 +30,7 @@ def main():
     parser.add_argument("--expect-fail", action="store_true")
     args = parser.parse_args()
 
-    sizes, _ = read_lef(args.lef)
+    sizes, _, _ = read_lef(args.lef)
     layout = Layout(args.placed)
     slots = read_table(args.slots)
     groups = read_table(args.groups)

@@ -3,15 +3,17 @@
 # ----------------------------------------------------------------------
 
 # Cells, taps and macros over the area of each region of the data flow,
-# over the whole core height
+# over the whole core height, with and without the spare cells
 proc report_region_utilization {file} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set south [microns [$core yMin]]
   set north [microns [$core yMax]]
   set area  {}
+  set spare {}
   foreach {region from to} $::regions {
     dict set area $region 0.0
+    dict set spare $region 0.0
   }
 
   foreach inst [$block getInsts] {
@@ -23,23 +25,31 @@ proc report_region_utilization {file} {
       lassign [region_span $region] west east
       if {$x >= $west && $x < $east} {
         dict set area $region [expr {[dict get $area $region] + $width * $height}]
+        if {[string match spare_* [$inst getName]]} {
+          dict set spare $region [expr {[dict get $spare $region] + $width * $height}]
+        }
         break
       }
     }
   }
 
   set out [open $file w]
-  puts $out [format "%-8s %10s %10s %10s %8s" region west_um east_um area_um2 util_pct]
+  puts $out [format "%-8s %10s %10s %10s %8s %10s %12s" region west_um east_um area_um2 util_pct spare_um2 no_spare_pct]
   set total 0.0
+  set total_spare 0.0
   foreach {region from to} $::regions {
     lassign [region_span $region] west east
     set region_area [expr {($east - $west) * ($north - $south)}]
     set used [dict get $area $region]
+    set spares [dict get $spare $region]
     set total [expr {$total + $used}]
-    puts $out [format "%-8s %10.2f %10.2f %10.1f %8.1f" $region $west $east $used [expr {100.0 * $used / $region_area}]]
+    set total_spare [expr {$total_spare + $spares}]
+    puts $out [format "%-8s %10.2f %10.2f %10.1f %8.1f %10.1f %12.1f" $region $west $east $used \
+      [expr {100.0 * $used / $region_area}] $spares [expr {100.0 * ($used - $spares) / $region_area}]]
   }
   set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * ($north - $south)}]
-  puts $out [format "%-8s %10s %10s %10.1f %8.1f" core - - $total [expr {100.0 * $total / $core_area}]]
+  puts $out [format "%-8s %10s %10s %10.1f %8.1f %10.1f %12.1f" core - - $total [expr {100.0 * $total / $core_area}] \
+    $total_spare [expr {100.0 * ($total - $total_spare) / $core_area}]]
   close $out
 }
 

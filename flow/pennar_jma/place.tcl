@@ -7,6 +7,7 @@ source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/reports.tcl
 source flow/lib/slices.tcl
+source flow/lib/spares.tcl
 
 load_stage slice
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -35,6 +36,13 @@ if {[[ord::get_db_block] findBTerm scan_en] ne "NULL"} {
   write_chain_table $chains $build_dir/scan_chains.tsv
   build_enable_tree $chains scan_en $scan_en_buffer $scan_en_fanout
 }
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Placed after the chains, which they stay out of
+place_spare_cells $spare_groups clk
 save_stage stitched
 
 # ----------------------------------------------------------------------

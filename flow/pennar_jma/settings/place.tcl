@@ -16,6 +16,22 @@ set max_signal_layer M7
 set place_route_target 0.7
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Groups for metal-only ECOs, about 0.5% of the placed cells (plan, 7.7)
+set spare_groups 48
+set spare_cells {
+  flop   SDFHx1_ASAP7_75t_R    2
+  nand2  NAND2x1_ASAP7_75t_L   2
+  nor2   NOR2x1_ASAP7_75t_L    2
+  low    TIELOx1_ASAP7_75t_L   1
+  high   TIEHIx1_ASAP7_75t_L   1
+  inv    INVx2_ASAP7_75t_L     2
+  buf    BUFx4_ASAP7_75t_L     2
+}
+
+# ----------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------
 
