@@ -81,15 +81,17 @@ proc write_chain_table {chains file} {
 
 # Setup and hold slack, the worst paths, and a one-line summary
 proc report_placed_timing {prefix paths} {
+  functional_setup 1
   report_checks -path_delay max -group_path_count $paths -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > ${prefix}_setup_paths.txt
   report_checks -path_delay max -group_path_count [expr {10 * $paths}] -format end -digits 1 > ${prefix}_setup_endpoints.txt
+  set setup_wns [sta::worst_slack_cmd max]
+  set setup_tns [sta::total_negative_slack_cmd max]
+  functional_setup 0
+
   report_checks -path_delay min -group_path_count $paths -digits 1 > ${prefix}_hold_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
-
-  set setup_wns [sta::worst_slack_cmd max]
   set hold_wns  [sta::worst_slack_cmd min]
-  set setup_tns [sta::total_negative_slack_cmd max]
   set cells [llength [[ord::get_db_block] getInsts]]
   set area [sta::format_area [rsz::design_area] 1]
   set out [open ${prefix}_timing_summary.txt w]

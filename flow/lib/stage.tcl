@@ -47,3 +47,29 @@ proc microns {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# Setup work holds the scan flops' SE pins at 0, as the functional mode
+# does. With scan_en free the timer dropped the setup check of a rising D
+# on some scan flops (two FFT twiddle multiplier paths, 14 ps short).
+# The clock gates' SE pins stay free, since an always-enabled gate with a
+# constant enable passes no clock edge in the timer.
+proc scan_flop_enables {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [$inst getName]/SE
+    }
+  }
+  return [get_pins $pins]
+}
+
+proc functional_setup {on} {
+  if {![info exists ::flow_scan_enable_free]} {
+    return
+  }
+  if {$on} {
+    set_case_analysis 0 [scan_flop_enables]
+  } else {
+    unset_case_analysis [scan_flop_enables]
+  }
+}

@@ -57,7 +57,9 @@ foreach inst $sliced {
   $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
+functional_setup 1
 repair_timing -setup -setup_margin $clock_setup_margin
+functional_setup 0
 
 foreach inst $sliced {
   $inst setDoNotTouch 0

@@ -40,7 +40,9 @@ foreach inst $sliced {
   $inst setDoNotTouch 1
 }
 repair_design
+functional_setup 1
 repair_timing -setup -setup_margin $route_setup_margin
+functional_setup 0
 foreach inst $sliced {
   $inst setDoNotTouch 0
 }
