@@ -11,17 +11,20 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 all: help
 
 help:
-	@echo "make model      compare the reference model with floating point"
-	@echo "make unit       unit testbenches of every block"
-	@echo "make function   sign-off lock, design, bench, coverage and mutants"
-	@echo "make place      synthesis through placed timing"
-	@echo "make views      hand-off views of the routed block in build/pennar_jma/views"
-	@echo "make checks     floorplan, scan and slice targets, each with its fault run"
-	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
-	@echo "make xprop-sim  control outputs known after every reset, RTL and netlist"
-	@echo "make gate-sim   unit clock gates closed while the block idles, RTL"
-	@echo "make ci         what continuous integration runs"
-	@echo "make signoff    the full sign-off run"
+	@echo "make model           compare the reference model with floating point"
+	@echo "make unit            unit testbenches of every block"
+	@echo "make function        sign-off lock, design, bench, coverage and mutants"
+	@echo "make place           synthesis through placed timing"
+	@echo "make views           hand-off views of the routed block in build/pennar_jma/views"
+	@echo "make views-release   copy the LEF and Liberty views into views/ for committing"
+	@echo "make check-abstract  LEF abstract against the routed DEF and a trial top"
+	@echo "make checks          floorplan, scan and slice targets, each with its fault run"
+	@echo "make scan-sim        scan shift through every chain of the netlist (NETLIST=...)"
+	@echo "make xprop-sim       control outputs known after every reset, RTL and netlist"
+	@echo "make gate-sim        unit clock gates closed while the block idles, RTL"
+	@echo "make mutant-proofs   unit proofs of the surviving control mutants (fault runs: mutant-proofs-fault)"
+	@echo "make ci              what continuous integration runs"
+	@echo "make signoff         the full sign-off run"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -31,6 +34,7 @@ include tb/netsim.mk
 include tb/gates.mk
 include tests/unit/ctl/ctl.mk
 include tests/unit/regs/regs.mk
+include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------
 # Model and unit tests
@@ -67,10 +71,12 @@ function:
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault equiv-routed equiv-routed-fault \
                 clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault \
-                gate-sim gate-sim-fault
+                gate-sim gate-sim-fault check-abstract check-abstract-fault
 
+# The views are built ahead of sign-off, whose rebuilt check compares them
+# with the committed ones in views/
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds views
 	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
@@ -107,7 +113,8 @@ ci-layout:
 	$(MAKE) gds
 	$(MAKE) checks checks-routed checks-routed-fault check-routed check-routed-fault \
 	  clock-tree-report clock-tree-report-fault early equiv-routed equiv-routed-fault \
-	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault views picture
+	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault \
+	  views check-abstract check-abstract-fault abstract-readback picture
 
 ci:
 	$(MAKE) -j 2 function ci-layout

@@ -10,26 +10,28 @@ equalizer array on its west and the path to the performance monitor on its east.
 rectangle of 222.480 x 139.050 um (1.6:1) with a 1.08 um margin to the die edge, so the die is
 224.640 x 141.210 um. The outline was sized from the synthesis of the design's file list and is
 fixed from then on, and the LEF gives the final size. The block uses every metal layer
-up to M9, signals on M2 to M7 and power on M8 and M9, so the top routes around it. Ports,
-streams and registers are specified in doc/interface.rst, and the design in doc/plan.rst.
+up to M9, signals on M2 to M7 and power on M8 and M9. The top routes around it on M1 to M8 and
+may cross it on M9 between the supply straps. Ports, streams and registers are specified in
+doc/interface.rst, and the design in doc/plan.rst.
 
 2 Hand-off views
 ================
 
 ``make views`` builds the views from the final routed database into build/pennar_jma/views. The
-table lists them.
+LEF and the three Liberty files are also kept in views/ at the root of the repository, where
+``make views-release`` copies them. Sign-off's rebuilt check compares those files with a fresh
+build, so a changed layout must be released again before sign-off passes. Neither kind holds a
+date or a path, and two builds of one layout give the same bytes. The table lists the views.
 
 ==============  ======================================================================
 View            Content
 ==============  ======================================================================
 GDS             Full layout with the kit's cells merged; the 14 fakeram7 macros stand as
                 empty cells, since the kit has no layout of them
-LEF             Abstract with the signal pins on the die edges, the M9 supply straps as
-                power pins, and obstructions over the block on every layer
-Liberty         Timing model of the block at the slow (SS, 0.63 V, 100 C) and fast
-                (FF, 0.77 V, 0 C) corners, clock insertion delay included, each
-                written on its own from the routed parasitics and the functional SDC
-                without the inputs' driving cell
+LEF             Abstract ``pennar_jma.lef`` with the signal pins on the die edges, the M9
+                supply straps as power pins, and obstructions on M1 to M8 (section 3)
+Liberty         Timing models ``pennar_jma_slow.lib``, ``pennar_jma_typical.lib`` and
+                ``pennar_jma_fast.lib`` at SS, TT and FF (section 4)
 Netlist         Final Verilog netlist with the scan chains, referencing kit cells and
                 the fakeram7 macros
 SPEF            Parasitics extracted from the final routing
@@ -37,12 +39,91 @@ SDC             constraints/pennar_jma_func.sdc and constraints/pennar_jma_shift
                 per mode
 ==============  ======================================================================
 
-The timing model leaves out the SDC's exceptions that name ``-through`` or ``-to`` points, so it is
-pessimistic on those paths. The SRAM views of the kit exist at the typical corner only. The block's timing through them is
-derated by 10% and marked as an estimate, and so is any top-level path that the Liberty model of
-the block carries through an SRAM.
+3 LEF abstract
+==============
 
-3 Pins
+The abstract is one ``CLASS BLOCK`` macro of 224.640 x 141.210 um with its origin at the lower
+left corner of the die. The layout tool's abstract writer obstructs every layer that the block
+uses over the whole die. ``make views`` then takes the obstruction off M9, which holds no signal
+wire, so that the supply straps stand as pins that the top can strap onto along their length. On
+M4 and M5 it opens each signal pin with 0.072 um around it, the wide-metal spacing of those
+layers, so that a wire of the top reaches the pin from the die edge and no other wire fits beside
+it. Pins are 0.024 um wide and reach 0.084 um into the die. There are 152 inputs, 116 outputs,
+VDD and VSS.
+
+The table gives the abstract by layer as the layout tool reads it back (``make
+abstract-readback``).
+
+====================  ====  ==========================================  ============  =======
+Layer                 Pins  Nets                                        Obstructions  Share
+====================  ====  ==========================================  ============  =======
+M1, M2, M3            0                                                 1 each        100%
+M4                    154   tap stream (west), result stream (east)     157           99.99%
+M5                    114   register port and its clock and reset       117           99.99%
+                            (north), clk, rst_n and scan (south)
+M6, M7, M8            0                                                 1 each        100%
+M9                    70    VDD and VSS, 35 straps each                 0             0%
+Implant layers        0                                                 1 each        100%
+====================  ====  ==========================================  ============  =======
+
+Since M9 has no obstruction, the top may route its own wires across the block on M9 between the
+straps. ``make check-abstract`` compares the LEF with the routed DEF. It fails when the size differs
+from the die, when the pins differ, when an obstruction overlaps a supply pin or a signal pin on its
+own layer, when a signal pin does not reach a die edge, or when any of M1 to M8 is open away from
+the pins. It then routes a trial top in the layout tool, which lays its own M9 straps on the
+block's and brings a wire to each of the 268 signal pins. That top routes with no violation. On the
+writer's own abstract every one of the 70 straps shorts against the M9 obstruction. The router
+reaches a pin under its own block's obstruction as well, so only the check shows the covered pins.
+``make check-abstract-fault`` shows both failing on the writer's abstract, and the check failing on
+copies with a pin covered, M8 open and the width cut.
+
+4 Liberty models
+================
+
+Each model is one cell, ``pennar_jma``, written from the final SPEF and the functional SDC in a
+session of its own, because with several corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the top. The SDC is read without its ``set_driving_cell``
+line, which would otherwise add the input driver's delay to every arc, the clock's included. The
+table gives the corners.
+
+======================  ==================  ==================  =============================
+Model                   Library             Corner              Cell views
+======================  ==================  ==================  =============================
+pennar_jma_slow.lib     pennar_jma_slow     SS, 0.63 V, 100 C   LVT, RVT and SLVT at SS
+pennar_jma_typical.lib  pennar_jma_typical  TT, 0.70 V, 25 C    LVT, RVT and SLVT at TT
+pennar_jma_fast.lib     pennar_jma_fast     FF, 0.77 V, 0 C     LVT, RVT and SLVT at FF
+======================  ==================  ==================  =============================
+
+The models hold the functional mode only. ``scan_en`` is taken as 0 and has no arc, and the shift
+mode has no model. Each clock pin carries its insertion delay as early and late clock tree path
+arcs, with the SDC's derates of 5% applied. The table gives them for a rising edge at an input
+transition of 20 ps, with the minimum period that each model sets on ``clk``.
+
+======  ==========  ==========  ==============  ==============  ====================
+Corner  clk early   clk late    reg_clk early   reg_clk late    clk minimum period
+======  ==========  ==========  ==============  ==============  ====================
+SS      252.4 ps    298.6 ps    48.8 ps         53.8 ps         708.9 ps
+TT      199.3 ps    232.5 ps    37.5 ps         41.5 ps         500.3 ps
+FF      167.7 ps    193.9 ps    30.7 ps         34.1 ps         396.9 ps
+======  ==========  ==========  ==============  ==============  ====================
+
+The minimum period at SS is the 709 ps period less the flow's routed setup slack of 0.1 ps. The
+flow's extraction reads more wire capacitance than sign-off's, which finds 4.5 ps of slack on the
+same layout, so the model is pessimistic by about that much.
+
+The writer leaves out exceptions that name ``-through`` or ``-to`` points. In the functional SDC
+these are the false path to the scan outputs, so ``scan_out`` carries clock-to-output arcs that the
+top may ignore in functional operation, and the bounds of the crossings between ``clk`` and
+``reg_clk``, whose paths lie inside the block. Exceptions from a port are kept: ``rst_n`` and
+``reg_rst_n`` have setup arcs only, and ``scan_in`` has hold arcs only.
+
+The kit's SRAM views exist at the typical corner only. The SDC derates their delays by 10% at
+every corner, so whatever a model takes from an SRAM path, such as the minimum period where an SRAM
+path sets it, is an estimate. No pin arc passes through an SRAM, since every input ends and every
+output starts at a register near its pin. The Liberty area (20,861 um\ :sup:`2`) is the sum of
+the cell areas, while the footprint is the LEF's 31,721 um\ :sup:`2`.
+
+5 Pins
 ======
 
 The pins follow the data flow. Signal pins are on M4 on the west and east edges and on M5 on the
@@ -70,15 +151,15 @@ registered at its pin: it enables the result output register directly, so the to
 within its 355 ps input delay. Every input is budgeted with a ``BUFx4_ASAP7_75t_L`` driver and
 every output with a 4 fF load (doc/interface.rst, section 2.2).
 
-4 Clocks and resets
+6 Clocks and resets
 ===================
 
 ``clk`` enters at a pin on the southwest corner, where the modem's clock spine ends. Inside the
 block a trunk runs to the core centre and feeds an H-tree of 16 taps. The insertion delay from the
 pin to the registers is at most 380 ps at every corner, with at most 60 ps of skew, and the
-Liberty model carries the measured value. The routed block's mean insertion delay is 283 ps at
-SS, 221 ps at TT and 185 ps at FF, with 32 ps of skew (run full7 of runs/third_signoff.rst). The
-top balances its spine to that insertion delay.
+Liberty models carry the measured value (section 4). The routed block's mean insertion delay is
+283 ps at SS, 221 ps at TT and 185 ps at FF, with 32 ps of skew (run full7 of
+runs/third_signoff.rst). The top balances its spine to that insertion delay.
 
 ``reg_clk`` (5 ns) is asynchronous to ``clk``. The only path between the two domains is the
 register access, whose request and acknowledge pass two-flop synchronizers inside the block while
@@ -91,7 +172,7 @@ may be asserted and released in any order. ``rst_n`` must be low for at least 32
 and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running. No stream or register
 transfer is accepted while the logic behind it is in reset (doc/interface.rst, section 7).
 
-5 Power
+7 Power
 =======
 
 The block's supply pins are its M9 straps, 1.6 um wide at a 6.4 um pitch with VDD and VSS
@@ -104,7 +185,7 @@ block's own limit. The drop of the top's grid from the bumps to the straps adds 
 budget must hold the sum. The macros alone draw 30 mW, 0.97 W/mm\ :sup:`2` over the core, and a
 top grid fed from bumps adds about 1 to 2% at that density.
 
-6 Scan
+8 Scan
 ======
 
 The block has 16 scan chains, inserted after the floorplan and stitched by location. Chains 0 to

@@ -135,28 +135,104 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Liberty at SS and FF, each written in a session of its own, and the LEF
-# abstract; the netlist, SPEF, GDS and SDC are copied beside them
-VIEW_DIR = $(FLOW_DIR)/views
+# Liberty at SS, TT and FF, each written in a session of its own, and the
+# LEF abstract. The writer's files stand in raw/ and scripts/finish_*.py
+# finish them. The netlist, SPEF, GDS and SDC are copied beside them.
+VIEW_DIR      = $(FLOW_DIR)/views
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RELEASE_VIEWS = $(FLOW_TOP).lef $(FLOW_TOP)_slow.lib $(FLOW_TOP)_typical.lib $(FLOW_TOP)_fast.lib
+RELEASE_DIR   = views
 
-.PHONY: views
+.PHONY: views views-release
+.PRECIOUS: $(VIEW_DIR)/raw/$(FLOW_TOP)_%.lib
 
 $(VIEW_DIR)/view.sdc: $(FLOW_SDC) $(FLOW_DIR)/final.def
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEW_DIR)/$(FLOW_TOP)_%.lib: $(VIEW_DIR)/view.sdc flow/pennar_jma/views.tcl
+$(VIEW_DIR)/raw/$(FLOW_TOP)_%.lib: $(VIEW_DIR)/view.sdc $(FLOW_DIR)/final.def flow/pennar_jma/views.tcl
 	FLOW_VIEW_CORNER=$* $(call run_layout,flow/pennar_jma/views.tcl,$(VIEW_DIR)/views_$*.log)
 
-$(VIEW_DIR)/$(FLOW_TOP).lef: $(VIEW_DIR)/$(FLOW_TOP)_slow.lib
+VIEW_CORNER_slow    = SS
+VIEW_CORNER_typical = TT
+VIEW_CORNER_fast    = FF
 
-views: $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_DIR)/$(FLOW_TOP)_fast.lib $(VIEW_DIR)/$(FLOW_TOP).lef $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/$(FLOW_TOP)_%.lib: $(VIEW_DIR)/raw/$(FLOW_TOP)_%.lib scripts/finish_liberty.py
+	python3 scripts/finish_liberty.py --liberty $< --corner $(VIEW_CORNER_$*) --output $@
+
+$(VIEW_DIR)/raw/$(FLOW_TOP).lef $(VIEW_DIR)/raw/supply_layer_shapes.tsv &: $(FLOW_DIR)/final.def flow/pennar_jma/abstract.tcl
+	mkdir -p $(VIEW_DIR)/raw
+	$(call run_layout,flow/pennar_jma/abstract.tcl,$(VIEW_DIR)/abstract.log)
+
+$(VIEW_DIR)/$(FLOW_TOP).lef: $(VIEW_DIR)/raw/$(FLOW_TOP).lef $(VIEW_DIR)/raw/supply_layer_shapes.tsv scripts/finish_abstract.py scripts/lef_shapes.py
+	python3 scripts/finish_abstract.py --lef $< --tech-lef $(TECH_LEF) \
+	  --supply-layer-shapes $(VIEW_DIR)/raw/supply_layer_shapes.tsv --output $@
+
+views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(FLOW_TOP).v
 	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/$(FLOW_TOP).spef
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(FLOW_TOP).gds
 	cp $(FLOW_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
 	@ls -l $(VIEW_DIR)
+
+# The LEF and Liberty views are committed in views/, and sign-off's rebuilt
+# check compares them with a fresh build
+views-release: views
+	mkdir -p $(RELEASE_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) $(RELEASE_DIR)/
+
+# ----------------------------------------------------------------------
+# Check of the abstract
+# ----------------------------------------------------------------------
+
+.PHONY: check-abstract check-abstract-fault abstract-readback
+
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FLOW_DIR)/final.def --tech-lef $(TECH_LEF)
+
+# $(call route_trial_top,ABSTRACT,FOLDER): a top that routes a wire to every
+# signal pin and lays its own M9 straps on the block's
+route_trial_top = FLOW_ABSTRACT=$(1) FLOW_TRIAL=$(2) $(call run_layout,flow/pennar_jma/abstract_trial.tcl,$(2).log)
+
+check-abstract: $(VIEW_DIR)/$(FLOW_TOP).lef flow/pennar_jma/abstract_trial.tcl
+	$(CHECK_ABSTRACT) --lef $<
+	$(call route_trial_top,$<,$(VIEW_DIR)/trial)
+	@grep "^trial top" $(VIEW_DIR)/trial.log
+
+# The writer's own abstract, with M9 and the pins under obstructions, must
+# fail, the trial top on the shorts of its straps too, and so must scratch
+# copies of the finished one with an obstruction over tap_data[25], with
+# M8 left open, and with the width cut by 0.1 um
+check-abstract-fault: $(VIEW_DIR)/$(FLOW_TOP).lef flow/pennar_jma/abstract_trial.tcl
+	mkdir -p $(VIEW_DIR)/faults
+	$(CHECK_ABSTRACT) --lef $(VIEW_DIR)/raw/$(FLOW_TOP).lef > $(VIEW_DIR)/faults/writer.log; test $$? -eq 1
+	grep -E "^FAIL [0-9]+ supply pin shapes, [1-9][0-9]* under an obstruction" $(VIEW_DIR)/faults/writer.log
+	grep -E "^FAIL [0-9]+ signal pin shapes, [1-9][0-9]* covered by an obstruction" $(VIEW_DIR)/faults/writer.log
+	! $(call route_trial_top,$(VIEW_DIR)/raw/$(FLOW_TOP).lef,$(VIEW_DIR)/faults/trial)
+	grep -E "^trial top: .*, [1-9][0-9]* router violations" $(VIEW_DIR)/faults/trial.log
+	grep -A2 "violation type: Short" $(VIEW_DIR)/faults/trial/drc.rpt | grep -m1 "on Layer M9"
+
+	awk '/^  PIN tap_data\[25\]$$/ { pin = 1 } /^  END tap_data\[25\]$$/ { pin = 0 } pin && /RECT/ { rect = $$0 } \
+	     /^  OBS$$/ { print; print "    LAYER M4 ;"; print rect; next } { print }' \
+	  $< > $(VIEW_DIR)/faults/pin_covered.lef
+	$(CHECK_ABSTRACT) --lef $(VIEW_DIR)/faults/pin_covered.lef > $(VIEW_DIR)/faults/pin_covered.log; test $$? -eq 1
+	grep -E "^FAIL [0-9]+ signal pin shapes, 1 covered by an obstruction on their own layer \(tap_data\[25\] on M4\)" $(VIEW_DIR)/faults/pin_covered.log
+
+	awk '/^    LAYER / { skip = ($$2 == "M8") } !skip { print }' $< > $(VIEW_DIR)/faults/m8_open.lef
+	$(CHECK_ABSTRACT) --lef $(VIEW_DIR)/faults/m8_open.lef > $(VIEW_DIR)/faults/m8_open.log; test $$? -eq 1
+	grep "^FAIL M8 blocked over the die" $(VIEW_DIR)/faults/m8_open.log
+
+	awk '$$1 == "SIZE" { $$2 = $$2 - 0.1; $$0 = "  " $$0 } { print }' $< > $(VIEW_DIR)/faults/narrow.lef
+	$(CHECK_ABSTRACT) --lef $(VIEW_DIR)/faults/narrow.lef > $(VIEW_DIR)/faults/narrow.log; test $$? -eq 1
+	grep -E "^FAIL size [0-9.]+ x [0-9.]+ at origin 0 0, the DEF's die" $(VIEW_DIR)/faults/narrow.log
+	@echo "the abstract check failed on each faulty copy, as it must"
+
+# The finished abstract read back as a macro, with its pins and
+# obstructions by layer
+abstract-readback: $(VIEW_DIR)/$(FLOW_TOP).lef flow/pennar_jma/abstract_readback.tcl
+	FLOW_ABSTRACT=$< FLOW_READBACK=$(VIEW_DIR)/abstract_readback.txt \
+	  $(call run_layout,flow/pennar_jma/abstract_readback.tcl,$(VIEW_DIR)/abstract_readback.log)
+	@cat $(VIEW_DIR)/abstract_readback.txt
 
 # ----------------------------------------------------------------------
 # Checks

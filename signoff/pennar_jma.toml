@@ -77,3 +77,24 @@ reason = "register-port handshake; request and acknowledge each pass a two-flop 
 scheme = "qualified"
 from   = ["u_port.xaddr", "u_port.xwdata", "u_port.xwe", "u_regs.xrdata"]
 reason = "held stable in the source domain from before the request rises until the acknowledge falls"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Committed by make views-release, rebuilt by make views
+[[rebuilt]]
+committed = "views/pennar_jma.lef"
+built     = "$layout/views/pennar_jma.lef"
+
+[[rebuilt]]
+committed = "views/pennar_jma_slow.lib"
+built     = "$layout/views/pennar_jma_slow.lib"
+
+[[rebuilt]]
+committed = "views/pennar_jma_typical.lib"
+built     = "$layout/views/pennar_jma_typical.lib"
+
+[[rebuilt]]
+committed = "views/pennar_jma_fast.lib"
+built     = "$layout/views/pennar_jma_fast.lib"

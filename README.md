@@ -64,13 +64,14 @@ testbench (tb/), unit testbenches (tests/unit/), constraints for the `func` and 
 stitched chains, slice placement, routability-driven placement, the planned clock tree (trunk,
 16-tap H-tree, gates at the taps, runs/clock_htree.rst), global route with repair, detailed
 route, an ECO with SLVT swaps on extracted parasitics, fill, GDS merge, and the hand-off views
-(`make views`: Liberty at SS and FF, LEF abstract, netlist, SPEF, GDS, SDC). The project's own
-checks (scripts/, tb/netsim.mk, tb/gates.mk, flow/clock_tree.mk) each run with a fault that
-must fail: the floorplan, pin sides and macro orientation, the hops between chain neighbours,
+(`make views`: Liberty at SS, TT and FF, LEF abstract, netlist, SPEF, GDS, SDC, with the LEF and
+Liberty kept in views/). The project's own checks (scripts/, tb/netsim.mk, tb/gates.mk,
+flow/clock_tree.mk) each run with a fault that must fail: the floorplan, pin sides and macro
+orientation, the hops between chain neighbours,
 the slice check on the routed DEF, SLVT share, utilization and per-region utilization, the
 routed-database gate, insertion delay and skew at each corner, scan shift through all 16 chains
-of the final netlist, four-state control outputs after each reset on RTL and netlist, and unit
-clock gates closed while the block idles, on the RTL.
+of the final netlist, four-state control outputs after each reset on RTL and netlist, unit
+clock gates closed while the block idles, on the RTL, and the LEF abstract against the routed DEF.
 
 Open:
 - Equivalence of the routed netlist by the project's own checker is proved only on a copy in
@@ -100,10 +101,11 @@ the layout flow through detailed routing, ECO and GDS (about 8 minutes at 8 thre
 the routed-database gate against signoff/pending, the floorplan, slice, cell and clock tree
 checks with their fault runs, the early sign-off run on the placed DEF, the equivalence check of
 the routed netlist with its fault runs, the scan shift and reset simulations of the final
-netlist, the clock gate check on the RTL, the hand-off views and a picture. The whole took 17
-minutes on a clean clone before the views were added. `make signoff` rebuilds the layout to GDS, runs the project's own checks and then the
-full sign-off (72 minutes at four jobs for run full7, beside other runs). Other targets are
-listed by `make help`.
+netlist, the clock gate check on the RTL, the hand-off views with the abstract check, and a
+picture. The whole took 17 minutes on a clean clone before the views were added. `make signoff`
+rebuilds the layout to GDS and the views, runs the project's own checks and then the full
+sign-off (72 minutes at four jobs for run full7, beside other runs). Other targets are listed by
+`make help`.
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout,
 ImageMagick, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The
@@ -124,4 +126,5 @@ listed in tools/README.rst. `build/` holds every result and is never committed.
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and recorded sign-off figures |
 | doc/ | specification, interface, review table, integration notes |
+| views/ | LEF abstract and Liberty models of the released layout, from `make views-release` |
 | tools/ | tool command lines, synthesis script, hooks, tool notes |
