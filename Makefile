@@ -71,7 +71,7 @@ function:
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-routed-fault equiv-routed equiv-routed-fault \
                 clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault \
-                gate-sim gate-sim-fault check-abstract check-abstract-fault
+                gate-sim gate-sim-fault check-abstract check-abstract-fault mutant-proofs mutant-proofs-fault
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
 # with the committed ones in views/
@@ -106,8 +106,13 @@ check-routed-fault: $(FLOW_DIR)/final.def
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The function checks and the layout flow run side by side
-.PHONY: ci ci-layout
+# The function checks with the mutant proofs and the layout flow run side
+# by side
+.PHONY: ci ci-function ci-layout
+
+ci-function:
+	$(MAKE) function
+	$(MAKE) mutant-proofs mutant-proofs-fault
 
 ci-layout:
 	$(MAKE) gds
@@ -117,7 +122,7 @@ ci-layout:
 	  views check-abstract check-abstract-fault abstract-readback picture
 
 ci:
-	$(MAKE) -j 2 function ci-layout
+	$(MAKE) -j 2 ci-function ci-layout
 
 # ----------------------------------------------------------------------
 # README pictures
