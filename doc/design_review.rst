@@ -10,7 +10,9 @@ requirements and the plan. They worked concrete cases through it and reported on
 they could show with a failing case. The plan was fixed, and a second review of the fixed plan
 found three more cases (R2-1 to R2-3) and one fault in the text of a fix (DR-2a). Two later
 findings changed the architecture after the first synthesis and the first placement, and are kept
-in the same form (R3-1 and R3-2), as is one difference between the plan and the frozen RTL (R3-3). The table keeps every finding with its failing case, its
+in the same form (R3-1 and R3-2), as is one difference between the plan and the frozen RTL (R3-3).
+Three more rows (R3-4 to R3-6) record control mutants of the sign-off draw that no input
+sequence can tell from the design, with the reason for each. The table keeps every finding with its failing case, its
 severity, the fix or the reason for none, and the testbench run or run record that covers it.
 Testbench runs are named exactly as design.json lists them.
 
@@ -181,3 +183,63 @@ Testbench runs are named exactly as design.json lists them.
 |         |           |                                        | gated branches to the tree at the      |                                      |
 |         |           |                                        | result SRAMs' taps.                    |                                      |
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
+| R3-4    | minor     | Mutant 95 of the sign-off draw loads   | None. The mutant changes no port in    | ``make mutant-proofs``: a unit proof |
+|         |           | the capture status buffer bit from     | any input sequence that keeps the      | of result capture and jma_regs       |
+|         |           | cap_done_buffer in every cycle instead | resets at their minimum lengths        | against the mutant copy, both        |
+|         |           | of only with cap_done                  | (doc/plan.rst, 5.5), so no bench run   | streams of every pass 31 cycles      |
+|         |           | (rtl/jma_regs.sv, line 237). A port    | can catch it.                          | apart, with free capture and buffer  |
+|         |           | read of CAP_STATUS would differ only   |                                        | bits, register accesses and resets   |
+|         |           | if cap_done_buffer changed in a cycle  |                                        | (abc pdr, proved in 51 to 82 s).     |
+|         |           | without cap_done. It changes only on   |                                        | ``make mutant-proofs-fault`` leaves  |
+|         |           | the last write of result SRAM 1        |                                        | the late stream free and requires    |
+|         |           | (rtl/jma_result_capture.sv, line 102), |                                        | the counterexample at step 37.       |
+|         |           | and cap_done rises in that same cycle, |                                        | ``+test=registers +seed=5`` reads    |
+|         |           | because SRAM 0 takes its last word of  |                                        | CAP_STATUS around captures.          |
+|         |           | the same pass 31 cycles earlier        |                                        |                                      |
+|         |           | (doc/plan.rst, 2.4 and 3). Both        |                                        |                                      |
+|         |           | writers take one descriptor, passes    |                                        |                                      |
+|         |           | start at least 64 cycles apart, and a  |                                        |                                      |
+|         |           | core reset clears both writers and the |                                        |                                      |
+|         |           | status.                                |                                        |                                      |
++---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
+| R3-5    | minor     | Mutants 99 and 110 keep stats_ready_q  | None. The summary is written to accept | ``make mutant-proofs``: a unit proof |
+|         |           | of the summary set after the first     | either order, and the order that the   | of each mutant, the summary against  |
+|         |           | last bin, or set in every cycle        | mutants mishandle is never produced,   | the copy, fed by passes of 64 bins   |
+|         |           | (rtl/jma_summary.sv, line 163). They   | so no bench run can catch them.        | at least 64 cycles apart with the    |
+|         |           | differ from the design only if a fit   |                                        | fit result 18 cycles after the last  |
+|         |           | result came before the late bundle's   |                                        | bin, summary_start equal outside     |
+|         |           | last bin of its own pass. The fit      |                                        | reset (abc pdr, 2 to 5 s each). The  |
+|         |           | result comes 18 cycles after that bin  |                                        | same run checks that stats_ready_q   |
+|         |           | (doc/plan.rst, 2.4), the next pass's   |                                        | reaches no other register or port.   |
+|         |           | last bin at least 64 cycles after it,  |                                        | ``make mutant-proofs-fault`` leaves  |
+|         |           | and a core reset of the minimum length |                                        | the fit result free and requires the |
+|         |           | clears the Jones and fit pipelines     |                                        | counterexamples at step 2 (110) and  |
+|         |           | together, so the summary always starts |                                        | step 67 (99). Every run that checks  |
+|         |           | in the fit result's cycle and          |                                        | summaries bit-exactly.               |
+|         |           | fit_ready_q never sets.                |                                        |                                      |
++---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
+| R3-6    | minor     | Mutant 101 holds the busy output of    | None at the ports. The mutant costs    | ``make gate-sim`` and its fault run, |
+|         |           | FFT pipe 2 at 1, so its clock gate     | only the clock power of one FFT pipe   | which holds this term at 1 in a      |
+|         |           | never closes (rtl/jma_fft_pipe.sv,     | while it idles, which ``make           | copy. ``make mutant-proofs``: a unit |
+|         |           | line 264). busy reaches only the gate  | gate-sim`` checks on the RTL.          | proof that no start marker, output   |
+|         |           | enable, and the pipe's state while     |                                        | or drain is in flight when the gate  |
+|         |           | idle reaches a port only through valid |                                        | closes, from reset under the         |
+|         |           | bins. Every control register that      |                                        | scheduler's framing (abc pdr, proved |
+|         |           | decides a valid bin is idle whenever   |                                        | in 161 to 188 s). ``make             |
+|         |           | the gate closes, the position counters |                                        | mutant-proofs-fault`` reads the      |
+|         |           | restart with each stage's start        |                                        | drain count 20 cycles early and      |
+|         |           | marker, and each stage fills its delay |                                        | requires the counterexample at step  |
+|         |           | line from the new frame before its     |                                        | 121. A bounded comparison of two     |
+|         |           | first valid output (doc/plan.rst,      |                                        | pipes from different data states,    |
+|         |           | 4.2).                                  |                                        | which did not finish (see the        |
+|         |           |                                        |                                        | report).                             |
++---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
+
+The proofs of R3-4 and R3-5 start both copies from the all-zero state that a reset gives
+(doc/plan.rst, 5.4), and the model of R3-5 empties the fit pipeline on every reset, which holds
+only for a core reset of the specified minimum length of 32 cycles (doc/plan.rst, 5.5). The fit
+unit's phase pipeline clears only its first valid stage on reset, so a reset shorter than about
+13 cycles could let a pass's fit result out without its late bins, and mutant 110 would then push
+an extra summary. Such a reset is outside the specification and was not simulated. The clock gate
+checker of ``make gate-sim`` reads the unit gates' enables inside the design, which the sign-off
+command's bench rules do not allow, so it cannot be given to sign-off as an extra bench.
