@@ -505,11 +505,29 @@ def check_spares(report, layout, outputs, inputs, settings):
     # Inputs on the group's tie-low cell, clocks on the clock port, outputs open
     net_of = {}
     terms_of = {}
+    driver = {}
     for net, item in layout.nets.items():
         for term in item["terms"]:
             net_of[term] = net
             if term[0].startswith(SPARE_PREFIX):
                 terms_of.setdefault(term[0], []).append(term)
+            if term[0] != "PIN" and term[1] in outputs.get(layout.components[term[0]]["master"], ()):
+                driver[net] = term
+
+    # Clock port behind the tree's buffers and gates
+    def clock_port(net):
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for name, pin in layout.nets[net]["terms"] if name == "PIN"]
+            if ports:
+                return ports[0]
+            if net not in driver:
+                return None
+            source = driver[net][0]
+            net = net_of.get((source, "CLK" if layout.components[source]["master"].startswith("ICG") else "A"))
+        return None
+
     wrong = []
     for (region, group), cells in groups.items():
         low = [name for name, kind in cells if kind == "low"]
@@ -525,7 +543,7 @@ def check_spares(report, layout, outputs, inputs, settings):
                     if kind == "low":
                         good = all(t[0].startswith("%s%s_%s_" % (SPARE_PREFIX, region, group)) for t in loads)
                 elif pin == "CLK":
-                    good = net == "clk" or ("PIN", "clk") in layout.nets[net]["terms"]
+                    good = clock_port(net) == "clk"
                 else:
                     good = net == low_net
                 if not good:
@@ -534,7 +552,7 @@ def check_spares(report, layout, outputs, inputs, settings):
             connected = {pin for _, pin in terms_of.get(name, [])}
             for pin in sorted(inputs.get(layout.components[name]["master"], set()) - connected):
                 wrong.append("%s/%s open" % (name, pin))
-    report.check(not wrong, "spare inputs on their group's tie-low cell, flop clocks on clk, outputs open%s"
+    report.check(not wrong, "spare inputs on their group's tie-low cell, flop clocks from clk, outputs open%s"
                  % ((": " + ", ".join(wrong[:5])) if wrong else ""))
 
     # Spread over the regions, in reach of the logic
