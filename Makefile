@@ -24,7 +24,8 @@ help:
 	@echo "make gate-sim        unit clock gates closed while the block idles, RTL"
 	@echo "make mutant-proofs   unit proofs of the surviving control mutants (fault runs: mutant-proofs-fault)"
 	@echo "make ci              what continuous integration runs"
-	@echo "make signoff         the full sign-off run"
+	@echo "make signoff         the layout, the own checks and the full sign-off run"
+	@echo "make release         the same with the release bars"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -60,7 +61,7 @@ unit: unit-fft unit-jones unit-fit unit-ctl unit-regs
 # Sign-off groups
 # ----------------------------------------------------------------------
 
-.PHONY: function signoff
+.PHONY: function signoff release
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
@@ -74,11 +75,11 @@ OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-rout
                 gate-sim gate-sim-fault check-abstract check-abstract-fault mutant-proofs mutant-proofs-fault
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
-# with the committed ones in views/
-signoff:
+# with the committed ones in views/. A release run applies the release bars.
+signoff release:
 	$(MAKE) gds views
 	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(filter release,$@),--release) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
@@ -134,6 +135,6 @@ ci:
 doc-picture: $(FLOW_DIR)/final.def flow/pennar_jma/picture.tcl
 	mkdir -p doc/images
 	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme.png FLOW_FLAVOURS='LVT RVT SLVT' FLOW_RESOLUTION=0.2 $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme.log)
-	convert $(FLOW_DIR)/readme.png -resize 900x -colors 16 PNG8:doc/images/routed.png
+	convert $(FLOW_DIR)/readme.png -resize 640x -colors 16 PNG8:doc/images/routed.png
 	FLOW_DEF=$< FLOW_PICTURE=$(FLOW_DIR)/readme_grid.png FLOW_FLAVOURS='LVT RVT SLVT' FLOW_RESOLUTION=0.02 FLOW_AREA='80 40 104 62' $(call draw_layout,flow/pennar_jma/picture.tcl,$(FLOW_DIR)/readme_grid.log)
 	convert $(FLOW_DIR)/readme_grid.png -resize 700x PNG8:doc/images/grid_bins.png
