@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from check_floorplan import PLACED_UTILIZATION_MAX, Layout, Report, box_of, core_box, read_lef, read_tcl_settings
+from check_floorplan import PLACED_UTILIZATION_MAX, SPARE_PREFIX, Layout, Report, box_of, core_box, read_lef, read_tcl_settings
 
 # ----------------------------------------------------------------------
 # Targets
@@ -108,14 +108,19 @@ def check_slvt(report, layout, kinds, slvt_masters):
 
 def check_utilization(report, layout, sizes, kinds, core):
     area = {"logic": 0.0, "tap": 0.0, "macro": 0.0, "physical": 0.0}
-    for item in layout.components.values():
+    spare = 0.0
+    for name, item in layout.components.items():
         width, height = sizes[item["master"]]
         area[kinds[item["master"]]] += width * height
+        if name.startswith(SPARE_PREFIX):
+            spare += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = area["logic"] + area["tap"] + area["macro"]
     report.check(used / core_area <= UTILIZATION_MAX,
-                 "utilization %.1f%%: %.1f um2 of cells, %.1f of taps and %.1f of SRAMs in a %.1f um2 core, fill and decap not counted (at most %.0f%%)"
-                 % (100 * used / core_area, area["logic"], area["tap"], area["macro"], core_area, 100 * UTILIZATION_MAX))
+                 "utilization %.1f%% (%.1f%% without the %.1f um2 of spares): %.1f um2 of cells, %.1f of taps and %.1f of SRAMs "
+                 "in a %.1f um2 core, fill and decap not counted (at most %.0f%%)"
+                 % (100 * used / core_area, 100 * (used - spare) / core_area, spare, area["logic"], area["tap"], area["macro"],
+                    core_area, 100 * UTILIZATION_MAX))
 
 
 def check_regions(report, layout, sizes, kinds, settings, core):
@@ -124,16 +129,21 @@ def check_regions(report, layout, sizes, kinds, settings, core):
     obstacles += layout.blockages
     boxes = [box_of(item, sizes) for item in layout.components.values()
              if kinds[item["master"]] in ("logic", "tap") and item["place"] is not None]
+    spares = [box_of(item, sizes) for name, item in layout.components.items()
+              if name.startswith(SPARE_PREFIX) and item["place"] is not None]
     width = core[2] - core[0]
     for name, (start, end) in settings["regions"].items():
         west = core[0] + start * width
         east = core[0] + end * width
         used = sum((min(box[2], east) - max(box[0], west)) * (box[3] - box[1]) for box in boxes if box[0] < east and box[2] > west)
+        spare = sum((min(box[2], east) - max(box[0], west)) * (box[3] - box[1]) for box in spares if box[0] < east and box[2] > west)
         free = free_area(layout, obstacles, west, east)
         util = used / free if free > 0 else float("inf")
         report.check(util <= REGION_UTILIZATION_MAX,
-                     "region %-5s %6.2f to %6.2f um: %.1f%%, %.1f um2 of cells and taps in %.1f um2 clear of SRAMs and keep-outs (at most %.0f%%)"
-                     % (name, west, east, 100 * util, used, free, 100 * REGION_UTILIZATION_MAX))
+                     "region %-5s %6.2f to %6.2f um: %.1f%% (%.1f%% without spares), %.1f um2 of cells and taps in %.1f um2 "
+                     "clear of SRAMs and keep-outs (at most %.0f%%)"
+                     % (name, west, east, 100 * util, 100 * (used - spare) / free if free > 0 else float("inf"), used, free,
+                        100 * REGION_UTILIZATION_MAX))
 
 
 # ----------------------------------------------------------------------
