@@ -26,7 +26,13 @@ Grid                                  VDD drop   VSS drop   Run
 ====================================  =========  =========  ============
 
 The flow now builds the third grid. With it the worst points are a clock
-buffer and a tap gate, not an SRAM.
+buffer and a tap gate, not an SRAM. The picture shows that grid below M9
+over two bin SRAMs, the SRAM straps on M5 and the M8 mesh at 3.2 um. It was
+drawn by ``make doc-picture`` from the routed DEF of commit 92c8d87, whose
+grid is the one built here.
+
+.. image:: ../doc/images/grid_bins.png
+   :alt: Grid over two bin SRAMs
 
 2. Grid clean-up
 ================

@@ -1,15 +1,15 @@
 name,figure,value
 pennar_jma,bench_snapshot_cycles,64
-pennar_jma,cell_area_um2,19345.7
+pennar_jma,cell_area_um2,19436.5
 pennar_jma,core_area_um2,30935.8
 pennar_jma,die_area_um2,31721.4
 pennar_jma,excepted_endpoints,42748
 pennar_jma,exceptions,15
-pennar_jma,hold_slack_ns,0.010104
+pennar_jma,hold_slack_ns,0.010833
 pennar_jma,max_delays_ns,10.709
 pennar_jma,period_ns,0.709
-pennar_jma,power_mw,189.436
-pennar_jma,setup_slack_ns,0.00449
+pennar_jma,power_mw,190.099
+pennar_jma,setup_slack_ns,0.003089
 pennar_jma,synth_cells,107891
 pennar_jma,timed_endpoints,106828
-pennar_jma,wire_length_um,470378
+pennar_jma,wire_length_um,472338
