@@ -94,22 +94,30 @@ pennar_jma_typical.lib  pennar_jma_typical  TT, 0.70 V, 25 C    LVT, RVT and SLV
 pennar_jma_fast.lib     pennar_jma_fast     FF, 0.77 V, 0 C     LVT, RVT and SLVT at FF
 ======================  ==================  ==================  =============================
 
-The models hold the functional mode only. ``scan_en`` is taken as 0 and has no arc, and the shift
-mode has no model. Each clock pin carries its insertion delay as early and late clock tree path
-arcs, with the SDC's derates of 5% applied. The table gives them for a rising edge at an input
-transition of 20 ps, with the minimum period that each model sets on ``clk``.
+The models hold the functional mode. They were written with the scan flops' test enables held at
+0, as in that mode, while ``scan_en`` itself stays free, because a constant 0 on the port would tie
+the enables of the always-enabled clock gates and the timer would then drop every register behind
+them. ``scan_en`` therefore carries the setup and hold arcs of the clock gates' test enables
+against ``clk`` (757 ps setup and 84 ps hold at SS, 313 and 77 ps at FF, for a 20 ps transition).
+The setup is longer than the functional period, so the top must hold ``scan_en`` at 0 by case
+analysis in the functional mode, as the block's own constraints do, and change it only at the
+shift clock. The shift mode has no model.
+
+Each clock pin carries its insertion delay as early and late clock tree path arcs, with the SDC's
+derates of 5% applied. The table gives them for a rising edge at an input transition of 20 ps,
+with the minimum period that each model sets on ``clk``.
 
 ======  ==========  ==========  ==============  ==============  ====================
 Corner  clk early   clk late    reg_clk early   reg_clk late    clk minimum period
 ======  ==========  ==========  ==============  ==============  ====================
-SS      252.4 ps    298.6 ps    48.8 ps         53.8 ps         708.9 ps
-TT      199.3 ps    232.5 ps    37.5 ps         41.5 ps         500.3 ps
-FF      167.7 ps    193.9 ps    30.7 ps         34.1 ps         396.9 ps
+SS      230.4 ps    285.7 ps    46.5 ps         51.3 ps         708.0 ps
+TT      186.0 ps    223.5 ps    35.6 ps         39.5 ps         502.7 ps
+FF      162.1 ps    189.8 ps    29.2 ps         32.6 ps         393.2 ps
 ======  ==========  ==========  ==============  ==============  ====================
 
-The minimum period at SS is the 709 ps period less the flow's routed setup slack of 0.1 ps. The
-flow's extraction reads more wire capacitance than sign-off's, which finds 4.5 ps of slack on the
-same layout, so the model is pessimistic by about that much.
+The minimum period at SS is the 709 ps period less the flow's routed setup slack of 1.0 ps. The
+flow's extraction reads more wire capacitance than sign-off's, which finds more slack on the same
+layout (section 10), so the model is slightly pessimistic.
 
 The writer leaves out exceptions that name ``-through`` or ``-to`` points. In the functional SDC
 these are the false path to the scan outputs, so ``scan_out`` carries clock-to-output arcs that the
@@ -120,7 +128,7 @@ top may ignore in functional operation, and the bounds of the crossings between 
 The kit's SRAM views exist at the typical corner only. The SDC derates their delays by 10% at
 every corner, so whatever a model takes from an SRAM path, such as the minimum period where an SRAM
 path sets it, is an estimate. No pin arc passes through an SRAM, since every input ends and every
-output starts at a register near its pin. The Liberty area (20,861 um\ :sup:`2`) is the sum of
+output starts at a register near its pin. The Liberty area (20,952 um\ :sup:`2`) is the sum of
 the cell areas, while the footprint is the LEF's 31,721 um\ :sup:`2`.
 
 5 Pins
@@ -157,9 +165,11 @@ every output with a 4 fF load (doc/interface.rst, section 2.2).
 ``clk`` enters at a pin on the southwest corner, where the modem's clock spine ends. Inside the
 block a trunk runs to the core centre and feeds an H-tree of 16 taps. The insertion delay from the
 pin to the registers is at most 380 ps at every corner, with at most 60 ps of skew, and the
-Liberty models carry the measured value (section 4). The routed block's mean insertion delay is
-283 ps at SS, 221 ps at TT and 185 ps at FF, with 32 ps of skew (run full7 of
-runs/third_signoff.rst). The top balances its spine to that insertion delay.
+Liberty models carry the measured value (section 4). The routed block's mean insertion delay from
+the ``clk`` pin is 271 ps at SS, 213 ps at TT and 181 ps at FF, with 41 ps of skew over all
+registers and 27 ps over the 160 registers at the stream ports (run full9 of
+runs/fourth_signoff.rst). The top balances the end of its spine to that mean insertion delay at
+each corner. ``reg_clk`` reaches its registers 60, 44 and 35 ps after its pin.
 
 ``reg_clk`` (5 ns) is asynchronous to ``clk``. The only path between the two domains is the
 register access, whose request and acknowledge pass two-flop synchronizers inside the block while
@@ -180,8 +190,9 @@ alternating, over the whole block. The top must contact every M9 strap along its
 only at the block edge, because the block's IR analysis feeds each net along those straps.
 
 The block holds its static IR drop to 3% per rail, measured from its M9 straps with the typical
-corner, the sustained workload and the SRAM powers of doc/plan.rst, section 7.5. That 3% is the
-block's own limit. The drop of the top's grid from the bumps to the straps adds to it, so the chip
+corner, the sustained workload and the SRAM powers of doc/plan.rst, section 7.5. Run full9 read
+0.87% on VDD and 1.14% on VSS at 190.1 mW, so the block uses less than half of its share. That 3%
+is the block's own limit. The drop of the top's grid from the bumps to the straps adds to it, so the chip
 budget must hold the sum. The macros alone draw 30 mW, 0.97 W/mm\ :sup:`2` over the core, and a
 top grid fed from bumps adds about 1 to 2% at that density.
 
@@ -194,7 +205,71 @@ and shifts on ``reg_clk``, so both clocks must pulse during shift. ``scan_en`` i
 must be held at 0 in functional operation, where the constraints take it as constant 0. It also
 drives the test enable of every clock gate.
 
-The ASAP7 scan flops have only a QN output, so every hop of a chain inverts. In a chain of n flops a
-bit appears at ``scan_out`` n - 1 edges after it was shifted in, inverted n times, so inverted when
-n is odd. The chain lengths are those of the final netlist, and the tester patterns must account
-for the inversion of each chain.
+The ASAP7 scan flops have only a QN output, so every hop of a chain inverts. A bit appears at
+``scan_out`` n - 1 shift edges after it was shifted in, where n is the chain length, and it comes
+out inverted when the chain has an odd number of inversions, flops and inverters on the path
+together. The table gives the chains of the final netlist, as ``make scan-sim`` traced and
+shifted them.
+
+========  ========  ======  ======================
+Chains    Clock     Flops   Output
+========  ========  ======  ======================
+0 to 3    clk       1,405   inverted
+4 to 14   clk       1,404   as shifted in
+15        reg_clk   82      as shifted in
+========  ========  ======  ======================
+
+The spare flops of section 9 are in no chain.
+
+9 Spare cells
+=============
+
+The block carries 48 groups of spare cells for metal-only ECOs, spread over the regions of the
+floorplan in proportion to their logic (doc/plan.rst, section 7.7). Each group holds two SDFHx1
+scan flops, two NAND2x1, two NOR2x1, two INVx2 and two BUFx4 cells, a TIELOx1 and a TIEHIx1, 576
+cells and 71.4 um\ :sup:`2` in all. Every input of a group is tied to its TIELO cell, every output
+is open, and the flops hang on the ``clk`` tree like the other registers. Half of the registers
+have a group within 9.8 um, 95% within 17.3 um and all within 29.2 um (``make check-floorplan``).
+
+Every cell is named ``spare_<region>_<group>_<kind>_<index>``, with the regions ``west``, ``fft``,
+``bins``, ``jones`` and ``east`` and the kinds ``flop``, ``nand2``, ``nor2``, ``inv``, ``buf``,
+``low`` and ``high``. ``get_cells spare_*`` finds all of them, and ``get_cells
+spare_jones_*_nand2_*`` the NAND2 gates of the Jones region. The tie net of a group is
+``spare_<region>_<group>_low``. The table gives the groups by region.
+
+======  ======  ====================
+Region  Groups  Placed logic, um2
+======  ======  ====================
+west    2       699
+fft     17      6,644
+bins    2       870
+jones   24      8,984
+east    3       1,096
+======  ======  ====================
+
+An ECO rewires a spare by disconnecting its inputs from the tie net and connecting the new nets,
+then routes the changed nets alone. The gates and tie cells carry dont_touch in the flow's
+database, so repair leaves them alone, and the flops do not, because the tree builder must move
+their clock pins. The DEF and the netlist carry no dont_touch, so a later ECO flow must set it again
+on the spares that it keeps.
+
+10 Sign-off figures
+===================
+
+Run full9 signed off the released layout in both modes at SS, TT and FF. The table gives the
+margins that the top inherits.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Setup, ``func`` at SS                  +3.1 ps, fit phase CORDIC angle sum
+Hold, worst (FF)                       +10.8 ps, a scan hop in FFT pipe 1
+Output setup and hold at SS            +141 ps and +101 ps at ``res_data``
+Shift setup at SS                      +5.95 ns
+Worst slew, SS                         0.219 ns (limit 0.32 ns)
+Power at the workload, TT              190.1 mW, 15.5 mW of it clock
+=====================================  ==========================================
+
+The flow's extraction reads more wire capacitance than sign-off's, so the flow's routed setup
+slack is 1.0 ps where sign-off finds 3.1 ps, and the SS model's minimum period of 708.0 ps is
+that much pessimistic. runs/fourth_signoff.rst lists the five worst setup paths by class.

@@ -965,8 +965,9 @@ TIELOx1, TIEHIx1    1, 1   constant sources
 ==================  =====  =============================================
 
 48 groups give 576 cells, 0.47% of the 122,000 placed cells, and 71 um\ :sup:`2`, 0.23% of the
-core. At one group for every 400 um\ :sup:`2` of placed logic, no register is more than about 15 um
-from a group in the dense regions, a wire of a few picoseconds at SS. The groups are shared among
+core. That is one group for every 400 um\ :sup:`2` of placed logic, a square of 20 um, so a spare
+is a wire of at most a few picoseconds at SS from the logic that it mends. In the placed layout
+half of the registers have a group within 9.8 um and all within 29.2 um. The groups are shared among
 the regions of section 7.2 in proportion to their standard-cell area after global placement, and
 within a region each group goes to the centroid of the logic in one tile of a grid, the tiles with
 the most logic first.
