@@ -167,7 +167,7 @@ block a trunk runs to the core centre and feeds an H-tree of 16 taps. The insert
 pin to the registers is at most 380 ps at every corner, with at most 60 ps of skew, and the
 Liberty models carry the measured value (section 4). The routed block's mean insertion delay from
 the ``clk`` pin is 271 ps at SS, 213 ps at TT and 181 ps at FF, with 41 ps of skew over all
-registers and 27 ps over the 160 registers at the stream ports (run full9 of
+registers and 17 ps over the 160 registers at the stream ports (run full9 of
 runs/fourth_signoff.rst). The top balances the end of its spine to that mean insertion delay at
 each corner. ``reg_clk`` reaches its registers 60, 44 and 35 ps after its pin.
 

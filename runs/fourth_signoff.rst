@@ -192,7 +192,32 @@ given to sign-off as an extra bench, since it reads enables inside the
 design. A trial run of the mutants check with it as an extra bench failed
 to build the bench on the mutated netlist.
 
-6. Not checked
+6. Release run
+==============
+
+Run ``rel2`` is the release run of release 1.0. A clean clone of commit
+2d4365e, with an empty build folder, ran ``make release THREADS=8``: the
+flow rebuilt the layout (final DEF and netlist equal, byte for byte, to
+those of run ``full9``), the views, the project's own checks with their
+fault runs, all passing, and then the sign-off command with the release
+bars. It took 93 minutes. From its report:
+
+.. code-block:: text
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 1881 s
+    PASS  ir           2 of 2 items passed, 2725 s
+    PASS  drc          3 of 3 items passed, 4089 s
+    PASS  mutants      2 of 2 items passed, 4358 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pennar_jma: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of run ``full9``: setup +3.1 ps at SS, hold
++10.8 ps at FF, 190.1 mW, 472,338 um of wire. At a release the mutants
+check counts the main bench alone, which is all that it had.
+
+7. Not checked
 ==============
 
 - The deck ran on 69 of the die's 345 windows, as in every run.

@@ -44,8 +44,13 @@ command judged it at commit 6192918 with `--record` and ended in SIGNOFF PASS: a
 apply passed in both modes, `func` and `shift`, at the slow, typical and fast corners, under the
 completed limits (the outline goal and the port budgets of the functional ports in both modes).
 The checks that do not apply are frozen, antenna (the kit has no antenna rules), levels, faults and
-record (the run wrote runs/signoff.csv). signoff/pending is empty. The release run with the release
-bars, from a clean clone on an empty build folder, is recorded in runs/fourth_signoff.rst.
+record (the run wrote runs/signoff.csv). signoff/pending is empty.
+
+The release run, `rel2`, ran `make release` from a clean clone of commit 2d4365e on an empty build
+folder. The flow rebuilt the same layout, the project's own checks and their fault runs passed, and
+the sign-off command with the release bars ended in **SIGNOFF PASS** with 30 checks passed, its
+figures within 2% of runs/signoff.csv (runs/fourth_signoff.rst, section 6). Release 1.0 is signed
+off. Continuous integration passed on a clean clone of the same commit in 20 minutes.
 
 The hand-off views are built by
 
@@ -106,8 +111,8 @@ unit proofs of the surviving mutants beside the layout flow through detailed rou
 floorplan, spare cell, slice, cell and clock tree checks with their fault runs, the early sign-off
 run on the placed DEF, the equivalence check of the routed netlist with its fault runs, the scan
 shift and reset simulations of the final netlist, the clock gate check on the RTL, the hand-off
-views with the abstract check, and a picture. It took 21 minutes on a clean clone of commit
-5390b1d. `make signoff` rebuilds the layout to GDS and the views, runs the project's own checks and
+views with the abstract check, and a picture. It took 20 minutes on a clean clone of commit
+2d4365e. `make signoff` rebuilds the layout to GDS and the views, runs the project's own checks and
 then the full sign-off (84 minutes at four jobs for run full9, beside other runs), and `make
 release` does the same with the release bars. Other targets are listed by `make help`.
 
