@@ -23,6 +23,9 @@ help:
 	@echo "make xprop-sim       control outputs known after every reset, RTL and netlist"
 	@echo "make gate-sim        unit clock gates closed while the block idles, RTL"
 	@echo "make mutant-proofs   unit proofs of the surviving control mutants (fault runs: mutant-proofs-fault)"
+	@echo "make eco-layout      release 1.1: spare-cell ECO on the routed 1.0 database"
+	@echo "make eco-views       release 1.1 hand-off views, shift-mode models included"
+	@echo "make eco-checks      release 1.1 own checks and their fault runs"
 	@echo "make ci              what continuous integration runs"
 	@echo "make signoff         the layout, the own checks and the full sign-off run"
 	@echo "make release         the same with the release bars"
@@ -36,6 +39,8 @@ include tb/gates.mk
 include tests/unit/ctl/ctl.mk
 include tests/unit/regs/regs.mk
 include tests/formal/formal.mk
+include eco/eco.mk
+-include eco/bench.mk
 
 # ----------------------------------------------------------------------
 # Model and unit tests
@@ -74,12 +79,21 @@ OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-rout
                 clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault \
                 gate-sim gate-sim-fault check-abstract check-abstract-fault mutant-proofs mutant-proofs-fault
 
+# Release 1.1 is signed off by its own configuration, on the ECO's layout
+ECO_SIGNOFF    := signoff run signoff/$(DESIGN)_eco.toml
+ECO_OWN_CHECKS  = eco-checks
+
 # The views are built ahead of sign-off, whose rebuilt check compares them
 # with the committed ones in views/. A release run applies the release bars.
+# Both configurations run side by side, each with its own log.
 signoff release:
-	$(MAKE) gds views
-	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(filter release,$@),--release) || status=1; \
+	$(MAKE) gds views eco-views
+	status=0; $(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------

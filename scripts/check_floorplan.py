@@ -475,7 +475,23 @@ def check_scan(report, layout, outputs, band):
                      % (number, mean, max(hops), sum(hops), band))
 
 
-def check_spares(report, layout, outputs, inputs, settings):
+def read_eco_edits(path):
+    """Spare cells that an ECO took, and pins that it tied to a spare group's tie-low net"""
+    used, ties = set(), set()
+    if not path:
+        return used, ties
+    with open(path) as edits:
+        next(edits)
+        for line in edits:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "spare":
+                used.add(fields[1])
+            elif fields[0] == "pin" and fields[3].startswith(SPARE_PREFIX) and fields[3].endswith("_low"):
+                ties.add(fields[1])
+    return used, ties
+
+
+def check_spares(report, layout, outputs, inputs, settings, eco_used=(), eco_ties=()):
     kinds = settings.get("spare_cells")
     expected_groups = int(settings.get("spare_groups", 0))
     if not kinds or not expected_groups:
@@ -539,11 +555,14 @@ def check_spares(report, layout, outputs, inputs, settings):
                 pin = term[1]
                 if pin in outputs.get(master, ()):
                     loads = [t for t in layout.nets[net]["terms"] if t != term]
-                    good = kind == "low" or not loads
+                    good = bool(loads) if name in eco_used else not loads
                     if kind == "low":
-                        good = all(t[0].startswith("%s%s_%s_" % (SPARE_PREFIX, region, group)) for t in loads)
+                        good = all(t[0].startswith("%s%s_%s_" % (SPARE_PREFIX, region, group))
+                                   or "%s/%s" % t in eco_ties for t in loads)
                 elif pin == "CLK":
                     good = clock_port(net) == "clk"
+                elif name in eco_used:
+                    good = net != low_net and net in driver
                 else:
                     good = net == low_net
                 if not good:
@@ -552,8 +571,12 @@ def check_spares(report, layout, outputs, inputs, settings):
             connected = {pin for _, pin in terms_of.get(name, [])}
             for pin in sorted(inputs.get(layout.components[name]["master"], set()) - connected):
                 wrong.append("%s/%s open" % (name, pin))
-    report.check(not wrong, "spare inputs on their group's tie-low cell, flop clocks from clk, outputs open%s"
-                 % ((": " + ", ".join(wrong[:5])) if wrong else ""))
+    taken = [name for name in sorted(eco_used) if name not in {n for cells in groups.values() for n, _ in cells}]
+    wrong.extend("%s not a spare cell" % name for name in taken)
+    report.check(not wrong, "spare inputs on their group's tie-low cell, flop clocks from clk, outputs open%s%s"
+                 % ((", but the %d cells that the ECO took, with driven inputs and loaded outputs, and %d pins tied by it"
+                     % (len(eco_used), len(eco_ties))) if eco_used or eco_ties else "",
+                    (": " + ", ".join(wrong[:5])) if wrong else ""))
 
     # Spread over the regions, in reach of the logic
     per_region = {}
@@ -589,6 +612,7 @@ def main():
     parser.add_argument("--start", help="floorplan DEF of the first stage, for the starting utilization")
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--eco-edits", help="edit table of a metal-only ECO: the spare cells that it took and the pins that it tied")
     args = parser.parse_args()
 
     sizes, outputs, inputs = read_lef(args.lef)
@@ -606,7 +630,7 @@ def main():
     check_pins(report, layout, settings, core)
     check_layers(report, layout, settings)
     check_scan(report, layout, outputs, SCAN_BAND_ROWS * float(settings["row_height"]))
-    check_spares(report, layout, outputs, inputs, settings)
+    check_spares(report, layout, outputs, inputs, settings, *read_eco_edits(args.eco_edits))
 
     failed = bool(report.failures)
     print("%d checks failed" % len(report.failures) if failed else "floorplan check passed")
