@@ -17,9 +17,15 @@ doc/interface.rst, and the design in doc/plan.rst.
 2 Hand-off views
 ================
 
-``make views`` builds the views from the final routed database into build/pennar_jma/views. The
-LEF and the three Liberty files are also kept in views/ at the root of the repository, where
-``make views-release`` copies them. Sign-off's rebuilt check compares those files with a fresh
+Two releases of the block are handed off. Release 1.0 is the layout that the flow builds, and
+release 1.1 is a metal-only ECO of it with the same cells, places, pins and supply straps
+(doc/plan.rst, section 8). Both have the same LEF abstract and the same pins.
+
+``make views`` builds the views of release 1.0 from the final routed database into
+build/pennar_jma/views. The LEF and the three Liberty files are also kept in views/ at the root of
+the repository, where ``make views-release`` copies them. ``make eco-views`` builds those of
+release 1.1 into build/pennar_jma_eco/views, with the two shift-mode models of section 4.1, and
+``make eco-views-release`` copies its LEF and five Liberty files to views/1.1. Sign-off's rebuilt check compares those files with a fresh
 build, so a changed layout must be released again before sign-off passes. Neither kind holds a
 date or a path, and two builds of one layout give the same bytes. The table lists the views.
 
@@ -31,7 +37,9 @@ GDS             Full layout with the kit's cells merged; the 14 fakeram7 macros 
 LEF             Abstract ``pennar_jma.lef`` with the signal pins on the die edges, the M9
                 supply straps as power pins, and obstructions on M1 to M8 (section 3)
 Liberty         Timing models ``pennar_jma_slow.lib``, ``pennar_jma_typical.lib`` and
-                ``pennar_jma_fast.lib`` at SS, TT and FF (section 4)
+                ``pennar_jma_fast.lib`` at SS, TT and FF (section 4), and in release 1.1
+                the shift-mode models ``pennar_jma_shift_slow.lib`` and
+                ``pennar_jma_shift_fast.lib`` at SS and FF (section 4.1)
 Netlist         Final Verilog netlist with the scan chains, referencing kit cells and
                 the fakeram7 macros
 SPEF            Parasitics extracted from the final routing
@@ -101,7 +109,8 @@ them. ``scan_en`` therefore carries the setup and hold arcs of the clock gates' 
 against ``clk`` (757 ps setup and 84 ps hold at SS, 313 and 77 ps at FF, for a 20 ps transition).
 The setup is longer than the functional period, so the top must hold ``scan_en`` at 0 by case
 analysis in the functional mode, as the block's own constraints do, and change it only at the
-shift clock. The shift mode has no model.
+shift clock. The views of release 1.1 add models of the shift mode (section 4.1), while those of
+release 1.0 hold the functional mode only.
 
 Each clock pin carries its insertion delay as early and late clock tree path arcs, with the SDC's
 derates of 5% applied. The table gives them for a rising edge at an input transition of 20 ps,
@@ -130,6 +139,68 @@ every corner, so whatever a model takes from an SRAM path, such as the minimum p
 path sets it, is an estimate. No pin arc passes through an SRAM, since every input ends and every
 output starts at a register near its pin. The Liberty area (20,952 um\ :sup:`2`) is the sum of
 the cell areas, while the footprint is the LEF's 31,721 um\ :sup:`2`.
+
+4.1 Shift-mode models
+---------------------
+
+The views of release 1.1 add a model of the shift mode at SS and at FF. Each is written like the
+functional models, one corner a session from the final SPEF, but from
+constraints/pennar_jma_shift.sdc without its ``set_driving_cell`` line. ``make views-shift`` builds
+them beside the functional models, which stay as they are. The table gives the files.
+
+=========================  =========================  ==================
+Model                      Library                    Corner
+=========================  =========================  ==================
+pennar_jma_shift_slow.lib  pennar_jma_shift_slow      SS, 0.63 V, 100 C
+pennar_jma_shift_fast.lib  pennar_jma_shift_fast      FF, 0.77 V, 0 C
+=========================  =========================  ==================
+
+Nothing is held by case analysis in the shift models. ``scan_en`` and the test enables of the scan
+flops and clock gates stay free, because a constant there would remove the arcs that the shift
+mode needs, and a clock gate whose enable is held at 1 passes no clock edge in the timer. Each
+chain therefore has setup and hold arcs from ``scan_in`` to its first flop and clock-to-output arcs
+from its last flop to ``scan_out``, against the chain's own shift clock, and ``scan_en`` has setup
+and hold arcs against both clocks. Against ``clk`` these cover the 21,064 flops of chains 0 to 14,
+the test enables of the 40 clock gates and the enables of the 14 always-enabled gates, which take
+the inverse of ``scan_en``. Against ``reg_clk`` they cover the 82 flops of chain 15. A model keeps
+only the worst arc of a pin and clock, so the session that writes it also counts these enable pins
+and requires a setup and a hold check from ``scan_en`` on every one. ``make check-shift-views``
+checks both models and those counts, and ``make check-shift-views-fault`` shows the check failing
+on copies with an arc or a check removed.
+
+The table gives the scan arcs for a 20 ps transition at both pins and a 4 fF load, as written from
+the routed 1.0 layout. Setup, hold and late clock-to-output are the largest over the chains and
+both edges, and early clock-to-output is the smallest.
+
+=======================  =========  ======================  ==========  ==========
+Pins                     Clock      Arc                     SS          FF
+=======================  =========  ======================  ==========  ==========
+``scan_in[0]`` to [14]   clk        setup                   -26.5 ps    -60.7 ps
+                                    hold                    155.5 ps    126.6 ps
+``scan_in[15]``          reg_clk    setup                   118.4 ps    52.9 ps
+                                    hold                    -49.9 ps    -21.3 ps
+``scan_out[0]`` to [14]  clk        clock-to-output, late   461.5 ps    270.5 ps
+                                    clock-to-output, early  359.7 ps    225.6 ps
+``scan_out[15]``         reg_clk    clock-to-output, late   346.5 ps    171.1 ps
+                                    clock-to-output, early  333.1 ps    166.0 ps
+``scan_en``              clk        setup                   757.5 ps    310.4 ps
+                                    hold                    134.7 ps    107.0 ps
+``scan_en``              reg_clk    setup                   578.4 ps    275.2 ps
+                                    hold                    -359.9 ps   -180.3 ps
+=======================  =========  ======================  ==========  ==========
+
+The top selects a mode by its models. In functional operation it reads the functional models and
+holds ``scan_en`` at 0 by case analysis. In shift it reads the shift models, runs ``clk`` and
+``reg_clk`` at the 10 ns shift period, and constrains each scan pin against its chain's clock and
+``scan_en`` against both clocks, as the block's shift constraints do. The two shift clocks come
+from separate tester channels, and no chain crosses between them (section 8).
+
+The writer again leaves out the exceptions that name ``-to`` points. In the shift constraints these
+are only the bounds of the crossings between the clocks, whose paths lie inside the block, so no
+scan arc changes. The shift models also carry the arcs of the functional ports, which the tester
+holds while shifting, and minimum periods from paths inside the block (708.0 ps on ``clk`` and
+767.0 ps on ``reg_clk`` at SS), far below the shift period. Each clock pin carries the same clock
+tree path arcs as in the functional model of its corner.
 
 5 Pins
 ======
@@ -246,6 +317,21 @@ bins    2       870
 jones   24      8,984
 east    3       1,096
 ======  ======  ====================
+
+Release 1.1 took four spare gates and one tie net. The table lists them. Every other group is
+untouched, and spare_jones_19 and spare_jones_23 keep one NOR2x1 and one INVx2 each besides their
+NAND2, BUF, flop and tie cells, so 44 whole groups and two partial ones are left for the next
+change.
+
+=======================  ========  ====================================================
+Spare                    Cell      Use in release 1.1
+=======================  ========  ====================================================
+spare_jones_19_nor2_0    NOR2x1    alarm 3 or written, of the COUNT_FLAGGED enable
+spare_jones_19_inv_0     INVx2     that term's polarity, into the enable's AND3
+spare_jones_23_nor2_0    NOR2x1    ID decode into read data bit 9
+spare_jones_23_inv_0     INVx2     that OR's polarity, into bit 9's hold register
+spare_jones_23_low       tie net   holds the ID decode's input of read data bit 8 at 0
+=======================  ========  ====================================================
 
 An ECO rewires a spare by disconnecting its inputs from the tie net and connecting the new nets,
 then routes the changed nets alone. The gates and tie cells carry dont_touch in the flow's

@@ -152,7 +152,7 @@ $(VIEW_DIR)/view.sdc: $(FLOW_SDC) $(FLOW_DIR)/final.def
 	! grep -q 'set_driving_cell' $@
 
 $(VIEW_DIR)/raw/$(FLOW_TOP)_%.lib: $(VIEW_DIR)/view.sdc $(FLOW_DIR)/final.def flow/pennar_jma/views.tcl
-	FLOW_VIEW_CORNER=$* $(call run_layout,flow/pennar_jma/views.tcl,$(VIEW_DIR)/views_$*.log)
+	FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(call run_layout,flow/pennar_jma/views.tcl,$(VIEW_DIR)/views_$*.log)
 
 VIEW_CORNER_slow    = SS
 VIEW_CORNER_typical = TT
@@ -181,6 +181,62 @@ views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) $(FLOW_DIR)/final.gds
 views-release: views
 	mkdir -p $(RELEASE_DIR)
 	cp $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) $(RELEASE_DIR)/
+
+# Shift-mode models at SS and FF from the shift SDC, which the functional
+# views and their release leave out
+SHIFT_VIEWS = $(FLOW_TOP)_shift_slow.lib $(FLOW_TOP)_shift_fast.lib
+
+.PHONY: views-shift check-shift-views check-shift-views-fault
+
+$(VIEW_DIR)/view_shift.sdc: $(SHIFT_SDC) $(FLOW_DIR)/final.def
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $@
+	! grep -q 'set_driving_cell' $@
+
+# The shorter stem wins over the functional rules above
+$(VIEW_DIR)/raw/$(FLOW_TOP)_shift_%.lib $(VIEW_DIR)/$(FLOW_TOP)_shift_%_scan_en.tsv: $(VIEW_DIR)/view_shift.sdc $(FLOW_DIR)/final.def flow/pennar_jma/views.tcl
+	FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* $(call run_layout,flow/pennar_jma/views.tcl,$(VIEW_DIR)/views_shift_$*.log)
+
+$(VIEW_DIR)/$(FLOW_TOP)_shift_%.lib: $(VIEW_DIR)/raw/$(FLOW_TOP)_shift_%.lib scripts/finish_liberty.py
+	python3 scripts/finish_liberty.py --liberty $< --corner $(VIEW_CORNER_$*) --mode shift --output $@
+
+views-shift: $(addprefix $(VIEW_DIR)/,$(SHIFT_VIEWS))
+
+CHECK_SHIFT_VIEW = python3 scripts/check_shift_liberty.py
+SHIFT_REACH      = $(FLOW_TOP)_shift_slow_scan_en.tsv $(FLOW_TOP)_shift_fast_scan_en.tsv
+
+check-shift-views: $(addprefix $(VIEW_DIR)/,$(SHIFT_VIEWS) $(SHIFT_REACH))
+	$(CHECK_SHIFT_VIEW) --liberty $(VIEW_DIR)/$(FLOW_TOP)_shift_slow.lib --corner SS --reach $(VIEW_DIR)/$(FLOW_TOP)_shift_slow_scan_en.tsv
+	$(CHECK_SHIFT_VIEW) --liberty $(VIEW_DIR)/$(FLOW_TOP)_shift_fast.lib --corner FF --reach $(VIEW_DIR)/$(FLOW_TOP)_shift_fast_scan_en.tsv
+
+# Scratch copies of the SS model without the setup arc of scan_en against
+# reg_clk and without the clock-to-output arcs of scan_out[15], and a reach
+# table with one chain 15 flop short of its hold check, must each fail
+DROP_ARC = awk -v port='$(1)' -v clock='$(2)' -v kind='$(3)' \
+	     '/^    pin\(/ { pin = $$0 } \
+	      /^      timing\(\) \{$$/ { group = $$0 "\n"; inside = 1; next } \
+	      inside { group = group $$0 "\n"; if ($$0 ~ /^      \}$$/) { inside = 0; \
+	        if (!(index(pin, "\"" port "\"") && index(group, "related_pin : \"" clock "\"") && index(group, "timing_type : " kind ";"))) printf "%s", group }; next } \
+	      { print }'
+
+check-shift-views-fault: $(addprefix $(VIEW_DIR)/,$(SHIFT_VIEWS) $(SHIFT_REACH))
+	mkdir -p $(VIEW_DIR)/faults
+	$(call DROP_ARC,scan_en,reg_clk,setup_rising) $(VIEW_DIR)/$(FLOW_TOP)_shift_slow.lib > $(VIEW_DIR)/faults/scan_en_setup.lib
+	$(CHECK_SHIFT_VIEW) --liberty $(VIEW_DIR)/faults/scan_en_setup.lib --corner SS --reach $(VIEW_DIR)/$(FLOW_TOP)_shift_slow_scan_en.tsv \
+	  > $(VIEW_DIR)/faults/scan_en_setup.log; test $$? -eq 1
+	grep "^FAIL scan_en: no setup_rising arc against reg_clk" $(VIEW_DIR)/faults/scan_en_setup.log
+
+	$(call DROP_ARC,scan_out[15],reg_clk,rising_edge) $(VIEW_DIR)/$(FLOW_TOP)_shift_slow.lib > $(VIEW_DIR)/faults/scan_out_delay.lib
+	$(CHECK_SHIFT_VIEW) --liberty $(VIEW_DIR)/faults/scan_out_delay.lib --corner SS --reach $(VIEW_DIR)/$(FLOW_TOP)_shift_slow_scan_en.tsv \
+	  > $(VIEW_DIR)/faults/scan_out_delay.log; test $$? -eq 1
+	grep "^FAIL scan_out\[15\]: no rising_edge arc against reg_clk" $(VIEW_DIR)/faults/scan_out_delay.log
+
+	awk -F '\t' -v OFS='\t' '$$1 == "SDFH" && $$3 == "reg_clk" { $$6 = $$6 - 1 } { print }' \
+	  $(VIEW_DIR)/$(FLOW_TOP)_shift_slow_scan_en.tsv > $(VIEW_DIR)/faults/scan_en_reach.tsv
+	$(CHECK_SHIFT_VIEW) --liberty $(VIEW_DIR)/$(FLOW_TOP)_shift_slow.lib --corner SS --reach $(VIEW_DIR)/faults/scan_en_reach.tsv \
+	  > $(VIEW_DIR)/faults/scan_en_reach.log; test $$? -eq 1
+	grep "^FAIL scan_en reaches 82 SE pins of SDFH flops on reg_clk, 81 with a hold check" $(VIEW_DIR)/faults/scan_en_reach.log
+	@echo "the shift model check failed on each faulty copy, as it must"
 
 # ----------------------------------------------------------------------
 # Check of the abstract

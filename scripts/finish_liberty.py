@@ -6,15 +6,18 @@ import argparse
 import sys
 
 HEADER = """/* ----------------------------------------------------------------------
-   {name}   Timing model at {corner}, written by make views
+   {name}   {model} at {corner}, written by make {target}
    ---------------------------------------------------------------------- */
 """
+
+MODELS = {"func": ("Timing model", "views"), "shift": ("Shift-mode timing model", "views-shift")}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True, help="the model as the writer gave it")
     parser.add_argument("--corner", required=True, help="SS, TT or FF")
+    parser.add_argument("--mode", default="func", choices=sorted(MODELS))
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -25,7 +28,8 @@ def main():
     start = next(index for index, line in enumerate(lines) if line.startswith("library"))
     name = args.output.rsplit("/", 1)[-1]
     with open(args.output, "w") as handle:
-        handle.write(HEADER.format(name=name, corner=args.corner))
+        model, target = MODELS[args.mode]
+        handle.write(HEADER.format(name=name, model=model, corner=args.corner, target=target))
         handle.writelines(lines[start:])
     return 0
 
