@@ -5,6 +5,9 @@ pennar-jma interface
 1 Design
 ========
 
+This text describes release 1.1 of the block. Release 1.0 differs in two register fields only, and
+section 6.5 gives them.
+
 pennar-jma takes snapshots of equalizer taps on a valid/ready stream from the west, sends a
 four-beat summary of every snapshot on a 64-bit valid/ready stream to the east, and is controlled
 through a request/acknowledge register port on the north edge. The core runs on ``clk`` (709 ps)
@@ -283,7 +286,7 @@ ignore writes, and no read has a side effect.
 ==============  ===============  ======  ============  ==================================================
 Address         Name             Access  Reset         Fields
 ==============  ===============  ======  ============  ==================================================
-0x000           ID               RO      0x4A4D_0104   31:16 0x4A4D, 15:8 version 0x01, 2:0 ``FFT_PIPES``
+0x000           ID               RO      0x4A4D_0204   31:16 0x4A4D, 15:8 version 0x02, 2:0 ``FFT_PIPES``
                                                        (reset value at ``FFT_PIPES`` = 4)
 0x001           THR_PDL          RW      0x0000_0600   15:0 PDL threshold, 1/256 dB (6 dB)
 0x002           THR_DGD          RW      0x0000_0400   15:0 DGD threshold, phase units per bin
@@ -295,7 +298,7 @@ Address         Name             Access  Reset         Fields
 0x008           ALARM            W1C     0x0000_0000   0 PDL, 1 DGD, 2 dispersion, 3 narrowing, 4 long,
                                                        5 short, 6 id
 0x009           COUNT_ANALYZED   RO      0x0000_0000   31:0 summaries written into the FIFO
-0x00A           COUNT_FLAGGED    RO      0x0000_0000   31:0 summaries with any alarm or flag
+0x00A           COUNT_FLAGGED    RO      0x0000_0000   31:0 summaries with any of the four alarms
 0x00B to 0x1FF  unmapped         \-      0             reads 0, writes ignored
 0x200 to 0x3FF  RESULT           RO      \-            result window, section 5.2
 ==============  ===============  ======  ============  ==================================================
@@ -316,9 +319,25 @@ unless an arm is pending. done therefore always refers to the latest arm.
 
 ALARM holds sticky copies of the summary's four alarm bits and three framing flags. A bit is set
 when a summary with that bit enters the FIFO and cleared by writing 1 to it. COUNT_ANALYZED counts
-the summaries entering the FIFO, and COUNT_FLAGGED those among them with any alarm or flag set
-(the captured bit does not count). Both wrap at 2\ :sup:`32`. ALARM and the counters are updated
+the summaries entering the FIFO, and COUNT_FLAGGED those among them with any of the four alarm bits
+set (PDL, DGD, dispersion or narrowing). The framing flags and the captured bit do not count,
+because they describe the equalizer's tap stream rather than the fiber, and firmware takes
+COUNT_FLAGGED over COUNT_ANALYZED as the fiber's alarm rate. Both wrap at 2\ :sup:`32`. ALARM and the counters are updated
 when a summary enters the FIFO, which is up to eight summaries ahead of the result stream.
+
+6.5 Release 1.0
+---------------
+
+Release 1.0 differs from this text in two fields, listed in the table. Firmware tells the releases
+apart by the version field of ID.
+
+==============  ================================  ================================================
+Register        Release 1.0                       Release 1.1
+==============  ================================  ================================================
+ID              version 0x01, reads 0x4A4D_0104   version 0x02, reads 0x4A4D_0204
+COUNT_FLAGGED   summaries with any alarm bit or   summaries with any of the four alarm bits
+                framing flag (long, short, id)
+==============  ================================  ================================================
 
 7 Resets at the ports
 =====================

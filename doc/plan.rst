@@ -979,3 +979,71 @@ rewire their data pins. The gates, the tie cells and the tie nets are kept from 
 dont_touch. The flops stay free, because the tree builder must move their clock pins. Every cell is
 named ``spare_<region>_<group>_<kind>_<index>``, for example ``spare_jones_07_nand2_1``, so that
 ``get_cells spare_jones_*_nand2_*`` finds the NAND2 gates of the Jones region.
+
+8 Release 1.1
+=============
+
+8.1 Change
+----------
+
+Release 1.1 changes two register fields (doc/interface.rst, section 6.5). COUNT_FLAGGED counts the
+summaries with any of the four alarm bits set, and no longer those with only a framing flag. The
+version field of ID becomes 0x02. Everything else, ALARM with its seven sticky bits and
+COUNT_ANALYZED included, stays as in release 1.0. In the RTL the change is the count enable
+``|alarm_set[3:0]`` in place of ``|alarm_set`` and the constant ``8'h02`` in ``ID_VALUE``, both in
+``jma_regs``.
+
+Release 1.1 is made as a metal-only ECO of the routed 1.0 layout. The 1.0 RTL, netlist and layout
+stay as they are and are still built and signed off. The 1.1 RTL is the 1.0 RTL with the patch in
+eco/, and the 1.1 layout is the 1.0 layout with spare gates of section 7.7 wired into the logic,
+the same cells in the same places, and new wiring only on the nets that the change needs.
+
+8.2 Join points
+---------------
+
+The synthesized 1.0 logic offers a join point for both fields. The summary flops have inverting
+outputs, so the terms below are read from the flops' QN nets.
+
+- The active-low count enable of COUNT_FLAGGED is an AND3 (``u_regs._1248_``) of three terms:
+  (not written, or none of alarms 0 to 2), (not written, or neither alarm 3 nor the long flag) and
+  (not written, or neither the short nor the id flag). Its second and third inputs move to one new
+  term, (not written, or not alarm 3), built from a spare NOR2 of the two QN nets and a spare
+  inverter. The framing flags then drop out, and the two AO21 gates that built the old terms are
+  left without loads.
+- Bit 8 of the read data takes its 1 at the ID address from the ID decode (``u_regs._0344_``) on
+  the last input of an OR4 (``u_regs._1241_``), whose output is ANDed with the register read
+  ahead of the read hold register. That input moves to the tie-low net of a spare group.
+- Bit 9 has no such OR, and its read multiplexer (``u_regs._0771_``) also carries the data of the
+  result window. It takes the ID decode already ANDed with the register read
+  (``u_regs._0634_``, which the upper ID bits use) through a spare NOR2 and inverter, an OR with
+  the multiplexer, ahead of the AO32 that loads its read hold register. The bare decode would set
+  bit 9 on a result read as well, where the hold register loads from the result SRAMs.
+
+Each join takes the spare group nearest to the cells that it joins, spare_jones_19 for the count
+enable and spare_jones_23 for the ID bits, each about 10 um from them. The change uses four spare
+gates (two NOR2x1 and two INVx2) and one tie-low net. No spare flop is needed.
+
+8.3 Rerouted nets
+-----------------
+
+A metal-only change rewires exactly the nets whose pins change. The table derives their number,
+which the ECO's sign-off holds as a goal.
+
+=================================================  =====  =========================================
+Nets                                               Count  Reason
+=================================================  =====  =========================================
+Outputs of the two NOR2 and the two inverters      4      new nets
+QN of alarm 3 and the buffered QN of written       2      gain a NOR2 input
+ID decode ANDed with the register read             1      gains a NOR2 input
+Bit 9 read multiplexer                             1      moves from the AO32 to a NOR2
+ID decode                                          1      loses its OR4 input
+Outputs of the two AO21 of the old enable          2      lose their only load
+Tie-low nets of spare_jones_19 and spare_jones_23  2      give up the spare inputs, and one takes
+                                                          the OR4 input
+Total                                              13
+=================================================  =====  =========================================
+
+Every other net keeps its wiring. The supply straps on M8 and M9 and every via to them are
+unchanged, since signal wiring stays on M2 to M7 with M1 at the pins. After the change 44 groups
+are untouched, and spare_jones_19 and spare_jones_23 keep one NOR2, one inverter and their other
+cells, so both can serve another change.
