@@ -150,8 +150,11 @@ eco-checks-routed-fault: $(ECO_DIR)/final.def
 eco-check-routed: $(ECO_DIR)/final.def
 	$(ECO_MAKE) check-routed check-routed-fault
 
+# On the routed database, which holds SLVT cells since the 1.0 ECO, so
+# every flavour's library is read, and with the final parasitics
 eco-clock-tree-report: $(ECO_DIR)/final.def
-	$(ECO_MAKE) CLOCK_DB=$(ECO_DIR)/routed.odb clock-tree-report clock-tree-report-fault
+	$(ECO_MAKE) CLOCK_DB=$(ECO_DIR)/routed.odb CLOCK_PARASITICS=$(ECO_DIR)/final.spef FLOW_FLAVOURS='LVT RVT SLVT' \
+	  clock-tree-report clock-tree-report-fault
 
 # The chains of 1.0 shifted through the 1.1 netlist
 eco-scan-sim: $(ECO_DIR)/final.def
