@@ -122,12 +122,13 @@ check-routed-fault: $(FLOW_DIR)/final.def
 # ----------------------------------------------------------------------
 
 # The function checks with the mutant proofs and the layout flow run side
-# by side
+# by side, each followed by its part of release 1.1
 .PHONY: ci ci-function ci-layout
 
 ci-function:
 	$(MAKE) function
 	$(MAKE) mutant-proofs mutant-proofs-fault
+	$(MAKE) eco-bench eco-bench-fault
 
 ci-layout:
 	$(MAKE) gds
@@ -135,8 +136,11 @@ ci-layout:
 	  clock-tree-report clock-tree-report-fault early equiv-routed equiv-routed-fault \
 	  scan-sim scan-sim-fault xprop-sim xprop-sim-fault gate-sim gate-sim-fault \
 	  views check-abstract check-abstract-fault abstract-readback picture
+	$(MAKE) eco-layout
+	$(MAKE) eco-equiv-routed eco-equiv-routed-fault eco-checks-routed eco-checks-routed-fault
 
 ci:
+	$(MAKE) eco-src
 	$(MAKE) -j 2 ci-function ci-layout
 
 # ----------------------------------------------------------------------

@@ -100,18 +100,22 @@ eco-equiv-routed: $(ECO_DIR)/final.def $(ECO_SYNTH)/synth.v
 	$(call run_equivalence,$(ECO_REAL_DIR)/equiv_routed)
 	@tail -3 $(ECO_REAL_DIR)/equiv_routed/equiv.log
 
-# The routed 1.0 netlist against the patched RTL must fail
+# The same with an inverter before the D pin of the read hold register of
+# bit 9, which the ECO rewired, must fail. The routed 1.0 netlist against
+# the patched RTL was still open when it was stopped after 6 minutes.
+ECO_EQUIV_FAULT_REGISTER = u_regs.xrdata[9]$$_DFFE_PP_
+
 eco-equiv-routed-fault: eco-equiv-routed
 	rm -rf $(ECO_REAL_DIR)/equiv_routed_fault && mkdir -p $(ECO_REAL_DIR)/equiv_routed_fault/in
-	python3 scripts/fold_tap_gates.py $(FLOW_DIR)/final.v $(ECO_REAL_DIR)/equiv_routed_fault/folded.v
-	python3 scripts/tie_scan_outputs.py $(ECO_REAL_DIR)/equiv_routed_fault/folded.v $(ECO_REAL_DIR)/equiv_routed_fault/in/final.v
+	python3 scripts/invert_register_input.py $(ECO_REAL_DIR)/equiv_routed/in/final.v $(ECO_REAL_DIR)/equiv_routed_fault/in/final.v \
+	  --register '$(ECO_EQUIV_FAULT_REGISTER)'
 	cp -r $(ECO_REAL_DIR)/equiv_routed/in/stages $(ECO_REAL_DIR)/equiv_routed/in/reference.v \
 	  $(ECO_REAL_DIR)/equiv_routed/in/reference.v.boxes $(ECO_REAL_DIR)/equiv_routed_fault/in/
 	$(call write_equiv_job,$(ECO_REAL_DIR)/equiv_routed_fault,$(FLOW_TOP),final.v)
 	status=0; $(call run_equivalence,$(ECO_REAL_DIR)/equiv_routed_fault) || status=$$?; \
 	  tail -2 $(ECO_REAL_DIR)/equiv_routed_fault/equiv.log; \
-	  if [ $$status -eq 1 ]; then echo "the 1.0 routed netlist failed against the 1.1 RTL, as it must"; \
-	  else echo "FAIL the 1.0 routed netlist gave exit $$status against the 1.1 RTL, not 1"; exit 1; fi
+	  if [ $$status -eq 1 ]; then echo "the routed 1.1 comparison failed on the inverted register input, as it must"; \
+	  else echo "FAIL the routed 1.1 comparison gave exit $$status on the inverted register input, not 1"; exit 1; fi
 
 # ----------------------------------------------------------------------
 # Own checks of the 1.1 layout
