@@ -84,14 +84,20 @@ ECO_SIGNOFF    := signoff run signoff/$(DESIGN)_eco.toml
 ECO_OWN_CHECKS  = eco-checks
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
-# with the committed ones in views/. A release run applies the release bars.
-# Both configurations run side by side, each with its own log.
+# with the committed ones in views/ and views/1.1. A release run applies
+# the release bars. Both configurations run side by side at three jobs
+# each, since one run at four took up to 26 GB, and the own checks run
+# beside them, one at a time; each has its own log.
+SIGNOFF_PAIR_JOBS ?= 3
+
 signoff release:
 	$(MAKE) gds views eco-views
-	status=0; $(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
-	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
-	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & second=$$!; \
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_PAIR_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_PAIR_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & second=$$!; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) > $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
+	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 60; \
 	wait $$first || status=1; wait $$second || status=1; \
 	tail -n 3 $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
 	exit $$status

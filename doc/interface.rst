@@ -5,9 +5,6 @@ pennar-jma interface
 1 Design
 ========
 
-This text describes release 1.1 of the block. Release 1.0 differs in two register fields only, and
-section 6.5 gives them.
-
 pennar-jma takes snapshots of equalizer taps on a valid/ready stream from the west, sends a
 four-beat summary of every snapshot on a 64-bit valid/ready stream to the east, and is controlled
 through a request/acknowledge register port on the north edge. The core runs on ``clk`` (709 ps)
@@ -17,6 +14,9 @@ every field is specified in doc/plan.rst, section 4, and the schedule in section
 Every port is registered at the boundary, inputs into a flop near the pin and outputs from a flop
 near the pin. The one exception is ``res_ready``, which drives the load enable of the result output
 register and the FIFO read in the cycle in which it is high.
+
+This text describes release 1.1 of the block. Release 1.0 differs in two register fields only, and
+section 6.5 gives them.
 
 2 Ports
 =======

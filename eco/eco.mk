@@ -194,9 +194,21 @@ eco-xprop-sim-fault: $(ECO_DIR)/final.def $(ECO_SRC)/patched.stamp
 
 .PHONY: eco-check-shift-views eco-checks
 
-eco-check-shift-views: eco-views
-	$(ECO_MAKE) check-shift-views check-shift-views-fault
+# On the views as built, with the fault runs of 1.0's rules; nothing is
+# rebuilt, so the check may run beside sign-off's rebuilt check
+ECO_VIEW_DIR = $(ECO_DIR)/views
 
-eco-checks: eco-bench eco-bench-fault eco-netlist-fault eco-unit-regs eco-checks-routed eco-checks-routed-fault \
+eco-check-shift-views:
+	$(CHECK_SHIFT_VIEW) --liberty $(ECO_VIEW_DIR)/$(FLOW_TOP)_shift_slow.lib --corner SS --reach $(ECO_VIEW_DIR)/$(FLOW_TOP)_shift_slow_scan_en.tsv
+	$(CHECK_SHIFT_VIEW) --liberty $(ECO_VIEW_DIR)/$(FLOW_TOP)_shift_fast.lib --corner FF --reach $(ECO_VIEW_DIR)/$(FLOW_TOP)_shift_fast_scan_en.tsv
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(call DROP_ARC,scan_en,reg_clk,setup_rising) $(ECO_VIEW_DIR)/$(FLOW_TOP)_shift_slow.lib > $(ECO_CHECKS_DIR)/scan_en_setup.lib
+	$(CHECK_SHIFT_VIEW) --liberty $(ECO_CHECKS_DIR)/scan_en_setup.lib --corner SS --reach $(ECO_VIEW_DIR)/$(FLOW_TOP)_shift_slow_scan_en.tsv \
+	  > $(ECO_CHECKS_DIR)/scan_en_setup.log; test $$? -eq 1
+	grep "^FAIL scan_en: no setup_rising arc against reg_clk" $(ECO_CHECKS_DIR)/scan_en_setup.log
+	@echo "the shift model check of 1.1 failed on the model without scan_en's setup against reg_clk, as it must"
+
+eco-checks: eco-bench eco-bench-fault eco-netlist-fault eco-unit-regs eco-unit-regs-fault eco-checks-routed eco-checks-routed-fault \
             eco-check-routed eco-clock-tree-report eco-scan-sim eco-xprop-sim eco-xprop-sim-fault \
             eco-equiv-routed eco-equiv-routed-fault eco-check-shift-views
+

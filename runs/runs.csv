@@ -29,3 +29,5 @@ spares_eco,f458d9b,eco,0.6,0.0,10.6,0,0,21186.7,125959,48 spare groups of 12 cel
 setup_view_eco,92c8d87,eco,1.0,0.0,11.1,0,0,21208.3,126734,setup repair and reports with the scan flops' SE pins at 0; SLVT 1.4%; model minimum period 708.0 ps at SS
 full9,6192918,signoff,3.1,,10.8,0,0,19436.5,123275,SIGNOFF PASS with 29 checks passed under the completed limits; goals 31721 um2 and 64 cycles; power 190.1 mW; ir 0.87%/1.14%; latency 271 ps and skew 41.0 ps; 16 of 20 control mutants
 rel2,2d4365e,signoff,3.1,,10.8,0,0,19436.5,123275,release run of release 1.0 from a clean clone (make release); SIGNOFF PASS with 30 checks passed; record within 2% of runs/signoff.csv; own checks pass
+eco_stage,94062cb,eco,1.0,0.0,11.1,0,0,21208.3,126734,release 1.1 spare-cell ECO on the routed 1.0 database; 4 spare gates and 1 tie net; 13 nets rerouted; flow timing as 1.0
+eco1,678684d,signoff,3.1,,10.8,0,0,19436.5,123275,release 1.1 configuration with --record; SIGNOFF PASS with 30 checks passed; frozen 11 of 11 unchanged; cells added removed moved 0 and nets rerouted 13; power 190.1 mW; ir 0.87%/1.14%; 16 of 20 control mutants

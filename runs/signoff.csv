@@ -13,3 +13,17 @@ pennar_jma,setup_slack_ns,0.003089
 pennar_jma,synth_cells,107891
 pennar_jma,timed_endpoints,106828
 pennar_jma,wire_length_um,472338
+pennar_jma_eco,bench_snapshot_cycles,64
+pennar_jma_eco,cell_area_um2,19436.5
+pennar_jma_eco,core_area_um2,30935.8
+pennar_jma_eco,die_area_um2,31721.4
+pennar_jma_eco,excepted_endpoints,42748
+pennar_jma_eco,exceptions,15
+pennar_jma_eco,hold_slack_ns,0.010833
+pennar_jma_eco,max_delays_ns,10.709
+pennar_jma_eco,period_ns,0.709
+pennar_jma_eco,power_mw,190.1
+pennar_jma_eco,setup_slack_ns,0.003087
+pennar_jma_eco,synth_cells,107846
+pennar_jma_eco,timed_endpoints,106828
+pennar_jma_eco,wire_length_um,472415

@@ -14,9 +14,15 @@ The picture shows the routed block of commit 92c8d87, drawn by `make doc-picture
 routed DEF (M7 wires on top). The input SRAMs stand at the west edge, the bin SRAMs in the column
 left of the middle and the result SRAMs at the northeast corner.
 
-The table gives the targets against what was measured on that layout. Figures marked full9 come
-from that sign-off run (runs/fourth_signoff.rst), the others from the project's own checks of the
-same layout.
+The table gives the targets against what was measured on that layout, release 1.0. Figures marked
+full9 come from that sign-off run (runs/fourth_signoff.rst), the others from the project's own
+checks of the same layout. Release 1.1, the metal-only ECO of that layout, has the same cells in the
+same places and 13 nets routed anew, so the picture holds for it too. Run eco1 of the 1.1
+configuration (runs/release_1_1.rst) measured the same figures within the last digit: setup +3.1 ps
+(3.087) and hold +10.8 ps (10.833), 123,275 cells, 472,415 um of wire, 190.1 mW, drop 0.87% and
+1.14%, latency 271 ps and skew 41.0 ps, coverage 99.8% and 99.1%, mutants 30 of 30 and 16 of 20, with
+the LEF, the three functional and the two shift-mode Liberty models of views/1.1 equal to a fresh
+build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,6 +42,38 @@ same layout.
 | Power | workload at TT | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | full9 power |
 | IR drop | 3% per rail | 0.87% VDD, 1.14% VSS | full9 ir |
 | Hand-off views | LEF and Liberty equal to a fresh build | LEF, Liberty at SS, TT and FF equal | full9 rebuilt |
+
+## Release 1.1
+
+Release 1.1 changes two register fields and nothing else (doc/interface.rst, section 6.5).
+COUNT_FLAGGED counts the summaries with any of the four alarm bits, and no longer those with only
+a framing flag, and the version field of ID reads 0x02 (0x4A4D_0204). It is made as a metal-only
+ECO of the routed 1.0 layout, the way a taped-out block is changed: the 1.0 RTL, bench, flow and
+layout stay as they are, the RTL and bench changes are patches in eco/ that make applies to a
+copy, and a scripted stage (`make eco-layout`, flow/eco/) wires four spare gates and one tie net
+into the 1.0 logic and routes only the 13 nets whose pins changed (doc/plan.rst, section 8).
+
+Run `eco1` ran the 1.1 configuration, signoff/pennar_jma_eco.toml, in full with `--record` at
+commit 678684d and ended in **SIGNOFF PASS**: 30 checks passed in both modes at every corner. Its
+frozen check found ports, clock tree, placement, base layers, pins, pin order, outline and the
+supply layers V7, M8, V8 and M9 unchanged against the routed 1.0 DEF, and its goals held no cell
+added, removed or moved and 13 nets rerouted against the 13 that the plan derives. The 1.1 routed
+netlist is proved equal to the resynthesized 1.1 netlist (equiv) and to the patched RTL (rtl, and
+the project's own check, `make eco-equiv-routed`). The setup margin at SS is that of 1.0, +3.1 ps on
+the same path, and the paths through the new gates keep about 100 ps at SS in the flow's timing.
+The record is in runs/release_1_1.rst. The release run of 1.1, `make release` from a clean clone
+of the release commit with both configurations at the release bars, is recorded in a later
+commit; until then 1.1 is signed off by run eco1 but not at the release bars.
+
+The hand-off views of 1.1 are built by
+
+    make eco-views
+
+into build/pennar_jma_eco/views: GDS, LEF, Liberty at SS, TT and FF, the shift-mode Liberty at SS
+and FF, netlist, SPEF and SDC. The LEF and the five Liberty files are committed in views/1.1, beside
+those of 1.0, and the 1.1 configuration's rebuilt check holds them. The shift-mode models time
+`scan_in`, `scan_out` and `scan_en` against both clocks (doc/integration.rst, section 4.1), and the
+integration notes list the spares that 1.1 took and the groups left for the next change.
 
 ## Release 1.0
 
@@ -95,9 +133,19 @@ Open:
   than the specified 32 cycles is outside these arguments.
 - The capture writers have no clock gate, unlike the first plan (review table, R3-3).
 - The DRC deck runs on 69 of the die's 345 windows in each sign-off run.
-- The Liberty models hold the functional mode alone. `scan_en` carries the setup of the clock
-  gates' test enables (757 ps at SS), so the top must hold it at 0 by case analysis in that mode.
-- The DEF and netlist carry no dont_touch for the spare cells; an ECO flow must set it again.
+- The Liberty models of 1.0 hold the functional mode alone; those of 1.1 add the shift mode.
+  `scan_en` carries the setup of the clock gates' test enables (757 ps at SS), so the top must hold
+  it at 0 by case analysis in the functional mode.
+- The DEF and netlist carry no dont_touch for the spare cells; an ECO flow must set it again, as
+  the 1.1 stage does.
+- Release 1.1: the paths through the new gates are timed in the flow's extraction only (about
+  100 ps at SS); sign-off passed every path but reports only the worst. The project's own
+  equivalence check could not show the routed 1.0 netlist different from the 1.1 RTL within 6
+  minutes, and on a first, wrong wiring of bit 9 it was still open after 28 minutes, where
+  sign-off's equiv check found it; its fault run uses an inverted register input instead.
+- The 1.0 bench's result monitor fails the `resets` test at seed 20 (one of 20 seeds tried), on a
+  core reset that drops `res_valid` under a held `res_ready`, which the interface allows. The listed
+  seed passes, and the frozen 1.0 bench keeps the fault.
 
 ## Building and testing
 
@@ -111,10 +159,13 @@ unit proofs of the surviving mutants beside the layout flow through detailed rou
 floorplan, spare cell, slice, cell and clock tree checks with their fault runs, the early sign-off
 run on the placed DEF, the equivalence check of the routed netlist with its fault runs, the scan
 shift and reset simulations of the final netlist, the clock gate check on the RTL, the hand-off
-views with the abstract check, and a picture. It took 20 minutes on a clean clone of commit
-2d4365e. `make signoff` rebuilds the layout to GDS and the views, runs the project's own checks and
-then the full sign-off (84 minutes at four jobs for run full9, beside other runs), and `make
-release` does the same with the release bars. Other targets are listed by `make help`.
+views with the abstract check, and a picture. For release 1.1 it then runs the patched bench with
+its fault runs, the ECO stage on the routed 1.0 database, the equivalence of the routed 1.1 netlist
+with its fault run, and the spare and floorplan checks of 1.1. It took 27 minutes on a clean clone
+of commit 923dfa5. `make signoff` rebuilds the 1.0 layout to GDS and its views, then the 1.1 ECO
+and its views, and runs both sign-off configurations side by side at three jobs each while the
+project's own checks of both layouts run beside them (build/signoff/own_checks.log); `make release`
+does the same with the release bars. Other targets are listed by `make help`.
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout,
 ImageMagick, Yosys with SymbiYosys for the unit proofs, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The
@@ -130,10 +181,11 @@ listed in tools/README.rst. `build/` holds every result and is never committed.
 | tests/ | unit testbenches (unit/), unit proofs of the surviving mutants (formal/) and vectors written by the project's generators (cases/) |
 | model/ | bit-exact reference model, generators, floating-point comparison |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | layout flow: Tcl library, stage scripts and settings, make includes |
+| flow/ | layout flow: Tcl library, stage scripts and settings, make includes; flow/eco/ the 1.1 ECO stage |
 | scripts/ | floorplan, cell, slice, abstract and routed-database checks, view finishing |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and recorded sign-off figures |
 | doc/ | specification, interface, review table, integration notes |
-| views/ | LEF abstract and Liberty models of the released layout, from `make views-release` |
+| views/ | LEF abstract and Liberty models of release 1.0 (`make views-release`) and of release 1.1 in views/1.1 (`make eco-views-release`) |
+| eco/ | release 1.1: RTL and bench patches, design file, make includes of the ECO and its bench |
 | tools/ | tool command lines, synthesis script, hooks, tool notes |
