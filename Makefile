@@ -84,14 +84,15 @@ ECO_SIGNOFF    := signoff run signoff/$(DESIGN)_eco.toml
 ECO_OWN_CHECKS  = eco-checks
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
-# with the committed ones in views/ and views/1.1. A release run applies
+# with the committed ones in views/ and views/1.1, and so are the patched
+# sources and their synthesis, which the 1.1 configuration reads. A release run applies
 # the release bars. Both configurations run side by side at three jobs
 # each, since one run at four took up to 26 GB, and the own checks run
 # beside them, one at a time; each has its own log.
 SIGNOFF_PAIR_JOBS ?= 3
 
 signoff release:
-	$(MAKE) gds views eco-views
+	$(MAKE) gds views eco-views eco-synth
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_PAIR_JOBS) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \

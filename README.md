@@ -14,34 +14,31 @@ The picture shows the routed block of commit 92c8d87, drawn by `make doc-picture
 routed DEF (M7 wires on top). The input SRAMs stand at the west edge, the bin SRAMs in the column
 left of the middle and the result SRAMs at the northeast corner.
 
-The table gives the targets against what was measured on that layout, release 1.0. Figures marked
-full9 come from that sign-off run (runs/fourth_signoff.rst), the others from the project's own
-checks of the same layout. Release 1.1, the metal-only ECO of that layout, has the same cells in the
-same places and 13 nets routed anew, so the picture holds for it too. Run eco1 of the 1.1
-configuration (runs/release_1_1.rst) measured the same figures within the last digit: setup +3.1 ps
-(3.087) and hold +10.8 ps (10.833), 123,275 cells, 472,415 um of wire, 190.1 mW, drop 0.87% and
-1.14%, latency 271 ps and skew 41.0 ps, coverage 99.8% and 99.1%, mutants 30 of 30 and 16 of 20, with
-the LEF, the three functional and the two shift-mode Liberty models of views/1.1 equal to a fresh
-build.
+The table gives the targets against what was measured on that layout, release 1.0, and on release 1.1. Figures marked
+full9 come from that sign-off run (runs/fourth_signoff.rst), those marked eco1 from the run of the
+1.1 configuration (runs/release_1_1.rst), and the others from the project's own checks. Release
+1.1, the metal-only ECO of that layout, has the same cells in the same places and 13 nets routed
+anew, so the picture holds for it too, and its figures equal 1.0's within the last digit (472,415
+um of wire against 472,338).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 709 ps at SS, both modes, every corner | setup +3.1 ps at SS, hold +10.8 ps worst (FF); shift setup +5.95 ns at SS | full9 slack |
-| Throughput | 64 cycles per snapshot at 4 pipelines | 64 (`bench_snapshot_cycles`, goal) | full9 bench, goals |
-| Outline | 1.6:1, die at most 31,721.5 um2 | die 224.640 x 141.210 um, 31,721.4 um2; core 222.480 x 139.050 um | full9 placement, goals |
-| Cells | about 85,000 planned, 170,000 ceiling | 107,891 synthesized, 123,275 placed with 576 spares | full9 size, placement |
-| Utilization | at most 80% a region (DR-9) | 68.6% core (68.3% without spares); regions 56.2 to 72.4% | make checks-routed |
-| Insertion delay, skew | 380 ps, 60 ps at every corner | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | full9 clocks |
-| SLVT share | at most 28% | 1.4% of logic cells | make checks-routed |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | full9 |
-| Clock gates | closed while a unit has no work (plan, 5.6) | every unit gate closed from the second idle cycle in all 12 bench runs | make gate-sim |
-| Equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; own check equal on a copy with the tree's tap gates folded (see Open) | full9, make equiv-routed |
-| Scan | 16 chains shift through the final netlist | 16 of 16, lengths 1,404 to 1,405 and 82 | make scan-sim |
-| Routing, DRC, LVS | clean | router 0, deck 0 (69 of 345 windows), LVS pass | full9 routing, drc, lvs |
-| Electrical | slew 0.32 ns | 0 pins over; worst 0.219 ns at SS | full9 electrical |
-| Power | workload at TT | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | full9 power |
-| IR drop | 3% per rail | 0.87% VDD, 1.14% VSS | full9 ir |
-| Hand-off views | LEF and Liberty equal to a fresh build | LEF, Liberty at SS, TT and FF equal | full9 rebuilt |
+| Target | Specification | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Core clock | 709 ps at SS, both modes, every corner | setup +3.1 ps at SS, hold +10.8 ps worst (FF); shift setup +5.95 ns at SS | setup +3.1 ps (3.087) at SS, hold +10.8 ps (10.833) worst (FF); shift setup +5.95 ns at SS | full9 / eco1 slack |
+| Throughput | 64 cycles per snapshot at 4 pipelines | 64 (`bench_snapshot_cycles`, goal) | 64 | full9 / eco1 bench, goals |
+| Outline | 1.6:1, die at most 31,721.5 um2 | die 224.640 x 141.210 um, 31,721.4 um2; core 222.480 x 139.050 um | the same outline | full9 / eco1 placement, goals |
+| Cells | about 85,000 planned, 170,000 ceiling | 107,891 synthesized, 123,275 placed with 576 spares | 107,846 resynthesized from the patched RTL; 123,275 placed, the same cells in the same places | full9 / eco1 size, placement |
+| Utilization | at most 80% a region (DR-9) | 68.6% core (68.3% without spares); regions 56.2 to 72.4% | 68.6% core, the same cells | make checks-routed / eco-checks-routed |
+| Insertion delay, skew | 380 ps, 60 ps at every corner | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | full9 / eco1 clocks |
+| SLVT share | at most 28% | 1.4% of logic cells | the same cells | make checks-routed / eco-checks-routed |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | full9 / eco1 |
+| Clock gates | closed while a unit has no work (plan, 5.6) | every unit gate closed from the second idle cycle in all 12 bench runs | not run on the 1.1 RTL; the change lies in `jma_regs`, which has no unit clock gate | make gate-sim |
+| Equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; own check equal on a copy with the tree's tap gates folded (see Open) | sign-off equiv and rtl pass; own check equal on the folded copy | full9 / eco1, make equiv-routed / eco-equiv-routed |
+| Scan | 16 chains shift through the final netlist | 16 of 16, lengths 1,404 to 1,405 and 82 | 16 of 16 | make scan-sim / eco-scan-sim |
+| Routing, DRC, LVS | clean | router 0, deck 0 (69 of 345 windows), LVS pass | router 0, deck 0 (69 of 345 windows), LVS pass | full9 / eco1 routing, drc, lvs |
+| Electrical | slew 0.32 ns | 0 pins over; worst 0.219 ns at SS | 0 pins over; worst 0.219 ns at SS | full9 / eco1 electrical |
+| Power | workload at TT | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | full9 / eco1 power |
+| IR drop | 3% per rail | 0.87% VDD, 1.14% VSS | 0.87% VDD, 1.14% VSS | full9 / eco1 ir |
+| Hand-off views | LEF and Liberty equal to a fresh build | LEF, Liberty at SS, TT and FF equal | LEF, Liberty at SS, TT and FF, shift-mode Liberty at SS and FF equal | full9 / eco1 rebuilt |
 
 ## Release 1.1
 
