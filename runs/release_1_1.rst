@@ -198,3 +198,32 @@ under its rules for SRAM reads (mutants/mutants.csv of the run).
   seeds tried on the 1.0 RTL). The listed seed 9 passes. The bench is
   frozen with 1.0, and the new ``id_reset`` test keeps ``res_ready`` high.
 - The DRC deck ran on 69 of the die's 345 windows, as for 1.0.
+
+7. Release run
+==============
+
+Run ``rel3`` ran ``make release`` from a clean clone of commit 08924d7 on
+an empty build folder, in 108 minutes at eight threads for the flow and
+three jobs for each configuration. It rebuilt the 1.0 layout, its views,
+the 1.1 sources, synthesis, ECO and views, then ran both configurations
+side by side while the project's own checks of both layouts ran beside
+them (build/signoff/own_checks.log). Every own check passed and every
+fault run failed as it must. Both configurations ended in SIGNOFF PASS at
+the release bars, with figures within 2% of runs/signoff.csv.
+
+::
+
+    PASS  frozen       11 of 11 items passed, 583 s
+    PASS  mutants      2 of 2 items passed, 5826 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pennar_jma_eco: 31 passed; not applicable: antenna, levels, faults
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pennar_jma: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A first release attempt from a clean clone of commit 7fb4a1b was stopped
+after 30 minutes: ``make release`` had started the 1.1 configuration
+before the patched sources and their synthesis existed, and its design,
+bench and equivalence checks stopped on the missing files. Commit 08924d7
+builds them ahead of both configurations.

@@ -31,3 +31,4 @@ full9,6192918,signoff,3.1,,10.8,0,0,19436.5,123275,SIGNOFF PASS with 29 checks p
 rel2,2d4365e,signoff,3.1,,10.8,0,0,19436.5,123275,release run of release 1.0 from a clean clone (make release); SIGNOFF PASS with 30 checks passed; record within 2% of runs/signoff.csv; own checks pass
 eco_stage,94062cb,eco,1.0,0.0,11.1,0,0,21208.3,126734,release 1.1 spare-cell ECO on the routed 1.0 database; 4 spare gates and 1 tie net; 13 nets rerouted; flow timing as 1.0
 eco1,678684d,signoff,3.1,,10.8,0,0,19436.5,123275,release 1.1 configuration with --record; SIGNOFF PASS with 30 checks passed; frozen 11 of 11 unchanged; cells added removed moved 0 and nets rerouted 13; power 190.1 mW; ir 0.87%/1.14%; 16 of 20 control mutants
+rel3,08924d7,signoff,3.1,,10.8,0,0,19436.5,123275,release run of release 1.1 from a clean clone (make release); both configurations SIGNOFF PASS at the release bars (1.0 30 checks; 1.1 31 with frozen goals and record); own checks of both layouts pass; 108 minutes

@@ -58,9 +58,17 @@ added, removed or moved and 13 nets rerouted against the 13 that the plan derive
 netlist is proved equal to the resynthesized 1.1 netlist (equiv) and to the patched RTL (rtl, and
 the project's own check, `make eco-equiv-routed`). The setup margin at SS is that of 1.0, +3.1 ps on
 the same path, and the paths through the new gates keep about 100 ps at SS in the flow's timing.
-The record is in runs/release_1_1.rst. The release run of 1.1, `make release` from a clean clone
-of the release commit with both configurations at the release bars, is recorded in a later
-commit; until then 1.1 is signed off by run eco1 but not at the release bars.
+The record is in runs/release_1_1.rst.
+
+The release run, `rel3`, ran `make release` from a clean clone of commit 08924d7 on an empty build
+folder in 108 minutes. It rebuilt the 1.0 layout and the 1.1 ECO with their views, the project's
+own checks of both layouts and their fault runs passed, and both configurations with the release
+bars ended in **SIGNOFF PASS**: the 1.0 configuration with 30 checks passed and the 1.1
+configuration with 31 (frozen, goals and record among them), each within 2% of runs/signoff.csv.
+Release 1.1 is signed off, release commit 08924d7 (runs/release_1_1.rst, section 7). An earlier
+attempt from a clean clone of 7fb4a1b was stopped after 30 minutes, because `make release` had
+started the 1.1 configuration before the patched sources and their synthesis existed; 08924d7
+builds them first.
 
 The hand-off views of 1.1 are built by
 
