@@ -7,7 +7,14 @@
 # Core clock
 # ----------------------------------------------------------------------
 
-set clk_period 709
+# The core clock's period. A speed grade of the block sets its own period
+# in JMA_CLK_PERIOD_PS, which the flow and the sign-off configuration of
+# that grade pass in; every other constraint stays as here.
+if {[info exists ::env(JMA_CLK_PERIOD_PS)] && $::env(JMA_CLK_PERIOD_PS) ne ""} {
+  set clk_period $::env(JMA_CLK_PERIOD_PS)
+} else {
+  set clk_period 709
+}
 
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]

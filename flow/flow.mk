@@ -20,6 +20,13 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 FLOW_VARIANT ?=
 FLOW_NETLIST ?=
 
+# A speed grade sets the core clock's period in ps, which the functional
+# SDC reads; empty keeps the SDC's own period
+CLK_PERIOD_PS ?=
+ifneq ($(CLK_PERIOD_PS),)
+export JMA_CLK_PERIOD_PS = $(CLK_PERIOD_PS)
+endif
+
 export FLOW_TOP
 export FLOW_SDC
 export FLOW_VARIANT
@@ -47,12 +54,17 @@ FLOW_SETTINGS  = $(wildcard $(SETTINGS)/*.tcl) flow/pennar_jma/setup.tcl $(wildc
 # side by side may stamp the same stage.
 define content_stamp
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; ( sha256sum $(1); echo "$(FLOW_TOP) $(FLOW_CORE) $(2)" ) | sha256sum > $$new; \
+	@new=$@.new.$$$$; ( sha256sum $(1); echo "$(FLOW_TOP) $(FLOW_CORE) $(2)$(STAMP_PERIOD)" ) | sha256sum > $$new; \
 	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 .PHONY: flow-inputs
 flow-inputs:
+
+# A grade's period joins the stamps of its own stages only, so that a
+# grade's make never finds a released stage out of date
+FLOW_STAMPS = $(addprefix $(FLOW_DIR)/,synth.stamp floorplan.stamp slice.stamp place.stamp clock.stamp route.stamp eco.stamp finish.stamp)
+$(FLOW_STAMPS): private STAMP_PERIOD = $(if $(CLK_PERIOD_PS), period $(CLK_PERIOD_PS))
 
 $(FLOW_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(SYNTH_SETTINGS) flow-inputs
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(SYNTH_SETTINGS))
