@@ -44,6 +44,7 @@ include tests/unit/regs/regs.mk
 include tests/formal/formal.mk
 include eco/eco.mk
 include flow/compact.mk
+include flow/grade.mk
 -include eco/bench.mk
 
 # ----------------------------------------------------------------------
@@ -146,6 +147,31 @@ check-routed-fault: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/eco_drc.rpt $(FLOW_DIR)/faults/route_drc_added.rpt
 	printf 'violation type: Metal Spacing\n\tsrcs: net:added\n' >> $(FLOW_DIR)/faults/route_drc_added.rpt
 	python3 scripts/check_routed.py $(ROUTED_RESULTS) --drc $(FLOW_DIR)/faults/route_drc_added.rpt --expect-fail
+
+# ----------------------------------------------------------------------
+# Released files
+# ----------------------------------------------------------------------
+
+# The netlists, final DEFs and routed netlists of releases 1.0, 1.1 and 1.2
+# against their hashes in runs/release_hashes.txt, which
+# scripts/release_hashes.py wrote from the release run. The fault run
+# compares a scratch folder in which one file has one line more, which must
+# fail.
+.PHONY: release-hashes release-hashes-fault
+
+RELEASED_FILES = $(shell sed -n 's/^1\.[0-9] [0-9a-f]* //p' runs/release_hashes.txt)
+
+release-hashes:
+	python3 scripts/release_hashes.py check --build $(BUILD)
+
+release-hashes-fault:
+	rm -rf $(BUILD)/faults/release_hashes
+	for file in $(RELEASED_FILES); do mkdir -p $(BUILD)/faults/release_hashes/$$(dirname $$file); \
+	  ln -s $(abspath $(BUILD))/$$file $(BUILD)/faults/release_hashes/$$file || exit 1; done
+	rm $(BUILD)/faults/release_hashes/pennar_jma/final.def
+	cp $(BUILD)/pennar_jma/final.def $(BUILD)/faults/release_hashes/pennar_jma/final.def
+	echo '# changed' >> $(BUILD)/faults/release_hashes/pennar_jma/final.def
+	python3 scripts/release_hashes.py check --build $(BUILD)/faults/release_hashes --expect-fail
 
 # ----------------------------------------------------------------------
 # Continuous integration
