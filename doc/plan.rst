@@ -1241,3 +1241,156 @@ through all 16 chains, reset simulations, and equivalence of the routed netlist 
 on the folded copy of section 7.4's tap gates. Sign-off runs signoff/pennar_jma_compact.toml,
 the locked limits with the 1.1 design file and bench and the goal ``die_area_um2`` at most
 28,549.
+
+10 Release 1.3
+==============
+
+10.1 Change
+-----------
+
+Release 1.3 is a speed grade of release 1.1 for a core clock of 1.6 GHz: 625 ps at SS, 0.63 V,
+100 C, with 21 ps of setup uncertainty and 5% OCV. It keeps the function of 1.1, the ID register
+value 0x4A4D_0204, the bench, the port clock, the shift mode, the port budgets in picoseconds, and
+the 1.0 outline with the same pin sides, order and positions, so that it drops into the place of
+1.1 at the top. Its limits are those of 1.0 with the period of ``clk`` in the functional mode set
+to 0.625 ns, in signoff/pennar_jma_1600.limits.toml. At 64 cycles per snapshot the sweep takes
+25.0 million snapshots per second, against 22.0 million at 709 ps.
+
+The period is the one constraint that differs. The functional SDC reads it from
+``JMA_CLK_PERIOD_PS`` where a grade sets it, and keeps 709 ps otherwise. The flow passes the
+grade's period from flow/grade.mk, and the grade's sign-off configuration sets the same variable
+for its functional mode. The grade's layout runs the same stage scripts as 1.0 with its own
+settings in flow/pennar_jma/grade_1600.
+
+10.2 Trial at placement
+-----------------------
+
+The 1.1 netlist, unchanged, was placed in the 1.0 outline under the 625 ps constraints with scan
+flops, clock gates, OCV and uncertainty, and the 1.0 settings, whose repair uses LVT and RVT cells
+only. Placed setup came to -87.3 ps with 2,517 failing endpoints at SS. The table gives them by
+class, with the median number of cell stages on each class's paths.
+
+==================================  =========  ========  ======  ==============================================
+Class                               Endpoints  Worst ps  Stages  What limits the path
+==================================  =========  ========  ======  ==============================================
+FFT twiddle multiplier              572        -85.7     14      coefficient fan-out into the Booth selects, tree
+FFT butterfly stage                 235        -87.3     17      ripple carry of the rounded butterfly sum
+Jones multiplier, Booth and tree    660        -86.3     17      Booth selects and carry-save tree
+Jones multiplier, product           53         -78.7     19      final adder into the next operation
+DGD CORDIC iteration                284        -75.6     18      two dependent add-subtracts per stage
+Square root                         68         -81.3     19      three digit steps per stage
+Jones logarithm and scale           26         -65.8     17      leading-one search and table
+Jones other                         371        -72.3     16      alignment and sums between the operators
+Fit phase CORDIC                    69         -79.0     18      angle sum of the known directions
+Unwrap recursion                    7          -78.5     22      ripple carry of the 24-bit accumulated phase
+Fit solve multiplier                78         -75.3     17      Booth selects and carry-save tree
+Fit solve and moments               36         -73.3     15      accumulators
+Summary                             56         -69.4     15      mean and maximum words
+Other                               2          -6.9      14      capture sequence count
+==================================  =========  ========  ======  ==============================================
+
+Every class misses by 66 to 87 ps, 11 to 14% of the period. The design was pipelined for 709 ps,
+so at 625 ps no single class holds the others back: the shortfall is the ratio of the periods
+over logic of even depth. The same netlist placed at 709 ps met with +11.2 ps.
+
+10.3 Cures
+----------
+
+Each cure was judged by a placement of the whole block, and the run record of 1.3 holds each.
+
+1. Adder structure by synthesis. The 1.1 RTL synthesized at 625 ps placed at -73.0 ps with 2,227
+   failing endpoints and 1.4% more cells. Synthesis finds the clock out of reach and relaxes it
+   to what its worst paths reach, so its adders stay slow. Asking it to rebuild the hand-written
+   adders and chains gave an estimate 7 ps worse, and giving it the SLVT library an estimate
+   24 ps worse. None of these is taken.
+2. Pipeline stages. Every class would need one: about 30 multipliers with a register inside the
+   tree, one iteration per stage in three CORDICs, two digit steps per stage in two square
+   roots, a register in each FFT butterfly. A first count gives some 5,000 new registers,
+   sliced ones among them, a longer latency in every unit and a new schedule. The unwrap
+   recursion can't take one at all.
+3. SLVT and sizing. With SLVT cells allowed to the repair at placement, the unchanged 1.1
+   netlist placed at +20.4 ps, every class at +20.4 ps or better, the unwrap recursion at
+   +28.8 ps. Repair took SLVT cells on every path that it shortened, 31.2% of the logic cells,
+   over the 28% limit. A recovery step then gives each SLVT cell, most slack first, its LVT twin,
+   and keeps the swap only if every path through the cell keeps 25 ps of slack. On the trial it
+   took 20,556 of 36,475 SLVT cells back, to 13.7% of the logic cells, with the worst slack
+   unchanged.
+
+The grade takes cure 3 and no RTL change. An SLVT cell is about 15% faster than its LVT twin,
+which covers the 11 to 14% shortfall of every class with a seventh of the cells, while a stage in
+every class would cost registers, latency and schedule for the same gain. The clock tree stage
+repairs with SLVT cells too and recovers them at 15 ps, and the ECO stage swaps cells on paths
+that are still late, as in 1.0.
+
+10.4 Latency and schedule
+-------------------------
+
+The grade lays out the 1.1 netlist, so every latency in cycles, the schedule of section 2 and the
+bank interlock stay as in 1.1. From the last tap beat to the first summary beat an idle block
+takes 287 cycles, 179.4 ns at 625 ps against 203.5 ns at 709 ps. Throughput stays 64 cycles per
+snapshot, 25.0 million snapshots per second.
+
+10.5 Cells, regions and clock tree
+----------------------------------
+
+The synthesized cells are those of 1.1: 107,846 cells, 21,146 of them registers, no new sliced
+register. The placed trial with SLVT had 121,198 instances, 509 more than the trial on LVT and
+RVT cells, and the region utilizations of the table. Routing added 2 to 4 points to each region in 1.0, so each
+region should end below 76%, under the 80% limit.
+
+==========  ======================  ====================
+Region      1.0 routed              1.3 trial placed
+==========  ======================  ====================
+West        56.2%                   50.8%
+FFT bands   72.4%                   71.4%
+Bin column  68.2%                   64.5%
+Jones, fit  67.6%                   65.4%
+East        61.3%                   67.5%
+==========  ======================  ====================
+
+The clock tree is that of 1.0: trunk, H-tree and leaf trees, with the same insertion delay,
+about 280 ps at SS, and skew near 40 ps, inside 380 and 60 ps. OCV on a 280 ps insertion
+delay costs about 14 ps a path less clock reconvergence, as at 709 ps.
+
+10.6 Power and IR drop
+----------------------
+
+1.1 takes 190.1 mW at TT with the sustained workload at 709 ps, of which 1.9 mW is leakage.
+Dynamic power scales with the clock, by 709/625 = 1.134, to 213.4 mW. SLVT cells leak several
+times as much as LVT ones, and the SLVT share after recovery is near three times that of 1.1, so
+leakage should rise to some 5 mW and the grade take about 220 mW. Static drop follows the current: 0.87% on VDD and 1.14% on VSS in 1.0 become
+about 1.0% and 1.3%, inside the 3% limit.
+
+10.7 Ports, SRAMs, recursion and synchronizers
+----------------------------------------------
+
+- The result stream's outputs have 625 - 355 - 21 = 249 ps from the mean clock arrival for the
+  east output registers' clock to output, the output buffer and the wire to the pin. The
+  registers stand beside the pins, about 60 ps of clock to output and 40 ps of buffer at SS.
+  The tap inputs have 625 - 285 - 21 = 319 ps to their pin registers.
+- An SRAM read takes 218 ps of access, 240 ps with the 10% derate of a typical-only view. The
+  read data is registered beside the macro, so about 300 ps of the 604 ps are used.
+- The unwrap recursion is one adder of the accumulated phase, which no stage can cut. At 625 ps
+  it placed at -78.5 ps on LVT and RVT cells, and +28.8 ps with SLVT cells.
+- The two-flop synchronizers of the register-port handshake keep their period of resolution
+  less 84 ps in the clk domain: one period less clock to output, setup and wire, about 500 ps at
+  625 ps against 584 ps. The port side stays at 5 ns. With the kit giving no resolution time
+  constant, MTBF is stated against 1.1: it falls by a factor of e\ :sup:`84/tau`, which for a
+  tau of 10 ps at SS is 4,400, and the request toggles at most once per handshake of 4 port
+  cycles or more.
+
+10.8 RTL and released files
+---------------------------
+
+The grade changes no unit, so its RTL is the 1.1 RTL and its design file, grade/design.json,
+lists the 1.1 sources with the grade's clock. Releases 1.0, 1.1 and 1.2 stay as released. Their
+synthesized netlists, final DEFs and routed netlists are recorded as hashes in
+runs/release_hashes.txt, which continuous integration and the release run compare with what they
+build. The change of the functional SDC to read the period leaves each of them unchanged.
+
+10.9 Checks and sign-off
+------------------------
+
+The own checks of section 7 run on the grade's layout with its folder and settings, against the
+1.0 outline. Sign-off runs signoff/pennar_jma_1600.toml, which includes the grade's limits and
+names the grade's design file and the 1.1 bench.

@@ -11,6 +11,7 @@ source flow/lib/scan.tcl
 source flow/lib/slices.tcl
 source flow/lib/clock.tcl
 source flow/lib/htree.tcl
+source flow/lib/threshold.tcl
 
 load_stage placed
 set_routing_layers -signal $signal_layers -clock $htree_layers
@@ -59,6 +60,9 @@ foreach inst $sliced {
 estimate_parasitics -placement
 functional_setup 1
 repair_timing -setup -setup_margin $clock_setup_margin
+if {$clock_slvt_recovery_margin ne ""} {
+  recover_slvt $clock_slvt_recovery_margin
+}
 functional_setup 0
 
 foreach inst $sliced {

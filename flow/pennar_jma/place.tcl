@@ -8,6 +8,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/reports.tcl
 source flow/lib/slices.tcl
 source flow/lib/spares.tcl
+source flow/lib/threshold.tcl
 
 load_stage slice
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -84,6 +85,9 @@ foreach inst $sliced {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_recovery_margin ne ""} {
+  recover_slvt $slvt_recovery_margin
+}
 foreach inst $sliced {
   $inst setDoNotTouch 0
 }

@@ -8,6 +8,10 @@ set clock_cluster_size 20
 set clock_setup_margin 10
 set hold_margin        10
 
+# SLVT cells that repair after the tree took beyond this slack (ps) go back
+# to LVT; empty in 1.0, whose stages have no SLVT
+set clock_slvt_recovery_margin {}
+
 # ----------------------------------------------------------------------
 # Trunk and H-tree
 # ----------------------------------------------------------------------

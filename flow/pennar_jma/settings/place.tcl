@@ -42,6 +42,10 @@ set spare_cells {
 # Held in hand at placement for the clock tree and the routed wires, in ps
 set setup_margin 15
 
+# Where the libraries hold SLVT cells, those that repair took beyond this
+# slack (ps) go back to LVT; empty in 1.0, whose stages have no SLVT
+set slvt_recovery_margin {}
+
 # ----------------------------------------------------------------------
 # Timing reports
 # ----------------------------------------------------------------------
