@@ -179,7 +179,7 @@ release-hashes-fault:
 
 # The function checks with the mutant proofs and the layout flow run side
 # by side, each followed by its part of release 1.1
-.PHONY: ci ci-function ci-layout ci-compact
+.PHONY: ci ci-function ci-layout ci-compact ci-grade
 
 ci-function:
 	$(MAKE) function
@@ -201,9 +201,19 @@ ci-compact:
 	$(MAKE) compact-layout
 	$(MAKE) compact-checks-placed compact-checks-routed compact-early
 
+# The 1.3 grade's lock, design and bench items on its own configuration,
+# and its layout through routing and the ECO stage, with the early run on
+# its placed DEF, its floorplan, slice and spare checks and the routed gate
+ci-grade:
+	signoff run signoff/$(DESIGN)_1600.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/grade_function
+	$(MAKE) grade-layout
+	$(MAKE) grade-checks-placed grade-checks-routed grade-early
+
+# The released files are compared with their hashes once all are built
 ci:
 	$(MAKE) eco-src eco-synth
-	$(MAKE) -j 3 ci-function ci-layout ci-compact
+	$(MAKE) -j 4 ci-function ci-layout ci-compact ci-grade
+	$(MAKE) release-hashes release-hashes-fault
 
 # ----------------------------------------------------------------------
 # README pictures

@@ -7,6 +7,7 @@
 # the period is the one constraint that differs, from the setting below,
 # and its own settings folder follows the base settings.
 GRADE_PERIOD_PS = 625
+GRADE_PERIOD_NS = 0.625
 GRADE_DIR      ?= $(BUILD)/$(DESIGN)_1600
 GRADE_VARIANT   = flow/pennar_jma/grade_1600
 GRADE_VIEWS     = views/1.3
@@ -57,3 +58,76 @@ GRADE_TRIAL_MAKE = $(MAKE) FLOW_DIR=$(GRADE_TRIAL_DIR) FLOW_NETLIST=$(GRADE_TRIA
 
 grade-trial-place: eco-synth
 	$(GRADE_TRIAL_MAKE) place
+
+# ----------------------------------------------------------------------
+# Hand-off views of 1.3
+# ----------------------------------------------------------------------
+
+.PHONY: grade-views grade-views-release
+
+# The functional views at the grade's period, and the shift-mode models
+grade-views: eco-synth
+	$(GRADE_MAKE) views views-shift
+
+grade-views-release: grade-views
+	mkdir -p $(GRADE_VIEWS)
+	$(GRADE_MAKE) RELEASE_DIR=$(GRADE_VIEWS) views-release
+	cp $(addprefix $(GRADE_DIR)/views/,$(SHIFT_VIEWS)) $(GRADE_VIEWS)/
+
+# ----------------------------------------------------------------------
+# Own checks of the 1.3 layout
+# ----------------------------------------------------------------------
+
+.PHONY: grade-checks grade-checks-placed grade-checks-routed grade-early grade-clock-tree-report \
+        grade-scan-sim grade-xprop-sim grade-equiv-routed grade-check-shift-views grade-gate-sim
+
+GRADE_CONFIG = signoff/$(DESIGN)_1600.toml
+
+# Floorplan, pins, macros, slices and spares on the placed DEF, each with
+# its fault runs, against the 1.0 outline
+grade-checks-placed: eco-synth
+	$(GRADE_MAKE) checks
+
+# Cells with the SLVT share and every region's utilization, slices and the
+# floorplan again on the routed DEF, and the routed-database gate
+grade-checks-routed: eco-synth
+	$(GRADE_MAKE) checks-routed checks-routed-fault CHECKS_DIR=$(GRADE_DIR)/checks
+	$(GRADE_MAKE) check-routed check-routed-fault
+
+grade-early: eco-synth
+	$(GRADE_MAKE) EARLY_CONFIG=$(GRADE_CONFIG) early
+
+# On the routed database with every flavour's library and the final
+# parasitics
+grade-clock-tree-report: eco-synth
+	$(GRADE_MAKE) CLOCK_DB=$(GRADE_DIR)/routed.odb CLOCK_PARASITICS=$(GRADE_DIR)/final.spef \
+	  clock-tree-report clock-tree-report-fault
+
+grade-scan-sim: eco-synth
+	$(GRADE_MAKE) NETLIST=$(GRADE_DIR)/final.v SCAN_LISTING=$(GRADE_DIR)/scan_chains.tsv NETSIM_BUILD=$(GRADE_DIR)/netsim \
+	  scan-sim scan-sim-fault
+
+# The reset simulations of 1.1 on the grade's netlist, whose final DEF is
+# taken as built
+grade-xprop-sim: eco-synth eco-src
+	$(MAKE) ECO_DIR=$(GRADE_DIR) ECO_SRC=$(ECO_SRC) ECO_NETSIM=$(GRADE_DIR)/netsim -o $(GRADE_DIR)/final.def \
+	  eco-xprop-sim eco-xprop-sim-fault
+
+# The routed netlist against the 1.1 RTL on the folded copy, with the 1.1
+# synthesis stages as hints, and its fault run
+grade-equiv-routed: eco-synth eco-src
+	$(GRADE_MAKE) equiv-routed equiv-routed-fault
+
+# The shift-mode models as built, and the model without scan_en's setup
+grade-check-shift-views:
+	$(MAKE) ECO_DIR=$(GRADE_DIR) ECO_RELEASE=1.3 -o $(GRADE_DIR)/final.def eco-check-shift-views
+
+grade-checks: grade-checks-placed grade-checks-routed grade-clock-tree-report grade-scan-sim \
+              grade-xprop-sim grade-equiv-routed grade-check-shift-views grade-gate-sim
+
+# The unit clock gates closed while the block idles, on the 1.1 RTL and
+# bench at the grade's period, with the fault run of a pipeline whose
+# drain never ends
+grade-gate-sim: eco-src
+	$(MAKE) GATESIM_BUILD=$(GRADE_DIR)/gatesim RTL_FILES='$(ECO_RTL_FILES)' \
+	  BENCH_FILES='$(ECO_SRC)/tb/jma_tb_pkg.sv $(ECO_SRC)/tb/jma_tb.sv' CLOCK_NS=$(GRADE_PERIOD_NS) gate-sim gate-sim-fault

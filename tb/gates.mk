@@ -53,7 +53,7 @@ $(GATESIM_FAULTS)/files.f: $(GATESIM_BUILD)/rtl/files.f $(RTL_FILES)
 	sed -i 's/^    jma_fft_pipe u_fft ($$/    jma_fft_pipe #(.DRAIN_STUCK(p == 2)) u_fft (/' $(@D)/rtl/$(DESIGN).sv
 	grep -q 'DRAIN_STUCK || drain_q' $(@D)/rtl/jma_fft_pipe.sv
 	grep -q 'DRAIN_STUCK(p == 2)' $(@D)/rtl/$(DESIGN).sv
-	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+	sed 's|^$(dir $(firstword $(RTL_FILES)))|$(@D)/rtl/|' $< > $@
 
 $(GATESIM_FAULTS)/run%.log: $(GATESIM_FAULTS)/files.f
 	-$(call simulate_netlist,$<,$(BENCH_TOP),$(BENCH_ARGS_$*) +period_ns=$(CLOCK_NS),$@)
