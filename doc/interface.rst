@@ -7,17 +7,22 @@ pennar-jma interface
 
 pennar-jma takes snapshots of equalizer taps on a valid/ready stream from the west, sends a
 four-beat summary of every snapshot on a 64-bit valid/ready stream to the east, and is controlled
-through a request/acknowledge register port on the north edge. The core runs on ``clk`` (709 ps)
-and the register port on ``reg_clk`` (5 ns), which is asynchronous to it. The arithmetic behind
+through a request/acknowledge register port on the north edge. The core runs on ``clk`` (709 ps,
+625 ps in release 1.3) and the register port on ``reg_clk`` (5 ns), which is asynchronous to it. The arithmetic behind
 every field is specified in doc/plan.rst, section 4, and the schedule in section 2 there.
 
 Every port is registered at the boundary, inputs into a flop near the pin and outputs from a flop
 near the pin. The one exception is ``res_ready``, which drives the load enable of the result output
 register and the FIFO read in the cycle in which it is high.
 
-This text describes releases 1.1 and 1.2 of the block, which differ only in layout: 1.2 is the
-same netlist in a smaller outline, and firmware sees the same block, ID included. Release 1.0
-differs in two register fields only, and section 6.5 gives them.
+This text describes releases 1.1, 1.2 and 1.3 of the block, which differ only in layout and
+clock: 1.2 is the same netlist in a smaller outline, and 1.3 the same netlist laid out for a
+``clk`` of 625 ps (1.6 GHz). Firmware sees the same block, ID included. Release 1.0 differs in two
+register fields only, and section 6.5 gives them.
+
+Every latency in ``clk`` cycles is the same in all releases. An idle block gives the first beat
+of a snapshot's summary 287 cycles after the snapshot's last tap beat, 203.5 ns at 709 ps and
+179.4 ns at 625 ps, and takes 64 cycles per snapshot in sustained operation.
 
 2 Ports
 =======
@@ -62,14 +67,15 @@ The budgets are the specification's limits, as locked in signoff/pennar_jma.limi
 input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. The table gives the
 clocks.
 
-===========  ======  ==========  ===================  ================
-Clock        Mode    Period      Setup uncertainty    Hold uncertainty
-===========  ======  ==========  ===================  ================
-``clk``      func    709 ps      21 ps                10 ps
-``reg_clk``  func    5 ns        150 ps               10 ps
-``clk``      shift   10 ns       21 ps                10 ps
-``reg_clk``  shift   10 ns       150 ps               10 ps
-===========  ======  ==========  ===================  ================
+===========  ======  ==============  ===================  ================
+Clock        Mode    Period          Setup uncertainty    Hold uncertainty
+===========  ======  ==============  ===================  ================
+``clk``      func    709 ps          21 ps                10 ps
+``clk``      func    625 ps (1.3)    21 ps                10 ps
+``reg_clk``  func    5 ns            150 ps               10 ps
+``clk``      shift   10 ns           21 ps                10 ps
+``reg_clk``  shift   10 ns           150 ps               10 ps
+===========  ======  ==============  ===================  ================
 
 The table gives the port delays, maximum and minimum, against the mean clock arrival of the
 reference clock. In the shift mode the functional ports keep their budgets.
@@ -344,7 +350,8 @@ COUNT_FLAGGED   summaries with any alarm bit or   summaries with any of the four
 =====================
 
 The table gives what each reset does at the ports. The behaviour of the core and the minimum
-lengths are specified in doc/plan.rst, section 5: ``rst_n`` at least 32 clk cycles and
+lengths are specified in doc/plan.rst, section 5: ``rst_n`` at least 32 clk cycles (36 in
+release 1.3, whose ``clk`` is shorter against the same port handshake, section 10.7 there) and
 ``reg_rst_n`` at least 4 reg_clk cycles, asserted and released in either order.
 
 =============  ===============================  ===============================  ==========================

@@ -1316,11 +1316,22 @@ Each cure was judged by a placement of the whole block, and the run record of 1.
    took 20,556 of 36,475 SLVT cells back, to 13.7% of the logic cells, with the worst slack
    unchanged.
 
-The grade takes cure 3 and no RTL change. An SLVT cell is about 15% faster than its LVT twin,
-which covers the 11 to 14% shortfall of every class with a seventh of the cells, while a stage in
-every class would cost registers, latency and schedule for the same gain. The clock tree stage
-repairs with SLVT cells too and recovers them at 15 ps, and the ECO stage swaps cells on paths
-that are still late, as in 1.0.
+The grade takes cure 3 and no RTL change. Measured over the logic of a path, the shortfall is
+larger than over the period: about 149 ps of each 709 ps cycle is clock to output, setup,
+uncertainty and OCV, so the worst classes must lose 15 to 16% of their logic delay. An SLVT
+NAND2x1 is 15% faster than its LVT twin at SS, and with a fifth of a path in wire a path of
+SLVT cells gains about 12%, so repair also sized cells to reach +20.4 ps. A stage in every class
+would cost registers, latency and schedule for the same gain. The clock tree stage repairs with
+SLVT cells too and recovers them at 15 ps, and the ECO stage swaps cells on paths that are still
+late, as in 1.0.
+
+The trial shows the cure at placement only. 1.0 lost 28 ps from placement to detailed routing
+(+11.2 to -16.9 ps before its ECO stage), more than the recovery margin, so the layout of the
+grade is judged stage by stage: the run record gives the setup slack and the SLVT share after
+placement, the tree, routing and the ECO stage, and the cell check holds the routed share to
+28%. If the routed layout misses 625 ps, the next cures are a larger recovery margin and an
+explicit parallel-prefix adder in the unwrap recursion and the FFT butterflies, whose ripple
+carries (22 and 12 majority cells) are the deepest single structures of the trial.
 
 10.4 Latency and schedule
 -------------------------
@@ -1356,9 +1367,9 @@ delay costs about 14 ps a path less clock reconvergence, as at 709 ps.
 ----------------------
 
 1.1 takes 190.1 mW at TT with the sustained workload at 709 ps, of which 1.9 mW is leakage.
-Dynamic power scales with the clock, by 709/625 = 1.134, to 213.4 mW. SLVT cells leak several
-times as much as LVT ones, and the SLVT share after recovery is near three times that of 1.1, so
-leakage should rise to some 5 mW and the grade take about 220 mW. Static drop follows the current: 0.87% on VDD and 1.14% on VSS in 1.0 become
+Dynamic power scales with the clock, by 709/625 = 1.134, to 213.4 mW. An SLVT NAND2x1 leaks
+10 times its LVT twin at TT. With about 16,000 SLVT cells after recovery, an eighth of the logic
+against 5% in 1.1, leakage should rise to 4 to 6 mW and the grade take about 220 mW. Static drop follows the current: 0.87% on VDD and 1.14% on VSS in 1.0 become
 about 1.0% and 1.3%, inside the 3% limit.
 
 10.7 Ports, SRAMs, recursion and synchronizers
@@ -1372,18 +1383,39 @@ about 1.0% and 1.3%, inside the 3% limit.
   read data is registered beside the macro, so about 300 ps of the 604 ps are used.
 - The unwrap recursion is one adder of the accumulated phase, which no stage can cut. At 625 ps
   it placed at -78.5 ps on LVT and RVT cells, and +28.8 ps with SLVT cells.
-- The two-flop synchronizers of the register-port handshake keep their period of resolution
-  less 84 ps in the clk domain: one period less clock to output, setup and wire, about 500 ps at
-  625 ps against 584 ps. The port side stays at 5 ns. With the kit giving no resolution time
-  constant, MTBF is stated against 1.1: it falls by a factor of e\ :sup:`84/tau`, which for a
-  tau of 10 ps at SS is 4,400, and the request toggles at most once per handshake of 4 port
-  cycles or more.
+- The two-flop synchronizers of the register-port handshake lose 84 ps of resolution time in the
+  clk domain: one period less clock to output, setup and wire, about 500 ps at 625 ps against
+  584 ps. The port side stays at 5 ns. MTBF falls by e\ :sup:`84/tau` times 709/625. The kit
+  gives no resolution time constant tau, so the table states MTBF at 625 ps for a range of tau,
+  with a 20 ps window and at most 10\ :sup:`8` request toggles a second (two per handshake of at
+  least 20 ns).
+
+  =======  ========================  ========================
+  tau      MTBF at 625 ps            MTBF at 709 ps
+  =======  ========================  ========================
+  10 ps    5 x 10\ :sup:`7` years    3 x 10\ :sup:`11` years
+  12.8 ps  910 years                 730,000 years
+  15 ps    3 years                   910 years
+  =======  ========================  ========================
+
+  A tau of 10 ps or less at SS, as usual for a flop of this node, gives an MTBF far beyond the
+  life of the part. The value is not characterized here, which the run record lists.
+- The core reset's minimum length follows the handshake (section 5.5): 0.625 + 5 + 5 + 5 + 0.625
+  ns, 5 ns more for a metastable first sample and 0.15 ns of port clock uncertainty, 21.4 ns or
+  34.2 cycles at 625 ps. The grade's ``rst_n`` must be low for at least 36 clk cycles (22.5 ns),
+  where 1.1 needs 32. The testbench applies 32 cycles, which an RTL simulation without
+  metastable samples cannot tell apart, so that case stands as a listed gap of the grade's
+  verification.
 
 10.8 RTL and released files
 ---------------------------
 
 The grade changes no unit, so its RTL is the 1.1 RTL and its design file, grade/design.json,
-lists the 1.1 sources with the grade's clock. Releases 1.0, 1.1 and 1.2 stay as released. Their
+lists the 1.1 sources with the grade's clock. The grade's layout reads the 1.1 synthesized
+netlist by path and never synthesizes: the period reaches only the grade's own layout stages,
+views and sign-off, and the 1.1 synthesis runs with the variable unset. The hand-off SDC of the
+grade is written with 625 ps as its period, so that a top that sets no variable times the grade
+at its own clock. Releases 1.0, 1.1 and 1.2 stay as released. Their
 synthesized netlists, final DEFs and routed netlists are recorded as hashes in
 runs/release_hashes.txt, which continuous integration and the release run compare with what they
 build. The change of the functional SDC to read the period leaves each of them unchanged.

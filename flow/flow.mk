@@ -175,10 +175,15 @@ RELEASE_DIR   = views
 .PHONY: views views-release
 .PRECIOUS: $(VIEW_DIR)/raw/$(FLOW_TOP)_%.lib
 
+# A grade's views take its period as the SDC's own, so that a top that
+# sets no variable times the block at the grade's clock
+VIEW_PERIOD = $(if $(CLK_PERIOD_PS),sed 's/^  set clk_period 709$$/  set clk_period $(CLK_PERIOD_PS)/',cat)
+
 $(VIEW_DIR)/view.sdc: $(FLOW_SDC) $(FLOW_DIR)/final.def
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+	grep -v '^set_driving_cell' $(FLOW_SDC) | $(VIEW_PERIOD) > $@
 	! grep -q 'set_driving_cell' $@
+	$(if $(CLK_PERIOD_PS),grep -q '^  set clk_period $(CLK_PERIOD_PS)$$' $@)
 
 $(VIEW_DIR)/raw/$(FLOW_TOP)_%.lib: $(VIEW_DIR)/view.sdc $(FLOW_DIR)/final.def flow/pennar_jma/views.tcl
 	FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(call run_layout,flow/pennar_jma/views.tcl,$(VIEW_DIR)/views_$*.log)
@@ -202,7 +207,8 @@ views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(FLOW_TOP).v
 	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/$(FLOW_TOP).spef
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(FLOW_TOP).gds
-	cp $(FLOW_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+	$(VIEW_PERIOD) $(FLOW_SDC) > $(VIEW_DIR)/$(notdir $(FLOW_SDC))
+	cp $(SHIFT_SDC) $(VIEW_DIR)/
 	@ls -l $(VIEW_DIR)
 
 # The LEF and Liberty views are committed in views/, and sign-off's rebuilt
