@@ -298,3 +298,54 @@ or run that covers it.
 |           |             | over the whole edge with few groups near |                                          |                                        |
 |           |             | them.                                    |                                          |                                        |
 +-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+
+3 Release 1.3 speed grade
+=========================
+
+The plan of the 1.6 GHz grade (doc/plan.rst, section 10) was reviewed before the grade's layout
+was built, by a reader who had no part in it and had only the requirements and that section.
+The reader worked the failing classes, the unwrap recursion, the SRAM reads, the port paths, the
+schedule, the synchronizers, the released netlists and the power figures through it and reported
+the five faults below. The table keeps each finding with its failing case, its severity, the fix
+and the check or run that covers it.
+
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| Finding   | Severity    | Failing case                             | Fix                                      | Covered by                             |
++===========+=============+==========================================+==========================================+========================================+
+| R13-1     | serious     | The SLVT cure was shown at placement     | The plan gives the shortfall over the    | The run record of 1.3: slack and SLVT  |
+|           |             | only. Over the logic of a path, with 149 | logic, judges the layout stage by stage  | share after every stage. The cell      |
+|           |             | ps of each cycle fixed, the worst        | with the SLVT share, and names the next  | check's SLVT share on the routed DEF   |
+|           |             | classes must lose 15 to 16%, and SLVT    | cures if routing misses (doc/plan.rst,   | (``make grade-checks-routed``, with    |
+|           |             | gives about 12% on a path that is a      | 10.3). The tree stage recovers SLVT      | its fault run). Sign-off of 1.3.       |
+|           |             | fifth wire. 1.0 lost 28 ps from          | cells at 15 ps as well.                  |                                        |
+|           |             | placement to detailed routing, more than |                                          |                                        |
+|           |             | the 25 ps recovery margin, and the ECO   |                                          |                                        |
+|           |             | stage's swaps have no cap.               |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R13-2     | serious     | The core reset minimum of 32 cycles      | The grade's ``rst_n`` must be low for at | The interface text (section 7) and     |
+|           |             | (section 5.5) is 20.0 ns at 625 ps,      | least 36 cycles, 22.5 ns (doc/plan.rst,  | plan 10.7. The testbench applies 32    |
+|           |             | against the 21.4 ns that the handshake   | 10.7, and the interface text).           | cycles and an RTL simulation has no    |
+|           |             | needs with a metastable first sample: an |                                          | metastable sample, so the case is a    |
+|           |             | access acknowledged just before the      |                                          | listed gap of the grade's              |
+|           |             | reset would be performed twice.          |                                          | verification.                          |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R13-3     | moderate    | The plan did not say which steps see the | The grade reads the 1.1 netlist by path  | ``make release-hashes`` with its fault |
+|           |             | period. Passed to synthesis, the grade   | and never synthesizes; the period and    | run in continuous integration and the  |
+|           |             | would carry the rejected 625 ps netlist  | the SLVT libraries reach only its own    | release run. The view SDC's period     |
+|           |             | (109,400 cells); passed down to the 1.1  | layout stages, views and sign-off, and   | check in ``make grade-views``.         |
+|           |             | synthesis, it would move the released    | both syntheses run with them unset. The  |                                        |
+|           |             | netlist; and a hand-off SDC that reads a | grade's hand-off and view SDC carry 625  |                                        |
+|           |             | variable would time the grade at 709 ps  | ps as their own period                   |                                        |
+|           |             | at a top that sets none.                 | (doc/plan.rst, 10.8).                    |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R13-4     | moderate    | The MTBF argument was relative and rested| The plan states MTBF at 625 ps for a     | The run record of 1.3: the time        |
+|           |             | on an assumed tau, and left out the 1/f  | range of tau, with the factor against    | constant measured on the synchronizer  |
+|           |             | factor. At a tau of 15 ps the MTBF at    | 709 ps corrected (doc/plan.rst, 10.7).   | flop by transistor-level simulation    |
+|           |             | 625 ps is about 3 years.                 |                                          | (scripts/flop_tau.py).                 |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R13-5     | minor       | The power estimate scaled nothing for    | The plan scales leakage from the SLVT    | Sign-off's power and IR figures of     |
+|           |             | SLVT leakage on a base that 1.1 does not | cells after recovery, at 10 times an LVT | 1.3.                                   |
+|           |             | have, and kept the SRAM figures at 709   | cell's (doc/plan.rst, 10.6). The SRAM    |                                        |
+|           |             | ps.                                      | figures are the specification's and stay |                                        |
+|           |             |                                          | as locked.                               |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+

@@ -1309,18 +1309,18 @@ Each cure was judged by a placement of the whole block, and the run record of 1.
    sliced ones among them, a longer latency in every unit and a new schedule. The unwrap
    recursion can't take one at all.
 3. SLVT and sizing. With SLVT cells allowed to the repair at placement, the unchanged 1.1
-   netlist placed at +20.4 ps, every class at +20.4 ps or better, the unwrap recursion at
-   +28.8 ps. Repair took SLVT cells on every path that it shortened, 31.2% of the logic cells,
-   over the 28% limit. A recovery step then gives each SLVT cell, most slack first, its LVT twin,
-   and keeps the swap only if every path through the cell keeps 25 ps of slack. On the trial it
-   took 20,556 of 36,475 SLVT cells back, to 13.7% of the logic cells, with the worst slack
-   unchanged.
+   netlist placed at +13.4 ps, every class at +13.4 ps or better, the unwrap recursion at
+   +23.6 ps. Repair took SLVT cells on every path that it shortened, 35,591 or 30.5% of the
+   logic cells, over the 28% limit. A recovery step then gives each SLVT cell, most slack first,
+   its LVT twin, and keeps the swap only if every path through the cell keeps 25 ps of slack.
+   In the grade's placement it took 16,790 of the 35,591 SLVT cells back, to 16.1% of the logic
+   cells, and legalization left +4.8 ps.
 
 The grade takes cure 3 and no RTL change. Measured over the logic of a path, the shortfall is
 larger than over the period: about 149 ps of each 709 ps cycle is clock to output, setup,
 uncertainty and OCV, so the worst classes must lose 15 to 16% of their logic delay. An SLVT
 NAND2x1 is 15% faster than its LVT twin at SS, and with a fifth of a path in wire a path of
-SLVT cells gains about 12%, so repair also sized cells to reach +20.4 ps. A stage in every class
+SLVT cells gains about 12%, so repair also sized cells to reach +13.4 ps. A stage in every class
 would cost registers, latency and schedule for the same gain. The clock tree stage repairs with
 SLVT cells too and recovers them at 15 ps, and the ECO stage swaps cells on paths that are still
 late, as in 1.0.
@@ -1345,18 +1345,19 @@ snapshot, 25.0 million snapshots per second.
 ----------------------------------
 
 The synthesized cells are those of 1.1: 107,846 cells, 21,146 of them registers, no new sliced
-register. The placed trial with SLVT had 121,198 instances, 509 more than the trial on LVT and
-RVT cells, and the region utilizations of the table. Routing added 2 to 4 points to each region in 1.0, so each
-region should end below 76%, under the 80% limit.
+register. The placed trial with SLVT had 120,058 instances, 631 fewer than the trial on LVT and
+RVT cells, since faster cells need fewer buffers, and the region utilizations of the table.
+Routing added 2 to 4 points to each region in 1.0, so each region should end below 77%, under
+the 80% limit.
 
 ==========  ======================  ====================
 Region      1.0 routed              1.3 trial placed
 ==========  ======================  ====================
-West        56.2%                   50.8%
-FFT bands   72.4%                   71.4%
-Bin column  68.2%                   64.5%
-Jones, fit  67.6%                   65.4%
-East        61.3%                   67.5%
+West        56.2%                   52.3%
+FFT bands   72.4%                   70.0%
+Bin column  68.2%                   72.3%
+Jones, fit  67.6%                   64.8%
+East        61.3%                   64.1%
 ==========  ======================  ====================
 
 The clock tree is that of 1.0: trunk, H-tree and leaf trees, with the same insertion delay,
@@ -1368,8 +1369,8 @@ delay costs about 14 ps a path less clock reconvergence, as at 709 ps.
 
 1.1 takes 190.1 mW at TT with the sustained workload at 709 ps, of which 1.9 mW is leakage.
 Dynamic power scales with the clock, by 709/625 = 1.134, to 213.4 mW. An SLVT NAND2x1 leaks
-10 times its LVT twin at TT. With about 16,000 SLVT cells after recovery, an eighth of the logic
-against 5% in 1.1, leakage should rise to 4 to 6 mW and the grade take about 220 mW. Static drop follows the current: 0.87% on VDD and 1.14% on VSS in 1.0 become
+10 times its LVT twin at TT. With about 19,000 SLVT cells after recovery, a sixth of the logic
+against 5% in 1.2, leakage should rise to 4 to 6 mW and the grade take about 220 mW. Static drop follows the current: 0.87% on VDD and 1.14% on VSS in 1.0 become
 about 1.0% and 1.3%, inside the 3% limit.
 
 10.7 Ports, SRAMs, recursion and synchronizers
@@ -1382,7 +1383,7 @@ about 1.0% and 1.3%, inside the 3% limit.
 - An SRAM read takes 218 ps of access, 240 ps with the 10% derate of a typical-only view. The
   read data is registered beside the macro, so about 300 ps of the 604 ps are used.
 - The unwrap recursion is one adder of the accumulated phase, which no stage can cut. At 625 ps
-  it placed at -78.5 ps on LVT and RVT cells, and +28.8 ps with SLVT cells.
+  it placed at -78.5 ps on LVT and RVT cells, and +23.6 ps with SLVT cells.
 - The two-flop synchronizers of the register-port handshake lose 84 ps of resolution time in the
   clk domain: one period less clock to output, setup and wire, about 500 ps at 625 ps against
   584 ps. The port side stays at 5 ns. MTBF falls by e\ :sup:`84/tau` times 709/625. The kit

@@ -28,7 +28,7 @@ $(ECO_SYNTH)/synth.stamp: $(ECO_SRC)/patched.stamp tools/synth.tcl $(FLOW_SDC) $
 $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
 	@test -n "$(ECO_RTL_FILES)" || { echo "eco: no RTL files ($(ECO_JSON))"; exit 1; }
 	rm -rf $(ECO_SYNTH)/stages
-	unset JMA_CLK_PERIOD_PS; $(call synthesize,$(FLOW_TOP),$(ECO_SYNTH),$(FLOW_SDC),$(ECO_RTL_FILES))
+	unset JMA_CLK_PERIOD_PS FLOW_FLAVOURS; $(call synthesize,$(FLOW_TOP),$(ECO_SYNTH),$(FLOW_SDC),$(ECO_RTL_FILES))
 
 eco-synth: $(ECO_SYNTH)/synth.v
 

@@ -110,7 +110,7 @@ ifeq ($(FLOW_NETLIST),)
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
 	rm -rf $(FLOW_DIR)/stages
-	$(call synthesize,$(FLOW_TOP),$(FLOW_DIR),$(FLOW_SDC),$(RTL_FILES))
+	unset FLOW_FLAVOURS; $(call synthesize,$(FLOW_TOP),$(FLOW_DIR),$(FLOW_SDC),$(RTL_FILES))
 	@grep -h "FLOW-040" $(FLOW_DIR)/synth.log
 else
 # The given netlist is copied only when its content differs, so that the
