@@ -85,25 +85,28 @@ OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-rout
                 gate-sim gate-sim-fault check-abstract check-abstract-fault mutant-proofs mutant-proofs-fault
 
 # Release 1.1 is signed off by its own configuration, on the ECO's layout,
-# and release 1.2 by its own, on the compact layout
+# release 1.2 by its own, on the compact layout, and release 1.3 by its
+# own, on the grade's layout
 ECO_SIGNOFF        := signoff run signoff/$(DESIGN)_eco.toml
 ECO_OWN_CHECKS      = eco-checks
 COMPACT_SIGNOFF    := signoff run signoff/$(DESIGN)_compact.toml
 COMPACT_OWN_CHECKS  = compact-checks
+GRADE_SIGNOFF      := signoff run signoff/$(DESIGN)_1600.toml
+GRADE_OWN_CHECKS    = grade-checks grade-gate-sim
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
-# with the committed ones in views/, views/1.1 and views/1.2, and so are
-# the patched sources and their synthesis, which the 1.1 and 1.2
-# configurations read. The 1.0 and 1.2 layouts are built side by side once
-# that synthesis stands. A release run applies the release bars. The 1.0
-# and 1.2 configurations run side by side at two jobs each, with the own
-# checks of the three layouts beside them, and the 1.1 configuration runs
-# after them at four jobs: each run holds 10 to 15 GB of its own, and three
-# side by side ran out of memory. Each has its own log.
+# with the committed ones in views/ and views/1.1 to views/1.3, and so are
+# the patched sources and their synthesis, which the later configurations
+# read. The 1.0, 1.2 and 1.3 layouts are built side by side once that
+# synthesis stands, and the released files are then compared with their
+# hashes. A release run applies the release bars. Each sign-off run holds
+# 10 to 15 GB of its own, and three side by side ran out of memory, so
+# they run in pairs at two jobs each: 1.0 and 1.2 with the own checks of
+# their layouts beside them, then 1.1 and 1.3 with theirs. Each has its
+# own log.
 SIGNOFF_JOBS_EACH ?= 2
-SIGNOFF_JOBS_ALONE ?= 4
 
-.PHONY: layouts layout-1.0 layout-1.2
+.PHONY: layouts layout-1.0 layout-1.2 layout-1.3
 
 layout-1.0:
 	$(MAKE) gds views eco-views
@@ -111,20 +114,31 @@ layout-1.0:
 layout-1.2:
 	$(MAKE) compact-gds compact-views
 
+layout-1.3:
+	$(MAKE) grade-gds grade-views
+
 layouts:
 	$(MAKE) eco-src eco-synth
-	$(MAKE) -j 2 layout-1.0 layout-1.2
+	$(MAKE) -j 3 layout-1.0 layout-1.2 layout-1.3
+
+RELEASE_BARS = $(if $(filter release,$@),--release)
 
 signoff release: layouts
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
-	$(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN)_compact.log 2>&1 & third=$$!; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(COMPACT_OWN_CHECKS) > $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
-	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 80; \
-	wait $$first || status=1; wait $$third || status=1; \
-	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS_ALONE) $(if $(filter release,$@),--release) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 || status=1; \
-	tail -n 3 $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log $(BUILD)/signoff/$(DESIGN)_compact.log; \
+	$(MAKE) release-hashes release-hashes-fault > $(BUILD)/signoff/release_hashes.log 2>&1 || status=1; \
+	tail -n 2 $(BUILD)/signoff/release_hashes.log; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	$(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN)_compact.log 2>&1 & second=$$!; \
+	$(MAKE) -k $(OWN_CHECKS) $(COMPACT_OWN_CHECKS) > $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & first=$$!; \
+	$(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN)_1600.log 2>&1 & second=$$!; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) >> $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
+	wait $$first || status=1; wait $$second || status=1; \
+	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 100; \
+	tail -n 3 $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log $(BUILD)/signoff/$(DESIGN)_compact.log \
+	  $(BUILD)/signoff/$(DESIGN)_1600.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------
