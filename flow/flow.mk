@@ -353,6 +353,10 @@ MIRROR_SCAN_FLOPS = awk '/^DIEAREA/ { north = $$8 } \
 # spare cells
 OPEN_SPARE_INPUT = sed 's/ ( spare_jones_00_nand2_0 A )//'
 
+# A fourth with the scan enable's root buffer made an inverter must fail
+# on the inverted enable
+INVERT_SCAN_ENABLE = sed 's/^\(    - scan_en_buffer_root \)BUF[^ ]*/\1INVx4_ASAP7_75t_R/'
+
 check-floorplan-fault: $(FLOW_DIR)/placed.def
 	mkdir -p $(FLOW_DIR)/faults
 	$(MOVE_TAP_PIN) $< > $(FLOW_DIR)/faults/pin_moved.def
@@ -370,6 +374,13 @@ check-floorplan-fault: $(FLOW_DIR)/placed.def
 	  > $(FLOW_DIR)/faults/spare_open.log; test $$? -eq 1
 	grep "FAIL spare inputs.*spare_jones_00_nand2_0/A open" $(FLOW_DIR)/faults/spare_open.log
 	@echo "the floorplan check failed on the open spare input, as it must"
+	$(INVERT_SCAN_ENABLE) $< > $(FLOW_DIR)/faults/scan_enable_inverted.def
+	grep -q '^    - scan_en_buffer_root INVx4_ASAP7_75t_R' $(FLOW_DIR)/faults/scan_enable_inverted.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/faults/scan_enable_inverted.def --start $(FLOW_DIR)/floorplan.def \
+	  $(CHECK_SETTINGS) $(CHECK_LEFS) > $(FLOW_DIR)/faults/scan_enable_inverted.log; test $$? -eq 1
+	grep "FAIL scan_en reaches 0 of .* scan flops through buffers and inverter pairs, [1-9][0-9]* inverted" \
+	  $(FLOW_DIR)/faults/scan_enable_inverted.log
+	@echo "the floorplan check failed on the inverted scan enable, as it must"
 
 check-slices: $(FLOW_DIR)/placed.def
 	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)

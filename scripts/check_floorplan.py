@@ -425,12 +425,16 @@ def check_scan(report, layout, outputs, band):
     plain = [name for name, item in layout.components.items() if item["master"].startswith(("DFFHQN", "DFFHQx"))]
     report.check(not plain, "every flop is a scan flop (%d left plain)" % len(plain))
 
-    # Scan enable: every scan flop behind a tree of buffers, no net overloaded
+    # Scan enable: every scan flop behind a tree of buffers, no net
+    # overloaded. Timing repair may rebuild a branch as a pair of
+    # inverters, so inverters are followed too, and a flop reached through
+    # an odd count of them sees the enable inverted.
     reached = set()
+    inverted = set()
     widest = 0
-    pending = [port_net.get("scan_en")]
+    pending = [(port_net.get("scan_en"), False)]
     while pending:
-        net = pending.pop()
+        net, odd = pending.pop()
         if net is None:
             continue
         loads = readers.get(net, [])
@@ -438,12 +442,15 @@ def check_scan(report, layout, outputs, band):
         for inst, pin in loads:
             master = layout.components[inst]["master"]
             if master.startswith("SDFH") and pin == "SE":
-                reached.add(inst)
+                (inverted if odd else reached).add(inst)
             elif master.startswith(("BUF", "HB")) and pin == "A":
-                pending.append(net_of.get((inst, "Y")))
-    report.check(reached == flops and widest <= SCAN_ENABLE_FANOUT,
-                 "scan_en reaches %d of %d scan flops through buffers, at most %d loads a net (limit %d)"
-                 % (len(reached & flops), len(flops), widest, SCAN_ENABLE_FANOUT))
+                pending.append((net_of.get((inst, "Y")), odd))
+            elif master.startswith("INV") and pin == "A":
+                pending.append((net_of.get((inst, "Y")), not odd))
+    report.check(reached == flops and not inverted and widest <= SCAN_ENABLE_FANOUT,
+                 "scan_en reaches %d of %d scan flops through buffers and inverter pairs, %d inverted, "
+                 "at most %d loads a net (limit %d)"
+                 % (len(reached & flops), len(flops), len(inverted), widest, SCAN_ENABLE_FANOUT))
 
     chains = {}
     seen = set()
