@@ -338,10 +338,14 @@ and the check or run that covers it.
 |           |             | variable would time the grade at 709 ps  | ps as their own period                   |                                        |
 |           |             | at a top that sets none.                 | (doc/plan.rst, 10.8).                    |                                        |
 +-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
-| R13-4     | moderate    | The MTBF argument was relative and rested| The plan states MTBF at 625 ps for a     | The run record of 1.3: the time        |
-|           |             | on an assumed tau, and left out the 1/f  | range of tau, with the factor against    | constant measured on the synchronizer  |
-|           |             | factor. At a tau of 15 ps the MTBF at    | 709 ps corrected (doc/plan.rst, 10.7).   | flop by transistor-level simulation    |
-|           |             | 625 ps is about 3 years.                 |                                          | (scripts/flop_tau.py).                 |
+| R13-4     | moderate    | The MTBF argument was relative and       | Tau was measured at SS on the kit's      | scripts/flop_tau.py and the run record |
+|           |             | rested on an assumed tau, and left out   | cells: 21 ps for the RVT scan flop that  | of 1.3. The synchronizer check of make |
+|           |             | the 1/f factor. At a tau of 15 ps the    | the request synchronizer had, 10 ps for  | grade-checks, with its fault run, on   |
+|           |             | MTBF at 625 ps would be about 3 years.   | its SLVT twin. The grade puts both flops | the routed DEF.                        |
+|           |             |                                          | on SLVT cells, for an MTBF of 10^10      |                                        |
+|           |             |                                          | years at 625 ps against 3 hours          |                                        |
+|           |             |                                          | (doc/plan.rst, 10.7). The RVT flops of   |                                        |
+|           |             |                                          | 1.0 to 1.2 (8 days) stay listed.         |                                        |
 +-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
 | R13-5     | minor       | The power estimate scaled nothing for    | The plan scales leakage from the SLVT    | Sign-off's power and IR figures of     |
 |           |             | SLVT leakage on a base that 1.1 does not | cells after recovery, at 10 times an LVT | 1.3.                                   |

@@ -20,7 +20,8 @@ doc/interface.rst, and the design in doc/plan.rst.
 Three releases of the block are handed off. Release 1.0 is the layout that the flow builds, and
 release 1.1 is a metal-only ECO of it with the same cells, places, pins and supply straps
 (doc/plan.rst, section 8). Both have the same LEF abstract and the same pins. Release 1.2 has the
-function of 1.1 in a smaller outline, with its own LEF and pin positions (section 11).
+function of 1.1 in a smaller outline, with its own LEF and pin positions (section 11), and release
+1.3 has it at a core clock of 625 ps in the 1.0 outline (section 12).
 
 ``make views`` builds the views of release 1.0 from the final routed database into
 build/pennar_jma/views. The LEF and the three Liberty files are also kept in views/ at the root of
@@ -45,7 +46,7 @@ Netlist         Final Verilog netlist with the scan chains, referencing kit cell
                 the fakeram7 macros
 SPEF            Parasitics extracted from the final routing
 SDC             constraints/pennar_jma_func.sdc and constraints/pennar_jma_shift.sdc, one
-                per mode
+                per mode; in release 1.3 the functional SDC has 625 ps as its period
 ==============  ======================================================================
 
 3 LEF abstract
@@ -414,3 +415,34 @@ east    3       1,093
 
 Half of the registers have a group within 9.4 um, 95% within 16.2 um and all within 25.7 um
 (``make compact-checks-routed``).
+
+12 Release 1.3
+==============
+
+Release 1.3 is a speed grade of release 1.1 for a core clock of 625 ps (1.6 GHz) at SS
+(doc/plan.rst, section 10). It is the 1.1 netlist laid out again in the 1.0 outline, with SLVT
+cells where the shorter period needs them, so its function, registers, ID value 0x4A4D_0204,
+ports, modes and scan chains are those of 1.1, and every latency in ``clk`` cycles is 1.1's.
+Its footprint, pin sides, pin order and pin positions equal 1.0's, and so do its M9 supply
+straps, so it drops into the place of 1.0 or 1.1 at the top without moving a wire to its pins.
+
+The views of 1.3 are built by ``make grade-views`` into build/pennar_jma_1600/views, with the same
+kinds as for 1.1 (section 2), and ``make grade-views-release`` copies the LEF and the five Liberty
+files to views/1.3. To take 1.3 in place of 1.1, the top must:
+
+- clock the block at 625 ps, with the port budgets of doc/interface.rst, section 2.2, kept in
+  picoseconds (tap stream 285 ps, result stream 355 ps, register port 2.25 ns), which leaves the
+  top the same delays to and from the neighbours but a shorter cycle for its own logic around
+  them, and balance the end of its spine to the grade's mean insertion delay, which the 1.3
+  Liberty files carry (section 6),
+- read the Liberty files of views/1.3, whose arcs differ from 1.1's by the new cells and wiring,
+  and the functional SDC of the views, whose period is 625 ps,
+- hold ``rst_n`` low for at least 36 ``clk`` cycles (22.5 ns) in place of 32, since the reset
+  must outlast the same port handshake in a shorter cycle,
+- count the latency in ``clk`` cycles as before: 287 cycles, 179.4 ns, from a snapshot's last tap
+  beat to its summary's first beat on an idle block, and 64 cycles per snapshot,
+- allow for the higher supply current in its own IR budget (section 7), about 220 mW at TT
+  against 190 mW,
+- take the new netlist, SPEF and GDS for its own flat checks.
+
+The 48 spare groups stand as in 1.2, all unused.

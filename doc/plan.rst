@@ -1384,23 +1384,27 @@ about 1.0% and 1.3%, inside the 3% limit.
   read data is registered beside the macro, so about 300 ps of the 604 ps are used.
 - The unwrap recursion is one adder of the accumulated phase, which no stage can cut. At 625 ps
   it placed at -78.5 ps on LVT and RVT cells, and +23.6 ps with SLVT cells.
-- The two-flop synchronizers of the register-port handshake lose 84 ps of resolution time in the
-  clk domain: one period less clock to output, setup and wire, about 500 ps at 625 ps against
-  584 ps. The port side stays at 5 ns. MTBF falls by e\ :sup:`84/tau` times 709/625. The kit
-  gives no resolution time constant tau, so the table states MTBF at 625 ps for a range of tau,
-  with a 20 ps window and at most 10\ :sup:`8` request toggles a second (two per handshake of at
-  least 20 ns).
+- The two-flop synchronizer of the register request in the clk domain (``u_regs.u_xreq_sync``)
+  loses 84 ps of resolution time at 625 ps. Its resolution time constant tau was measured by
+  transistor-level simulation of the kit's cells at SS, 0.63 V, 100 C (scripts/flop_tau.py): it
+  follows the threshold voltage, about 21 ps for the RVT scan flop that synthesis and the scan
+  swap give it, 11 ps for the LVT one and 10 ps for the SLVT one. The table gives the MTBF with
+  the resolution time left after the first flop's clock to output, the second flop's setup and
+  20 ps of reset gate and wire, and the request toggling twice in each back-to-back access of
+  about 35 ns, 5.7 x 10\ :sup:`7` times a second, the worst case.
 
-  =======  ========================  ========================
-  tau      MTBF at 625 ps            MTBF at 709 ps
-  =======  ========================  ========================
-  10 ps    5 x 10\ :sup:`7` years    3 x 10\ :sup:`11` years
-  12.8 ps  910 years                 730,000 years
-  15 ps    3 years                   910 years
-  =======  ========================  ========================
+  ==================  =======  ========================  ========================
+  Flops               tau      MTBF at 709 ps            MTBF at 625 ps
+  ==================  =======  ========================  ========================
+  SDFHx1, RVT         21 ps    8 days                    3 hours
+  SDFHx1, SLVT        10 ps    10\ :sup:`13` years       10\ :sup:`10` years
+  ==================  =======  ========================  ========================
 
-  A tau of 10 ps or less at SS, as usual for a flop of this node, gives an MTBF far beyond the
-  life of the part. The value is not characterized here, which the run record lists.
+  The grade's layout therefore puts both flops of this synchronizer on SLVT cells after the scan
+  swap, and its SLVT recovery leaves them there. The port's synchronizer of the acknowledge has
+  about 4.9 ns to resolve at 5 ns and the reset synchronizers see one event per reset, so both
+  keep their cells. The RVT flops of releases 1.0 to 1.2 are a weakness of those releases, which
+  stay as released.
 - The core reset's minimum length follows the handshake (section 5.5): 0.625 + 5 + 5 + 5 + 0.625
   ns, 5 ns more for a metastable first sample and 0.15 ns of port clock uncertainty, 21.4 ns or
   34.2 cycles at 625 ps. The grade's ``rst_n`` must be low for at least 36 clk cycles (22.5 ns),

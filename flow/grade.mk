@@ -78,8 +78,8 @@ grade-views-release: grade-views
 # Own checks of the 1.3 layout
 # ----------------------------------------------------------------------
 
-.PHONY: grade-checks grade-checks-placed grade-checks-routed grade-early grade-clock-tree-report \
-        grade-scan-sim grade-xprop-sim grade-equiv-routed grade-check-shift-views grade-gate-sim
+.PHONY: grade-checks grade-checks-placed grade-checks-routed grade-early grade-clock-tree-report grade-gate-sim \
+        grade-scan-sim grade-xprop-sim grade-equiv-routed grade-check-shift-views grade-gate-sim grade-check-synchronizers
 
 GRADE_CONFIG = signoff/$(DESIGN)_1600.toml
 
@@ -123,7 +123,7 @@ grade-check-shift-views:
 	$(MAKE) ECO_DIR=$(GRADE_DIR) ECO_RELEASE=1.3 -o $(GRADE_DIR)/final.def eco-check-shift-views
 
 grade-checks: grade-checks-placed grade-checks-routed grade-clock-tree-report grade-scan-sim \
-              grade-xprop-sim grade-equiv-routed grade-check-shift-views grade-gate-sim
+              grade-xprop-sim grade-equiv-routed grade-check-shift-views grade-gate-sim grade-check-synchronizers
 
 # The unit clock gates closed while the block idles, on the 1.1 RTL and
 # bench at the grade's period, with the fault run of a pipeline whose
@@ -131,3 +131,16 @@ grade-checks: grade-checks-placed grade-checks-routed grade-clock-tree-report gr
 grade-gate-sim: eco-src
 	$(MAKE) GATESIM_BUILD=$(GRADE_DIR)/gatesim RTL_FILES='$(ECO_RTL_FILES)' \
 	  BENCH_FILES='$(ECO_SRC)/tb/jma_tb_pkg.sv $(ECO_SRC)/tb/jma_tb.sv' CLOCK_NS=$(GRADE_PERIOD_NS) gate-sim gate-sim-fault
+
+# The register request's synchronizer flops on SLVT cells, whose
+# resolution time sets the MTBF of plan section 10.7, and a copy of the
+# DEF with one of them on its RVT twin, which must fail
+SYNC_FLOPS_SLVT = awk '$$1 == "-" && $$2 ~ /^u_regs\.u_xreq_sync\.(meta|sync)_q/ { count++; print $$2, $$3; \
+                    if ($$3 !~ /_75t_SL$$/) bad++ } END { print count " synchronizer flops, " bad + 0 " not SLVT"; exit (count != 2 || bad > 0) }'
+
+grade-check-synchronizers:
+	$(SYNC_FLOPS_SLVT) $(GRADE_DIR)/final.def
+	mkdir -p $(GRADE_DIR)/faults
+	sed 's/^\(    - u_regs\.u_xreq_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)SL /\1R /' $(GRADE_DIR)/final.def > $(GRADE_DIR)/faults/sync_rvt.def
+	! $(SYNC_FLOPS_SLVT) $(GRADE_DIR)/faults/sync_rvt.def
+	@echo "the synchronizer check failed on the flop on its RVT cell, as it must"

@@ -34,13 +34,14 @@ proc changed_nets {before} {
   return $changed
 }
 
-# Cells on the late paths take their SLVT twins, which have the same
-# footprint and pins, so no wire moves. Returns the count swapped.
-proc swap_late_paths_to_slvt {rounds paths} {
+# Cells on the late paths, those under the given slack in ps, take their
+# SLVT twins, which have the same footprint and pins, so no wire moves.
+# Returns the count swapped.
+proc swap_late_paths_to_slvt {rounds paths {slack_max 0}} {
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max $slack_max] {
       foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port]} {
           continue

@@ -56,6 +56,22 @@ proc swap_scan_flops {swap_map enable_port} {
   return $count
 }
 
+# Flops matched by instance name take their twin of the given flavour
+# (L, R or SL); returns the count
+proc swap_flop_flavour {patterns flavour} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [regexp {^(DFF\w+|SDFH\w+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+        incr count
+      }
+    }
+  }
+  puts "scan: $count synchronizer flops on ${flavour} cells"
+  return $count
+}
+
 # Clock port behind a flop's clock pin, through clock gates and buffers
 proc clock_root {inst} {
   set net [pin_net $inst CLK]

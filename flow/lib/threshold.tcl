@@ -18,11 +18,21 @@ proc output_slack {inst} {
 # Repair takes SLVT twins on every path that it shortens, more than the
 # paths need. Each SLVT logic cell, most slack first, takes its LVT twin
 # and keeps it only if every path through it still has the margin (ps), so
-# no path falls below it. The timer is updated after each swap.
-proc recover_slvt {margin} {
+# no path falls below it. The timer is updated after each swap. Cells
+# matched by the kept names, such as synchronizer flops, stay SLVT.
+proc recover_slvt {margin {keep {}}} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set kept 0
+    foreach pattern $keep {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
       continue
     }
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]

@@ -61,7 +61,7 @@ estimate_parasitics -placement
 functional_setup 1
 repair_timing -setup -setup_margin $clock_setup_margin
 if {$clock_slvt_recovery_margin ne ""} {
-  recover_slvt $clock_slvt_recovery_margin
+  recover_slvt $clock_slvt_recovery_margin $synchronizer_flops
 }
 functional_setup 0
 

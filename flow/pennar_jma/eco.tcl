@@ -46,7 +46,7 @@ global_route -start_incremental
 repair_design
 functional_setup 1
 repair_timing -setup -setup_margin $eco_setup_margin
-swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths
+swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths $eco_slvt_slack
 functional_setup 0
 foreach inst $sliced {
   $inst setDoNotTouch 0
@@ -88,7 +88,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 functional_setup 1
-swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths
+swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths $eco_slvt_slack
 functional_setup 0
 detailed_route -output_drc $build_dir/eco_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \

@@ -172,4 +172,9 @@ drop_overhanging_stacks {VDD VSS} M5
 
 swap_scan_flops $scan_swap scan_en
 
+# Synchronizer flops of a faster flavour resolve faster
+if {$synchronizer_flops ne ""} {
+  swap_flop_flavour $synchronizer_flops $synchronizer_flavour
+}
+
 save_stage floorplan

@@ -86,7 +86,7 @@ foreach inst $sliced {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 if {$slvt_recovery_margin ne ""} {
-  recover_slvt $slvt_recovery_margin
+  recover_slvt $slvt_recovery_margin $synchronizer_flops
 }
 foreach inst $sliced {
   $inst setDoNotTouch 0

@@ -2,6 +2,8 @@
 # route.tcl   Routing and ECO settings of the 1.6 GHz grade
 # ----------------------------------------------------------------------
 
-# The first layout met the clock in the ECO stage with 0.3 ps, and the
-# final extraction read 2.2 ps short; the ECO's repair keeps more in hand
-set eco_setup_margin 12
+# The ECO stage met the clock with 0.3 ps on its extraction, and the final
+# extraction read 2.2 ps short. More margin for the ECO's repair gained
+# nothing, so the SLVT swaps on the extracted wires take every path under
+# 6 ps.
+set eco_slvt_slack 6

@@ -45,6 +45,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set eco_detour_ratio 3
 set eco_detour_slack 30
 
-# SLVT swaps on the late paths left after repair, within the plan's 28%
+# SLVT swaps on the late paths left after repair, within the plan's 28%,
+# on the paths under this slack in ps
 set eco_slvt_rounds  6
 set eco_slvt_paths   2000
+set eco_slvt_slack   0
