@@ -13,6 +13,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/slices.tcl
 source flow/lib/eco.tcl
+source flow/lib/threshold.tcl
 
 set ::clock_tree_built 1
 load_stage detailed
@@ -89,6 +90,9 @@ write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 functional_setup 1
 swap_late_paths_to_slvt $eco_slvt_rounds $eco_slvt_paths $eco_slvt_slack
+if {$eco_slvt_recovery_margin ne ""} {
+  recover_slvt $eco_slvt_recovery_margin $synchronizer_flops
+}
 functional_setup 0
 detailed_route -output_drc $build_dir/eco_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \

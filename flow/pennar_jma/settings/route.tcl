@@ -50,3 +50,7 @@ set eco_detour_slack 30
 set eco_slvt_rounds  6
 set eco_slvt_paths   2000
 set eco_slvt_slack   0
+
+# SLVT cells beyond this slack (ps) on the extracted wires go back to LVT,
+# which moves no wire; empty in 1.0
+set eco_slvt_recovery_margin {}
