@@ -354,8 +354,10 @@ MIRROR_SCAN_FLOPS = awk '/^DIEAREA/ { north = $$8 } \
 OPEN_SPARE_INPUT = sed 's/ ( spare_jones_00_nand2_0 A )//'
 
 # A fourth with the scan enable's root buffer made an inverter must fail
-# on the inverted enable
+# on the inverted enable, and a fifth with one scan input's load buffer
+# made an inverter on the chain that it breaks
 INVERT_SCAN_ENABLE = sed 's/^\(    - scan_en_buffer_root \)BUF[^ ]*/\1INVx4_ASAP7_75t_R/'
+INVERT_SCAN_HOP = awk '!done && /_SI_scan_load_buffer BUFx2_ASAP7_75t_L / { sub(/BUFx2_ASAP7_75t_L/, "INVx2_ASAP7_75t_L"); done = 1 } { print }'
 
 check-floorplan-fault: $(FLOW_DIR)/placed.def
 	mkdir -p $(FLOW_DIR)/faults
@@ -381,6 +383,12 @@ check-floorplan-fault: $(FLOW_DIR)/placed.def
 	grep "FAIL scan_en reaches 0 of .* scan flops through buffers and inverter pairs, [1-9][0-9]* inverted" \
 	  $(FLOW_DIR)/faults/scan_enable_inverted.log
 	@echo "the floorplan check failed on the inverted scan enable, as it must"
+	$(INVERT_SCAN_HOP) $< > $(FLOW_DIR)/faults/scan_hop_inverted.def
+	grep -q '_SI_scan_load_buffer INVx2_ASAP7_75t_L ' $(FLOW_DIR)/faults/scan_hop_inverted.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/faults/scan_hop_inverted.def --start $(FLOW_DIR)/floorplan.def \
+	  $(CHECK_SETTINGS) $(CHECK_LEFS) > $(FLOW_DIR)/faults/scan_hop_inverted.log; test $$? -eq 1
+	grep "FAIL every scan flop in exactly one chain" $(FLOW_DIR)/faults/scan_hop_inverted.log
+	@echo "the floorplan check failed on the inverted scan hop, as it must"
 
 check-slices: $(FLOW_DIR)/placed.def
 	python3 scripts/check_slices.py --def $< --slots $(FLOW_DIR)/slice_slots.tsv --groups $(FLOW_DIR)/slice_groups.tsv $(CHECK_LEFS)

@@ -393,31 +393,40 @@ def check_scan(report, layout, outputs, band):
             net = net_of.get((source, "CLK")) if master.startswith("ICG") else net_of.get((source, "A"))
         return None
 
-    # The next scan input behind a net, through buffers that repair put in
+    # The next scan input behind a net, through buffers and inverter pairs
+    # that repair put in; a scan input behind an odd count of inverters
+    # takes the inverse of the chain's data and is not followed
     def scan_readers(net):
         found = []
-        pending = [net]
+        pending = [(net, False)]
         while pending:
-            current = pending.pop()
+            current, odd = pending.pop()
             for inst, pin in readers.get(current, []):
                 master = layout.components[inst]["master"]
-                if pin == "SI":
+                if pin == "SI" and not odd:
                     found.append(inst)
+                elif pin == "SI":
+                    found.append(None)
                 elif master.startswith(("BUF", "HB")) and pin == "A":
-                    pending.append(net_of.get((inst, "Y")))
+                    pending.append((net_of.get((inst, "Y")), odd))
+                elif master.startswith("INV") and pin == "A":
+                    pending.append((net_of.get((inst, "Y")), not odd))
         return found
 
     def ends_at(net, port):
-        pending = [net]
+        pending = [(net, False)]
         while pending:
-            current = pending.pop()
+            current, odd = pending.pop()
             if current is None:
                 continue
-            if ("PIN", port) in layout.nets[current]["terms"]:
+            if ("PIN", port) in layout.nets[current]["terms"] and not odd:
                 return True
             for inst, pin in readers.get(current, []):
-                if layout.components[inst]["master"].startswith(("BUF", "HB")) and pin == "A":
-                    pending.append(net_of.get((inst, "Y")))
+                master = layout.components[inst]["master"]
+                if master.startswith(("BUF", "HB")) and pin == "A":
+                    pending.append((net_of.get((inst, "Y")), odd))
+                elif master.startswith("INV") and pin == "A":
+                    pending.append((net_of.get((inst, "Y")), not odd))
         return False
 
     flops = {name for name, item in layout.components.items()
@@ -459,7 +468,7 @@ def check_scan(report, layout, outputs, band):
         chain = []
         while net is not None:
             step = scan_readers(net)
-            if len(step) != 1:
+            if len(step) != 1 or step[0] is None:
                 break
             inst = step[0]
             if inst in seen:
