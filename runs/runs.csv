@@ -41,3 +41,17 @@ trial5,d931c02,route,0.4,0.0,10.9,0,0,19239.9,121723,release 1.2 exact 1.6:1 cor
 compact_layout,d71be6d,route,0.4,0.0,10.9,0,0,19239.9,121723,release 1.2 layout built from the committed settings at 4 threads; identical to trial5; own checks of 1.2 and their fault runs pass; CI of ae4db93 passed on a clean clone in 30 minutes
 compact1,eae1ce9,signoff,2.8,,10.0,0,0,19239.9,121723,release 1.2 configuration with --record; SIGNOFF PASS with 29 checks passed; die_area_um2 28521.7 against the goal of 28549; power 189.9 mW; ir 0.89%/1.24%; clock arrival 280 ps and skew 33.8 ps; 16 of 20 control mutants
 rel5,00f33ba,signoff,2.8,,10.0,0,0,19239.9,121723,release run of 1.0 1.1 and 1.2 from a clean clone (make release); 1.0 and 1.2 SIGNOFF PASS at the release bars (30 checks each; record within 2%); 1.1 run killed by the kernel out of memory 16 minutes in (three configurations side by side) and has no verdict; own checks of all three layouts pass
+trial11,cf6f88b,place,-87.3,-102862.1,13.3,,,20492.4,120689,release 1.3 trial: the 1.1 netlist in the 1.0 outline at 625 ps with the 1.0 settings (LVT and RVT repair); 2517 failing endpoints in 14 classes each 66 to 87 ps short
+synth625,cf6f88b,synth,,,,,,17855.9,109375,1.1 RTL synthesized at 625 ps; estimate misses by 117 ps and synthesis relaxes the clock; 1.4% more cells; not taken
+trial_synth625,cf6f88b,place,-73.0,-81051.9,13.2,,,20591.9,121619,the 625 ps netlist placed as trial11; 2227 failing endpoints; 14 ps better than the 1.1 netlist
+synth625_rebuild,cf6f88b,synth,,,,,,17816.9,108775,as synth625 with hand-written adders and chains rebuilt; estimate misses by 124 ps; not taken
+synth625_slvt,cf6f88b,synth,,,,,,17548.2,106926,as synth625 with the SLVT library beside LVT and RVT; estimate misses by 141 ps; not taken
+trial_s625slvt,cf6f88b,place,21.3,0.0,13.3,,,20594.1,120652,the 625 ps netlist placed with SLVT allowed to repair; 31.6% SLVT of logic cells; over the 28% limit
+trial_slvt_first,cf6f88b,place,20.4,0.0,10.6,,,20576.6,121198,failed run: meant as the 1.1 netlist with SLVT allowed; the flavour setting reached the 1.1 synthesis through make and resynthesized it with SLVT cells; figures not used; both syntheses now run with it unset
+trial_slvt,9b1c407,place,13.4,0.0,13.2,,,20483.4,120058,the 1.1 netlist placed with SLVT allowed to repair; 30.5% SLVT of logic cells; every class at +13.4 ps or more; unwrap recursion +23.6 ps
+grade_layout1,93793ca,route,-2.2,-5.9,11.9,0,0,21059.7,125193,first 1.3 layout: SLVT recovery at 25 ps (placed +4.8 ps 16.1% SLVT) and 15 ps after the tree; clock -13.2 ps; detailed -5.3 ps; ECO +0.3 ps; routed 20.2% SLVT; sign-off slack and electrical at 625 ps: setup +3.1 ps hold +11.1 ps; routed gate failed on the flow's -2.2 ps and the scan enable check on an inverter pair that repair built
+grade_layout2,5256fed,route,-2.1,-5.8,11.9,0,0,21059.7,125193,as grade_layout1 with the ECO repair's margin at 12 ps; ECO +0.4 ps; no gain; stopped before GDS
+tau1,0c74b24,spice,,,,,,,,resolution time constant at SS 0.63 V 100 C of the kit's flops (scripts/flop_tau.py): SDFHx1 RVT 21 ps LVT 11 ps SLVT 10 ps; DFFHQNx1 RVT 20 ps LVT 12 ps SLVT 10 ps; request synchronizer MTBF at 625 ps 3 hours on RVT and 10^10 years on SLVT
+grade_layout4,4a422c9,route,3.4,0.0,9.6,0,0,21275.7,124470,release 1.3 layout: request synchronizer on SLVT flops; SLVT swaps under 6 ps and recovery at 6 ps in the ECO stage; placed +8.2 ps (15.5% SLVT); clock -28.3 ps; detailed -22.9 ps (23.5%); ECO and routed +3.4 ps with 11.2% SLVT; regions 56.9 to 79.2%; own checks of 1.3 and their fault runs pass; rebuilt identically in release clone rel6
+speed1,9efd084,signoff,6.2,,8.8,0,0,19503.9,124470,release 1.3 configuration with --record; SIGNOFF PASS with 29 checks passed at 625 ps; setup +6.2 ps SS hold +8.8 ps FF shift setup +6.07 ns; power 212.2 mW (clock 17.4 leakage 2.0); ir 0.94%/1.25%; clock arrival 257/204/176 ps skew 41.1 ps; wire 491663 um; mutants 100% and 80% control (95 99 101 110 survive)
+ci8,2c62a61,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 2197 s beside sign-off run speed1; released files equal their hashes

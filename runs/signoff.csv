@@ -13,6 +13,20 @@ pennar_jma,setup_slack_ns,0.003089
 pennar_jma,synth_cells,107891
 pennar_jma,timed_endpoints,106828
 pennar_jma,wire_length_um,472338
+pennar_jma_1600,bench_snapshot_cycles,64
+pennar_jma_1600,cell_area_um2,19503.9
+pennar_jma_1600,core_area_um2,30935.8
+pennar_jma_1600,die_area_um2,31721.4
+pennar_jma_1600,excepted_endpoints,42752
+pennar_jma_1600,exceptions,15
+pennar_jma_1600,hold_slack_ns,0.008823
+pennar_jma_1600,max_delays_ns,10.625
+pennar_jma_1600,period_ns,0.625
+pennar_jma_1600,power_mw,212.172
+pennar_jma_1600,setup_slack_ns,0.006181
+pennar_jma_1600,synth_cells,107846
+pennar_jma_1600,timed_endpoints,106834
+pennar_jma_1600,wire_length_um,491663
 pennar_jma_compact,bench_snapshot_cycles,64
 pennar_jma_compact,cell_area_um2,19239.9
 pennar_jma_compact,core_area_um2,27777.1

@@ -6,7 +6,8 @@ of the four tap sets to 64 frequency bins in four radix-2^2 FFT pipelines, and r
 residual dispersion and filter narrowing for every snapshot on a 64-bit result stream. A
 request/acknowledge register port on its own clock sets thresholds and a capture selection and
 reads back per-bin results of one subcarrier. It is one flat ASAP7 hard macro with 14 SRAMs,
-clocked at 709 ps (1.41 GHz) at SS, 0.63 V, 100 C.
+clocked at 709 ps (1.41 GHz) at SS, 0.63 V, 100 C, and at 625 ps (1.6 GHz) in the speed grade of
+release 1.3.
 
 ![Routed layouts of releases 1.0 and 1.2](doc/images/routed.png)
 
@@ -14,33 +15,76 @@ The picture shows the routed block of release 1.0 (left, commit 92c8d87 on) and 
 (right, commit d71be6d on) at the same scale, drawn by `make doc-picture` from the flow's routed
 DEFs (M7 wires on top). The input SRAMs stand at the west edge, the bin SRAMs in the column left
 of the middle and the result SRAMs at the northeast corner. Release 1.2 holds the same logic in
-a die 10.1% smaller.
+a die 10.1% smaller. Release 1.3 keeps the 1.0 outline and pins.
 
-The table gives the targets against what was measured on the three releases. Figures marked
+The table gives the targets against what was measured on the four releases. Figures marked
 full9 come from the sign-off run of 1.0 (runs/fourth_signoff.rst), those marked eco1 from the run
 of the 1.1 configuration (runs/release_1_1.rst), those marked compact1 from the run of the 1.2
-configuration (runs/release_1_2.rst), and the others from the project's own checks. Release 1.1,
+configuration (runs/release_1_2.rst), those marked speed1 from the run of the 1.3 configuration at
+commit 9efd084 (runs/release_1_3.rst), and the others from the project's own checks. Release 1.1,
 the metal-only ECO of 1.0, has the same cells in the same places and 13 nets routed anew, so its
 figures equal 1.0's within the last digit (472,415 um of wire against 472,338).
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Source |
-|---|---|---|---|---|---|
-| Core clock | 709 ps at SS, both modes, every corner | setup +3.1 ps at SS, hold +10.8 ps worst (FF); shift setup +5.95 ns at SS | setup +3.1 ps (3.087) at SS, hold +10.8 ps (10.833) worst (FF); shift setup +5.95 ns at SS | setup +2.8 ps at SS, hold +10.0 ps worst (FF); shift setup +5.24 ns at SS | full9 / eco1 / compact1 slack |
-| Throughput | 64 cycles per snapshot at 4 pipelines | 64 (`bench_snapshot_cycles`, goal) | 64 | 64 | full9 / eco1 / compact1 bench, goals |
-| Outline | 1.6:1; die at most 31,721.5 um2, 28,549 um2 for 1.2 | die 224.640 x 141.210 um, 31,721.4 um2; core 222.480 x 139.050 um | the same outline | die 212.976 x 133.920 um, 28,521.7 um2 (89.9%); core 210.816 x 131.760 um | full9 / eco1 / compact1 placement, goals |
-| Cells | about 85,000 planned, 170,000 ceiling | 107,891 synthesized, 123,275 placed with 576 spares | 107,846 resynthesized from the patched RTL; 123,275 placed, the same cells in the same places | 107,846 synthesized (the 1.1 netlist); 121,723 placed with 576 spares | full9 / eco1 / compact1 size, placement |
-| Utilization | at most 80% a region (DR-9) | 68.6% core (68.3% without spares); regions 56.2 to 72.4% | 68.6% core, the same cells | 75.6% core (75.4% without spares); regions 73.9 to 77.8% | make checks-routed / eco-checks-routed / compact-checks-routed |
-| Insertion delay, skew | 380 ps, 60 ps at every corner | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | mean 280 ps at SS, 219 ps at TT, 183 ps at FF; skew 33.8 ps | full9 / eco1 / compact1 clocks |
-| SLVT share | at most 28% | 1.4% of logic cells | the same cells | 4.9% of logic cells | make checks-routed / eco-checks-routed / compact-checks-routed |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | full9 / eco1 / compact1 |
-| Clock gates | closed while a unit has no work (plan, 5.6) | every unit gate closed from the second idle cycle in all 12 bench runs | not run on the 1.1 RTL; the change lies in `jma_regs`, which has no unit clock gate | as 1.1, the same RTL | make gate-sim |
-| Equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; own check equal on a copy with the tree's tap gates folded (see Open) | sign-off equiv and rtl pass; own check equal on the folded copy | sign-off equiv and rtl pass; own check equal to the 1.1 RTL on the folded copy | full9 / eco1 / compact1, make equiv-routed / eco-equiv-routed / compact-equiv-routed |
-| Scan | 16 chains shift through the final netlist | 16 of 16, lengths 1,404 to 1,405 and 82 | 16 of 16 | 16 of 16, lengths 1,404 to 1,405 and 82 | make scan-sim / eco-scan-sim / compact-scan-sim |
-| Routing, DRC, LVS | clean | router 0, deck 0 (69 of 345 windows), LVS pass | router 0, deck 0 (69 of 345 windows), LVS pass | router 0, deck 0 (62 of 308 windows), LVS pass | full9 / eco1 / compact1 routing, drc, lvs |
-| Electrical | slew 0.32 ns | 0 pins over; worst 0.219 ns at SS | 0 pins over; worst 0.219 ns at SS | 0 pins over; worst 0.198 ns at SS | full9 / eco1 / compact1 electrical |
-| Power | workload at TT | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | 189.9 mW (clock 15.4 mW, leakage 1.9 mW) | full9 / eco1 / compact1 power |
-| IR drop | 3% per rail | 0.87% VDD, 1.14% VSS | 0.87% VDD, 1.14% VSS | 0.89% VDD, 1.24% VSS | full9 / eco1 / compact1 ir |
-| Hand-off views | LEF and Liberty equal to a fresh build | LEF, Liberty at SS, TT and FF equal | LEF, Liberty at SS, TT and FF, shift-mode Liberty at SS and FF equal | LEF, Liberty at SS, TT and FF, shift-mode Liberty at SS and FF equal | full9 / eco1 / compact1 rebuilt |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Source |
+|---|---|---|---|---|---|---|
+| Core clock | 709 ps at SS (625 ps for 1.3), both modes, every corner | setup +3.1 ps at SS, hold +10.8 ps worst (FF); shift setup +5.95 ns at SS | setup +3.1 ps (3.087) at SS, hold +10.8 ps (10.833) worst (FF); shift setup +5.95 ns at SS | setup +2.8 ps at SS, hold +10.0 ps worst (FF); shift setup +5.24 ns at SS | 625 ps: setup +6.2 ps at SS, hold +8.8 ps worst (FF); shift setup +6.07 ns at SS | full9 / eco1 / compact1 / speed1 slack |
+| Throughput | 64 cycles per snapshot at 4 pipelines | 64 (`bench_snapshot_cycles`, goal) | 64 | 64 | 64 at 625 ps, 25.0 million snapshots per second | full9 / eco1 / compact1 / speed1 bench, goals |
+| Outline | 1.6:1; die at most 31,721.5 um2, 28,549 um2 for 1.2 | die 224.640 x 141.210 um, 31,721.4 um2; core 222.480 x 139.050 um | the same outline | die 212.976 x 133.920 um, 28,521.7 um2 (89.9%); core 210.816 x 131.760 um | the 1.0 outline and pins | full9 / eco1 / compact1 / speed1 placement, goals |
+| Cells | about 85,000 planned, 170,000 ceiling | 107,891 synthesized, 123,275 placed with 576 spares | 107,846 resynthesized from the patched RTL; 123,275 placed, the same cells in the same places | 107,846 synthesized (the 1.1 netlist); 121,723 placed with 576 spares | 107,846 synthesized (the 1.1 netlist); 124,470 placed with 576 spares | full9 / eco1 / compact1 / speed1 size, placement |
+| Utilization | at most 80% a region (DR-9) | 68.6% core (68.3% without spares); regions 56.2 to 72.4% | 68.6% core, the same cells | 75.6% core (75.4% without spares); regions 73.9 to 77.8% | regions 56.9 to 79.2% (bin column) | make checks-routed / eco-checks-routed / compact-checks-routed / grade-checks-routed |
+| Insertion delay, skew | 380 ps, 60 ps at every corner | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | mean 271 ps at SS, 213 ps at TT, 181 ps at FF; skew 41.0 ps | mean 280 ps at SS, 219 ps at TT, 183 ps at FF; skew 33.8 ps | mean 257 ps at SS, 204 ps at TT, 176 ps at FF; skew 41.1 ps | full9 / eco1 / compact1 / speed1 clocks |
+| SLVT share | at most 28% | 1.4% of logic cells | the same cells | 4.9% of logic cells | 11.2% of logic cells | make checks-routed / eco-checks-routed / compact-checks-routed / grade-checks-routed |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | pass; 99.8% lines, 99.1% branches; mutants 30 of 30 and 16 of 20 control | pass at 625 ps; mutants 100% and 80% control (the same four survive) | full9 / eco1 / compact1 / speed1 |
+| Clock gates | closed while a unit has no work (plan, 5.6) | every unit gate closed from the second idle cycle in all 12 bench runs | not run on the 1.1 RTL; the change lies in `jma_regs`, which has no unit clock gate | as 1.1, the same RTL | every unit gate closed while idle in all 12 runs of the 1.1 RTL and bench at 625 ps | make gate-sim / grade-gate-sim |
+| Equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; own check equal on a copy with the tree's tap gates folded (see Open) | sign-off equiv and rtl pass; own check equal on the folded copy | sign-off equiv and rtl pass; own check equal to the 1.1 RTL on the folded copy | sign-off equiv and rtl pass; own check equal to the 1.1 RTL on the folded copy | full9 / eco1 / compact1 / speed1, make equiv-routed / eco-equiv-routed / compact-equiv-routed / grade-equiv-routed |
+| Scan | 16 chains shift through the final netlist | 16 of 16, lengths 1,404 to 1,405 and 82 | 16 of 16 | 16 of 16, lengths 1,404 to 1,405 and 82 | 16 of 16, lengths 1,404 to 1,405 and 82 | make scan-sim / eco-scan-sim / compact-scan-sim / grade-scan-sim |
+| Routing, DRC, LVS | clean | router 0, deck 0 (69 of 345 windows), LVS pass | router 0, deck 0 (69 of 345 windows), LVS pass | router 0, deck 0 (62 of 308 windows), LVS pass | router 0, deck 0 (69 of 345 windows), LVS pass | full9 / eco1 / compact1 / speed1 routing, drc, lvs |
+| Electrical | slew 0.32 ns | 0 pins over; worst 0.219 ns at SS | 0 pins over; worst 0.219 ns at SS | 0 pins over; worst 0.198 ns at SS | 0 pins over | full9 / eco1 / compact1 / speed1 electrical |
+| Power | workload at TT | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | 190.1 mW (clock 15.5 mW, leakage 1.9 mW) | 189.9 mW (clock 15.4 mW, leakage 1.9 mW) | 212.2 mW at 625 ps (clock 17.4 mW, leakage 2.0 mW) | full9 / eco1 / compact1 / speed1 power |
+| IR drop | 3% per rail | 0.87% VDD, 1.14% VSS | 0.87% VDD, 1.14% VSS | 0.89% VDD, 1.24% VSS | 0.94% VDD, 1.25% VSS | full9 / eco1 / compact1 / speed1 ir |
+| Hand-off views | LEF and Liberty equal to a fresh build | LEF, Liberty at SS, TT and FF equal | LEF, Liberty at SS, TT and FF, shift-mode Liberty at SS and FF equal | LEF, Liberty at SS, TT and FF, shift-mode Liberty at SS and FF equal | LEF, Liberty at SS, TT and FF, shift-mode Liberty at SS and FF equal | full9 / eco1 / compact1 / speed1 rebuilt |
+
+## Release 1.3
+
+Release 1.3 is the 1.6 GHz speed grade of release 1.1: 625 ps at SS, 0.63 V, 100 C, in the 1.0
+outline with the same pins, limits in signoff/pennar_jma_1600.limits.toml (the 1.0 limits with the
+functional period at 0.625 ns). It has no RTL change. The flow lays out the 1.1 netlist again with
+SLVT cells allowed to every stage's repair, so the function, ID (0x4A4D_0204), bench, latency in
+cycles and schedule are those of 1.1, and the sweep takes 25.0 million snapshots per second
+against 22.0 million (doc/plan.rst, section 10). The period is the one constraint that differs: the
+functional SDC reads it from `JMA_CLK_PERIOD_PS`, which the grade's make file and sign-off
+configuration set, and the grade's views carry 625 ps as the SDC's own period.
+
+A trial of the 1.1 netlist at 625 ps placed 87 ps short, with every path class 66 to 87 ps short
+(runs/release_1_3.rst, section 1). Synthesis at 625 ps and its settings gained 14 ps or less, and
+a pipeline stage would have been needed in every class, so the grade cures it with SLVT cells:
+repair takes them where paths need them, and a recovery step gives back every SLVT cell whose
+paths keep a margin, 25 ps at placement, 15 ps after the tree and 6 ps on the ECO's extracted
+wires. The routed block holds 11.2% SLVT cells against the limit of 28%. Transistor-level
+simulation of the kit's flops showed that the register request's synchronizer resolves with a
+time constant of 21 ps on its RVT scan flops, an MTBF of hours at 625 ps, so the grade puts both
+flops on SLVT cells (10 ps). The plan was reviewed before the layout (doc/design_review.rst,
+section 3).
+
+Run `speed1` ran the 1.3 configuration, signoff/pennar_jma_1600.toml, in full with `--record` at
+commit 9efd084 and ended in **SIGNOFF PASS**: 29 checks passed in both modes at every corner, the
+five views matched a fresh build, and the bench ran at 625 ps with 64 cycles per snapshot. Setup
+at SS keeps +6.2 ps at 625 ps, hold +8.8 ps at FF, and shift setup +6.07 ns. Power at TT is 212.2
+mW against 1.1's 190.1 mW, and static IR drop 0.94% on VDD and 1.25% on VSS. The project's own
+checks of the 1.3 layout and their fault runs passed (`make grade-checks`, runs/release_1_3.rst,
+section 5), and the layout rebuilt byte for byte in a clean clone. Continuous integration passed
+on a clean clone of commit 2c62a61 in 37 minutes, with the released netlists and DEFs of 1.0 to
+1.2 equal to their hashes.
+
+The hand-off views of 1.3 are built by
+
+    make grade-views
+
+into build/pennar_jma_1600/views: GDS, LEF, Liberty at SS, TT and FF, the shift-mode Liberty at SS
+and FF, netlist, SPEF and SDC. The LEF and the five Liberty files are committed in views/1.3. The
+integration notes (doc/integration.rst, section 12) give what the top must change to take 1.3 in
+place of 1.1: the clock, the models, the core reset of at least 36 cycles, and the same
+footprint and pins as 1.0.
 
 ## Release 1.2
 
@@ -193,8 +237,16 @@ Open:
   minutes, and on a first, wrong wiring of bit 9 it was still open after 28 minutes, where
   sign-off's equiv check found it; its fault run uses an inverted register input instead.
 - Release run rel5 gave the 1.1 configuration no verdict (killed out of memory with three runs side
-  by side); 1.1 stays signed off by rel3. The new order of `make release` (1.0 and 1.2, then 1.1)
-  has not been run as a whole.
+  by side); 1.1 stays signed off by rel3.
+- The register request's synchronizer of releases 1.0 to 1.2 stands on RVT scan flops, whose
+  resolution time constant at SS is 21 ps (run tau1): its MTBF under back-to-back register
+  accesses is about 8 days at SS, 100 C. Those releases stay as released; 1.3 puts the two flops
+  on SLVT cells (doc/plan.rst, 10.7).
+- Release 1.3: the testbench applies 32 cycles of core reset where the grade needs 36, and an RTL
+  simulation has no metastable sample, so the case that sets the length is not exercised. The
+  bin column routed at 79.2%, 0.8 points under the 80% limit. The MTBF rests on SPICE simulation
+  of the kit's cell netlists with the slave latch not simulated. The own equivalence check runs on
+  the folded copy, as for 1.0 to 1.2.
 - Release 1.2: the setup margin at SS is +2.8 ps, 0.3 ps below 1.0's, on the DGD phase CORDIC.
   The Jones region and the bin column stand at 77.1 and 77.8% against the 80% limit, so a later
   change that adds logic there has little room. The sign-off DRC deck ran on 62 of the die's 308
@@ -221,11 +273,17 @@ its fault runs, the ECO stage on the routed 1.0 database, the equivalence of the
 with its fault run, and the spare and floorplan checks of 1.1. Beside the 1.0 flow it builds the
 1.2 layout through detailed routing and its ECO stage at four threads, with the routed-database
 gate, the early sign-off run on its placed DEF, and its floorplan, slice, spare and cell checks
-with their fault runs. It took 30 minutes on a clean clone of commit ae4db93. `make signoff`
-rebuilds the 1.0 and 1.2 layouts side by side to GDS with their views, then the 1.1 ECO and its
-views, and runs the 1.0 and 1.2 sign-off configurations side by side at two jobs each while the
-project's own checks of the three layouts run beside them (build/signoff/own_checks.log), then the
-1.1 configuration alone at four jobs; `make release` does the same with the release bars. Other targets are listed by `make help`.
+with their fault runs. For release 1.3 it runs the grade configuration's lock, design and bench
+items, and builds the 1.3 layout through detailed routing and its ECO stage at four threads with
+the routed-database gate, the early sign-off run on its placed DEF and its floorplan, slice, spare
+and cell checks. Last it compares the released netlists and DEFs of 1.0 to 1.2 with their hashes
+in runs/release_hashes.txt, with a fault run. It took 37 minutes on a clean clone of commit
+2c62a61, beside a sign-off run. `make signoff` rebuilds the 1.0, 1.2 and 1.3 layouts side by side
+to GDS with their views, then the 1.1 ECO and its views, compares the released files with their
+hashes, and runs the four sign-off configurations in two pairs at two jobs each, 1.0 with 1.2 and
+then 1.1 with 1.3, with the project's own checks of each pair's layouts beside them
+(build/signoff/own_checks.log); `make release` does the same with the release bars. Other targets
+are listed by `make help`.
 
 The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout,
 ImageMagick, Yosys with SymbiYosys for the unit proofs, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The
@@ -241,11 +299,12 @@ listed in tools/README.rst. `build/` holds every result and is never committed.
 | tests/ | unit testbenches (unit/), unit proofs of the surviving mutants (formal/) and vectors written by the project's generators (cases/) |
 | model/ | bit-exact reference model, generators, floating-point comparison |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | layout flow: Tcl library, stage scripts and settings, make includes; flow/eco/ the 1.1 ECO stage; flow/pennar_jma/compact/ and flow/compact.mk the 1.2 layout |
-| scripts/ | floorplan, cell, slice, abstract and routed-database checks, view finishing |
+| flow/ | layout flow: Tcl library, stage scripts and settings, make includes; flow/eco/ the 1.1 ECO stage; flow/pennar_jma/compact/ and flow/compact.mk the 1.2 layout; flow/pennar_jma/grade_1600/ and flow/grade.mk the 1.3 layout |
+| scripts/ | floorplan, cell, slice, abstract and routed-database checks, view finishing, hashes of the released files, failing endpoints by class, flop resolution time constant |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and recorded sign-off figures |
 | doc/ | specification, interface, review table, integration notes |
-| views/ | LEF abstract and Liberty models of release 1.0 (`make views-release`), of release 1.1 in views/1.1 (`make eco-views-release`) and of release 1.2 in views/1.2 (`make compact-views-release`) |
+| views/ | LEF abstract and Liberty models of release 1.0 (`make views-release`), of release 1.1 in views/1.1 (`make eco-views-release`), of release 1.2 in views/1.2 (`make compact-views-release`) and of release 1.3 in views/1.3 (`make grade-views-release`) |
 | eco/ | release 1.1: RTL and bench patches, design file, make includes of the ECO and its bench |
+| grade/ | release 1.3: design file of the 1.6 GHz grade (the 1.1 sources and bench at 625 ps) |
 | tools/ | tool command lines, synthesis script, hooks, tool notes |
