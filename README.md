@@ -242,6 +242,9 @@ Open:
   resolution time constant at SS is 21 ps (run tau1): its MTBF under back-to-back register
   accesses is about 8 days at SS, 100 C. Those releases stay as released; 1.3 puts the two flops
   on SLVT cells (doc/plan.rst, 10.7).
+- Release 1.3: the release run (`make release` from a clean clone of commit 982a44e, the first
+  whole run of the four configurations in two pairs) had not finished at this commit, so 1.3 is
+  signed off by run speed1 and not yet by a release run at the release bars.
 - Release 1.3: the testbench applies 32 cycles of core reset where the grade needs 36, and an RTL
   simulation has no metastable sample, so the case that sets the length is not exercised. The
   bin column routed at 79.2%, 0.8 points under the 80% limit. The MTBF rests on SPICE simulation
