@@ -1313,8 +1313,8 @@ Each cure was judged by a placement of the whole block, and the run record of 1.
    +23.6 ps. Repair took SLVT cells on every path that it shortened, 35,591 or 30.5% of the
    logic cells, over the 28% limit. A recovery step then gives each SLVT cell, most slack first,
    its LVT twin, and keeps the swap only if every path through the cell keeps 25 ps of slack.
-   In the grade's placement it took 16,790 of the 35,591 SLVT cells back, to 16.1% of the logic
-   cells, and legalization left +4.8 ps.
+   In the grade's placement it took 17,202 of 35,277 SLVT cells back, to 15.5% of the logic
+   cells, and legalization left +8.2 ps.
 
 The grade takes cure 3 and no RTL change. Measured over the logic of a path, the shortfall is
 larger than over the period: about 149 ps of each 709 ps cycle is clock to output, setup,
@@ -1322,8 +1322,9 @@ uncertainty and OCV, so the worst classes must lose 15 to 16% of their logic del
 NAND2x1 is 15% faster than its LVT twin at SS, and with a fifth of a path in wire a path of
 SLVT cells gains about 12%, so repair also sized cells to reach +13.4 ps. A stage in every class
 would cost registers, latency and schedule for the same gain. The clock tree stage repairs with
-SLVT cells too and recovers them at 15 ps, and the ECO stage swaps cells on paths that are still
-late, as in 1.0.
+SLVT cells too and recovers them at 15 ps. On the extracted wires of the ECO stage, every path
+under 6 ps takes SLVT cells, and every SLVT cell whose paths all keep 6 ps then goes back to LVT,
+which moves no wire. The released layout routed with 11.2% SLVT cells.
 
 The trial shows the cure at placement only. 1.0 lost 28 ps from placement to detailed routing
 (+11.2 to -16.9 ps before its ECO stage), more than the recovery margin, so the layout of the
@@ -1350,15 +1351,18 @@ RVT cells, since faster cells need fewer buffers, and the region utilizations of
 Routing added 2 to 4 points to each region in 1.0, so each region should end below 77%, under
 the 80% limit.
 
-==========  ======================  ====================
-Region      1.0 routed              1.3 trial placed
-==========  ======================  ====================
-West        56.2%                   52.3%
-FFT bands   72.4%                   70.0%
-Bin column  68.2%                   72.3%
-Jones, fit  67.6%                   64.8%
-East        61.3%                   64.1%
-==========  ======================  ====================
+==========  ==============  ==================  ==============
+Region      1.0 routed      1.3 trial placed    1.3 routed
+==========  ==============  ==================  ==============
+West        56.2%           52.3%               56.9%
+FFT bands   72.4%           70.0%               72.5%
+Bin column  68.2%           72.3%               79.2%
+Jones, fit  67.6%           64.8%               67.4%
+East        61.3%           64.1%               57.7%
+==========  ==============  ==================  ==============
+
+The bin column grew 7 points from the trial's placement to the routed layout, where the hold
+buffers of the SRAM inputs and the ECO's repair land, and ends 0.8 points under the limit.
 
 The clock tree is that of 1.0: trunk, H-tree and leaf trees, with the same insertion delay,
 about 280 ps at SS, and skew near 40 ps, inside 380 and 60 ps. OCV on a 280 ps insertion
