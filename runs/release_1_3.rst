@@ -269,7 +269,34 @@ and passed, with the fault run of a changed DEF failing as it must. The
 hand-off SDC of 1.0 to 1.2 differs from what was released in the lines
 that read the period, with the same constraints.
 
-8. Not checked
+8. Release run
+==============
+
+Run ``rel6`` started from a clean clone of commit 2c62a61 under /work
+with an empty build folder: ``make layouts`` rebuilt the four layouts
+and their views. The clone was then brought to the release commit
+982a44e, whose changes since are documents, records and lines of
+``make help``, and ``make release`` ran on the same build folder, where
+every stage stood as built. The grade's final DEF equals the one that
+run ``speed1`` judged, and the nine released files equal their hashes;
+the fault run of a changed DEF failed as it must.
+
+``make release`` ran the 1.0 and 1.2 configurations side by side at two
+jobs each, with the release bars, and the own checks of the 1.0, 1.1 and
+1.2 layouts beside them, which passed with their fault runs. After 52
+minutes the two runs had passed 14 and 15 checks and failed none, and
+were stopped: the first pair would have ended near the session's end and
+the second pair, with 1.3, after it. The 1.3 configuration then ran
+alone at six jobs with the release bars, beside the own checks of the
+1.3 layout, which passed with their fault runs. It was still
+running at this commit, with every check so far passed.
+
+So the release order of ``make release``, two pairs at two jobs each,
+has still not run to its end. Releases 1.0 and 1.2 keep the release-bar
+verdicts of run ``rel5`` and 1.1 that of ``rel3``, on files that rebuild
+byte for byte.
+
+9. Not checked
 ==============
 
 - The testbench applies 32 cycles of core reset, where the grade needs

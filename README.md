@@ -242,9 +242,12 @@ Open:
   resolution time constant at SS is 21 ps (run tau1): its MTBF under back-to-back register
   accesses is about 8 days at SS, 100 C. Those releases stay as released; 1.3 puts the two flops
   on SLVT cells (doc/plan.rst, 10.7).
-- Release 1.3: the release run (`make release` from a clean clone of commit 982a44e, the first
-  whole run of the four configurations in two pairs) had not finished at this commit, so 1.3 is
-  signed off by run speed1 and not yet by a release run at the release bars.
+- Release run rel6 (clean clone, release commit 982a44e) rebuilt the four layouts, found the
+  released files equal to their hashes and passed the own checks of all four layouts. It stopped
+  the 1.0 and 1.2 configurations after 52 minutes (every check so far passed) to run the 1.3
+  configuration alone at the release bars within the session, and did not run 1.1, so the order
+  of `make release` in two pairs has not run to its end (runs/release_1_3.rst, section 8). The
+  1.3 run at the release bars was still running at this commit.
 - Release 1.3: the testbench applies 32 cycles of core reset where the grade needs 36, and an RTL
   simulation has no metastable sample, so the case that sets the length is not exercised. The
   bin column routed at 79.2%, 0.8 points under the 80% limit. The MTBF rests on SPICE simulation
