@@ -288,8 +288,18 @@ minutes the two runs had passed 14 and 15 checks and failed none, and
 were stopped: the first pair would have ended near the session's end and
 the second pair, with 1.3, after it. The 1.3 configuration then ran
 alone at six jobs with the release bars, beside the own checks of the
-1.3 layout, which passed with their fault runs. It was still
-running at this commit, with every check so far passed.
+1.3 layout, which passed with their fault runs. It ended in 49 minutes
+in SIGNOFF PASS with 30 checks passed, goals and record among them, at
+the same figures as run ``speed1`` (setup +6.2 ps at SS, hold +8.8 ps at
+FF, 212.2 mW), so release 1.3 is signed off at the release bars, release
+commit 982a44e:
+
+::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pennar_jma_1600: 30 passed; not applicable: frozen, antenna, levels, faults
 
 So the release order of ``make release``, two pairs at two jobs each,
 has still not run to its end. Releases 1.0 and 1.2 keep the release-bar

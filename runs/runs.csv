@@ -55,4 +55,4 @@ tau1,0c74b24,spice,,,,,,,,resolution time constant at SS 0.63 V 100 C of the kit
 grade_layout4,4a422c9,route,3.4,0.0,9.6,0,0,21275.7,124470,release 1.3 layout: request synchronizer on SLVT flops; SLVT swaps under 6 ps and recovery at 6 ps in the ECO stage; placed +8.2 ps (15.5% SLVT); clock -28.3 ps; detailed -22.9 ps (23.5%); ECO and routed +3.4 ps with 11.2% SLVT; regions 56.9 to 79.2%; own checks of 1.3 and their fault runs pass; rebuilt identically in release clone rel6
 speed1,9efd084,signoff,6.2,,8.8,0,0,19503.9,124470,release 1.3 configuration with --record; SIGNOFF PASS with 29 checks passed at 625 ps; setup +6.2 ps SS hold +8.8 ps FF shift setup +6.07 ns; power 212.2 mW (clock 17.4 leakage 2.0); ir 0.94%/1.25%; clock arrival 257/204/176 ps skew 41.1 ps; wire 491663 um; mutants 100% and 80% control (95 99 101 110 survive)
 ci8,2c62a61,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 2197 s beside sign-off run speed1; released files equal their hashes
-rel6,982a44e,signoff,,,,0,0,,,release run from a clean clone (layouts built at 2c62a61; make release at 982a44e on the same build): four layouts rebuilt; 1.3 final DEF equal to speed1's; nine released files equal their hashes; own checks of all four layouts pass; 1.0 and 1.2 at the release bars stopped after 52 minutes with 14 and 15 checks passed and none failed; 1.1 not run; 1.3 at the release bars alone at six jobs: see runs/release_1_3.rst section 8
+rel6,982a44e,signoff,6.2,,8.8,0,0,19503.9,124470,release run from a clean clone (layouts built at 2c62a61; make release at 982a44e on the same build): four layouts rebuilt; 1.3 final DEF equal to speed1's; nine released files equal their hashes; own checks of all four layouts pass; 1.0 and 1.2 at the release bars stopped after 52 minutes with 14 and 15 checks passed and none failed; 1.1 not run; 1.3 at the release bars alone at six jobs: SIGNOFF PASS with 30 checks in 49 minutes (goals and record within 2%); setup +6.2 ps hold +8.8 ps

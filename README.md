@@ -72,7 +72,10 @@ five views matched a fresh build, and the bench ran at 625 ps with 64 cycles per
 at SS keeps +6.2 ps at 625 ps, hold +8.8 ps at FF, and shift setup +6.07 ns. Power at TT is 212.2
 mW against 1.1's 190.1 mW, and static IR drop 0.94% on VDD and 1.25% on VSS. The project's own
 checks of the 1.3 layout and their fault runs passed (`make grade-checks`, runs/release_1_3.rst,
-section 5), and the layout rebuilt byte for byte in a clean clone. Continuous integration passed
+section 5), and the layout rebuilt byte for byte in a clean clone. The release run, `rel6`, ran
+the 1.3 configuration from a clean clone of the release commit 982a44e with the release bars, and
+it ended in **SIGNOFF PASS** with 30 checks passed, goals and record among them: release 1.3 is
+signed off (runs/release_1_3.rst, section 8). Continuous integration passed
 on a clean clone of commit 2c62a61 in 37 minutes, with the released netlists and DEFs of 1.0 to
 1.2 equal to their hashes.
 
@@ -246,8 +249,8 @@ Open:
   released files equal to their hashes and passed the own checks of all four layouts. It stopped
   the 1.0 and 1.2 configurations after 52 minutes (every check so far passed) to run the 1.3
   configuration alone at the release bars within the session, and did not run 1.1, so the order
-  of `make release` in two pairs has not run to its end (runs/release_1_3.rst, section 8). The
-  1.3 run at the release bars was still running at this commit.
+  of `make release` in two pairs has not run to its end (runs/release_1_3.rst, section 8). 1.0,
+  1.1 and 1.2 keep the release-bar verdicts of rel5 and rel3 on files that rebuild byte for byte.
 - Release 1.3: the testbench applies 32 cycles of core reset where the grade needs 36, and an RTL
   simulation has no metastable sample, so the case that sets the length is not exercised. The
   bin column routed at 79.2%, 0.8 points under the 80% limit. The MTBF rests on SPICE simulation
