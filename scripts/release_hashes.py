@@ -2,8 +2,8 @@
 # ----------------------------------------------------------------------
 # release_hashes.py   Hashes of the released netlists and final DEFs
 # ----------------------------------------------------------------------
-# The 1.1 ECO names synthesized instances of the 1.0 netlist, and 1.2 lays
-# out the 1.1 netlist, so each release's synthesized netlist, final DEF and
+# The 1.1 ECO names synthesized instances of the 1.0 netlist, and 1.2 and
+# 1.3 lay out the 1.1 netlist, so each release's synthesized netlist, final DEF and
 # routed netlist must rebuild byte for byte. 'write' records their SHA-256
 # in runs/release_hashes.txt from a build folder; 'check' compares a build
 # folder with the record and fails on a changed, missing or unlisted file,
@@ -24,6 +24,9 @@ RELEASED = [
     ("1.2", "pennar_jma_compact/synth.v"),
     ("1.2", "pennar_jma_compact/final.def"),
     ("1.2", "pennar_jma_compact/final.v"),
+    ("1.3", "pennar_jma_1600/synth.v"),
+    ("1.3", "pennar_jma_1600/final.def"),
+    ("1.3", "pennar_jma_1600/final.v"),
 ]
 
 HEADER = """\

@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------
+# erratum.mk   Releases 1.1.1 and 1.2.1: synchronizer flavour ECO
+# ----------------------------------------------------------------------
+
+# Each release is the routed layout of 1.1 or 1.2 with the synchronizer
+# flops of the clk domain swapped in place to their SLVT twins. One
+# stage script serves both, with the settings folder of each; the checks
+# read the settings of the layout that the release starts from.
+FLAVOUR_ECO_SCRIPT  = flow/pennar_jma/flavour_eco.tcl
+FLAVOUR_ECO_THREADS = 4
+FLAVOUR_ECO_TABLES  = floorplan.def slice_slots.tsv slice_groups.tsv scan_chains.tsv eco_drc.rpt
+
+R111_DIR     ?= $(BUILD)/$(DESIGN)_1_1_1
+R111_BASE     = $(ECO_DIR)
+R111_VARIANT  = flow/pennar_jma/erratum_1_1_1
+R111_CHECKS   =
+R111_VIEWS    = views/1.1.1
+R111_PARENT   = eco-gds
+
+R121_DIR     ?= $(BUILD)/$(DESIGN)_1_2_1
+R121_BASE     = $(COMPACT_DIR)
+R121_VARIANT  = flow/pennar_jma/erratum_1_2_1
+R121_CHECKS   = $(COMPACT_VARIANT)
+R121_VIEWS    = views/1.2.1
+R121_PARENT   = compact-gds
+
+# The stage's inputs beside the start layout's final DEF: every base
+# setting, the script and the release's own settings
+FLAVOUR_ECO_INPUTS = $(wildcard $(SETTINGS)/*.tcl) flow/pennar_jma/setup.tcl $(wildcard flow/lib/*.tcl) $(FLAVOUR_ECO_SCRIPT) $(FLOW_SDC)
+
+# Synchronizer flops of a routed DEF that the release puts on the given
+# flavour: the register request's two and the core reset's first
+SYNC_FLOPS_SWAPPED = ^(u_regs\.u_xreq_sync\.(meta|sync)_q|u_core_reset\.meta_q)
+SYNC_FLOPS_COUNT   = 3
+
+sync_flops_on = awk -v suffix='$(2)' '$$1 == "-" && $$2 ~ /$(SYNC_FLOPS_SWAPPED)/ { count++; print $$2, $$3; \
+                  if ($$3 !~ ("_75t_" suffix "$$")) bad++ } \
+                  END { print count + 0 " synchronizer flops, " bad + 0 " not on _75t_" suffix; exit (count != $(SYNC_FLOPS_COUNT) || bad > 0) }' $(1)
+
+# Every component of the ECO's DEF against the start layout's: only the
+# swapped flops may change, and only to their twins of that flavour
+check_swap = python3 scripts/check_flavour_swap.py --start $(1) --final $(2) --cells '$(SYNC_FLOPS_SWAPPED)' \
+               --count $(SYNC_FLOPS_COUNT) --flavour SL
+
+# ----------------------------------------------------------------------
+# Targets of one release
+# ----------------------------------------------------------------------
+
+# $(call erratum_release,TAG,RELEASE)
+define erratum_release
+
+$(1)_MAKE = $$(MAKE) FLOW_DIR=$$($(1)_DIR) FLOW_VARIANT=$$($(1)_CHECKS) RTL_FILES='$$(ECO_RTL_FILES)' \
+            THREADS=$$(FLAVOUR_ECO_THREADS) -o $$($(1)_DIR)/final.def
+
+.PHONY: $(2)-layout $(2)-gds $(2)-views $(2)-views-release $(2)-checks $(2)-checks-routed $(2)-checks-routed-fault \
+        $(2)-check-routed $(2)-clock-tree-report $(2)-scan-sim $(2)-xprop-sim $(2)-equiv-routed $(2)-check-shift-views \
+        $(2)-check-synchronizers $(2)-sync-paths $(2)-sync-mtbf
+
+ifneq ($$(FLOW_DIR),$$($(1)_DIR))
+$$($(1)_DIR)/flavour_eco.stamp: $$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl) flow-inputs
+	$$(call content_stamp,$$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl))
+
+# The start layout's tables hold, since no cell moves; its router report
+# stands for the wires, which the stage leaves as they are
+$$($(1)_DIR)/final.def: THREADS = $$(FLAVOUR_ECO_THREADS)
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/flavour_eco.stamp
+	rm -rf $$($(1)_DIR)/views $$($(1)_DIR)/stages
+	rm -f $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef
+	cp $$(addprefix $$($(1)_BASE)/,$$(FLAVOUR_ECO_TABLES)) $$($(1)_DIR)/
+	if [ -f $$($(1)_BASE)/metal_eco_edits.tsv ]; then cp $$($(1)_BASE)/metal_eco_edits.tsv $$($(1)_DIR)/; fi
+	cp -r $$(ECO_SYNTH)/stages $$($(1)_DIR)/stages
+	FLOW_BUILD=$$($(1)_DIR) FLOW_BASE=$$($(1)_BASE) FLOW_VARIANT=$$($(1)_VARIANT) \
+	  $$(call run_layout,$$(FLAVOUR_ECO_SCRIPT),$$($(1)_DIR)/flavour_eco.log)
+	@grep "^flavour eco:" $$($(1)_DIR)/flavour_eco.log
+	@cat $$($(1)_DIR)/routed_timing_summary.txt
+endif
+
+$(2)-layout: $$($(1)_PARENT)
+	$$(MAKE) $$($(1)_DIR)/final.def
+
+$(2)-gds: $(2)-layout
+	$$($(1)_MAKE) $$($(1)_DIR)/final.gds
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+$(2)-views: $(2)-gds
+	$$($(1)_MAKE) views views-shift
+
+$(2)-views-release: $(2)-views
+	mkdir -p $$($(1)_VIEWS)
+	$$($(1)_MAKE) RELEASE_DIR=$$($(1)_VIEWS) views-release
+	cp $$(addprefix $$($(1)_DIR)/views/,$$(SHIFT_VIEWS)) $$($(1)_VIEWS)/
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+
+# Cells, regions, slices, floorplan, pins and spares on the routed DEF, with
+# the start layout's settings and, after the 1.1 ECO, its spare edits
+$(2)-checks-routed:
+	$$($(1)_MAKE) CHECKS_DIR=$$($(1)_DIR)/checks checks-routed checks-routed-fault
+	if [ -f $$($(1)_DIR)/metal_eco_edits.tsv ]; then \
+	  $$(MAKE) ECO_DIR=$$($(1)_DIR) ECO_SRC=$$(ECO_SRC) ECO_SYNTH=$$(ECO_SYNTH) -o $$($(1)_DIR)/final.def \
+	    eco-checks-routed eco-checks-routed-fault || exit 1; fi
+
+# Router markers, connectivity and the routed timing summary
+$(2)-check-routed:
+	$$($(1)_MAKE) check-routed check-routed-fault
+
+# Every corner, on the routed database with its final parasitics
+$(2)-clock-tree-report:
+	$$($(1)_MAKE) CLOCK_DB=$$($(1)_DIR)/routed.odb CLOCK_PARASITICS=$$($(1)_DIR)/final.spef FLOW_FLAVOURS='LVT RVT SLVT' \
+	  clock-tree-report clock-tree-report-fault
+
+# The start layout's chains, all 16, through the routed netlist
+$(2)-scan-sim:
+	$$($(1)_MAKE) NETLIST=$$($(1)_DIR)/final.v SCAN_LISTING=$$($(1)_DIR)/scan_chains.tsv NETSIM_BUILD=$$($(1)_DIR)/netsim \
+	  scan-sim scan-sim-fault
+
+# Control outputs after every reset, 1.1 RTL and the routed netlist
+$(2)-xprop-sim: eco-src
+	$$(MAKE) ECO_DIR=$$($(1)_DIR) ECO_SRC=$$(ECO_SRC) ECO_NETSIM=$$($(1)_DIR)/netsim -o $$($(1)_DIR)/final.def \
+	  eco-xprop-sim eco-xprop-sim-fault
+
+# The routed netlist against the 1.1 RTL on the folded copy, with the 1.1
+# synthesis stages as hints
+$(2)-equiv-routed: eco-src eco-synth
+	$$($(1)_MAKE) equiv-routed equiv-routed-fault
+
+$(2)-check-shift-views:
+	$$(MAKE) ECO_DIR=$$($(1)_DIR) ECO_RELEASE=$(2) -o $$($(1)_DIR)/final.def eco-check-shift-views
+
+# The swapped flops on SLVT cells, which set the MTBF of the plan's
+# synchronizer table, and a copy of the DEF with the request's first flop
+# back on its RVT twin, which must fail
+$(2)-check-synchronizers:
+	$$(call sync_flops_on,$$($(1)_DIR)/final.def,SL)
+	mkdir -p $$($(1)_DIR)/faults
+	sed 's/^\(    - u_regs\.u_xreq_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)SL /\1R /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/sync_rvt.def
+	! $$(call sync_flops_on,$$($(1)_DIR)/faults/sync_rvt.def,SL)
+	@echo "the synchronizer check of $(2) failed on the flop on its RVT cell, as it must"
+	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/final.def)
+	sed 's/^\(    - u_port\.u_xack_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)R /\1SL /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/other_swapped.def
+	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/faults/other_swapped.def) > $$($(1)_DIR)/faults/other_swapped.log; test $$$$? -eq 1
+	grep "^FAIL u_port.u_xack_sync.meta_q.* not one of the synchronizer flops" $$($(1)_DIR)/faults/other_swapped.log
+	@echo "the swap check of $(2) failed on the acknowledge's flop swapped as well, as it must"
+
+# The synchronizer paths before and after, one corner and mode a session,
+# and the MTBF of every synchronizer after, which must meet the plan's
+# requirement, and before, which must not
+$(2)-sync-paths:
+	$$(MAKE) SYNC_DB_DIR=$$($(1)_BASE) SYNC_PATHS_DIR=$$($(1)_DIR)/sync_paths_before sync-paths
+	$$(MAKE) SYNC_DB_DIR=$$($(1)_DIR) SYNC_PATHS_DIR=$$($(1)_DIR)/sync_paths_after sync-paths
+
+$(2)-sync-mtbf: $(2)-sync-paths
+	python3 scripts/sync_mtbf.py --check $(2)=$$($(1)_DIR)/sync_paths_after/sync_paths.tsv
+	python3 scripts/sync_mtbf.py --check --expect-fail start=$$($(1)_DIR)/sync_paths_before/sync_paths.tsv
+
+$(2)-checks: $(2)-checks-routed $(2)-check-routed $(2)-clock-tree-report $(2)-scan-sim $(2)-xprop-sim \
+             $(2)-equiv-routed $(2)-check-shift-views $(2)-check-synchronizers $(2)-sync-mtbf
+
+endef
+
+$(eval $(call erratum_release,R111,1.1.1))
+$(eval $(call erratum_release,R121,1.2.1))
