@@ -68,8 +68,8 @@
   "bench": {
     "top": "jma_tb",
     "files": [
-      "build/pennar_jma_eco/src/tb/jma_tb_pkg.sv",
-      "build/pennar_jma_eco/src/tb/jma_tb.sv"
+      "build/pennar_jma_erratum/src/tb/jma_tb_pkg.sv",
+      "build/pennar_jma_erratum/src/tb/jma_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -79,18 +79,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=fifo +seed=2",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=7",
-      "+test=malformed,flag_count +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=registers +seed=5",
-      "+test=midpass +seed=6",
-      "+test=directed +seed=8",
-      "+test=resets,id_reset +seed=9",
-      "+test=reset_sweep +seed=10",
-      "+test=port_reset +seed=11"
+      "+test=workload +core_reset_cycles=36",
+      "+test=fifo +seed=2 +core_reset_cycles=36",
+      "+test=stalls +seed=1 +core_reset_cycles=36",
+      "+test=stalls +seed=7 +core_reset_cycles=36",
+      "+test=malformed,flag_count +seed=3 +core_reset_cycles=36",
+      "+test=backpressure +seed=4 +core_reset_cycles=36",
+      "+test=registers +seed=5 +core_reset_cycles=36",
+      "+test=midpass +seed=6 +core_reset_cycles=36",
+      "+test=resets,directed +seed=20 +core_reset_cycles=36",
+      "+test=resets,id_reset +seed=9 +core_reset_cycles=36",
+      "+test=reset_sweep +seed=10 +core_reset_cycles=36",
+      "+test=port_reset +seed=11 +core_reset_cycles=36"
     ]
   },
   "spec": "doc/plan.rst",
