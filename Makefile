@@ -32,10 +32,15 @@ help:
 	@echo "make grade-layout    release 1.3: the 1.1 netlist at 625 ps in the 1.0 outline"
 	@echo "make grade-views     release 1.3 hand-off views, shift-mode models included"
 	@echo "make grade-checks    release 1.3 own checks and their fault runs"
+	@echo "make 1.1.1-layout    release 1.1.1: synchronizer flavour ECO on the routed 1.1 database"
+	@echo "make 1.2.1-layout    release 1.2.1: synchronizer flavour ECO on the routed 1.2 database"
+	@echo "make 1.1.1-views     release 1.1.1 hand-off views (1.2.1-views likewise)"
+	@echo "make 1.1.1-checks    release 1.1.1 own checks and their fault runs (1.2.1-checks likewise)"
+	@echo "make erratum-bench   the bench of 1.1.1 and 1.2.1 on the 1.1 RTL"
 	@echo "make release-hashes  released netlists and DEFs against runs/release_hashes.txt"
 	@echo "make ci              what continuous integration runs"
-	@echo "make signoff         the layout, the own checks and the full sign-off run"
-	@echo "make release         the same with the release bars"
+	@echo "make signoff         every layout, hashes, own checks, and sign-off of 1.1.1, 1.2.1 and 1.3"
+	@echo "make release         the same with the release bars (OLD_CONFIGURATIONS=1 adds 1.0 to 1.2)"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -49,7 +54,10 @@ include tests/formal/formal.mk
 include eco/eco.mk
 include flow/compact.mk
 include flow/grade.mk
+include flow/erratum.mk
+include flow/sync_paths.mk
 -include eco/bench.mk
+include erratum/bench.mk
 
 # ----------------------------------------------------------------------
 # Model and unit tests
@@ -88,61 +96,76 @@ OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-rout
                 clock-tree-report clock-tree-report-fault scan-sim scan-sim-fault xprop-sim xprop-sim-fault \
                 gate-sim gate-sim-fault check-abstract check-abstract-fault mutant-proofs mutant-proofs-fault
 
-# Release 1.1 is signed off by its own configuration, on the ECO's layout,
-# release 1.2 by its own, on the compact layout, and release 1.3 by its
-# own, on the grade's layout
+# Each later release is signed off by its own configuration: 1.1 on the
+# ECO's layout, 1.2 on the compact layout, 1.3 on the grade's layout, and
+# 1.1.1 and 1.2.1 on the flavour ECOs of the 1.1 and 1.2 layouts
 ECO_SIGNOFF        := signoff run signoff/$(DESIGN)_eco.toml
 ECO_OWN_CHECKS      = eco-checks
 COMPACT_SIGNOFF    := signoff run signoff/$(DESIGN)_compact.toml
 COMPACT_OWN_CHECKS  = compact-checks
 GRADE_SIGNOFF      := signoff run signoff/$(DESIGN)_1600.toml
 GRADE_OWN_CHECKS    = grade-checks grade-gate-sim
+ERRATUM_OWN_CHECKS  = 1.1.1-checks 1.2.1-checks erratum-bench erratum-bench-fault erratum-resets erratum-resets-netlists
+
+# The supported releases are 1.1.1, 1.2.1 and 1.3. Releases 1.0, 1.1 and
+# 1.2 keep the verdicts of the runs that signed them off; their layouts are
+# rebuilt, compared with their hashes and checked, and OLD_CONFIGURATIONS=1
+# adds their configurations to the queue.
+SUPPORTED_CONFIGURATIONS = $(DESIGN)_1_1_1 $(DESIGN)_1_2_1 $(DESIGN)_1600
+OLD_CONFIGURATIONS      ?=
+CONFIGURATIONS           = $(SUPPORTED_CONFIGURATIONS) $(if $(OLD_CONFIGURATIONS),$(DESIGN)_eco $(DESIGN)_compact $(DESIGN))
+OWN_CHECKS_ALL           = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(COMPACT_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(ERRATUM_OWN_CHECKS)
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
-# with the committed ones in views/ and views/1.1 to views/1.3, and so are
-# the patched sources and their synthesis, which the later configurations
-# read. The 1.0, 1.2 and 1.3 layouts are built side by side once that
-# synthesis stands, and the released files are then compared with their
-# hashes. A release run applies the release bars. Each sign-off run holds
-# 10 to 15 GB of its own, and three side by side ran out of memory, so
-# they run in pairs at two jobs each: 1.0 and 1.2 with the own checks of
-# their layouts beside them, then 1.1 and 1.3 with theirs. Each has its
-# own log.
-SIGNOFF_JOBS_EACH ?= 2
+# with the committed ones in views/, and so are the patched sources and
+# their synthesis, which the later configurations read. The 1.0, 1.2 and
+# 1.3 layouts are built side by side once that synthesis stands, each
+# followed by the ECOs that start from it, and the released files are then
+# compared with their hashes. Each sign-off run holds 10 to 15 GB of its
+# own, and three side by side ran out of memory, so at most two run at a
+# time, each taking the next configuration from the queue as one ends,
+# with the own checks of every layout beside them. A release run applies
+# the release bars. Each run has its own log.
+SIGNOFF_JOBS_EACH ?= 4
 
 .PHONY: layouts layout-1.0 layout-1.2 layout-1.3
 
 layout-1.0:
-	$(MAKE) gds views eco-views
+	$(MAKE) gds views eco-views 1.1.1-views
 
 layout-1.2:
-	$(MAKE) compact-gds compact-views
+	$(MAKE) compact-gds compact-views 1.2.1-views
 
 layout-1.3:
 	$(MAKE) grade-gds grade-views
 
 layouts:
-	$(MAKE) eco-src eco-synth
+	$(MAKE) eco-src eco-synth erratum-src
 	$(MAKE) -j 3 layout-1.0 layout-1.2 layout-1.3
 
 RELEASE_BARS = $(if $(filter release,$@),--release)
 
 signoff release: layouts
 	mkdir -p $(BUILD)/signoff
-	status=0; \
+	@echo "configurations: $(CONFIGURATIONS)"
+	status=0; start=$$(date +%s); \
 	$(MAKE) release-hashes release-hashes-fault > $(BUILD)/signoff/release_hashes.log 2>&1 || status=1; \
 	tail -n 2 $(BUILD)/signoff/release_hashes.log; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
-	$(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN)_compact.log 2>&1 & second=$$!; \
-	$(MAKE) -k $(OWN_CHECKS) $(COMPACT_OWN_CHECKS) > $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
-	wait $$first || status=1; wait $$second || status=1; \
-	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & first=$$!; \
-	$(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$(DESIGN)_1600.log 2>&1 & second=$$!; \
-	$(MAKE) -k $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) >> $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
-	wait $$first || status=1; wait $$second || status=1; \
-	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 100; \
-	tail -n 3 $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log $(BUILD)/signoff/$(DESIGN)_compact.log \
-	  $(BUILD)/signoff/$(DESIGN)_1600.log; \
+	$(MAKE) -k $(OWN_CHECKS_ALL) > $(BUILD)/signoff/own_checks.log 2>&1 & checks=$$!; \
+	rm -f $(BUILD)/signoff/*.status; started=0; \
+	for name in $(CONFIGURATIONS); do \
+	  while [ $$((started - $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l))) -ge 2 ]; do sleep 20; done; \
+	  echo "$$(date +%H:%M) sign-off of $$name"; \
+	  ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$$name.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$$name.status ) & \
+	  started=$$((started + 1)); \
+	done; \
+	wait $$checks || status=1; \
+	while [ $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l) -lt $$started ]; do sleep 20; done; \
+	for name in $(CONFIGURATIONS); do [ "$$(cat $(BUILD)/signoff/$$name.status)" = 0 ] || status=1; done; \
+	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 150; \
+	for name in $(CONFIGURATIONS); do tail -n 3 $(BUILD)/signoff/$$name.log; done; \
+	echo "$@ took $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts"; \
 	exit $$status
 
 # ----------------------------------------------------------------------
@@ -177,7 +200,7 @@ check-routed-fault: $(FLOW_DIR)/final.def
 # fail.
 .PHONY: release-hashes release-hashes-fault
 
-RELEASED_FILES = $(shell sed -n 's/^1\.[0-9] [0-9a-f]* //p' runs/release_hashes.txt)
+RELEASED_FILES = $(shell sed -n 's/^1\.[0-9.]* [0-9a-f]* //p' runs/release_hashes.txt)
 
 release-hashes:
 	python3 scripts/release_hashes.py check --build $(BUILD)
@@ -203,6 +226,8 @@ ci-function:
 	$(MAKE) function
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) eco-bench eco-bench-fault
+	signoff run signoff/$(DESIGN)_1_1_1.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/erratum_function
+	$(MAKE) erratum-bench-fault
 
 ci-layout:
 	$(MAKE) gds
@@ -212,12 +237,16 @@ ci-layout:
 	  views check-abstract check-abstract-fault abstract-readback picture
 	$(MAKE) eco-layout
 	$(MAKE) eco-equiv-routed eco-equiv-routed-fault eco-checks-routed eco-checks-routed-fault
+	$(MAKE) 1.1.1-layout
+	$(MAKE) 1.1.1-check-synchronizers
 
 # The 1.2 layout through routing and its ECO stage, with the early run on
 # its placed DEF, its floorplan, slice and spare checks and the routed gate
 ci-compact:
 	$(MAKE) compact-layout
 	$(MAKE) compact-checks-placed compact-checks-routed compact-early
+	$(MAKE) 1.2.1-layout
+	$(MAKE) 1.2.1-check-synchronizers
 
 # The 1.3 grade's lock, design and bench items on its own configuration,
 # and its layout through routing and the ECO stage, with the early run on
@@ -229,7 +258,7 @@ ci-grade:
 
 # The released files are compared with their hashes once all are built
 ci:
-	$(MAKE) eco-src eco-synth
+	$(MAKE) eco-src eco-synth erratum-src
 	$(MAKE) -j 4 ci-function ci-layout ci-compact ci-grade
 	$(MAKE) release-hashes release-hashes-fault
 
