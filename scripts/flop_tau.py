@@ -78,6 +78,9 @@ FIT_POINTS_MIN = 6
 # latch's own time constant, so a second fit starts there
 DEEP_EXCESS = 80e-12
 
+# The slave latch's fit starts this long after the early falling edge
+SLAVE_EXCESS = 30e-12
+
 
 class SimulationError(Exception):
     pass
@@ -121,7 +124,8 @@ def extract_cell(cell, library, scratch):
 # ----------------------------------------------------------------------
 
 class Bench:
-    def __init__(self, cell, netlist, ports, ties, edge, scratch, slots):
+    def __init__(self, cell, netlist, ports, ties, edge, scratch, slots, clock_fall=None):
+        self.clock_fall = clock_fall
         self.cell = cell
         self.netlist = netlist
         self.ports = ports
@@ -131,6 +135,12 @@ class Bench:
         self.slots = slots
         self.count = 0
         self.lock = threading.Lock()
+
+    def falling_edge(self):
+        if self.clock_fall is None:
+            return ""
+        fall = TEST_CLOCK_MID + self.clock_fall - CLOCK_RAMP / 2
+        return f"\n+ {fall:.6e} {SUPPLY} {fall + CLOCK_RAMP:.6e} 0"
 
     def deck(self, offset, name):
         old, new = (0.0, SUPPLY) if self.edge == "rise" else (SUPPLY, 0.0)
@@ -147,7 +157,7 @@ class Bench:
 VDD vdd 0 PWL(0 0 {POWER_RAMP:.3e} {SUPPLY})
 VCLK clk 0 PWL(0 0 {LOAD_EDGE:.6e} 0 {LOAD_EDGE + CLOCK_RAMP:.6e} {SUPPLY}
 + {LOAD_EDGE_FALL:.6e} {SUPPLY} {LOAD_EDGE_FALL + CLOCK_RAMP:.6e} 0
-+ {TEST_EDGE:.6e} 0 {TEST_EDGE + CLOCK_RAMP:.6e} {SUPPLY})
++ {TEST_EDGE:.6e} 0 {TEST_EDGE + CLOCK_RAMP:.6e} {SUPPLY}{self.falling_edge()})
 VD d 0 PWL(0 {old} {data_start:.17e} {old} {data_start + DATA_RAMP:.17e} {new})
 XFLOP {connection} {self.cell}
 CLOAD qn 0 {LOAD:.3e}
@@ -270,6 +280,13 @@ def measure(bench, jobs):
         if outcome[0] >= nominal + FIT_EXCESS:
             points.append((distance, outcome[0]))
 
+    # With the clock falling early, the slave latch holds every output that
+    # the master has not resolved by then, and only those points are fitted
+    if bench.clock_fall is not None:
+        slave = [(d, y) for d, y in points if y >= bench.clock_fall + SLAVE_EXCESS]
+        slave_fit = fit(slave, nominal) if len(slave) >= FIT_POINTS_MIN else None
+        return {"nominal": nominal, "metastable": metastable, "main": slave_fit, "deep": None, "count": len(slave)}
+
     # Deep fit first, for the metastable point
     deep = [(d, y) for d, y in points if y >= nominal + DEEP_EXCESS]
     deep_fit = fit(deep, nominal) if len(deep) >= FIT_POINTS_MIN else None
@@ -283,7 +300,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scratch", type=Path, default=Path("/var/cache/pennar-jma/tau"))
     parser.add_argument("--jobs", type=int, default=max(1, min(8, (os.cpu_count() or 2) // 2)))
+    parser.add_argument("--cells", nargs="+", help="only these cells")
+    parser.add_argument("--clock-fall-ps", type=float,
+                        help="clock falls this long after the edge under test, so the slave latch resolves the rest")
     arguments = parser.parse_args()
+    clock_fall = None if arguments.clock_fall_ps is None else arguments.clock_fall_ps * 1e-12
 
     # Scratch folder
     scratch = arguments.scratch / "decks"
@@ -295,13 +316,19 @@ def main():
     # Benches
     benches = []
     for cell, library, ties in FLOPS:
+        if arguments.cells and cell not in arguments.cells:
+            continue
         try:
             netlist, ports = extract_cell(cell, library, scratch)
         except (SimulationError, OSError) as error:
             print(f"{cell:22s}  {error}")
             return 1
         for edge in EDGES:
-            benches.append(Bench(cell, netlist, ports, ties, edge, scratch, slots))
+            benches.append(Bench(cell, netlist, ports, ties, edge, scratch, slots, clock_fall))
+
+    if not benches:
+        print(f"no cell of {arguments.cells} is known")
+        return 1
 
     with ThreadPoolExecutor(max_workers=len(benches)) as pool:
         futures = [pool.submit(measure, bench, arguments.jobs) for bench in benches]

@@ -23,12 +23,12 @@ FLOPS = {
 # Clock of each synchronizer and its toggles a second: two per register
 # access of 35 ns, the fastest that the handshake allows, for the request
 # and the acknowledge, and two per reset for the resets, whose rate the
-# interface leaves open, at a sustained 1,000 resets a second
+# interface leaves open, at a sustained reset a second
 SYNCHRONIZERS = [
     ("u_regs.u_xreq_sync", "clk", 2 / 35e-9),
     ("u_port.u_xack_sync", "reg_clk", 2 / 35e-9),
-    ("u_core_reset", "clk", 2e3),
-    ("u_port_reset", "reg_clk", 2e3),
+    ("u_core_reset", "clk", 2.0),
+    ("u_port_reset", "reg_clk", 2.0),
 ]
 
 
