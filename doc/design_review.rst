@@ -353,3 +353,79 @@ and the check or run that covers it.
 |           |             | ps.                                      | figures are the specification's and stay |                                        |
 |           |             |                                          | as locked.                               |                                        |
 +-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+
+4 Releases 1.1.1 and 1.2.1
+==========================
+
+The plan of the synchronizer releases (doc/plan.rst, section 11) was reviewed before their
+sign-off runs, by a reader who had no part in it and had only the requirements, the interface
+specification, the reset behaviour of plan section 5 and that section. The reader worked an
+access after each reset, a request in the first flop's setup window, the scan hops at FF, the
+frozen table, tau 30% worse and the window doubled, the reset rate and the flavour choice through
+it and reported the eight faults below. The table keeps each finding with its failing case, its
+severity, the fix and the check or run that covers it.
+
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| Finding   | Severity    | Failing case                             | Fix                                      | Covered by                             |
++===========+=============+==========================================+==========================================+========================================+
+| R14-1     | serious     | SDFH is a positive-edge flop: its master | The tau bench takes an early falling     | scripts/flop_tau.py --clock-fall-ps,   |
+|           |             | latch resolves alone only until the      | clock edge, so that the slave latch      | run tau3.                              |
+|           |             | falling edge, 354.5 ps after the rising  | resolves the tail (run tau3). Its tau is |                                        |
+|           |             | one at 709 ps. About 245 ps of the 1.1.1 | 7.5 to 8.9 ps on the SLVT flop, 9.3 to   |                                        |
+|           |             | request's 584.4 ps of resolution time    | 10.7 ps on the LVT flop and 17.1 to 17.5 |                                        |
+|           |             | fall to the slave latch, whose tau was   | ps on the RVT flop, no more than the     |                                        |
+|           |             | not measured, and the master's time      | master's, so one tau over the whole      |                                        |
+|           |             | alone gives about 30 years.              | resolution time stands (doc/plan.rst,    |                                        |
+|           |             |                                          | 11.7).                                   |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-2     | serious     | The section added an interface rule of   | The interface keeps no rate. One reset a | doc/plan.rst 11.2 and 11.7,            |
+|           |             | at most one reset a second. The          | second is the assumption of the long-run | scripts/sync_mtbf.py.                  |
+|           |             | requirements and plan section 5.5 ask    | MTBF, and the plan gives the rate up to  |                                        |
+|           |             | for resets at minimum length in each     | which each release meets the             |                                        |
+|           |             | cycle of a transfer, about 100 resets in | requirement: 7.1 x 10^5 resets a second  |                                        |
+|           |             | 10 us of the reset sweep, so the bench   | in 1.1.1 and 7.8 x 10^4 in 1.2.1 (11.2,  |                                        |
+|           |             | would drive what the interface forbids.  | 11.7).                                   |                                        |
+|           |             | The port reset needs no rate at all.     |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-3     | serious     | 1.3 keeps the core reset synchronizer's  | The figure stands as an open item of 1.3 | The README's open list and the         |
+|           |             | first flop on RVT: 14 years at one reset | in the plan (11.3), the README and the   | synchronizer table of 1.3.             |
+|           |             | a second, below the requirement, while   | integration notes, with its fix: the     |                                        |
+|           |             | 1.3 is supported and passes sign-off,    | same in-place swap in a later release of |                                        |
+|           |             | which does not judge MTBF.               | the grade. The layout of 1.3 does not    |                                        |
+|           |             |                                          | change in these releases.                |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-4     | moderate    | The margin against an error of tau was   | The word is gone. Section 11.7 gives the | doc/plan.rst 11.7,                     |
+|           |             | called wide, but it is 29%: with tau 30% | tau up to which each synchronizer meets  | scripts/sync_mtbf.py --tau-scale.      |
+|           |             | worse (13.26 ps) the 1.1.1 request has   | the requirement and states what was not  |                                        |
+|           |             | 9.1 x 10^5 years. Corners, local         | simulated.                               |                                        |
+|           |             | variation and supply noise were not      |                                          |                                        |
+|           |             | simulated.                               |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-5     | moderate    | The hold figures were the flow's         | The table adds SS hold and the flow's    | Sign-off runs of 1.1.1 and 1.2.1       |
+|           |             | reading, without SS hold, and the        | worst hold over every path after the     | (slack and corners), make 1.1.1-sync-  |
+|           |             | smallest margin after the swap, 8.9 ps,  | swap (8.9 and 9.3 ps). Sign-off's hold   | paths and 1.2.1-sync-paths.            |
+|           |             | is below the 12.1 ps that the swap took. | over every path in both modes at both    |                                        |
+|           |             | A hold buffer lies outside the goals,    | corners decides, and LVT for the         |                                        |
+|           |             | and no fallback was named.               | affected flop is the fallback before any |                                        |
+|           |             |                                          | cell is added (11.5).                    |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-6     | moderate    | The goals count three resized cells      | An own check compares every component of | make 1.1.1-check-synchronizers and     |
+|           |             | without naming them: a swap of the       | the final DEF with the start layout's    | 1.2.1-check-synchronizers.             |
+|           |             | acknowledge's pair and the reset flop    | and passes only the three named flops on |                                        |
+|           |             | would pass with the request still on     | their SLVT twins, with every other       |                                        |
+|           |             | RVT. With the base layers free, a change | master, place and orientation unchanged. |                                        |
+|           |             | of another cell's layout would go        | Its fault run swaps the acknowledge's    |                                        |
+|           |             | unnoticed.                               | first flop too. No comparison of the two |                                        |
+|           |             |                                          | GDS files is made, which stays listed.   |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-7     | moderate    | Users of 1.0 to 1.2 were not told that   | The integration notes get an erratum     | doc/integration.rst, erratum section,  |
+|           |             | the request synchronizer has an MTBF of  | section on 1.0 to 1.2 with the figures   | and doc/interface.rst.                 |
+|           |             | 17 to 24 hours at the handshake's limit, | and the drop-in replacement. The         |                                        |
+|           |             | that no firmware workaround exists, and  | interface text names 1.1.1 and 1.2.1 and |                                        |
+|           |             | that the ID register does not change.    | says why firmware cannot tell them from  |                                        |
+|           |             | 1.0 was missing from the table.          | 1.1 and 1.2. The table covers 1.0.       |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R14-8     | minor       | 30% above 10.2 ps is 13.26 ps, and 13.3  | Section 11.7 gives 13.26 ps.             | doc/plan.rst 11.7.                     |
+|           |             | ps would give 8.0 x 10^5 years, not 9.1  |                                          |                                        |
+|           |             | x 10^5.                                  |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+

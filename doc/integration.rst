@@ -446,3 +446,55 @@ files to views/1.3. To take 1.3 in place of 1.1, the top must:
 - take the new netlist, SPEF and GDS for its own flat checks.
 
 The 48 spare groups stand as in 1.2, all unused.
+
+13 Erratum of releases 1.0 to 1.2
+=================================
+
+The register request's two-flop synchronizer in the ``clk`` domain (``u_regs.u_xreq_sync``) and
+the first flop of the core reset's synchronizer (``u_core_reset``) stand on RVT scan flops in
+releases 1.0, 1.1 and 1.2, whose resolution time constant at SS, 0.63 V, 100 C is 21 ps. The
+table gives their MTBF at SS at 709 ps (doc/plan.rst, section 11.3).
+
+==============  ==========================================  ===============  ===============
+Synchronizer    Load                                        1.0 and 1.1      1.2
+==============  ==========================================  ===============  ===============
+request         back-to-back register accesses, 35 ns each  17 hours         24 hours
+request         10\ :sup:`5` register accesses a second     0.55 years       0.76 years
+core reset      one reset a second                          36 years         6 years
+==============  ==========================================  ===============  ===============
+
+A failure of the request's synchronizer can leave the core's side of the handshake with an
+inconsistent view of the request for one cycle, so that an access is lost, repeated or performed
+from a stale command. A failure of the core reset's synchronizer lets part of the core leave reset one
+cycle before the rest. No firmware workaround keeps the request's MTBF at 10\ :sup:`6` years: on
+1.1 that would take fewer than one access in 18 s. The acknowledge's and the port reset's
+synchronizers have 4.7 ns to resolve at 5 ns and are not affected. Releases 1.1.1 and 1.2.1
+replace 1.1 and 1.2 in place (section 14), and release 1.0 is replaced by 1.1.1.
+
+Release 1.3 has the request's synchronizer on SLVT flops (2.9 x 10\ :sup:`8` years), and its core
+reset's first flop on RVT, with an MTBF of 14 years at one reset a second at 625 ps. That stays
+open until a release of the grade takes the same swap.
+
+14 Releases 1.1.1 and 1.2.1
+===========================
+
+Releases 1.1.1 and 1.2.1 are the routed layouts of 1.1 and 1.2 with those three flops on their
+SLVT twins, which share footprint, pin shapes and obstructions (doc/plan.rst, section 11). No
+cell moved and no wire changed, so the function, registers, ports, scan chains, footprint, pins,
+M9 supply straps and latency are those of 1.1 and 1.2. The MTBF at SS is 5.0 x 10\ :sup:`11`
+years (1.1.1) and 9.4 x 10\ :sup:`11` years (1.2.1) for the request at the handshake's limit, and
+7.1 x 10\ :sup:`11` and 7.8 x 10\ :sup:`10` years for the core reset at one reset a second.
+
+The views are built by ``make 1.1.1-views`` and ``make 1.2.1-views`` into
+build/pennar_jma_1_1_1/views and build/pennar_jma_1_2_1/views, with the same kinds as for 1.1
+(section 2), and the LEF and the five Liberty files are committed in views/1.1.1 and
+views/1.2.1. The LEF of 1.1.1 equals that of 1.1, and the LEF of 1.2.1 that of 1.2, byte for
+byte. In the Liberty files only the setup arcs of ``rst_n`` against ``clk`` differ, by up to
+15.3 ps less at SS and 6.2 ps less at FF, since the first flop behind it is faster. Every other
+arc is within 0.1 ps. To take 1.1.1 in place of 1.1, or 1.2.1 in place of 1.2, the top reads the
+new LEF and Liberty files, netlist, SPEF and GDS, and changes nothing else: no pin, wire, clock,
+reset length or constraint. The top's own flat checks see three masters changed in the netlist.
+
+Firmware cannot tell 1.1.1 from 1.1, or 1.2.1 from 1.2. The ID register reads 0x4A4D_0204 in
+all four, since the releases change no logic and only the flavour of three flops, and no
+register holds a layout revision.

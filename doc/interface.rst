@@ -15,10 +15,11 @@ Every port is registered at the boundary, inputs into a flop near the pin and ou
 near the pin. The one exception is ``res_ready``, which drives the load enable of the result output
 register and the FIFO read in the cycle in which it is high.
 
-This text describes releases 1.1, 1.2 and 1.3 of the block, which differ only in layout and
-clock: 1.2 is the same netlist in a smaller outline, and 1.3 the same netlist laid out for a
-``clk`` of 625 ps (1.6 GHz). Firmware sees the same block, ID included. Release 1.0 differs in two
-register fields only, and section 6.5 gives them.
+This text describes releases 1.1.1, 1.2.1 and 1.3 of the block, and 1.1 and 1.2 before them,
+which differ only in layout and clock: 1.2 is the same netlist in a smaller outline, 1.3 the same
+netlist laid out for a ``clk`` of 625 ps (1.6 GHz), and 1.1.1 and 1.2.1 are 1.1 and 1.2 with
+three synchronizer flops on a faster threshold flavour. Firmware sees the same block, ID included.
+Release 1.0 differs in two register fields only, and section 6.5 gives them.
 
 Every latency in ``clk`` cycles is the same in all releases. An idle block gives the first beat
 of a snapshot's summary 287 cycles after the snapshot's last tap beat, 203.5 ns at 709 ps and
@@ -339,12 +340,16 @@ Release 1.0 differs from this text in two fields, listed in the table. Firmware 
 later releases by the version field of ID, and cannot tell 1.1 from 1.2.
 
 ==============  ================================  ================================================
-Register        Release 1.0                       Releases 1.1 and 1.2
+Register        Release 1.0                       Releases 1.1, 1.1.1, 1.2, 1.2.1 and 1.3
 ==============  ================================  ================================================
 ID              version 0x01, reads 0x4A4D_0104   version 0x02, reads 0x4A4D_0204
 COUNT_FLAGGED   summaries with any alarm bit or   summaries with any of the four alarm bits
                 framing flag (long, short, id)
 ==============  ================================  ================================================
+
+Firmware cannot tell release 1.1.1 from 1.1, or 1.2.1 from 1.2. Those releases change only the
+threshold flavour of three synchronizer flops in the layout, which alters no register, no reset
+value and no timing in ``clk`` or ``reg_clk`` cycles, and no register holds a layout revision.
 
 7 Resets at the ports
 =====================

@@ -1435,3 +1435,180 @@ build. The change of the functional SDC to read the period leaves each of them u
 The own checks of section 7 run on the grade's layout with its folder and settings, against the
 1.0 outline. Sign-off runs signoff/pennar_jma_1600.toml, which includes the grade's limits and
 names the grade's design file and the 1.1 bench.
+
+11 Releases 1.1.1 and 1.2.1
+===========================
+
+11.1 Change
+-----------
+
+Releases 1.1.1 and 1.2.1 are the routed layouts of 1.1 and 1.2 with three flops of the clk
+domain's synchronizers on their SLVT twins: both flops of the register request's synchronizer
+(``u_regs.u_xreq_sync``) and the first flop of the core reset's synchronizer (``u_core_reset``).
+The kit's flavour twins share size, site, pin shapes and routing obstructions, and differ only in
+their threshold implant layers, so each flop is swapped in place on the routed database and no
+cell moves and no wire changes. The RTL, the synthesized netlist, the ID register value
+0x4A4D_0204 and every function of 1.1 stay as they are, and the limits of
+signoff/pennar_jma.limits.toml apply unchanged. 1.2.1 keeps the die goal of 1.2.
+
+11.2 MTBF requirement
+---------------------
+
+Every synchronizer of the block must have an MTBF of at least 10\ :sup:`6` years at SS, 0.63 V,
+100 C, at its clock's period, under the most toggles a second at its input that the interface
+allows. A coherent DSP chip carries on the order of a thousand synchronizers across its blocks,
+and a chip-level budget of one metastability failure in 1,000 years, shared evenly, gives each
+10\ :sup:`6` years.
+
+The MTBF of a two-flop synchronizer is taken as
+
+    MTBF = exp(t\ :sub:`r`/tau) / (T\ :sub:`w` f\ :sub:`c` f\ :sub:`d`)
+
+with tau and T\ :sub:`w` the resolution time constant and capture window of the first flop,
+f\ :sub:`c` the clock frequency, f\ :sub:`d` the toggle rate and t\ :sub:`r` the resolution time:
+the setup slack at SS of the path from the first flop to the second in the routed layout's
+extracted timing, which already counts the first flop's nominal clock to output, the reset gate,
+the wire, the second flop's setup, 5% OCV and the clock uncertainty.
+
+The shortest register access that the handshake allows takes 7 reg_clk cycles, 35 ns, and the
+request and the acknowledge each toggle twice in it, 5.7 x 10\ :sup:`7` times a second. The
+interface gives each reset a minimum length and no rate, and resets come in bursts only in tests.
+The table takes a sustained rate of one reset a second, two toggles, as the assumption for the
+long-run MTBF of the reset synchronizers, and section 11.7 gives the rate up to which each meets
+the requirement.
+
+11.3 Synchronizers
+------------------
+
+Tau and T\ :sub:`w` come from transistor-level simulation of the kit's extracted cell netlists at
+SS (scripts/flop_tau.py, run ``tau2``, which repeats ``tau1``), the larger of the rising and
+falling fits: 21.4 ps and 9.5 ps for the RVT scan flop SDFHx1, 11.1 ps and 8.7 ps for its LVT
+twin, 10.2 ps and 6.0 ps for its SLVT twin. The resolution times come from the routed layouts'
+timing, one corner a session (make sync-paths, flow/sync_paths.mk), and scripts/sync_mtbf.py
+gives the MTBF. The table gives every synchronizer of the block. Release 1.0 has the figures of
+1.1, whose ECO moved no synchronizer flop.
+
+=========  ======================  ==========  =======  ========  ============  ==================
+Release    Synchronizer            First flop  tau      t_r       Toggles/s     MTBF at SS
+=========  ======================  ==========  =======  ========  ============  ==================
+1.0, 1.1   request, clk 709 ps     RVT         21.4 ps  525.7 ps  5.7 x 10^7    17 hours
+1.1.1      request, clk 709 ps     SLVT        10.2 ps  584.4 ps  5.7 x 10^7    5.0 x 10^11 years
+1.2        request, clk 709 ps     RVT         21.4 ps  532.7 ps  5.7 x 10^7    24 hours
+1.2.1      request, clk 709 ps     SLVT        10.2 ps  590.8 ps  5.7 x 10^7    9.4 x 10^11 years
+1.3        request, clk 625 ps     SLVT        10.2 ps  509.5 ps  5.7 x 10^7    2.9 x 10^8 years
+1.0, 1.1   core reset, clk 709 ps  RVT         21.4 ps  368.7 ps  2             36 years
+1.1.1      core reset, clk 709 ps  SLVT        10.2 ps  412.9 ps  2             7.1 x 10^11 years
+1.2        core reset, clk 709 ps  RVT         21.4 ps  331.1 ps  2             6 years
+1.2.1      core reset, clk 709 ps  SLVT        10.2 ps  390.3 ps  2             7.8 x 10^10 years
+1.3        core reset, clk 625 ps  RVT         21.4 ps  351.3 ps  2             14 years
+all        acknowledge, 5 ns       RVT         21.4 ps  4669 ps   5.7 x 10^7    above 10^80 years
+all        port reset, 5 ns        RVT         21.4 ps  4673 ps   2             above 10^80 years
+=========  ======================  ==========  =======  ========  ============  ==================
+
+Both flops of each synchronizer are scan flops (SDFHx1, the core reset's second flop SDFHx3 LVT
+in 1.1 and SDFHx1 LVT in 1.2). These figures replace the estimate of section 10.7, which took a
+hand budget of the resolution time and a smaller window. The core reset's first flop stands
+beside ``rst_n`` in the south-west corner and its second flop near the middle of the core, where
+it drives the reset tree, so its path carries 180 to 280 ps of wire and repair buffer at SS and
+its resolution time is the shortest of the four. On RVT it misses the requirement even at one
+reset a second, so it is swapped with the request's flops. The grade 1.3 keeps that flop on RVT,
+since its layout and views do not change with these releases. Its core reset synchronizer meets
+10\ :sup:`6` years only below one reset in 20 hours, which stands as an open item of 1.3 until a
+release of the grade takes the same swap.
+
+11.4 Flavour
+------------
+
+The swapped flops go to SLVT. Both faster flavours meet the requirement at the measured tau, and
+they differ in the margin against an error of tau. The 1.1.1 request meets 10\ :sup:`6` years up
+to a tau of 13.2 ps on SLVT, 29% above 10.2 ps, and up to 12.6 ps on LVT, 14% above 11.1 ps,
+since the LVT flop's window is larger and its clock to output 15 ps slower. The three SLVT cells
+count against the 28% SLVT limit with 3 of about 103,000 logic cells. LVT stays the fallback for
+any of the three flops whose hold margin sign-off finds short.
+
+11.5 Paths that the swap changes
+--------------------------------
+
+The table gives the flow's timing of each routed database before and after the swap, from the
+same make target, in ps. The paths inside the synchronizers and to the second flop's fan-out are
+read in the functional mode, the scan hops in shift mode.
+
+=================================================  ========  ========  ========  ========
+Path                                               1.1       1.1.1     1.2       1.2.1
+=================================================  ========  ========  ========  ========
+request, first to second flop, hold at FF          32.1      19.4      35.4      23.1
+request, first to second flop, hold at TT          49.8      27.6      53.6      31.8
+request, first to second flop, hold at SS          81.6      44.0      86.1      49.1
+request, first to second flop, setup at SS (t_r)   525.7     584.4     532.7     590.8
+request, second flop's fan-out, setup at SS        106.4     154.0     89.4      140.3
+request, scan hop out of the first flop, hold FF   25.1      11.5      22.2      9.3
+request, scan hop out of the second flop, hold FF  24.9      10.4      29.6      14.8
+core reset, first to second flop, hold at FF       75.1      63.7      91.7      76.1
+core reset, first to second flop, hold at SS       166.8     133.2     218.3     169.1
+core reset, first to second flop, setup at SS      368.7     412.9     331.1     390.3
+core reset, scan hop out of the first flop, FF     21.0      8.9       41.3      24.6
+=================================================  ========  ========  ========  ========
+
+No path needs a new cell. The smallest margin after the swap is 8.9 ps, on the scan hop out of
+the core reset's first flop in 1.1.1, read with 10 ps of hold uncertainty and 5% OCV. Over every
+path of the block, the flow's worst hold after the swap is 8.9 ps in 1.1.1 and 9.3 ps in 1.2.1,
+against 11.1 and 10.9 ps before, and sign-off reads every hold path again in both modes at both
+corners. The swap shortens clock to output at SS by 44 to 59 ps, which the SS hold rows show, and
+no path to the swapped flops' D or SI pins gets shorter. Where sign-off finds a hold path short,
+that flop goes to LVT, whose clock to output is 15 ps slower, before any cell is added.
+
+11.6 Frozen layout and goals
+----------------------------
+
+Each release has its own sign-off configuration, signoff/pennar_jma_1_1_1.toml from the 1.1
+final DEF and signoff/pennar_jma_1_2_1.toml from the 1.2 final DEF. Its [frozen] table keeps
+ports, placement, clock tree, logic, pins, pin order and outline, and the wires and vias of M1 to
+M9 and V1 to V8. Logic allows a swap of like cells, and placement holds every cell in its place.
+The goals are no cell added, removed or moved, exactly three cells resized and no net rerouted.
+The base layers are not kept, since the implant layers of the three cells change.
+
+The goals count cells and do not name them, so two own checks name them. The stage script checks
+before each swap that the two masters have equal size, site, pin shapes and obstructions apart
+from the implant layers, and after it that every instance has its place, orientation and nets.
+The swap check compares every component of the final DEF with the start layout's, and passes
+only where the three named flops are on their SLVT twins and every other cell has its master,
+place and orientation, with a fault run that swaps the acknowledge's first flop as well. The GDS
+is merged from that DEF and the kit's cell layouts, as for every release, and no layer-by-layer
+comparison of the two GDS files is made.
+
+11.7 Tau: assumptions and margin
+--------------------------------
+
+Tau was fitted on the kit's extracted cell netlists with ideal ramps of 20 ps, a 1.5 fF load and
+the clock held high after the edge, so that the master latch alone resolves. With the clock
+falling 75 to 130 ps after the edge (run ``tau3``), the slave latch holds every output that the
+master has not resolved by then, and its fit gave 7.5 to 8.9 ps for the SLVT flop, 9.3 to 10.7 ps
+for the LVT flop and 17.1 to 17.5 ps for the RVT flop, no more than the master's, so one tau over
+the whole resolution time does not flatter the figures. Other process corners, local variation and supply noise were not simulated.
+The resolution time is read with 5% OCV and the clock uncertainty, and the request's toggle rate
+is the handshake's limit, which a host reaches only with back-to-back accesses without end.
+
+The request of 1.1.1 keeps 10\ :sup:`6` years up to a tau of 13.2 ps (1.2.1: 13.4 ps), 29% above
+the measured 10.2 ps. With tau 30% worse, 13.26 ps, the request of 1.1.1 has
+9.1 x 10\ :sup:`5` years and that of 1.2.1 1.5 x 10\ :sup:`6` years. The core reset keeps
+10\ :sup:`6` years up to 7.1 x 10\ :sup:`5` resets a second in 1.1.1 and 7.8 x 10\ :sup:`4` in
+1.2.1 at the measured tau, and above 10\ :sup:`7` years at one reset a second with tau 30% worse.
+
+11.8 Bench
+----------
+
+The 1.1 bench's result monitor takes a core reset that drops ``res_valid`` while it holds a beat
+under back-pressure as a withdrawn beat, which fails ``+test=resets`` at seed 20. The bench of
+1.1.1 and 1.2.1 is a patch on the 1.1 bench, applied by make to a copy: its monitor accepts a
+drop of ``res_valid`` only while the core is in reset, and the core reset's length is a setting
+of the bench, 32 cycles for 1.1.1 and 1.2.1 and 36 for the grade 1.3. The 1.3 configuration takes
+the new bench at 36 cycles, and its layout and views stay as released.
+
+11.9 Releases and sign-off
+--------------------------
+
+The supported releases are 1.1.1, 1.2.1 and 1.3. The release run rebuilds all six layouts,
+compares every released file with its hash, runs the own checks of every layout and signs off
+the three supported configurations, at most two side by side. Releases 1.0, 1.1 and 1.2 keep the
+verdicts of the runs that signed them off. The MTBF is no item of sign-off: the own MTBF check
+holds 1.1.1 and 1.2.1 to the requirement, and the figure of the grade's core reset stands open.
