@@ -100,10 +100,13 @@ $(2)-views-release: $(2)-views
 # Cells, regions, slices, floorplan, pins and spares on the routed DEF, with
 # the start layout's settings and, after the 1.1 ECO, its spare edits
 $(2)-checks-routed:
-	$$($(1)_MAKE) CHECKS_DIR=$$($(1)_DIR)/checks checks-routed checks-routed-fault
 	if [ -f $$($(1)_DIR)/metal_eco_edits.tsv ]; then \
 	  $$(MAKE) ECO_DIR=$$($(1)_DIR) ECO_SRC=$$(ECO_SRC) ECO_SYNTH=$$(ECO_SYNTH) -o $$($(1)_DIR)/final.def \
-	    eco-checks-routed eco-checks-routed-fault || exit 1; fi
+	    eco-checks-routed eco-checks-routed-fault || exit 1; \
+	  $$($(1)_MAKE) CHECKS_DIR=$$($(1)_DIR)/checks checks-routed-fault; \
+	else \
+	  $$($(1)_MAKE) CHECKS_DIR=$$($(1)_DIR)/checks checks-routed checks-routed-fault; \
+	fi
 
 # Router markers, connectivity and the routed timing summary
 $(2)-check-routed:
