@@ -122,10 +122,11 @@ OWN_CHECKS_ALL           = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(COMPACT_OWN_CHECKS)
 # 1.3 layouts are built side by side once that synthesis stands, each
 # followed by the ECOs that start from it, and the released files are then
 # compared with their hashes. Each sign-off run holds 10 to 15 GB of its
-# own, and three side by side ran out of memory, so at most two run at a
-# time, each taking the next configuration from the queue as one ends,
-# with the own checks of every layout beside them. A release run applies
-# the release bars. Each run has its own log.
+# own, and three side by side ran out of memory, as did two at six jobs
+# with the own checks beside them, so at most two run at a time, each
+# taking the next configuration from the queue as one ends, and the own
+# checks of every layout start once only the last run is left. A release
+# run applies the release bars. Each run has its own log.
 SIGNOFF_JOBS_EACH ?= 4
 
 .PHONY: layouts layout-1.0 layout-1.2 layout-1.3
@@ -151,7 +152,6 @@ signoff release: layouts
 	status=0; start=$$(date +%s); \
 	$(MAKE) release-hashes release-hashes-fault > $(BUILD)/signoff/release_hashes.log 2>&1 || status=1; \
 	tail -n 2 $(BUILD)/signoff/release_hashes.log; \
-	$(MAKE) -k $(OWN_CHECKS_ALL) > $(BUILD)/signoff/own_checks.log 2>&1 & checks=$$!; \
 	rm -f $(BUILD)/signoff/*.status; started=0; \
 	for name in $(CONFIGURATIONS); do \
 	  while [ $$((started - $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l))) -ge 2 ]; do sleep 20; done; \
@@ -160,7 +160,9 @@ signoff release: layouts
 	    echo $$? > $(BUILD)/signoff/$$name.status ) & \
 	  started=$$((started + 1)); \
 	done; \
-	wait $$checks || status=1; \
+	while [ $$((started - $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l))) -ge 2 ]; do sleep 20; done; \
+	echo "$$(date +%H:%M) own checks"; \
+	$(MAKE) -k $(OWN_CHECKS_ALL) > $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
 	while [ $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l) -lt $$started ]; do sleep 20; done; \
 	for name in $(CONFIGURATIONS); do [ "$$(cat $(BUILD)/signoff/$$name.status)" = 0 ] || status=1; done; \
 	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 150; \

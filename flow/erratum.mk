@@ -15,14 +15,14 @@ R111_BASE     = $(ECO_DIR)
 R111_VARIANT  = flow/pennar_jma/erratum_1_1_1
 R111_CHECKS   =
 R111_VIEWS    = views/1.1.1
-R111_PARENT   = eco-gds
+R111_PARENT   = eco-layout
 
 R121_DIR     ?= $(BUILD)/$(DESIGN)_1_2_1
 R121_BASE     = $(COMPACT_DIR)
 R121_VARIANT  = flow/pennar_jma/erratum_1_2_1
 R121_CHECKS   = $(COMPACT_VARIANT)
 R121_VIEWS    = views/1.2.1
-R121_PARENT   = compact-gds
+R121_PARENT   = compact-layout
 
 # The stage's inputs beside the start layout's final DEF: every base
 # setting, the script and the release's own settings
