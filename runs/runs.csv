@@ -56,3 +56,12 @@ grade_layout4,4a422c9,route,3.4,0.0,9.6,0,0,21275.7,124470,release 1.3 layout: r
 speed1,9efd084,signoff,6.2,,8.8,0,0,19503.9,124470,release 1.3 configuration with --record; SIGNOFF PASS with 29 checks passed at 625 ps; setup +6.2 ps SS hold +8.8 ps FF shift setup +6.07 ns; power 212.2 mW (clock 17.4 leakage 2.0); ir 0.94%/1.25%; clock arrival 257/204/176 ps skew 41.1 ps; wire 491663 um; mutants 100% and 80% control (95 99 101 110 survive)
 ci8,2c62a61,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 2197 s beside sign-off run speed1; released files equal their hashes
 rel6,982a44e,signoff,6.2,,8.8,0,0,19503.9,124470,release run from a clean clone (layouts built at 2c62a61; make release at 982a44e on the same build): four layouts rebuilt; 1.3 final DEF equal to speed1's; nine released files equal their hashes; own checks of all four layouts pass; 1.0 and 1.2 at the release bars stopped after 52 minutes with 14 and 15 checks passed and none failed; 1.1 not run; 1.3 at the release bars alone at six jobs: SIGNOFF PASS with 30 checks in 49 minutes (goals and record within 2%); setup +6.2 ps hold +8.8 ps
+tau2,56f45ed,spice,,,,,,,,resolution time constant and window at SS of the kit's scan and plain flops repeated (scripts/flop_tau.py): SDFHx1 RVT 21.4 ps window 9.5 ps; LVT 11.1 ps 8.7 ps; SLVT 10.2 ps 6.0 ps; taken for the MTBF table of the plan's section 11.3
+sync111,c8fad32,sta,,,,,,,,synchronizer paths of the routed 1.0 1.1 1.2 and 1.3 databases one corner and mode a session (make sync-paths): resolution time of the request 525.7/532.7/509.5 ps and of the core reset 368.7/331.1/351.3 ps at SS; core reset synchronizer on RVT found below 10^6 years in every release
+flavour111,c8fad32,eco,1.0,0.0,8.9,0,0,21208.3,123275,release 1.1.1 flavour ECO on the routed 1.1 database: three synchronizer flops (request pair and core reset's first) swapped to their SLVT twins in place; DEF and netlist differ in three masters only; flow's hold WNS 11.1 to 8.9 ps; request MTBF 5.0x10^11 years; a first setting put the request's pair on LVT
+flavour121,c8fad32,eco,0.4,0.0,9.3,0,0,21005.8,121723,release 1.2.1 flavour ECO on the routed 1.2 database: the same three flops to SLVT in place; flow's hold WNS 10.9 to 9.3 ps; request MTBF 9.4x10^11 years
+tau3,75d875a,spice,,,,,,,,slave latch time constant with the clock falling 75 to 130 ps after the edge (scripts/flop_tau.py --clock-fall-ps): SDFHx1 SLVT 7.5 to 8.9 ps; LVT 9.3 to 10.7 ps; RVT 17.1 to 17.5 ps; none above its master's
+bench111,b8f926c,bench,,,,,,,,bench of 1.1.1 and 1.2.1 (erratum/bench.patch): resets seed 20 fails the 1.1 bench at cycle 2026 and passes the new one; resets seeds 1 to 20 pass on the 1.1 RTL and the routed 1.1.1 and 1.2.1 netlists; the fault run with res_valid dropped outside reset fails 10 times on the mended check; 12 design runs 4.97 s
+fix121,5fa8f68,signoff,2.8,,9.3,0,0,19239.9,121723,release 1.2.1 configuration with --record; SIGNOFF PASS with 30 checks passed; frozen 24 of 24; cells added removed moved 0 resized 3 nets rerouted 0; die 28521.7 um2; hold +9.3 ps on the scan hop out of the request's first flop; power 189.9 mW; 62 minutes at six jobs
+fix111,5fa8f68,signoff,3.1,,8.7,0,0,19436.5,123275,release 1.1.1 configuration with --record; SIGNOFF PASS with 30 checks passed; frozen 24 of 24; cells added removed moved 0 resized 3 nets rerouted 0; hold +8.7 ps on the scan hop out of the core reset's first flop; power 190.1 mW; a first try at six jobs was killed out of memory after 9 minutes; 92 minutes at four jobs
+ci10,18f5d3e,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 30 minutes; the 1.1.1 and 1.2.1 final DEFs and netlists equal those of fix111 and fix121; twelve released files equal their hashes (an earlier clone ci9 collided with a stopped first start and is not counted)

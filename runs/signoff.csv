@@ -27,6 +27,34 @@ pennar_jma_1600,setup_slack_ns,0.006181
 pennar_jma_1600,synth_cells,107846
 pennar_jma_1600,timed_endpoints,106834
 pennar_jma_1600,wire_length_um,491663
+pennar_jma_1_1_1,bench_snapshot_cycles,64
+pennar_jma_1_1_1,cell_area_um2,19436.5
+pennar_jma_1_1_1,core_area_um2,30935.8
+pennar_jma_1_1_1,die_area_um2,31721.4
+pennar_jma_1_1_1,excepted_endpoints,42748
+pennar_jma_1_1_1,exceptions,15
+pennar_jma_1_1_1,hold_slack_ns,0.008724
+pennar_jma_1_1_1,max_delays_ns,10.709
+pennar_jma_1_1_1,period_ns,0.709
+pennar_jma_1_1_1,power_mw,190.1
+pennar_jma_1_1_1,setup_slack_ns,0.003087
+pennar_jma_1_1_1,synth_cells,107846
+pennar_jma_1_1_1,timed_endpoints,106828
+pennar_jma_1_1_1,wire_length_um,472415
+pennar_jma_1_2_1,bench_snapshot_cycles,64
+pennar_jma_1_2_1,cell_area_um2,19239.9
+pennar_jma_1_2_1,core_area_um2,27777.1
+pennar_jma_1_2_1,die_area_um2,28521.7
+pennar_jma_1_2_1,excepted_endpoints,42748
+pennar_jma_1_2_1,exceptions,15
+pennar_jma_1_2_1,hold_slack_ns,0.009251
+pennar_jma_1_2_1,max_delays_ns,10.709
+pennar_jma_1_2_1,period_ns,0.709
+pennar_jma_1_2_1,power_mw,189.936
+pennar_jma_1_2_1,setup_slack_ns,0.002844
+pennar_jma_1_2_1,synth_cells,107846
+pennar_jma_1_2_1,timed_endpoints,106828
+pennar_jma_1_2_1,wire_length_um,473317
 pennar_jma_compact,bench_snapshot_cycles,64
 pennar_jma_compact,cell_area_um2,19239.9
 pennar_jma_compact,core_area_um2,27777.1
