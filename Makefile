@@ -39,7 +39,7 @@ help:
 	@echo "make erratum-bench   the bench of 1.1.1 and 1.2.1 on the 1.1 RTL"
 	@echo "make release-hashes  released netlists and DEFs against runs/release_hashes.txt"
 	@echo "make ci              what continuous integration runs"
-	@echo "make signoff         every layout, hashes, own checks, and sign-off of 1.1.1, 1.2.1 and 1.3"
+	@echo "make signoff         every layout, hashes, own checks, and sign-off of 1.1.1, 1.2.1 and 1.3 in turn"
 	@echo "make release         the same with the release bars (OLD_CONFIGURATIONS=1 adds 1.0 to 1.2)"
 
 include tools/tools.mk
@@ -121,13 +121,13 @@ OWN_CHECKS_ALL           = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(COMPACT_OWN_CHECKS)
 # their synthesis, which the later configurations read. The 1.0, 1.2 and
 # 1.3 layouts are built side by side once that synthesis stands, each
 # followed by the ECOs that start from it, and the released files are then
-# compared with their hashes. Each sign-off run holds 10 to 15 GB of its
-# own, and three side by side ran out of memory, as did two at six jobs
-# with the own checks beside them, so at most two run at a time, each
-# taking the next configuration from the queue as one ends, and the own
-# checks of every layout start once only the last run is left. A release
-# run applies the release bars. Each run has its own log.
-SIGNOFF_JOBS_EACH ?= 4
+# compared with their hashes. Each sign-off run holds 13 to 15 GB of its
+# own, a configuration with a [frozen] start layout the most, and two side
+# by side at four jobs ran out of memory when both were at that peak, so
+# the configurations run one after another at eight jobs, with the own
+# checks of every layout beside them. A release run applies the release
+# bars. Each run has its own log.
+SIGNOFF_JOBS_EACH ?= 8
 
 .PHONY: layouts layout-1.0 layout-1.2 layout-1.3
 
@@ -152,18 +152,13 @@ signoff release: layouts
 	status=0; start=$$(date +%s); \
 	$(MAKE) release-hashes release-hashes-fault > $(BUILD)/signoff/release_hashes.log 2>&1 || status=1; \
 	tail -n 2 $(BUILD)/signoff/release_hashes.log; \
-	rm -f $(BUILD)/signoff/*.status; started=0; \
+	$(MAKE) -k $(OWN_CHECKS_ALL) > $(BUILD)/signoff/own_checks.log 2>&1 & checks=$$!; \
 	for name in $(CONFIGURATIONS); do \
-	  while [ $$((started - $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l))) -ge 2 ]; do sleep 20; done; \
 	  echo "$$(date +%H:%M) sign-off of $$name"; \
-	  ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$$name.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/$$name.status ) & \
-	  started=$$((started + 1)); \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS_EACH) $(RELEASE_BARS) > $(BUILD)/signoff/$$name.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/$$name.status; \
 	done; \
-	while [ $$((started - $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l))) -ge 2 ]; do sleep 20; done; \
-	echo "$$(date +%H:%M) own checks"; \
-	$(MAKE) -k $(OWN_CHECKS_ALL) > $(BUILD)/signoff/own_checks.log 2>&1 || status=1; \
-	while [ $$(ls $(BUILD)/signoff/*.status 2>/dev/null | wc -l) -lt $$started ]; do sleep 20; done; \
+	wait $$checks || status=1; \
 	for name in $(CONFIGURATIONS); do [ "$$(cat $(BUILD)/signoff/$$name.status)" = 0 ] || status=1; done; \
 	grep -E 'as it must|pass|PASS|FAIL|Error' $(BUILD)/signoff/own_checks.log | grep -v '^ok' | tail -n 150; \
 	for name in $(CONFIGURATIONS); do tail -n 3 $(BUILD)/signoff/$$name.log; done; \
