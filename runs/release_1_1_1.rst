@@ -197,8 +197,36 @@ without the ECO's edit table; it now takes the table, as 1.1's checks do.
 7. Release run
 ==============
 
-Release run ``rel7`` runs ``make release`` for the supported releases
-1.1.1, 1.2.1 and 1.3; its result follows in this section when it ends.
+Release run ``rel7`` ran ``make release`` at the release commit 7c76250
+in the clean clone in which continuous integration (run ``ci10``, commit
+18f5d3e, which differs from 7c76250 in records and the README only) had
+built the six layouts from an empty build folder in 30 minutes. The
+layouts step then added the GDS and views in 4 minutes, and the released
+files equalled their hashes. The configurations of 1.1.1 and 1.2.1
+started side by side at four jobs each::
+
+    SIGNOFF PASS pennar_jma_1_2_1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS pennar_jma_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Eleven minutes in, the kernel killed the 1.1.1 run's process out of
+memory at 15.0 GB, with the 1.2.1 run at its own peak beside it; 1.3
+started in its place. The own checks of all six layouts ran beside 1.3
+and passed with every fault run. ``make release`` ended after 134
+minutes with the failure of the killed run. Run ``rel7b`` then ran the
+1.1.1 configuration alone at the release bars in the same clone, with the
+same inputs, in 47 minutes::
+
+    SIGNOFF PASS pennar_jma_1_1_1: 31 passed; not applicable: antenna, levels, faults
+
+Each of 1.1.1, 1.2.1 and 1.3 is signed off at the release bars, with
+record, frozen and goals among the checks passed, but not within one
+``make release``. The recipe now runs the configurations one after
+another at eight jobs with the own checks beside them (commit ae7d69a),
+and that order has not yet run as a whole: at the times of these runs it
+would take about 50 minutes a configuration, some 3 hours with the
+layouts. After the release the final DEFs and routed netlists of 1.1.1
+and 1.2.1 joined runs/release_hashes.txt; the CI clone and the release
+clone built them byte for byte equal to the sign-off runs'.
 
 8. Not checked
 ==============

@@ -65,3 +65,5 @@ bench111,b8f926c,bench,,,,,,,,bench of 1.1.1 and 1.2.1 (erratum/bench.patch): re
 fix121,5fa8f68,signoff,2.8,,9.3,0,0,19239.9,121723,release 1.2.1 configuration with --record; SIGNOFF PASS with 30 checks passed; frozen 24 of 24; cells added removed moved 0 resized 3 nets rerouted 0; die 28521.7 um2; hold +9.3 ps on the scan hop out of the request's first flop; power 189.9 mW; 62 minutes at six jobs
 fix111,5fa8f68,signoff,3.1,,8.7,0,0,19436.5,123275,release 1.1.1 configuration with --record; SIGNOFF PASS with 30 checks passed; frozen 24 of 24; cells added removed moved 0 resized 3 nets rerouted 0; hold +8.7 ps on the scan hop out of the core reset's first flop; power 190.1 mW; a first try at six jobs was killed out of memory after 9 minutes; 92 minutes at four jobs
 ci10,18f5d3e,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 30 minutes; the 1.1.1 and 1.2.1 final DEFs and netlists equal those of fix111 and fix121; twelve released files equal their hashes (an earlier clone ci9 collided with a stopped first start and is not counted)
+rel7,7c76250,signoff,3.1,,8.7,0,0,19436.5,123275,release run (make release) in the clean CI clone of ci10: six layouts built from an empty folder; sixteen released files equal their hashes; 1.2.1 SIGNOFF PASS 31 checks and 1.3 SIGNOFF PASS 30 checks at the release bars; the 1.1.1 run beside 1.2.1 was killed out of memory at 15.0 GB after 11 minutes; own checks of all six layouts pass; 134 minutes
+rel7b,7c76250,signoff,3.1,,8.7,0,0,19436.5,123275,the 1.1.1 configuration alone at the release bars in the rel7 clone: SIGNOFF PASS 31 checks (frozen goals and record among them) in 47 minutes
