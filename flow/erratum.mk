@@ -16,6 +16,7 @@ R111_VARIANT  = flow/pennar_jma/erratum_1_1_1
 R111_CHECKS   =
 R111_VIEWS    = views/1.1.1
 R111_PARENT   = eco-layout
+R111_BASE_GDS = eco-gds
 
 R121_DIR     ?= $(BUILD)/$(DESIGN)_1_2_1
 R121_BASE     = $(COMPACT_DIR)
@@ -23,6 +24,7 @@ R121_VARIANT  = flow/pennar_jma/erratum_1_2_1
 R121_CHECKS   = $(COMPACT_VARIANT)
 R121_VIEWS    = views/1.2.1
 R121_PARENT   = compact-layout
+R121_BASE_GDS = compact-gds
 
 # The stage's inputs beside the start layout's final DEF: every base
 # setting, the script and the release's own settings
@@ -42,6 +44,14 @@ sync_flops_on = awk -v suffix='$(2)' '$$1 == "-" && $$2 ~ /$(SYNC_FLOPS_SWAPPED)
 check_swap = python3 scripts/check_flavour_swap.py --start $(1) --final $(2) --cells '$(SYNC_FLOPS_SWAPPED)' \
                --count $(SYNC_FLOPS_COUNT) --flavour SL
 
+# The ECO's GDS against the start layout's, cell by cell and layer by
+# layer: only the swapped flops' instances may change, to their SLVT twins
+# where the DEF places them, and the twins differ from the RVT cells only
+# on the SLVT implant layer (97/0 of the kit's stream map); 100/0 is the
+# cells' boundary
+compare_gds = python3 scripts/compare_gds.py --start $(1) --final $(2) --def $(3) --cells '$(SYNC_FLOPS_SWAPPED)' \
+                --boundary 100/0 --count $(SYNC_FLOPS_COUNT) --flavour SL --layers 97/0
+
 # ----------------------------------------------------------------------
 # Targets of one release
 # ----------------------------------------------------------------------
@@ -54,7 +64,7 @@ $(1)_MAKE = $$(MAKE) FLOW_DIR=$$($(1)_DIR) FLOW_VARIANT=$$($(1)_CHECKS) RTL_FILE
 
 .PHONY: $(2)-layout $(2)-gds $(2)-views $(2)-views-release $(2)-checks $(2)-checks-routed $(2)-checks-routed-fault \
         $(2)-check-routed $(2)-clock-tree-report $(2)-scan-sim $(2)-xprop-sim $(2)-equiv-routed $(2)-check-shift-views \
-        $(2)-check-synchronizers $(2)-sync-paths $(2)-sync-mtbf
+        $(2)-check-synchronizers $(2)-sync-paths $(2)-sync-mtbf $(2)-compare-gds
 
 ifneq ($$(FLOW_DIR),$$($(1)_DIR))
 $$($(1)_DIR)/flavour_eco.stamp: $$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl) flow-inputs
@@ -150,6 +160,16 @@ $(2)-check-synchronizers:
 	grep "^FAIL u_port.u_xack_sync.meta_q.* not one of the synchronizer flops" $$($(1)_DIR)/faults/other_swapped.log
 	@echo "the swap check of $(2) failed on the acknowledge's flop swapped as well, as it must"
 
+# The GDS against the start layout's, and a copy with one Metal2 power
+# rail of the top cell shifted by 9 nm, which must fail
+$(2)-compare-gds: $(2)-gds
+	$$(MAKE) $$($(1)_BASE_GDS)
+	$$(call compare_gds,$$($(1)_BASE)/final.gds,$$($(1)_DIR)/final.gds,$$($(1)_DIR)/final.def)
+	mkdir -p $$($(1)_DIR)/faults
+	python3 scripts/gds_fault.py --input $$($(1)_DIR)/final.gds --output $$($(1)_DIR)/faults/moved_rail.gds --layer 20/0 --dx 36
+	$$(call compare_gds,$$($(1)_BASE)/final.gds,$$($(1)_DIR)/faults/moved_rail.gds,$$($(1)_DIR)/final.def) --expect-fail
+	@echo "the GDS comparison of $(2) failed on the shifted rail, as it must"
+
 # The synchronizer paths before and after, one corner and mode a session,
 # and the MTBF of every synchronizer after, which must meet the plan's
 # requirement, and before, which must not
@@ -162,7 +182,7 @@ $(2)-sync-mtbf: $(2)-sync-paths
 	python3 scripts/sync_mtbf.py --check --expect-fail start=$$($(1)_DIR)/sync_paths_before/sync_paths.tsv
 
 $(2)-checks: $(2)-checks-routed $(2)-check-routed $(2)-clock-tree-report $(2)-scan-sim $(2)-xprop-sim \
-             $(2)-equiv-routed $(2)-check-shift-views $(2)-check-synchronizers $(2)-sync-mtbf
+             $(2)-equiv-routed $(2)-check-shift-views $(2)-check-synchronizers $(2)-sync-mtbf $(2)-compare-gds
 
 endef
 
