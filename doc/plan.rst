@@ -1573,8 +1573,12 @@ from the implant layers, and after it that every instance has its place, orienta
 The swap check compares every component of the final DEF with the start layout's, and passes
 only where the three named flops are on their SLVT twins and every other cell has its master,
 place and orientation, with a fault run that swaps the acknowledge's first flop as well. The GDS
-is merged from that DEF and the kit's cell layouts, as for every release, and no layer-by-layer
-comparison of the two GDS files is made.
+is merged from that DEF and the kit's cell layouts, as for every release, and the GDS comparison
+(``make 1.1.1-compare-gds``, ``1.2.1-compare-gds``) compares it with the start layout's GDS cell
+by cell and layer by layer: only the three instances may change, each to its SLVT twin under the
+same transformation and where the final DEF places the named flop, and each twin may differ from
+its RVT cell only on the SLVT implant layer. A copy with one Metal2 rail of the top cell shifted by
+9 nm must fail it.
 
 11.7 Tau: assumptions and margin
 --------------------------------

@@ -193,6 +193,21 @@ fault run on the start layout's table). All passed, and every fault run
 failed as it must. The first try of ``1.1.1-checks-routed`` failed on the
 spare cells that the 1.1 ECO took, since it ran the floorplan check
 without the ECO's edit table; it now takes the table, as 1.1's checks do.
+Since commit 91d0e81 the checks of each release also hold the GDS
+comparison below.
+
+GDS comparison, run ``gds1`` at commit 91d0e81 on the build of the
+layouts above: ``make 1.1.1-compare-gds`` and ``make 1.2.1-compare-gds``
+compare each release's GDS with its start layout's, every cell on every
+layer and every instance of the top cell (scripts/compare_gds.py). Both
+pass: the only differences are three top-cell instances of
+SDFHx1_ASAP7_75t_R that became SDFHx1_ASAP7_75t_SL under the same
+transformation, each where the final DEF places one of the three named
+flops by its cell boundary, and the two cells differ only on the SLVT
+implant layer (97/0). No shape of the top cell and no other cell
+differs. The fault run shifts one Metal2 rail of the top cell by 9 nm in
+a copy of each GDS, and the comparison fails on it with the rail's two
+shapes, as it must. It took 20 seconds and 0.8 GB a layout.
 
 7. Release run
 ==============
@@ -231,8 +246,6 @@ clone built them byte for byte equal to the sign-off runs'.
 8. Not checked
 ==============
 
-- No layer-by-layer comparison of the 1.1.1 and 1.2.1 GDS with the start
-  layouts' GDS was made; the GDS is merged from the final DEF.
 - Tau was fitted at SS only, without local variation or supply noise,
   and the reset synchronizers' MTBF assumes one reset a second.
 - The own routed equivalence runs on the folded copy, as for 1.1 and

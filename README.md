@@ -99,8 +99,6 @@ the top changes for each.
   (runs tau2 and tau3), without other corners, local variation or supply noise. With tau 30% worse
   the 1.1.1 request has 9.1 x 10^5 years. The reset synchronizers' figures assume a sustained rate
   of one reset a second, which the interface does not bound.
-- The flavour releases' GDS is merged from their DEF as for every release; no layer-by-layer
-  comparison with the start layout's GDS was made.
 - The smallest hold margins after the swap are the scan hops out of the swapped flops, 8.9 ps in
   1.1.1 (core reset) and 9.3 ps in 1.2.1 (request) at FF in the flow's timing, and sign-off's
   worst hold of 1.2.1 (+9.3 ps) is that hop.
