@@ -140,8 +140,8 @@ It took 30 minutes on a clean clone of commit 18f5d3e with an empty home (run `c
 1.1.1 and 1.2.1 final DEFs and netlists it built equal those of the sign-off runs.
 
 `make signoff` rebuilds all six layouts with their views, compares the released files with their
-hashes, signs off the configurations of 1.1.1, 1.2.1 and 1.3 with at most two runs side by side,
-and runs the own checks of every layout once only the last run is left
+hashes, signs off the configurations of 1.1.1, 1.2.1 and 1.3 one after another at eight jobs
+each (build/signoff/NAME.log), and runs the own checks of every layout beside them
 (build/signoff/own_checks.log); `make release` does the same with the release bars. Other targets
 are listed by `make help`.
 
