@@ -235,7 +235,7 @@ ci-layout:
 	$(MAKE) eco-layout
 	$(MAKE) eco-equiv-routed eco-equiv-routed-fault eco-checks-routed eco-checks-routed-fault
 	$(MAKE) 1.1.1-layout
-	$(MAKE) 1.1.1-check-synchronizers
+	$(MAKE) 1.1.1-check-synchronizers 1.1.1-compare-gds
 
 # The 1.2 layout through routing and its ECO stage, with the early run on
 # its placed DEF, its floorplan, slice and spare checks and the routed gate
@@ -243,7 +243,7 @@ ci-compact:
 	$(MAKE) compact-layout
 	$(MAKE) compact-checks-placed compact-checks-routed compact-early
 	$(MAKE) 1.2.1-layout
-	$(MAKE) 1.2.1-check-synchronizers
+	$(MAKE) 1.2.1-check-synchronizers 1.2.1-compare-gds
 
 # The 1.3 grade's lock, design and bench items on its own configuration,
 # and its layout through routing and the ECO stage, with the early run on
