@@ -233,15 +233,42 @@ same inputs, in 47 minutes::
 
     SIGNOFF PASS pennar_jma_1_1_1: 31 passed; not applicable: antenna, levels, faults
 
-Each of 1.1.1, 1.2.1 and 1.3 is signed off at the release bars, with
-record, frozen and goals among the checks passed, but not within one
-``make release``. The recipe now runs the configurations one after
-another at eight jobs with the own checks beside them (commit ae7d69a),
-and that order has not yet run as a whole: at the times of these runs it
-would take about 50 minutes a configuration, some 3 hours with the
-layouts. After the release the final DEFs and routed netlists of 1.1.1
+Each of 1.1.1, 1.2.1 and 1.3 was then signed off at the release bars,
+with record, frozen and goals among the checks passed, but not within
+one ``make release``. The recipe was changed to run the configurations
+one after another at eight jobs with the own checks beside them (commit
+ae7d69a), the order that run rel8 below ran as a whole. After the release the final DEFs and routed netlists of 1.1.1
 and 1.2.1 joined runs/release_hashes.txt; the CI clone and the release
 clone built them byte for byte equal to the sign-off runs'.
+
+Release run ``rel8`` ran ``make release`` in a clean clone of commit
+4d04421 (which differs from 7c76250 in the recipe's order, the two new
+hashes and records) with an empty build folder and an empty home, on the
+same machine with nothing else running. The layouts step rebuilt the six
+layouts with their GDS and views in 24 minutes, and the sixteen released
+files equalled their hashes, the fault run failing as it must. The three
+supported configurations then ran one after another at eight jobs with
+the release bars, the own checks of all six layouts beside them::
+
+    15:59 sign-off of pennar_jma_1_1_1
+    SIGNOFF PASS pennar_jma_1_1_1: 31 passed; not applicable: antenna, levels, faults
+    16:54 sign-off of pennar_jma_1_2_1
+    SIGNOFF PASS pennar_jma_1_2_1: 31 passed; not applicable: antenna, levels, faults
+    17:36 sign-off of pennar_jma_1600
+    SIGNOFF PASS pennar_jma_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+    release took 134 minutes after the layouts
+
+The own checks passed with every fault run, and ``make release`` ended
+with exit status 0 after 158 minutes in all. One reading of memory
+during the 1.1.1 run showed 16.2 GiB held by its sign-off process. The
+goals read, for both flavour releases, cells
+added, removed and moved 0 (at most 0), resized 3 (at least and at most
+3) and nets rerouted 0 (at most 0); 1.2.1's die 28,522 um2 against its
+goal of 28,549; frozen passed 24 of 24 items in both. The figures equal
+those of fix111, fix121 and speed1: setup +3.1, +2.8 and +6.2 ps at SS,
+hold +8.7, +9.3 and +8.8 ps, power 190.1, 189.9 and 212.2 mW. This run
+meets the release order: 1.1.1, 1.2.1 and 1.3 end in SIGNOFF PASS at the
+release bars in one ``make release`` that runs to its end.
 
 8. Not checked
 ==============
@@ -252,8 +279,9 @@ clone built them byte for byte equal to the sign-off runs'.
   1.2.
 - The 1.3 configuration's bench at 36 cycles was run for lock, design
   and bench only before the release run.
-- The synthesis and floorplan stages run again in the flavour ECOs'
-  folders when their views are built, since the start layout's
-  floorplan DEF is copied there without its stamps; the rerun floorplan
-  DEF has the same outline and pins, and the own floorplan check reads it
-  as its start.
+- In an incremental build the synthesis and floorplan stages ran again
+  in the flavour ECOs' folders when their views were built, since the
+  start layout's floorplan DEF is copied there without its stamps. In
+  the clean builds of rel8 they did not run again (no synthesis or
+  floorplan log in those folders); the cause in the incremental case was
+  not traced.

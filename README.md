@@ -23,8 +23,8 @@ The supported releases are 1.1.1, 1.2.1 and 1.3. The table gives the targets aga
 measured on each. Figures marked fix111 and fix121 come from the sign-off runs of the 1.1.1 and
 1.2.1 configurations at commit 5fa8f68 (runs/release_1_1_1.rst), those marked speed1 from the run
 of the 1.3 configuration at commit 9efd084 (runs/release_1_3.rst), and the others from the
-project's own checks at commit 036884f. The release runs rel7 and rel7b (commit 7c76250) gave the
-same figures within 2%.
+project's own checks at commit 036884f. Release run rel8 (commit 4d04421) gave the same slack,
+die and power figures.
 
 | Target | Specification | Release 1.1.1 | Release 1.2.1 | Release 1.3 | Source |
 |---|---|---|---|---|---|
@@ -66,13 +66,16 @@ in **SIGNOFF PASS** with 29 checks, and release run `rel6` in **SIGNOFF PASS** a
 (release commit 982a44e). Its configuration now takes the new bench at its own minimum core reset
 of 36 cycles. Its layout and views are unchanged.
 
-Release run `rel7` ran `make release` at the release commit 7c76250 in a clean clone whose six
-layouts continuous integration had built from an empty folder. The sixteen released files equalled
-their hashes and the own checks of all six layouts passed. 1.2.1 ended in **SIGNOFF PASS** with 31
-checks and 1.3 with 30 at the release bars. The 1.1.1 run beside 1.2.1 was killed out of memory,
-and run `rel7b` then signed off 1.1.1 alone at the release bars in the same clone: **SIGNOFF
-PASS**, 31 checks (runs/release_1_1_1.rst, section 7). Releases 1.1.1, 1.2.1 and 1.3 are signed
-off, release commit 7c76250.
+Release run `rel8` ran `make release` in a clean clone of the release commit 4d04421 with an
+empty build folder and an empty home. It rebuilt the six layouts in 24 minutes, found the sixteen
+released files equal to their hashes, and signed off the three supported configurations one after
+another at the release bars, each ending in **SIGNOFF PASS**: 1.1.1 with 31 checks, 1.2.1 with 31
+and 1.3 with 30. The own checks of all six layouts passed beside them, every fault run failing as
+it must. The whole run took 158 minutes and ended with exit status 0 (runs/release_1_1_1.rst,
+section 7). Releases 1.1.1, 1.2.1 and 1.3 are signed off, release commit 4d04421. Later commits add
+an own check that compares the GDS of 1.1.1 and 1.2.1 with their start layouts' cell by cell and
+layer by layer (run `gds1`: only the three swapped instances differ, their cells only on the SLVT
+implant layer), and change no released file.
 
 Releases 1.0, 1.1 and 1.2 stay buildable, and their synthesized netlists, final DEFs and routed
 netlists are held to their hashes in runs/release_hashes.txt. Their verdicts stand on the runs
@@ -88,10 +91,6 @@ the top changes for each.
 
 ## Open
 
-- `make release` has not run to its end with all three supported configurations passing: in
-  `rel7` the 1.1.1 run beside 1.2.1 was killed out of memory and 1.1.1 was signed off by a second
-  invocation (`rel7b`). The recipe now runs the configurations one after another at eight jobs
-  (commit ae7d69a), an order not yet run as a whole (about 3 hours with the layouts).
 - 1.3 keeps the core reset synchronizer's first flop on RVT: 14 years of MTBF at SS at one reset
   a second, against the requirement of 10^6 years (doc/plan.rst, section 11.3). A release of the
   grade with the same in-place swap would cure it; 1.3's layout does not change here.
