@@ -69,3 +69,4 @@ rel7,7c76250,signoff,3.1,,8.7,0,0,19436.5,123275,release run (make release) in t
 rel7b,7c76250,signoff,3.1,,8.7,0,0,19436.5,123275,the 1.1.1 configuration alone at the release bars in the rel7 clone: SIGNOFF PASS 31 checks (frozen goals and record among them) in 47 minutes
 gds1,91d0e81,check,,,,,,,,GDS of 1.1.1 and 1.2.1 against the 1.1 and 1.2 GDS cell by cell and layer by layer (make 1.1.1-compare-gds and 1.2.1-compare-gds): only three top-cell instances changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL under the same transformation where the final DEF places the named flops; the twins differ only on layer 97/0; the fault run with one Metal2 rail shifted by 9 nm fails as it must
 rel8,4d04421,signoff,3.1,,8.7,0,0,19436.5,123275,release run (make release) in a clean clone with an empty build folder and home: six layouts rebuilt in 24 minutes; sixteen released files equal their hashes; 1.1.1 SIGNOFF PASS 31 checks then 1.2.1 SIGNOFF PASS 31 then 1.3 SIGNOFF PASS 30 at the release bars one after another at eight jobs; own checks of all six layouts pass beside them; exit 0 after 158 minutes
+ci11,032cade,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 27 minutes; sixteen released files equal their hashes; GDS comparison of 1.1.1 and 1.2.1 passes and its fault runs fail as they must
