@@ -134,8 +134,8 @@ runs, and beside them the layouts: 1.0 to GDS with its own checks, views and ear
 the 1.1 ECO and the 1.1.1 flavour ECO after it, the 1.2 layout and the 1.2.1 flavour ECO after
 it, and the 1.3 layout with the grade's lock, design and bench items, each with its routed gate
 and floorplan, slice, spare and cell checks, and the synchronizer check and GDS comparison of 1.1.1
-and 1.2.1. Last
-it compares the released netlists and DEFs of 1.0 to 1.3 with their hashes, with a fault run.
+and 1.2.1. Last it compares the released netlists and DEFs of all six releases with their hashes,
+with a fault run.
 It took 27 minutes on a clean clone of commit 032cade with an empty home (run `ci11`), and the
 1.1.1 and 1.2.1 final DEFs and netlists it built equal those of the sign-off runs.
 
