@@ -93,7 +93,8 @@ the top changes for each.
 
 - 1.3 keeps the core reset synchronizer's first flop on RVT: 14 years of MTBF at SS at one reset
   a second, against the requirement of 10^6 years (doc/plan.rst, section 11.3). A release of the
-  grade with the same in-place swap would cure it; 1.3's layout does not change here.
+  grade with the same in-place swap of one flop would cure it; no such release is made yet, and
+  1.3's layout is unchanged.
 - The MTBF figures rest on transistor-level simulation of the kit's extracted cell netlists at SS
   (runs tau2 and tau3), without other corners, local variation or supply noise. With tau 30% worse
   the 1.1.1 request has 9.1 x 10^5 years. The reset synchronizers' figures assume a sustained rate
@@ -119,6 +120,9 @@ the top changes for each.
   100 ps at SS). Release run rel5 gave 1.1 no verdict; 1.1 stays signed off by rel3.
 - Release 1.2: the setup margin at SS is +2.8 ps, and the Jones region and the bin column stand
   at 77.1 and 77.8% against the 80% limit. Release 1.3: the bin column routed at 79.2%.
+- In an incremental build the synthesis and floorplan stages once ran again in the flavour ECOs'
+  folders when their views were built (the start layout's floorplan DEF is copied there without
+  its stamps); the clean builds of rel8 and ci11 did not; the cause is not traced.
 - The 1.0 bench keeps the result monitor's fault at seed 20 of the resets test; the bench of
   1.1.1 and 1.2.1 mends it.
 
