@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------
 # compare_float.py   Model against floating point on channel taps
 # ----------------------------------------------------------------------
-"""Prints the errors of the bit-exact model against floating point on equalizer taps.
-Run from the repository root: python3 model/compare_float.py"""
+"""Prints the errors of the bit-exact model against floating point on equalizer taps, over
+many draws of each case, with the PDL and DGD axes together and apart.
+Run from the repository root: python3 model/compare_float.py [--draws N] [--jobs J]"""
 
+import argparse
 import cmath
 import math
+import multiprocessing
 import os
 import sys
 
@@ -88,64 +91,141 @@ def channel_reference(params):
             "c2": params["dispersion"] * UNITS, "n2": -2048.0 * params["narrowing"] / math.log(2.0)}
 
 
-def main():
+COLUMNS = ("PDL bin", "PDL mean", "DGD pair", "DGD mean", "DGD avg", "c2", "n2",
+           "PDL mean", "DGD mean", "c2", "n2")
+SPEC = ["9.3f", "9.3f", "9.1f", "9.1f", "9.1f", "9.3f", "9.3f", "9.3f", "9.1f", "9.3f", "9.3f"]
+SIGNED = (1, 3, 5, 6, 7, 8, 9, 10)  # columns that keep the sign of their largest error
+AVERAGE = 4                        # mean over the draws of the DGD mean error
+
+
+def seed_of(case, draw, first_seed):
+    """Seed of draw `draw` (from 0) of case `case` (from 1). Draw 0 of every case is seed
+    first_seed + case - 1, so the first draws of first seed 1 are seeds 1 to 19."""
+    return first_seed + case - 1 + 1000 * draw
+
+
+def one_draw(job):
+    """Errors of one draw of one case: the row and the figures on the model's own bins."""
+    changes, seed, apart = job
+    params = jma_channel.default_params(**changes)
+    params["axes_apart"] = apart
     step = jma_model.RESET_STEP
-    columns = ("PDL bin", "PDL mean", "DGD pair", "DGD mean", "c2", "n2")
-    header = (f"{'':16s} | {'model - float, same taps':^59s} | {'float - channel':^39s}\n"
-              f"{'case':16s} | " + " ".join(f"{c:>9s}" for c in columns) + " | "
-              + " ".join(f"{c:>9s}" for c in columns[1:2] + columns[3:]))
+    taps = jma_channel.taps(params, seed=seed)
+    result = jma_model.analyze(taps, step)
+    per_bin = {e["f"]: e for e in result["per_bin"]}
+    fields = result["fields"]
+    reference = float_reference(taps, step)
+    channel = channel_reference(params)
+    pdl_mean = float(np.mean([reference["pdl"][f] for f in FIT]))
+    dgd_mean = float(np.mean([reference["dgd"][f] for f in range(-30, 32)]))
+
+    # Model against float on the same taps
+    row = [max(abs(per_bin[f]["pdl"] / 256.0 - reference["pdl"][f]) for f in FIT),
+           fields["pdl_mean"] / 256.0 - pdl_mean,
+           max(abs(per_bin[f]["dgd"] - reference["dgd"][f]) for f in range(-30, 32)),
+           fields["dgd_mean"] - dgd_mean,
+           fields["dgd_mean"] - dgd_mean,
+           result["fit"]["c2"] / 65536.0 - reference["c2"],
+           result["fit"]["n2"] / 65536.0 - reference["n2"]]
+
+    # Float against the channel parameters
+    row += [pdl_mean - channel["pdl"],
+            dgd_mean - channel["dgd"],
+            reference["c2"] - channel["c2"],
+            reference["n2"] - channel["n2"]]
+
+    # Float on the model's own bins, which isolates the Jones arithmetic
+    own = float_analysis([np.array([complex(*v) for v in element]) for element in result["bins"]], step)
+    own_pdl = max(abs(per_bin[f]["pdl"] / 256.0 - own["pdl"][f]) for f in FIT)
+    own_dgd = max(abs(per_bin[f]["dgd"] - own["dgd"][f]) for f in range(-30, 32))
+    largest_bin = max(max(abs(v[0]), abs(v[1])) for element in result["bins"] for v in element)
+    return row, own_pdl, own_dgd, largest_bin
+
+
+def combine(rows):
+    """Largest error of each column over the draws, signed where the column is signed, and the
+    mean of the DGD mean error."""
+    rows = np.array(rows)
+    out = np.zeros(rows.shape[1])
+    for c in range(rows.shape[1]):
+        if c == AVERAGE:
+            out[c] = float(np.mean(rows[:, c]))
+        else:
+            pick = int(np.argmax(np.abs(rows[:, c])))
+            out[c] = rows[pick, c] if c in SIGNED else abs(rows[pick, c])
+    return out
+
+
+def print_table(title, draws, first_seed, apart, pool):
+    header = (f"{'':16s} | {'model - float, same taps':^69s} | {'float - channel':^39s}\n"
+              f"{'case':16s} | " + " ".join(f"{c:>9s}" for c in COLUMNS))
     rule = "-" * len(header.splitlines()[1])
+    print(title)
     print(header)
     print(rule)
-    worst = np.zeros(10)
+    worst = np.zeros(len(COLUMNS))
     own_pdl = own_dgd = largest_bin = 0
-    for seed, (name, changes) in enumerate(CASES, start=1):
-        params = jma_channel.default_params(**changes)
-        taps = jma_channel.taps(params, seed=seed)
-        result = jma_model.analyze(taps, step)
-        per_bin = {e["f"]: e for e in result["per_bin"]}
-        fields = result["fields"]
-        reference = float_reference(taps, step)
-        channel = channel_reference(params)
-        pdl_mean = float(np.mean([reference["pdl"][f] for f in FIT]))
-        dgd_mean = float(np.mean([reference["dgd"][f] for f in range(-30, 32)]))
-
-        # Model against float on the same taps
-        row = [max(abs(per_bin[f]["pdl"] / 256.0 - reference["pdl"][f]) for f in FIT),
-               fields["pdl_mean"] / 256.0 - pdl_mean,
-               max(abs(per_bin[f]["dgd"] - reference["dgd"][f]) for f in range(-30, 32)),
-               fields["dgd_mean"] - dgd_mean,
-               result["fit"]["c2"] / 65536.0 - reference["c2"],
-               result["fit"]["n2"] / 65536.0 - reference["n2"]]
-
-        # Float against the channel parameters
-        row += [pdl_mean - channel["pdl"],
-                dgd_mean - channel["dgd"],
-                reference["c2"] - channel["c2"],
-                reference["n2"] - channel["n2"]]
-
-        # Float on the model's own bins, which isolates the Jones arithmetic
-        own = float_analysis([np.array([complex(*v) for v in element]) for element in result["bins"]], step)
-        own_pdl = max(own_pdl, max(abs(per_bin[f]["pdl"] / 256.0 - own["pdl"][f]) for f in FIT))
-        own_dgd = max(own_dgd, max(abs(per_bin[f]["dgd"] - own["dgd"][f]) for f in range(-30, 32)))
-        largest_bin = max(largest_bin, max(max(abs(v[0]), abs(v[1])) for element in result["bins"] for v in element))
-
-        row = np.array(row)
+    upward = downward = total = 0
+    pdl_sum = dgd_sum = 0.0
+    for case, (name, changes) in enumerate(CASES, start=1):
+        jobs = [(changes, seed_of(case, draw, first_seed), apart) for draw in range(draws)]
+        results = pool.map(one_draw, jobs) if pool else list(map(one_draw, jobs))
+        rows = [r[0] for r in results]
+        own_pdl = max([own_pdl] + [r[1] for r in results])
+        own_dgd = max([own_dgd] + [r[2] for r in results])
+        largest_bin = max([largest_bin] + [r[3] for r in results])
+        upward += sum(1 for r in rows if r[3] > 0)
+        downward += sum(1 for r in rows if r[1] < 0)
+        dgd_sum += sum(r[3] for r in rows)
+        pdl_sum += sum(r[1] for r in rows)
+        total += len(rows)
+        row = combine(rows)
         worst = np.maximum(worst, np.abs(row))
         print(format_row(name, row))
-
     print(rule)
     print(format_row("largest", worst))
+    print(f"PDL mean error below 0 on {downward} of {total} draws, {pdl_sum / total:+.4f} dB on average;"
+          f" DGD mean error above 0 on {upward} of {total} draws, {dgd_sum / total:+.2f} units on average.")
     print(f"Against float on the model's own bins: PDL bin {own_pdl:.3f} dB, DGD pair {own_dgd:.1f} units;"
           f" largest bin component {largest_bin} of 8191.")
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--draws", type=int, default=1000, help="draws of each case (default 1000)")
+    parser.add_argument("--first-seed", type=int, default=1, help="seed of the first draw of the first case")
+    parser.add_argument("--axes", choices=("together", "apart", "both"), default="both",
+                        help="PDL and DGD on one pair of axes, at independent angles, or both tables")
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1),
+                        help="worker processes (default 8 or the processors, if fewer); the output does not"
+                             " depend on it")
+    args = parser.parse_args()
+    if args.draws < 1:
+        parser.error("--draws must be at least 1")
+    last = seed_of(len(CASES), args.draws - 1, args.first_seed)
+    print(f"{args.draws} draws of each case; case i, draw k (from 0) has seed {args.first_seed} + (i - 1)"
+          f" + 1000 k, up to {last}.")
+    print()
+    pool = multiprocessing.Pool(args.jobs) if args.jobs > 1 else None
+    try:
+        if args.axes in ("together", "both"):
+            print_table("PDL and DGD on one pair of axes", args.draws, args.first_seed, False, pool)
+        if args.axes in ("apart", "both"):
+            print_table("PDL and DGD axes at independent angles", args.draws, args.first_seed, True, pool)
+    finally:
+        if pool:
+            pool.close()
+            pool.join()
     print("PDL in dB, DGD in units of 2pi/65536 per bin, c2 in units per bin^2, n2 in Q.10 log2 units per bin^2.")
-    print("PDL bin and DGD pair are the largest errors over 63 bins and 62 pairs, the rest signed errors.")
+    print("PDL bin and DGD pair are the largest errors over 63 bins and 62 pairs and over the draws; PDL mean,")
+    print("DGD mean, c2 and n2 the signed error of largest magnitude over the draws; DGD avg the mean over the")
+    print("draws of the signed DGD mean error.")
 
 
 def format_row(name, row):
-    spec = ["9.3f", "9.3f", "9.1f", "9.1f", "9.3f", "9.3f", "9.3f", "9.1f", "9.3f", "9.3f"]
-    cells = [format(value, s) for value, s in zip(row, spec)]
-    return f"{name:16s} | " + " ".join(cells[:6]) + " | " + " ".join(cells[6:])
+    cells = [format(value, s) for value, s in zip(row, SPEC)]
+    return f"{name:16s} | " + " ".join(cells[:7]) + " | " + " ".join(cells[7:])
 
 
 if __name__ == "__main__":

@@ -25,27 +25,36 @@ def matmul(x, y):
             [x[1][0] * y[0][0] + x[1][1] * y[1][0], x[1][0] * y[0][1] + x[1][1] * y[1][1]]]
 
 
-def response(f, params, u1, u2):
-    """Jones matrix of the taps at bin f."""
+def response(f, params, u1, u2, u3=None):
+    """Jones matrix of the taps at bin f. Without u3 the PDL and the DGD share one pair of
+    axes; with u3 the PDL element u1 P and the DGD element D u2 are joined through u3, so
+    their axes lie at independent angles."""
     omega = 2.0 * math.pi * f / BINS
     tau = params["dgd"]
     gain_fast = 1.0
     gain_slow = 10.0 ** (-params["pdl_db"] / 20.0)
-    middle = [[gain_fast * cmath.exp(1j * tau * omega / 2.0), 0.0],
-              [0.0, gain_slow * cmath.exp(-1j * tau * omega / 2.0)]]
     amplitude = math.exp(-params["narrowing"] * f * f)
     phase = 0.5 * params["dispersion"] * f * f - omega * params["main_tap"]
     scalar = amplitude * cmath.exp(1j * phase)
-    m = matmul(matmul(u1, middle), u2)
+    if u3 is None:
+        middle = [[gain_fast * cmath.exp(1j * tau * omega / 2.0), 0.0],
+                  [0.0, gain_slow * cmath.exp(-1j * tau * omega / 2.0)]]
+        m = matmul(matmul(u1, middle), u2)
+    else:
+        loss = [[gain_fast, 0.0], [0.0, gain_slow]]
+        delay = [[cmath.exp(1j * tau * omega / 2.0), 0.0], [0.0, cmath.exp(-1j * tau * omega / 2.0)]]
+        m = matmul(matmul(matmul(matmul(u1, loss), u3), delay), u2)
     return [[scalar * m[r][c] for c in range(2)] for r in range(2)]
 
 
 def taps(params, seed=1, peak=400):
-    """Four tap sets (xx, xy, yx, yy) of 32 integer (re, im) taps, 10-bit."""
+    """Four tap sets (xx, xy, yx, yy) of 32 integer (re, im) taps, 10-bit. With
+    params["axes_apart"] true the PDL and DGD axes are drawn at independent angles."""
     rng = random.Random(seed)
     u1 = unitary(rng)
     u2 = unitary(rng)
-    freq = {f: response(f, params, u1, u2) for f in range(-32, 32)}
+    u3 = unitary(rng) if params.get("axes_apart") else None
+    freq = {f: response(f, params, u1, u2, u3) for f in range(-32, 32)}
     sets = []
     for r, c in ((0, 0), (0, 1), (1, 0), (1, 1)):
         impulse = []
