@@ -42,7 +42,7 @@ Testbench runs are named exactly as design.json lists them.
 +---------+-----------+----------------------------------------+----------------------------------------+--------------------------------------+
 | DR-3    | serious   | With xx = yy and the main tap at 16    | The unwrap subtracts the nominal step  | ``+test=directed +seed=8`` (main tap |
 |         |           | the determinant turns by pi per bin.   | s, a register with reset value 32,768, | at 16, 15 and off centre, with and   |
-|         |           | With 0.001 rad/bin^2 of dispersion the | before wrapping. Only the linear term  | without dispersion, at the reset and |
+|         |           | With 0.002 rad/bin^2 of dispersion the | before wrapping. Only the linear term  | without dispersion, at the reset and |
 |         |           | raw step into f = 0 wraps by one turn  | changes (doc/plan.rst, 4.8).           | the nominal step),                   |
 |         |           | on 31 steps, and c2 came out -955      |                                        | ``+test=midpass +seed=6`` (step      |
 |         |           | units/bin^2 against +20.9.             |                                        | written mid-pass) and                |

@@ -252,8 +252,9 @@ one. Both clocks run at 100 MHz in the shift mode.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized inside the block. They
 may be asserted and released in any order. ``rst_n`` must be low for at least 32 ``clk`` cycles
-and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running. No stream or register
-transfer is accepted while the logic behind it is in reset (doc/interface.rst, section 7).
+and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running. ``reg_clk`` may stop
+while no access is in flight. The core runs on. No stream or register transfer is accepted once the
+reset of the logic behind it has taken hold, until that reset ends (doc/interface.rst, section 7).
 
 7 Power
 =======
@@ -439,8 +440,9 @@ files to views/1.3. To take 1.3 in place of 1.1, the top must:
   and the functional SDC of the views, whose period is 625 ps,
 - hold ``rst_n`` low for at least 36 ``clk`` cycles (22.5 ns) in place of 32, since the reset
   must outlast the same port handshake in a shorter cycle,
-- count the latency in ``clk`` cycles as before: 287 cycles, 179.4 ns, from a snapshot's last tap
-  beat to its summary's first beat on an idle block, and 64 cycles per snapshot,
+- count the latency in ``clk`` cycles as before: 287 cycles, 179.4 ns, from a snapshot's last
+  analyzed beat to its summary's first beat on an idle block (doc/interface.rst, section 1), and 64
+  cycles per snapshot,
 - allow for the higher supply current in its own IR budget (section 7), about 220 mW at TT
   against 190 mW,
 - take the new netlist, SPEF and GDS for its own flat checks.

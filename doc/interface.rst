@@ -22,8 +22,10 @@ three synchronizer flops on a faster threshold flavour. Firmware sees the same b
 Release 1.0 differs in two register fields only, and section 6.5 gives them.
 
 Every latency in ``clk`` cycles is the same in all releases. An idle block gives the first beat
-of a snapshot's summary 287 cycles after the snapshot's last tap beat, 203.5 ns at 709 ps and
-179.4 ns at 625 ps, and takes 64 cycles per snapshot in sustained operation.
+of a snapshot's summary 287 cycles after the snapshot's last analyzed beat (its ``tap_last`` beat,
+or beat 31 of a long snapshot) at ``FFT_PIPES`` = 4, 351 at 2 and 3 and 479 at 1. At 4 that is
+203.5 ns at 709 ps and 179.4 ns at 625 ps, and the block takes 64 cycles per snapshot in sustained
+operation. A long snapshot's summary can therefore leave before its dropped beats end.
 
 2 Ports
 =======
@@ -166,7 +168,8 @@ after a core reset, counting up and wrapping, and every such snapshot gets exact
 ------------
 
 A beat is transferred at a rising edge of ``clk`` at which ``res_valid`` and ``res_ready`` are both
-high, and ``res_data`` and ``res_last`` hold while ``res_valid`` is high and ``res_ready`` low. A
+high, and ``res_data`` and ``res_last`` hold while ``res_valid`` is high and ``res_ready`` low.
+Once ``res_valid`` is high it stays high until its beat is transferred, except in a core reset. A
 summary is four beats, beats 0 to 3, with ``res_last`` on beat 3 only. ``res_valid`` may be low
 between beats, also inside a summary. Summaries leave in sequence number order, one for every
 snapshot, and none is lost or repeated under any pattern of ``res_ready``. The block holds up to
@@ -260,7 +263,8 @@ writes, and it is 0 after a port reset.
 
 With the core out of reset, ``reg_ack`` rises at most 6 reg_clk cycles after ``reg_req`` rises for
 a register and at most 16 cycles for the result window, whose read can wait behind a capture burst.
-It falls at most 2 cycles after ``reg_req`` falls.
+It falls at most 2 cycles after ``reg_req`` falls. An access that waits in a core reset gets
+``reg_ack`` at most 6 reg_clk cycles after ``rst_n`` rises.
 
 The design gives 5, 15 and 2 cycles at the worst. Edge 1 is the first rising edge of ``reg_clk``
 that samples ``reg_req`` high, and edge 2 raises the internal request. The core acknowledges a
@@ -370,10 +374,15 @@ Reset          Tap stream                       Summary stream                  
                                                                                  ``reg_rdata`` 0
 =============  ===============================  ===============================  ==========================
 
-After ``rst_n`` rises, ``tap_ready`` can be high from the third clk edge, and the first beat taken
-is beat 0 of snapshot 0. A register request that is high when either reset ends is served once
-the core is out of reset, with one acknowledge. After a core reset the result SRAMs hold no valid
-data until a capture completes.
+Each reset takes hold at the third edge of its clock after its pin falls, or the fourth when the
+first sample of the pin is metastable. Until then the ports run on, and a transfer or acknowledge
+at those edges belongs to the time before the reset. At power-up the ports are undefined until
+that edge.
+
+After ``rst_n`` rises, ``tap_ready`` can rise at the third clk edge, so the first beat is taken at
+the fourth at the earliest, and it is beat 0 of snapshot 0. A register request that is high when
+either reset ends is served once the core is out of reset, with one acknowledge. After a core reset
+the result SRAMs hold no valid data until a capture completes.
 
 8 Requests that meet
 ====================
@@ -463,9 +472,10 @@ meets a reset. Where it says the order is free, either outcome is correct.
 | reg_req high when the port reset     | Taken as a new access and acknowledged once, after the core    |
 | ends                                 | has dropped any earlier acknowledge.                           |
 +--------------------------------------+----------------------------------------------------------------+
-| Port reset during an access          | No acknowledge. The access may or may not have been performed  |
-|                                      | in the core (the order is free), so the host repeats it if it  |
-|                                      | must.                                                          |
+| Port reset during an access          | No acknowledge once the reset has taken hold. An acknowledge   |
+|                                      | before that completes the access. Otherwise the access may or  |
+|                                      | may not have been performed in the core (the order is free),   |
+|                                      | so the host repeats it if it must.                             |
 +--------------------------------------+----------------------------------------------------------------+
 | Port reset while a result read waits | The read is abandoned without effect. The first access after   |
 | behind a capture burst               | the reset is served normally and is not answered by the old    |

@@ -87,6 +87,8 @@ commit needs all of the following in that cycle:
 - the bank interlock holds (section 2.4),
 - four beats of the summary FIFO can be reserved (section 2.5).
 
+It commits in the first cycle in which all four hold.
+
 At the commit the snapshot's descriptor samples the thresholds (PDL, DGD, dispersion, narrowing),
 the unwrap step and the capture decision. The snapshot is captured if the scheduler sees the arm
 and the snapshot's subcarrier ID equals the select. The same commit clears the arm, and the
@@ -432,7 +434,7 @@ step s of the descriptor::
 
 The nominal step is needed because a main tap at 16 delays each element by 16 taps, which turns it
 by pi/2 per bin and turns the determinant, a product of two elements, by pi per bin. That is right
-on the wrap boundary. With 0.001 rad/bin\ :sup:`2` of dispersion the raw step into f = 0 is
+on the wrap boundary. With 0.002 rad/bin\ :sup:`2` of dispersion the raw step into f = 0 is
 -32,789 units and wraps to +32,747, one turn wrong, and 31 of the steps go wrong the same way: the
 fitted quadratic term becomes -955 units/bin\ :sup:`2` against the true +20.9. Subtracting s
 removes only a linear term, which the symmetric fit keeps out of the quadratic coefficient. For a
@@ -480,8 +482,8 @@ into a copy that no later step reads, where it is held until the next pass ends.
 are the low 32 bits of the accumulator. The model's checks on S1 and on the 44-bit numerators keep
 them below 2\ :sup:`31` in magnitude, so the saturation of the model never acts. ``fit_valid``
 comes 49 cycles after the last bin leaves the fit unit. A quadratic phase of b/2 f\ :sup:`2` rad on
-each element gives c2 = b 65,536/(2 pi) 2\ :sup:`16`, and a roll-off of exp(-a f\ :sup:`2`) on each
-element gives n2 = -(2a/ln 2) 1024 2\ :sup:`16`.
+each element, with b the dispersion in rad/bin\ :sup:`2`, gives c2 = b 65,536/(2 pi) 2\ :sup:`16`,
+and a roll-off of exp(-a f\ :sup:`2`) on each element gives n2 = -(2a/ln 2) 1024 2\ :sup:`16`.
 
 4.9 Summary fields and alarms
 -----------------------------
@@ -510,54 +512,100 @@ of dispersion (0x10_0000 in Q.16) and 16/1024 of log2 per bin\ :sup:`2` of narro
 ------------------------------------
 
 model/compare_float.py runs the model on taps from model/jma_channel.py with the main tap at 15
-and 16, PDL, DGD, dispersion and narrowing swept, and noise of 0.5 and 2 LSB. For every case the
-floating-point reference is computed from the same quantized taps, with a floating-point FFT,
-singular values, eigenvalues of J(f) adj J(f - 1), the same detrended unwrap and least squares.
-It is also compared with the channel parameters. The table holds its output at commit deaaa01
-(``python3 model/compare_float.py``), whose model is that of commit 3a38c9e. PDL bin and DGD pair
-are the largest errors over 63 bins and 62 pairs, the other columns signed errors. PDL is in dB,
-DGD in units of 2 pi/65,536 per bin, c2 in units per bin\ :sup:`2` and n2 in ld units (Q.10 of
-log2) per bin\ :sup:`2`.
+and 16, PDL, DGD, dispersion and narrowing swept, and noise of 0.5 and 2 LSB. It draws each case
+1,000 times, each draw with its own random rotations and noise, once with the PDL and the DGD on one
+pair of axes and once with a third random rotation between them, which puts the two axes at
+independent angles. For every draw the floating-point reference is computed from the same quantized
+taps, with a floating-point FFT, singular values, eigenvalues of J(f) adj J(f - 1), the same
+detrended unwrap and least squares. It is also compared with the channel parameters. The two tables
+hold its output at commit ba18a9a (``python3 model/compare_float.py``, seeds 1 to 999,019), whose
+model is that of commit 3a38c9e. PDL bin and DGD pair are the largest errors over 63 bins and 62
+pairs and over the 1,000 draws. PDL mean, DGD mean, c2 and n2 are the signed errors of largest
+magnitude over the draws, and DGD avg is the mean of the signed DGD mean error over the draws. PDL
+is in dB, DGD in units of 2 pi/65,536 per bin, c2 in units per bin\ :sup:`2` and n2 in ld units
+(Q.10 of log2) per bin\ :sup:`2`.
 
-==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
-Error           Model against float on the same taps                     Float against the channel
---------------  -------------------------------------------------------  ------------------------------------
-Case            PDL bin  PDL mean  DGD pair  DGD mean  c2       n2       PDL mean  DGD mean  c2       n2
-==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
-base            0.163    -0.032    259.3     21.9      -0.041   -0.001   0.008     243.1     0.063    -0.018
-main 15         0.147    -0.009    200.5     12.7      0.003    -0.002   0.005     249.3     0.001    -0.018
-pdl 0.5         0.129    -0.018    260.4     13.6      0.034    -0.000   -0.001    243.4     0.029    -0.019
-pdl 3           0.172    -0.015    321.6     28.7      -0.018   0.000    0.007     240.3     0.082    -0.023
-pdl 6           0.152    -0.027    173.5     -6.4      0.002    -0.001   0.008     243.4     -0.001   -0.013
-dgd 0.25        0.133    -0.004    257.5     -0.8      0.027    0.002    0.008     163.8     0.035    0.004
-dgd 1           0.129    -0.019    175.2     0.6       -0.019   -0.002   0.004     -5.6      0.074    -0.128
-dgd 2           0.104    -0.003    158.9     -0.1      -0.031   -0.000   -0.013    0.1       -0.001   0.001
-disp 0.001      0.118    -0.009    264.8     6.8       0.030    -0.002   -0.003    245.2     0.041    -0.022
-disp -0.002     0.166    -0.014    234.1     1.2       -0.025   -0.002   0.002     244.8     -0.023   -0.023
-disp 0.004      0.140    -0.009    251.7     -16.2     0.015    -0.002   0.013     218.2     0.113    -0.024
-main 15 disp    0.198    -0.023    282.7     6.1       -0.010   0.006    0.004     237.9     0.045    -0.016
-narrow 0.0002   0.141    -0.013    280.3     12.9      0.024    0.001    0.001     224.1     0.045    -0.018
-narrow 0.0005   0.158    -0.016    316.6     -1.5      0.042    0.007    0.009     215.5     0.079    -0.022
-main 15 narrow  0.150    -0.009    221.7     -3.9      -0.032   -0.004   0.005     221.9     -0.058   -0.018
-all             0.129    -0.009    334.3     5.2       -0.015   -0.000   0.009     -7.2      -0.037   -0.128
-noise 0.5       0.152    -0.017    216.3     -9.2      -0.000   0.007    0.001     246.2     -0.030   -0.016
-noise 2         0.111    -0.005    214.6     12.1      0.020    -0.000   0.091     315.9     0.282    0.016
-noise 2 disp    0.120    -0.009    202.2     29.5      -0.004   -0.000   0.060     271.5     0.068    -0.008
-largest         0.198    0.032     334.3     29.5      0.042    0.007    0.091     315.9     0.282    0.128
-==============  =======  ========  ========  ========  =======  =======  ========  ========  =======  =======
+PDL and DGD on one pair of axes:
 
-The model follows floating point within 0.20 dB of PDL per bin and 0.032 dB in the mean, within
-0.042 units/bin\ :sup:`2` of c2 (against 10.4 for 0.001 rad/bin\ :sup:`2`) and within 0.007 of
-n2. DGD differs by up to 334 units on a single pair but by at most 30 units in the mean. The
-pairwise error comes from the bins, not from the Jones arithmetic: against floating point on the
-model's own integer bins the same run gives 0.082 dB of PDL and 17.3 units of DGD, which is what
-the narrower paths of sections 4.6 and 4.7 cost (0.063 dB and 1.6 units at the widths before
-them). Taps with one dominant main tap of 400 give bins of about 100 LSB (the largest component
-over all cases is 191), because the FFT scaling is sized for 32 aligned full-scale taps (section
-4.2), and the rounding of the scaled stages and twiddles then limits the phase difference of
-adjacent bins. The channel columns measure the quantized 32-tap sets themselves: at fractional
-DGD the per-pair phase of the taps scatters, and its mean lies up to 316 units above 1,024 times
-the DGD.
+==============  =======  ========  ========  ========  =======  =======  =======  ========  ========  =======  =======
+Error           Model against float on the same taps                              Float against the channel
+--------------  ----------------------------------------------------------------  ------------------------------------
+Case            PDL bin  PDL mean  DGD pair  DGD mean  DGD avg  c2       n2       PDL mean  DGD mean  c2       n2
+==============  =======  ========  ========  ========  =======  =======  =======  ========  ========  =======  =======
+base            0.232    -0.035    511.2     33.6      1.6      0.074    -0.009   0.021     263.5     0.108    -0.032
+main 15         0.263    -0.034    521.6     36.6      1.0      0.068    0.010    0.027     260.9     -0.108   -0.032
+pdl 0.5         0.317    -0.035    485.8     35.9      1.6      -0.073   -0.011   0.021     262.5     0.098    -0.031
+pdl 3           0.265    -0.033    551.2     39.6      1.6      0.065    0.010    0.022     261.0     0.114    -0.035
+pdl 6           0.337    -0.043    581.7     51.3      3.3      0.082    -0.012   0.029     267.5     0.188    -0.037
+dgd 0.25        0.257    -0.036    445.1     51.8      9.1      -0.070   -0.009   0.022     191.0     0.107    -0.015
+dgd 1           0.274    -0.032    406.2     7.5       0.2      0.048    0.008    -0.016    -8.9      0.139    -0.138
+dgd 2           0.221    -0.034    322.4     -5.1      -0.4     0.060    -0.010   -0.020    0.2       -0.014   0.002
+disp 0.001      0.286    -0.035    531.5     38.0      2.4      0.067    0.011    0.022     258.2     0.117    -0.035
+disp -0.002     0.291    -0.038    499.5     31.9      3.7      0.075    0.011    -0.024    250.5     -0.124   -0.034
+disp 0.004      0.235    -0.034    408.9     33.9      4.5      0.055    0.010    0.028     226.7     0.170    -0.033
+main 15 disp    0.247    -0.036    462.2     37.6      3.9      -0.084   0.011    0.032     256.0     0.102    -0.033
+narrow 0.0002   0.248    -0.033    495.4     37.3      1.1      -0.066   0.011    -0.021    242.0     0.115    -0.036
+narrow 0.0005   0.358    -0.032    567.8     34.5      0.8      0.074    0.012    0.020     229.1     0.130    -0.037
+main 15 narrow  0.369    -0.033    478.3     31.4      0.7      0.086    0.015    0.023     230.5     -0.129   -0.040
+all             0.341    -0.029    481.9     10.6      0.7      -0.089   -0.010   -0.020    -10.0     -0.111   -0.140
+noise 0.5       0.297    -0.033    510.7     35.7      1.8      -0.066   -0.010   0.048     280.9     0.203    -0.045
+noise 2         0.251    -0.032    614.7     52.1      6.4      0.069    0.009    0.270     431.2     -0.924   -0.110
+noise 2 disp    0.297    -0.032    626.6     71.2      6.8      -0.069   0.011    0.243     416.8     0.677    -0.120
+largest         0.369    0.043     626.6     71.2      9.1      0.089    0.015    0.270     431.2     0.924    0.140
+==============  =======  ========  ========  ========  =======  =======  =======  ========  ========  =======  =======
+
+PDL and DGD axes at independent angles:
+
+==============  =======  ========  ========  ========  =======  =======  =======  ========  ========  =======  =======
+Error           Model against float on the same taps                              Float against the channel
+--------------  ----------------------------------------------------------------  ------------------------------------
+Case            PDL bin  PDL mean  DGD pair  DGD mean  DGD avg  c2       n2       PDL mean  DGD mean  c2       n2
+==============  =======  ========  ========  ========  =======  =======  =======  ========  ========  =======  =======
+base            0.252    -0.036    488.9     33.0      1.2      -0.059   0.010    0.035     260.5     0.103    -0.032
+main 15         0.257    -0.029    485.1     34.9      1.4      -0.072   -0.011   0.034     256.9     -0.130   -0.033
+pdl 0.5         0.280    -0.046    510.3     40.1      1.3      -0.063   0.010    0.048     259.8     0.103    -0.032
+pdl 3           0.261    -0.033    519.0     52.9      1.4      0.079    0.012    0.028     261.0     0.110    -0.035
+pdl 6           0.310    -0.049    734.0     46.5      3.1      -0.119   0.014    0.029     265.5     0.133    -0.038
+dgd 0.25        0.260    -0.034    484.5     51.7      8.7      -0.063   0.010    0.030     189.3     0.094    -0.013
+dgd 1           0.309    -0.033    408.0     8.5       0.1      -0.057   -0.008   0.030     -8.9      0.153    -0.138
+dgd 2           0.195    -0.034    325.1     -3.2      -0.3     0.068    0.009    0.022     0.2       -0.012   0.002
+disp 0.001      0.244    -0.043    534.0     35.5      1.9      -0.061   0.010    0.032     259.0     0.120    -0.032
+disp -0.002     0.248    -0.039    481.9     36.5      4.2      -0.057   0.010    0.039     251.5     -0.105   -0.034
+disp 0.004      0.256    -0.034    371.7     34.0      3.3      0.061    -0.008   0.042     226.7     0.172    -0.031
+main 15 disp    0.253    -0.031    434.9     39.8      4.1      -0.071   0.012    0.035     251.6     0.138    -0.037
+narrow 0.0002   0.274    -0.030    497.4     31.9      0.9      0.063    0.011    0.031     242.5     0.104    -0.034
+narrow 0.0005   0.328    -0.033    518.8     30.9      0.7      0.076    0.011    0.031     224.6     0.141    -0.036
+main 15 narrow  0.315    -0.028    570.6     28.8      1.3      -0.094   0.014    0.028     230.1     -0.108   -0.036
+all             0.452    -0.030    522.8     8.9       0.4      -0.076   0.011    0.018     -9.5      -0.105   -0.138
+noise 0.5       0.259    -0.038    562.0     41.3      1.3      -0.057   0.010    0.060     276.7     0.202    -0.044
+noise 2         0.290    -0.038    641.4     56.5      6.1      -0.071   -0.009   0.258     500.8     0.703    -0.136
+noise 2 disp    0.283    -0.031    695.2     64.9      6.2      0.067    0.009    0.214     410.7     0.820    -0.112
+largest         0.452    0.049     734.0     64.9      8.7      0.119    0.014    0.258     500.8     0.820    0.138
+==============  =======  ========  ========  ========  =======  =======  =======  ========  ========  =======  =======
+
+Over 1,000 draws of each case the model follows floating point within 0.37 dB of PDL per bin and
+0.043 dB in the mean with the axes together, and within 0.45 dB and 0.049 dB with them apart. It
+follows c2 within 0.089 and 0.119 units/bin\ :sup:`2` (against 10.4 for 0.001 rad/bin\ :sup:`2`) and
+n2 within 0.015. DGD differs by up to 627 and 734 units on a single pair and by up to 71 units in
+the mean. These are the extremes of the draws taken, not bounds: with ``--draws 100`` the script
+gives 0.31 dB, 641 units and 52 units, and the tails grow with the number of draws.
+
+The model's PDL mean reads low: its error is below zero on 18,287 of the 19,000 draws with the axes
+together and 18,257 with them apart, -0.012 dB on average. Its DGD mean reads high on average, by
+2.7 units over all draws with the axes together and 2.5 with them apart, and by up to 9.1 units in
+the mean of a case (DGD of a quarter tap spacing). The error is above zero on 10,982 and 10,876 of
+the 19,000 draws. Each pair's DGD is a magnitude, so the model's extra phase error raises it where
+the DGD is small against that error, and the bias is near zero at one and two tap spacings.
+
+The pairwise error comes from the bins, not from the Jones arithmetic: against floating point on the
+model's own integer bins the same run gives at most 0.213 dB of PDL and 19.9 units of DGD with the
+axes together and 0.170 dB and 19.8 units with them apart, which is what the narrower paths of
+sections 4.6 and 4.7 cost (0.063 dB and 1.6 units at the widths before them, on one draw of each
+case). Taps with one dominant main tap of 400 give bins of about 100 LSB (the largest component over
+all draws is 257), because the FFT scaling is sized for 32 aligned full-scale taps (section 4.2),
+and the rounding of the scaled stages and twiddles then limits the phase difference of adjacent
+bins. The channel columns measure the quantized 32-tap sets themselves: at fractional DGD the
+per-pair phase of the taps scatters, and its mean lies up to 501 units above 1,024 times the DGD.
 
 4.11 Constants
 --------------
@@ -678,19 +726,21 @@ write data and read data are held stable in their source domain for the whole ha
 (doc/interface.rst, section 6). Every crossing path is constrained by ``set_max_delay
 -ignore_clock_latency`` of one clk period and ``set_false_path -hold``, never by clock groups,
 and so are the two reset pins into their synchronizers. Each reset synchronizer
-(``jma_reset_sync``) gives an active-high ``rst`` that is high while its pin is low and for two
-edges after the pin rises.
+(``jma_reset_sync``) gives an active-high ``rst`` that rises at the second edge after its pin falls
+and falls at the second edge after it rises, and the registers behind it take the reset at the
+next edge.
 
 5.2 Core reset alone
 --------------------
 
-While the core is in reset, ``tap_ready`` and ``res_valid`` are low and no register access is
-performed, so a pending port request waits. The reset clears both slots, the framing state (a long
-snapshot's tail being dropped included), the sequence counter, the frames and banks in flight, the
-descriptors, the FIFO and its credits, every configuration register to its reset value, the sticky
-status, the counters and the capture state (arm, busy, done). The SRAM contents become invalid. A summary that
-was leaving is cut (``res_valid`` falls without ``res_last``), and a snapshot that was arriving is
-lost. The port domain is untouched.
+While the core is in reset, from the edge at which the reset takes hold (section 5.1), ``tap_ready``
+and ``res_valid`` are low and no register access is performed, so a pending port request waits. The
+reset clears both slots, the framing state (a long snapshot's tail being dropped included), the
+sequence counter, the frames and banks in flight, the descriptors, the FIFO and its credits, every
+configuration register to its reset value, the sticky status, the counters and the capture state
+(arm, busy, done). The SRAM contents become invalid. A summary that was leaving is cut
+(``res_valid`` falls without ``res_last``), and a snapshot that was arriving is lost. The port
+domain is untouched.
 
 The core's read-data hold register is kept through a core reset, so a read that the port had seen
 acknowledged before the reset still returns its own data. ``reg_ack`` is a port-domain register,
@@ -1338,9 +1388,9 @@ carries (22 and 12 majority cells) are the deepest single structures of the tria
 -------------------------
 
 The grade lays out the 1.1 netlist, so every latency in cycles, the schedule of section 2 and the
-bank interlock stay as in 1.1. From the last tap beat to the first summary beat an idle block
-takes 287 cycles, 179.4 ns at 625 ps against 203.5 ns at 709 ps. Throughput stays 64 cycles per
-snapshot, 25.0 million snapshots per second.
+bank interlock stay as in 1.1. From the last analyzed tap beat to the first summary beat an idle
+block takes 287 cycles, 179.4 ns at 625 ps against 203.5 ns at 709 ps. Throughput stays 64 cycles
+per snapshot, 25.0 million snapshots per second.
 
 10.5 Cells, regions and clock tree
 ----------------------------------
