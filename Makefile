@@ -98,22 +98,23 @@ OWN_CHECKS    = checks checks-routed checks-routed-fault check-routed check-rout
 
 # Each later release is signed off by its own configuration: 1.1 on the
 # ECO's layout, 1.2 on the compact layout, 1.3 on the grade's layout, and
-# 1.1.1 and 1.2.1 on the flavour ECOs of the 1.1 and 1.2 layouts
+# 1.1.1, 1.2.1 and 1.3.1 on the flavour ECOs of the 1.1, 1.2 and 1.3 layouts
 ECO_SIGNOFF        := signoff run signoff/$(DESIGN)_eco.toml
 ECO_OWN_CHECKS      = eco-checks
 COMPACT_SIGNOFF    := signoff run signoff/$(DESIGN)_compact.toml
 COMPACT_OWN_CHECKS  = compact-checks
 GRADE_SIGNOFF      := signoff run signoff/$(DESIGN)_1600.toml
 GRADE_OWN_CHECKS    = grade-checks grade-gate-sim
-ERRATUM_OWN_CHECKS  = 1.1.1-checks 1.2.1-checks erratum-bench erratum-bench-fault erratum-resets erratum-resets-netlists
+ERRATUM_OWN_CHECKS  = 1.1.1-checks 1.2.1-checks 1.3.1-checks erratum-bench erratum-bench-fault erratum-resets erratum-resets-netlists
 
-# The supported releases are 1.1.1, 1.2.1 and 1.3. Releases 1.0, 1.1 and
-# 1.2 keep the verdicts of the runs that signed them off; their layouts are
-# rebuilt, compared with their hashes and checked, and OLD_CONFIGURATIONS=1
-# adds their configurations to the queue.
-SUPPORTED_CONFIGURATIONS = $(DESIGN)_1_1_1 $(DESIGN)_1_2_1 $(DESIGN)_1600
+# The supported releases are 1.1.1, 1.2.1 and 1.3.1. Releases 1.0, 1.1, 1.2
+# and 1.3 keep the verdicts of the runs that signed them off; their layouts
+# are rebuilt, compared with their hashes and checked, and
+# OLD_CONFIGURATIONS=1 adds their configurations to the queue.
+SUPPORTED_CONFIGURATIONS = $(DESIGN)_1_1_1 $(DESIGN)_1_2_1 $(DESIGN)_1_3_1
 OLD_CONFIGURATIONS      ?=
-CONFIGURATIONS           = $(SUPPORTED_CONFIGURATIONS) $(if $(OLD_CONFIGURATIONS),$(DESIGN)_eco $(DESIGN)_compact $(DESIGN))
+CONFIGURATIONS           = $(SUPPORTED_CONFIGURATIONS) \
+                           $(if $(OLD_CONFIGURATIONS),$(DESIGN)_1600 $(DESIGN)_eco $(DESIGN)_compact $(DESIGN))
 OWN_CHECKS_ALL           = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(COMPACT_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(ERRATUM_OWN_CHECKS)
 
 # The views are built ahead of sign-off, whose rebuilt check compares them
@@ -138,7 +139,7 @@ layout-1.2:
 	$(MAKE) compact-gds compact-views 1.2.1-views
 
 layout-1.3:
-	$(MAKE) grade-gds grade-views
+	$(MAKE) grade-gds grade-views 1.3.1-views
 
 layouts:
 	$(MAKE) eco-src eco-synth erratum-src
@@ -247,11 +248,14 @@ ci-compact:
 
 # The 1.3 grade's lock, design and bench items on its own configuration,
 # and its layout through routing and the ECO stage, with the early run on
-# its placed DEF, its floorplan, slice and spare checks and the routed gate
+# its placed DEF, its floorplan, slice and spare checks and the routed gate,
+# then the 1.3.1 flavour ECO with its synchronizer check and GDS comparison
 ci-grade:
 	signoff run signoff/$(DESIGN)_1600.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/grade_function
 	$(MAKE) grade-layout
 	$(MAKE) grade-checks-placed grade-checks-routed grade-early
+	$(MAKE) 1.3.1-layout
+	$(MAKE) 1.3.1-check-synchronizers 1.3.1-compare-gds
 
 # The released files are compared with their hashes once all are built
 ci:

@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------
-# erratum.mk   Releases 1.1.1 and 1.2.1: synchronizer flavour ECO
+# erratum.mk   Releases 1.1.1, 1.2.1 and 1.3.1: synchronizer flavour ECO
 # ----------------------------------------------------------------------
 
-# Each release is the routed layout of 1.1 or 1.2 with the synchronizer
-# flops of the clk domain swapped in place to their SLVT twins. One
-# stage script serves both, with the settings folder of each; the checks
-# read the settings of the layout that the release starts from.
+# Each release is the routed layout of 1.1, 1.2 or 1.3 with the
+# synchronizer flops of the clk domain that are still on RVT swapped in
+# place to their SLVT twins. One stage script serves all three, with the
+# settings folder of each; the checks read the settings of the layout that
+# the release starts from.
 FLAVOUR_ECO_SCRIPT  = flow/pennar_jma/flavour_eco.tcl
 FLAVOUR_ECO_THREADS = 4
 FLAVOUR_ECO_TABLES  = floorplan.def slice_slots.tsv slice_groups.tsv scan_chains.tsv eco_drc.rpt
@@ -26,14 +27,36 @@ R121_VIEWS    = views/1.2.1
 R121_PARENT   = compact-layout
 R121_BASE_GDS = compact-gds
 
+# 1.3 has the request's flops on SLVT already, so its ECO swaps the core
+# reset's first flop alone; the grade's period, flavours and settings hold
+R131_DIR     ?= $(BUILD)/$(DESIGN)_1_3_1
+R131_BASE     = $(GRADE_DIR)
+R131_VARIANT  = flow/pennar_jma/erratum_1_3_1
+R131_CHECKS   = $(GRADE_VARIANT)
+R131_VIEWS    = views/1.3.1
+R131_PARENT   = grade-layout
+R131_BASE_GDS = grade-gds
+R131_SWAPPED  = ^u_core_reset\.meta_q
+R131_COUNT    = 1
+R131_SETTINGS = $(wildcard $(GRADE_VARIANT)/*.tcl)
+R131_PERIOD   = $(GRADE_PERIOD_PS)
+R131_VARS     = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_FLAVOURS='$(GRADE_FLAVOURS)' FLOW_NETLIST=$(ECO_SYNTH)/synth.v
+
 # The stage's inputs beside the start layout's final DEF: every base
 # setting, the script and the release's own settings
 FLAVOUR_ECO_INPUTS = $(wildcard $(SETTINGS)/*.tcl) flow/pennar_jma/setup.tcl $(wildcard flow/lib/*.tcl) $(FLAVOUR_ECO_SCRIPT) $(FLOW_SDC)
 
-# Synchronizer flops of a routed DEF that the release puts on the given
+# Synchronizer flops of a routed DEF that every release puts on the given
 # flavour: the register request's two and the core reset's first
 SYNC_FLOPS_SWAPPED = ^(u_regs\.u_xreq_sync\.(meta|sync)_q|u_core_reset\.meta_q)
 SYNC_FLOPS_COUNT   = 3
+
+# The flops that each ECO swaps, where a release does not name its own:
+# all three, which are on RVT in 1.1 and 1.2
+R111_SWAPPED ?= $(SYNC_FLOPS_SWAPPED)
+R111_COUNT   ?= $(SYNC_FLOPS_COUNT)
+R121_SWAPPED ?= $(SYNC_FLOPS_SWAPPED)
+R121_COUNT   ?= $(SYNC_FLOPS_COUNT)
 
 sync_flops_on = awk -v suffix='$(2)' '$$1 == "-" && $$2 ~ /$(SYNC_FLOPS_SWAPPED)/ { count++; print $$2, $$3; \
                   if ($$3 !~ ("_75t_" suffix "$$")) bad++ } \
@@ -41,16 +64,17 @@ sync_flops_on = awk -v suffix='$(2)' '$$1 == "-" && $$2 ~ /$(SYNC_FLOPS_SWAPPED)
 
 # Every component of the ECO's DEF against the start layout's: only the
 # swapped flops may change, and only to their twins of that flavour
-check_swap = python3 scripts/check_flavour_swap.py --start $(1) --final $(2) --cells '$(SYNC_FLOPS_SWAPPED)' \
-               --count $(SYNC_FLOPS_COUNT) --flavour SL
+# $(call check_swap,START,FINAL,PATTERN,COUNT)
+check_swap = python3 scripts/check_flavour_swap.py --start $(1) --final $(2) --cells '$(3)' --count $(4) --flavour SL
 
 # The ECO's GDS against the start layout's, cell by cell and layer by
 # layer: only the swapped flops' instances may change, to their SLVT twins
 # where the DEF places them, and the twins differ from the RVT cells only
 # on the SLVT implant layer (97/0 of the kit's stream map); 100/0 is the
 # cells' boundary
-compare_gds = python3 scripts/compare_gds.py --start $(1) --final $(2) --def $(3) --cells '$(SYNC_FLOPS_SWAPPED)' \
-                --boundary 100/0 --count $(SYNC_FLOPS_COUNT) --flavour SL --layers 97/0
+# $(call compare_gds,START,FINAL,DEF,PATTERN,COUNT)
+compare_gds = python3 scripts/compare_gds.py --start $(1) --final $(2) --def $(3) --cells '$(4)' \
+                --boundary 100/0 --count $(5) --flavour SL --layers 97/0
 
 # ----------------------------------------------------------------------
 # Targets of one release
@@ -60,15 +84,17 @@ compare_gds = python3 scripts/compare_gds.py --start $(1) --final $(2) --def $(3
 define erratum_release
 
 $(1)_MAKE = $$(MAKE) FLOW_DIR=$$($(1)_DIR) FLOW_VARIANT=$$($(1)_CHECKS) RTL_FILES='$$(ECO_RTL_FILES)' \
-            THREADS=$$(FLAVOUR_ECO_THREADS) -o $$($(1)_DIR)/final.def
+            THREADS=$$(FLAVOUR_ECO_THREADS) $$($(1)_VARS) -o $$($(1)_DIR)/final.def
 
 .PHONY: $(2)-layout $(2)-gds $(2)-views $(2)-views-release $(2)-checks $(2)-checks-routed $(2)-checks-routed-fault \
         $(2)-check-routed $(2)-clock-tree-report $(2)-scan-sim $(2)-xprop-sim $(2)-equiv-routed $(2)-check-shift-views \
         $(2)-check-synchronizers $(2)-sync-paths $(2)-sync-mtbf $(2)-compare-gds
 
 ifneq ($$(FLOW_DIR),$$($(1)_DIR))
-$$($(1)_DIR)/flavour_eco.stamp: $$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl) flow-inputs
-	$$(call content_stamp,$$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl))
+$$($(1)_DIR)/flavour_eco.stamp: $$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl) $$($(1)_SETTINGS) \
+                                flow-inputs
+	$$(call content_stamp,$$($(1)_BASE)/final.def $$(FLAVOUR_ECO_INPUTS) $$(wildcard $$($(1)_VARIANT)/*.tcl) $$($(1)_SETTINGS),$$(if \
+	  $$($(1)_PERIOD), period $$($(1)_PERIOD)))
 
 # The start layout's tables hold, since no cell moves; its router report
 # stands for the wires, which the stage leaves as they are
@@ -80,6 +106,7 @@ $$($(1)_DIR)/final.def: $$($(1)_DIR)/flavour_eco.stamp
 	if [ -f $$($(1)_BASE)/metal_eco_edits.tsv ]; then cp $$($(1)_BASE)/metal_eco_edits.tsv $$($(1)_DIR)/; fi
 	cp -r $$(ECO_SYNTH)/stages $$($(1)_DIR)/stages
 	FLOW_BUILD=$$($(1)_DIR) FLOW_BASE=$$($(1)_BASE) FLOW_VARIANT=$$($(1)_VARIANT) \
+	  $$(if $$($(1)_PERIOD),JMA_CLK_PERIOD_PS=$$($(1)_PERIOD)) \
 	  $$(call run_layout,$$(FLAVOUR_ECO_SCRIPT),$$($(1)_DIR)/flavour_eco.log)
 	@grep "^flavour eco:" $$($(1)_DIR)/flavour_eco.log
 	@cat $$($(1)_DIR)/routed_timing_summary.txt
@@ -154,9 +181,10 @@ $(2)-check-synchronizers:
 	sed 's/^\(    - u_regs\.u_xreq_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)SL /\1R /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/sync_rvt.def
 	! $$(call sync_flops_on,$$($(1)_DIR)/faults/sync_rvt.def,SL)
 	@echo "the synchronizer check of $(2) failed on the flop on its RVT cell, as it must"
-	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/final.def)
+	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/final.def,$$($(1)_SWAPPED),$$($(1)_COUNT))
 	sed 's/^\(    - u_port\.u_xack_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)R /\1SL /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/other_swapped.def
-	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/faults/other_swapped.def) > $$($(1)_DIR)/faults/other_swapped.log; test $$$$? -eq 1
+	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/faults/other_swapped.def,$$($(1)_SWAPPED),$$($(1)_COUNT)) \
+	  > $$($(1)_DIR)/faults/other_swapped.log; test $$$$? -eq 1
 	grep "^FAIL u_port.u_xack_sync.meta_q.* not one of the synchronizer flops" $$($(1)_DIR)/faults/other_swapped.log
 	@echo "the swap check of $(2) failed on the acknowledge's flop swapped as well, as it must"
 
@@ -164,18 +192,19 @@ $(2)-check-synchronizers:
 # rail of the top cell shifted by 9 nm, which must fail
 $(2)-compare-gds: $(2)-gds
 	$$(MAKE) $$($(1)_BASE_GDS)
-	$$(call compare_gds,$$($(1)_BASE)/final.gds,$$($(1)_DIR)/final.gds,$$($(1)_DIR)/final.def)
+	$$(call compare_gds,$$($(1)_BASE)/final.gds,$$($(1)_DIR)/final.gds,$$($(1)_DIR)/final.def,$$($(1)_SWAPPED),$$($(1)_COUNT))
 	mkdir -p $$($(1)_DIR)/faults
 	python3 scripts/gds_fault.py --input $$($(1)_DIR)/final.gds --output $$($(1)_DIR)/faults/moved_rail.gds --layer 20/0 --dx 36
-	$$(call compare_gds,$$($(1)_BASE)/final.gds,$$($(1)_DIR)/faults/moved_rail.gds,$$($(1)_DIR)/final.def) --expect-fail
+	$$(call compare_gds,$$($(1)_BASE)/final.gds,$$($(1)_DIR)/faults/moved_rail.gds,$$($(1)_DIR)/final.def,$$($(1)_SWAPPED),$$($(1)_COUNT)) \
+	  --expect-fail
 	@echo "the GDS comparison of $(2) failed on the shifted rail, as it must"
 
 # The synchronizer paths before and after, one corner and mode a session,
 # and the MTBF of every synchronizer after, which must meet the plan's
 # requirement, and before, which must not
 $(2)-sync-paths:
-	$$(MAKE) SYNC_DB_DIR=$$($(1)_BASE) SYNC_PATHS_DIR=$$($(1)_DIR)/sync_paths_before sync-paths
-	$$(MAKE) SYNC_DB_DIR=$$($(1)_DIR) SYNC_PATHS_DIR=$$($(1)_DIR)/sync_paths_after sync-paths
+	$$(MAKE) $$($(1)_VARS) SYNC_DB_DIR=$$($(1)_BASE) SYNC_PATHS_DIR=$$($(1)_DIR)/sync_paths_before sync-paths
+	$$(MAKE) $$($(1)_VARS) SYNC_DB_DIR=$$($(1)_DIR) SYNC_PATHS_DIR=$$($(1)_DIR)/sync_paths_after sync-paths
 
 $(2)-sync-mtbf: $(2)-sync-paths
 	python3 scripts/sync_mtbf.py --check $(2)=$$($(1)_DIR)/sync_paths_after/sync_paths.tsv
@@ -188,3 +217,4 @@ endef
 
 $(eval $(call erratum_release,R111,1.1.1))
 $(eval $(call erratum_release,R121,1.2.1))
+$(eval $(call erratum_release,R131,1.3.1))

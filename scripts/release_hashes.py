@@ -3,9 +3,10 @@
 # release_hashes.py   Hashes of the released netlists and final DEFs
 # ----------------------------------------------------------------------
 # The 1.1 ECO names synthesized instances of the 1.0 netlist, 1.2 and 1.3
-# lay out the 1.1 netlist, and 1.1.1 and 1.2.1 change three masters of the
-# routed 1.1 and 1.2 layouts, so each release's synthesized netlist, final
-# DEF and routed netlist must rebuild byte for byte. 'write' records their SHA-256
+# lay out the 1.1 netlist, 1.1.1 and 1.2.1 change three masters of the
+# routed 1.1 and 1.2 layouts and 1.3.1 one master of the routed 1.3
+# layout, so each release's synthesized netlist, final DEF and routed
+# netlist must rebuild byte for byte. 'write' records their SHA-256
 # in runs/release_hashes.txt from a build folder; 'check' compares a build
 # folder with the record and fails on a changed, missing or unlisted file,
 # or on a record that can't be read.
@@ -32,6 +33,8 @@ RELEASED = [
     ("1.1.1", "pennar_jma_1_1_1/final.v"),
     ("1.2.1", "pennar_jma_1_2_1/final.def"),
     ("1.2.1", "pennar_jma_1_2_1/final.v"),
+    ("1.3.1", "pennar_jma_1_3_1/final.def"),
+    ("1.3.1", "pennar_jma_1_3_1/final.v"),
 ]
 
 HEADER = """\
