@@ -34,13 +34,14 @@ help:
 	@echo "make grade-checks    release 1.3 own checks and their fault runs"
 	@echo "make 1.1.1-layout    release 1.1.1: synchronizer flavour ECO on the routed 1.1 database"
 	@echo "make 1.2.1-layout    release 1.2.1: synchronizer flavour ECO on the routed 1.2 database"
-	@echo "make 1.1.1-views     release 1.1.1 hand-off views (1.2.1-views likewise)"
-	@echo "make 1.1.1-checks    release 1.1.1 own checks and their fault runs (1.2.1-checks likewise)"
+	@echo "make 1.3.1-layout    release 1.3.1: synchronizer flavour ECO on the routed 1.3 database"
+	@echo "make 1.1.1-views     release 1.1.1 hand-off views (1.2.1-views and 1.3.1-views likewise)"
+	@echo "make 1.1.1-checks    release 1.1.1 own checks and their fault runs (1.2.1-checks and 1.3.1-checks likewise)"
 	@echo "make erratum-bench   the bench of 1.1.1 and 1.2.1 on the 1.1 RTL"
 	@echo "make release-hashes  released netlists and DEFs against runs/release_hashes.txt"
 	@echo "make ci              what continuous integration runs"
-	@echo "make signoff         every layout, hashes, own checks, and sign-off of 1.1.1, 1.2.1 and 1.3 in turn"
-	@echo "make release         the same with the release bars (OLD_CONFIGURATIONS=1 adds 1.0 to 1.2)"
+	@echo "make signoff         every layout, hashes, own checks, and sign-off of 1.1.1, 1.2.1 and 1.3.1 in turn"
+	@echo "make release         the same with the release bars (OLD_CONFIGURATIONS=1 adds 1.0 to 1.3)"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -246,12 +247,13 @@ ci-compact:
 	$(MAKE) 1.2.1-layout
 	$(MAKE) 1.2.1-check-synchronizers 1.2.1-compare-gds
 
-# The 1.3 grade's lock, design and bench items on its own configuration,
-# and its layout through routing and the ECO stage, with the early run on
-# its placed DEF, its floorplan, slice and spare checks and the routed gate,
-# then the 1.3.1 flavour ECO with its synchronizer check and GDS comparison
+# The lock, design and bench items of 1.3.1, whose design and bench are the
+# 1.3 grade's, and the 1.3 layout through routing and the ECO stage, with
+# the early run on its placed DEF, its floorplan, slice and spare checks and
+# the routed gate, then the 1.3.1 flavour ECO with its synchronizer check
+# and GDS comparison
 ci-grade:
-	signoff run signoff/$(DESIGN)_1600.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/grade_function
+	signoff run signoff/$(DESIGN)_1_3_1.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/grade_function
 	$(MAKE) grade-layout
 	$(MAKE) grade-checks-placed grade-checks-routed grade-early
 	$(MAKE) 1.3.1-layout

@@ -39,6 +39,7 @@ R131_BASE_GDS = grade-gds
 R131_SWAPPED  = ^u_core_reset\.meta_q
 R131_COUNT    = 1
 R131_SETTINGS = $(wildcard $(GRADE_VARIANT)/*.tcl)
+R131_FAULT    = u_core_reset\.meta_q
 R131_PERIOD   = $(GRADE_PERIOD_PS)
 R131_VARS     = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_FLAVOURS='$(GRADE_FLAVOURS)' FLOW_NETLIST=$(ECO_SYNTH)/synth.v
 
@@ -53,10 +54,14 @@ SYNC_FLOPS_COUNT   = 3
 
 # The flops that each ECO swaps, where a release does not name its own:
 # all three, which are on RVT in 1.1 and 1.2
+# The synchronizer check's fault run puts a swapped flop back on RVT: the
+# request's first, or the release's own where it swaps another
 R111_SWAPPED ?= $(SYNC_FLOPS_SWAPPED)
 R111_COUNT   ?= $(SYNC_FLOPS_COUNT)
 R121_SWAPPED ?= $(SYNC_FLOPS_SWAPPED)
 R121_COUNT   ?= $(SYNC_FLOPS_COUNT)
+R111_FAULT   ?= u_regs\.u_xreq_sync\.meta_q
+R121_FAULT   ?= u_regs\.u_xreq_sync\.meta_q
 
 sync_flops_on = awk -v suffix='$(2)' '$$1 == "-" && $$2 ~ /$(SYNC_FLOPS_SWAPPED)/ { count++; print $$2, $$3; \
                   if ($$3 !~ ("_75t_" suffix "$$")) bad++ } \
@@ -81,10 +86,14 @@ compare_gds = python3 scripts/compare_gds.py --start $(1) --final $(2) --def $(3
 # ----------------------------------------------------------------------
 
 # $(call erratum_release,TAG,RELEASE)
+#
+# The views and checks of the release's folder run with the flow's stage
+# rules left out (FLOW_FROZEN), since the folder holds the start layout's
+# floorplan DEF without the stamps behind it
 define erratum_release
 
 $(1)_MAKE = $$(MAKE) FLOW_DIR=$$($(1)_DIR) FLOW_VARIANT=$$($(1)_CHECKS) RTL_FILES='$$(ECO_RTL_FILES)' \
-            THREADS=$$(FLAVOUR_ECO_THREADS) $$($(1)_VARS) -o $$($(1)_DIR)/final.def
+            THREADS=$$(FLAVOUR_ECO_THREADS) $$($(1)_VARS) FLOW_FROZEN=1
 
 .PHONY: $(2)-layout $(2)-gds $(2)-views $(2)-views-release $(2)-checks $(2)-checks-routed $(2)-checks-routed-fault \
         $(2)-check-routed $(2)-clock-tree-report $(2)-scan-sim $(2)-xprop-sim $(2)-equiv-routed $(2)-check-shift-views \
@@ -173,14 +182,15 @@ $(2)-check-shift-views:
 	$$(MAKE) ECO_DIR=$$($(1)_DIR) ECO_RELEASE=$(2) -o $$($(1)_DIR)/final.def eco-check-shift-views
 
 # The swapped flops on SLVT cells, which set the MTBF of the plan's
-# synchronizer table, and a copy of the DEF with the request's first flop
-# back on its RVT twin, which must fail
+# synchronizer table, and a copy of the DEF with one flop that the release
+# swaps back on its RVT twin, which must fail
 $(2)-check-synchronizers:
 	$$(call sync_flops_on,$$($(1)_DIR)/final.def,SL)
 	mkdir -p $$($(1)_DIR)/faults
-	sed 's/^\(    - u_regs\.u_xreq_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)SL /\1R /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/sync_rvt.def
+	sed 's/^\(    - $$($(1)_FAULT)[^ ]* SDFHx1_ASAP7_75t_\)SL /\1R /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/sync_rvt.def
+	! cmp -s $$($(1)_DIR)/final.def $$($(1)_DIR)/faults/sync_rvt.def
 	! $$(call sync_flops_on,$$($(1)_DIR)/faults/sync_rvt.def,SL)
-	@echo "the synchronizer check of $(2) failed on the flop on its RVT cell, as it must"
+	@echo "the synchronizer check of $(2) failed on $$(subst \,,$$($(1)_FAULT)) on its RVT cell, as it must"
 	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/final.def,$$($(1)_SWAPPED),$$($(1)_COUNT))
 	sed 's/^\(    - u_port\.u_xack_sync\.meta_q[^ ]* SDFHx1_ASAP7_75t_\)R /\1SL /' $$($(1)_DIR)/final.def > $$($(1)_DIR)/faults/other_swapped.def
 	$$(call check_swap,$$($(1)_BASE)/final.def,$$($(1)_DIR)/faults/other_swapped.def,$$($(1)_SWAPPED),$$($(1)_COUNT)) \

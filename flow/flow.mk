@@ -61,6 +61,14 @@ endef
 .PHONY: flow-inputs
 flow-inputs:
 
+# A folder that an ECO stage fills from another layout (FLOW_FROZEN=1)
+# holds that layout's final and floorplan DEFs without the stamps behind
+# them, so it gets no stage rules: make would otherwise walk the missing
+# stamps, run synthesis and the floorplan again there and rebuild every
+# view and GDS on each call
+FLOW_FROZEN ?=
+ifeq ($(FLOW_FROZEN),)
+
 # A grade's period joins the stamps of its own stages only, so that a
 # grade's make never finds a released stage out of date
 FLOW_STAMPS = $(addprefix $(FLOW_DIR)/,synth.stamp floorplan.stamp slice.stamp place.stamp clock.stamp route.stamp eco.stamp finish.stamp)
@@ -145,6 +153,8 @@ $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.stamp
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.stamp
 	$(call run_layout,flow/pennar_jma/finish.tcl,$(FLOW_DIR)/finish.log)
 	@cat $(FLOW_DIR)/routed_timing_summary.txt
+
+endif
 
 # The cells' GDS is merged under the routed DEF by the open layout viewer,
 # with a run-time copy of the kit's technology file whose LEF paths would
