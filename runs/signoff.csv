@@ -55,6 +55,20 @@ pennar_jma_1_2_1,setup_slack_ns,0.002844
 pennar_jma_1_2_1,synth_cells,107846
 pennar_jma_1_2_1,timed_endpoints,106828
 pennar_jma_1_2_1,wire_length_um,473317
+pennar_jma_1_3_1,bench_snapshot_cycles,64
+pennar_jma_1_3_1,cell_area_um2,19503.9
+pennar_jma_1_3_1,core_area_um2,30935.8
+pennar_jma_1_3_1,die_area_um2,31721.4
+pennar_jma_1_3_1,excepted_endpoints,42752
+pennar_jma_1_3_1,exceptions,15
+pennar_jma_1_3_1,hold_slack_ns,0.008823
+pennar_jma_1_3_1,max_delays_ns,10.625
+pennar_jma_1_3_1,period_ns,0.625
+pennar_jma_1_3_1,power_mw,212.181
+pennar_jma_1_3_1,setup_slack_ns,0.006181
+pennar_jma_1_3_1,synth_cells,107846
+pennar_jma_1_3_1,timed_endpoints,106834
+pennar_jma_1_3_1,wire_length_um,491663
 pennar_jma_compact,bench_snapshot_cycles,64
 pennar_jma_compact,cell_area_um2,19239.9
 pennar_jma_compact,core_area_um2,27777.1
