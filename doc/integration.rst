@@ -46,7 +46,8 @@ Netlist         Final Verilog netlist with the scan chains, referencing kit cell
                 the fakeram7 macros
 SPEF            Parasitics extracted from the final routing
 SDC             constraints/pennar_jma_func.sdc and constraints/pennar_jma_shift.sdc, one
-                per mode; in release 1.3 the functional SDC has 625 ps as its period
+                per mode; in releases 1.3 and 1.3.1 the functional SDC has 625 ps as its
+                period
 ==============  ======================================================================
 
 3 LEF abstract
@@ -252,7 +253,8 @@ one. Both clocks run at 100 MHz in the shift mode.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized inside the block. They
 may be asserted and released in any order. ``rst_n`` must be low for at least 32 ``clk`` cycles
-and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running. ``reg_clk`` may stop
+(36 in releases 1.3 and 1.3.1) and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock
+running. ``reg_clk`` may stop
 while no access is in flight. The core runs on. No stream or register transfer is accepted once the
 reset of the logic behind it has taken hold, until that reset ends (doc/interface.rst, section 7).
 
@@ -429,14 +431,15 @@ straps, so it drops into the place of 1.0 or 1.1 at the top without moving a wir
 
 The views of 1.3 are built by ``make grade-views`` into build/pennar_jma_1600/views, with the same
 kinds as for 1.1 (section 2), and ``make grade-views-release`` copies the LEF and the five Liberty
-files to views/1.3. To take 1.3 in place of 1.1, the top must:
+files to views/1.3. Release 1.3.1 replaces 1.3 with one synchronizer flop on a faster flavour
+(section 14), and its views are in views/1.3.1. To take 1.3.1 in place of 1.1, the top must:
 
 - clock the block at 625 ps, with the port budgets of doc/interface.rst, section 2.2, kept in
   picoseconds (tap stream 285 ps, result stream 355 ps, register port 2.25 ns), which leaves the
   top the same delays to and from the neighbours but a shorter cycle for its own logic around
   them, and balance the end of its spine to the grade's mean insertion delay, which the 1.3
   Liberty files carry (section 6),
-- read the Liberty files of views/1.3, whose arcs differ from 1.1's by the new cells and wiring,
+- read the Liberty files of views/1.3.1, whose arcs differ from 1.1's by the new cells and wiring,
   and the functional SDC of the views, whose period is 625 ps,
 - hold ``rst_n`` low for at least 36 ``clk`` cycles (22.5 ns) in place of 32, since the reset
   must outlast the same port handshake in a shorter cycle,
@@ -474,11 +477,11 @@ synchronizers have 4.7 ns to resolve at 5 ns and are not affected. Releases 1.1.
 replace 1.1 and 1.2 in place (section 14), and release 1.0 is replaced by 1.1.1.
 
 Release 1.3 has the request's synchronizer on SLVT flops (2.9 x 10\ :sup:`8` years), and its core
-reset's first flop on RVT, with an MTBF of 14 years at one reset a second at 625 ps. That stays
-open until a release of the grade takes the same swap.
+reset's first flop on RVT, with an MTBF of 14 years at one reset a second at 625 ps. Release 1.3.1
+replaces 1.3 in place with that flop on SLVT (section 14).
 
-14 Releases 1.1.1 and 1.2.1
-===========================
+14 Releases 1.1.1, 1.2.1 and 1.3.1
+==================================
 
 Releases 1.1.1 and 1.2.1 are the routed layouts of 1.1 and 1.2 with those three flops on their
 SLVT twins, which share footprint, pin shapes and obstructions (doc/plan.rst, section 11). No
@@ -497,6 +500,19 @@ arc is within 0.1 ps. To take 1.1.1 in place of 1.1, or 1.2.1 in place of 1.2, t
 new LEF and Liberty files, netlist, SPEF and GDS, and changes nothing else: no pin, wire, clock,
 reset length or constraint. The top's own flat checks see three masters changed in the netlist.
 
-Firmware cannot tell 1.1.1 from 1.1, or 1.2.1 from 1.2. The ID register reads 0x4A4D_0204 in
-all four, since the releases change no logic and only the flavour of three flops, and no
-register holds a layout revision.
+Release 1.3.1 is the routed layout of 1.3 with the core reset synchronizer's first flop on its SLVT
+twin, since the request's flops are on SLVT in 1.3 already. Its core reset synchronizer has 4.5 x
+10\ :sup:`11` years at one reset a second at 625 ps and keeps 10\ :sup:`6` years up to 4.5 x 10\
+:sup:`5` resets a second. Its request keeps the 2.9 x 10\ :sup:`8` years of 1.3 at the handshake's
+limit, which rests on a margin of 13% against an error of the flop's time constant (doc/plan.rst,
+section 11.7). With that constant 30% worse, the request keeps 10\ :sup:`6` years up to 8.0 x 10\
+:sup:`4` register accesses a second. ``make 1.3.1-views`` builds its views into
+build/pennar_jma_1_3_1/views, and the LEF and the five Liberty files are committed in views/1.3.1.
+The LEF equals that of 1.3 byte for byte, and in the Liberty files only the setup arcs of ``rst_n``
+against ``clk`` differ, by up to 15.3 ps less at SS and 6.2 ps less at FF. Every other arc is within
+0.1 ps. To take 1.3.1 in place of 1.3, the top reads the new LEF and Liberty files, netlist, SPEF
+and GDS, and changes nothing else. Its own flat checks see one master changed in the netlist.
+
+Firmware cannot tell 1.1.1 from 1.1, 1.2.1 from 1.2, or 1.3.1 from 1.3. The ID register reads
+0x4A4D_0204 in all six, since the releases change no logic and only the flavour of three flops
+(one in 1.3.1), and no register holds a layout revision.

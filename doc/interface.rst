@@ -7,18 +7,20 @@ pennar-jma interface
 
 pennar-jma takes snapshots of equalizer taps on a valid/ready stream from the west, sends a
 four-beat summary of every snapshot on a 64-bit valid/ready stream to the east, and is controlled
-through a request/acknowledge register port on the north edge. The core runs on ``clk`` (709 ps,
-625 ps in release 1.3) and the register port on ``reg_clk`` (5 ns), which is asynchronous to it. The arithmetic behind
-every field is specified in doc/plan.rst, section 4, and the schedule in section 2 there.
+through a request/acknowledge register port on the north edge. The core runs on ``clk`` (709 ps, 625
+ps in releases 1.3 and 1.3.1) and the register port on ``reg_clk`` (5 ns), which is asynchronous to
+it. The arithmetic behind every field is specified in doc/plan.rst, section 4, and the schedule in
+section 2 there.
 
 Every port is registered at the boundary, inputs into a flop near the pin and outputs from a flop
 near the pin. The one exception is ``res_ready``, which drives the load enable of the result output
 register and the FIFO read in the cycle in which it is high.
 
-This text describes releases 1.1.1, 1.2.1 and 1.3 of the block, and 1.1 and 1.2 before them,
-which differ only in layout and clock: 1.2 is the same netlist in a smaller outline, 1.3 the same
-netlist laid out for a ``clk`` of 625 ps (1.6 GHz), and 1.1.1 and 1.2.1 are 1.1 and 1.2 with
-three synchronizer flops on a faster threshold flavour. Firmware sees the same block, ID included.
+This text describes releases 1.1.1, 1.2.1 and 1.3.1 of the block, and 1.1, 1.2 and 1.3 before
+them, which differ only in layout and clock: 1.2 is the same netlist in a smaller outline, 1.3 the
+same netlist laid out for a ``clk`` of 625 ps (1.6 GHz), and 1.1.1, 1.2.1 and 1.3.1 are 1.1, 1.2
+and 1.3 with synchronizer flops on a faster threshold flavour (three in 1.1.1 and 1.2.1, one in
+1.3.1). Firmware sees the same block, ID included.
 Release 1.0 differs in two register fields only, and section 6.5 gives them.
 
 Every latency in ``clk`` cycles is the same in all releases. An idle block gives the first beat
@@ -74,7 +76,7 @@ clocks.
 Clock        Mode    Period          Setup uncertainty    Hold uncertainty
 ===========  ======  ==============  ===================  ================
 ``clk``      func    709 ps          21 ps                10 ps
-``clk``      func    625 ps (1.3)    21 ps                10 ps
+``clk``      func    625 ps (1.3.x)  21 ps                10 ps
 ``reg_clk``  func    5 ns            150 ps               10 ps
 ``clk``      shift   10 ns           21 ps                10 ps
 ``reg_clk``  shift   10 ns           150 ps               10 ps
@@ -344,23 +346,23 @@ Release 1.0 differs from this text in two fields, listed in the table. Firmware 
 later releases by the version field of ID, and cannot tell 1.1 from 1.2.
 
 ==============  ================================  ================================================
-Register        Release 1.0                       Releases 1.1, 1.1.1, 1.2, 1.2.1 and 1.3
+Register        Release 1.0                       Releases 1.1, 1.1.1, 1.2, 1.2.1, 1.3 and 1.3.1
 ==============  ================================  ================================================
 ID              version 0x01, reads 0x4A4D_0104   version 0x02, reads 0x4A4D_0204
 COUNT_FLAGGED   summaries with any alarm bit or   summaries with any of the four alarm bits
                 framing flag (long, short, id)
 ==============  ================================  ================================================
 
-Firmware cannot tell release 1.1.1 from 1.1, or 1.2.1 from 1.2. Those releases change only the
-threshold flavour of three synchronizer flops in the layout, which alters no register, no reset
-value and no timing in ``clk`` or ``reg_clk`` cycles, and no register holds a layout revision.
+Firmware cannot tell release 1.1.1 from 1.1, 1.2.1 from 1.2, or 1.3.1 from 1.3. Those releases
+change only the threshold flavour of synchronizer flops in the layout, which alters no register, no
+reset value and no timing in ``clk`` or ``reg_clk`` cycles, and no register holds a layout revision.
 
 7 Resets at the ports
 =====================
 
-The table gives what each reset does at the ports. The behaviour of the core and the minimum
-lengths are specified in doc/plan.rst, section 5: ``rst_n`` at least 32 clk cycles (36 in
-release 1.3, whose ``clk`` is shorter against the same port handshake, section 10.7 there) and
+The table gives what each reset does at the ports. The behaviour of the core and the minimum lengths
+are specified in doc/plan.rst, section 5: ``rst_n`` at least 32 clk cycles (36 in releases 1.3 and
+1.3.1, whose ``clk`` is shorter against the same port handshake, section 10.7 there) and
 ``reg_rst_n`` at least 4 reg_clk cycles, asserted and released in either order.
 
 =============  ===============================  ===============================  ==========================

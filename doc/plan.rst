@@ -1486,8 +1486,8 @@ The own checks of section 7 run on the grade's layout with its folder and settin
 1.0 outline. Sign-off runs signoff/pennar_jma_1600.toml, which includes the grade's limits and
 names the grade's design file and the 1.1 bench.
 
-11 Releases 1.1.1 and 1.2.1
-===========================
+11 Releases 1.1.1, 1.2.1 and 1.3.1
+==================================
 
 11.1 Change
 -----------
@@ -1500,6 +1500,11 @@ their threshold implant layers, so each flop is swapped in place on the routed d
 cell moves and no wire changes. The RTL, the synthesized netlist, the ID register value
 0x4A4D_0204 and every function of 1.1 stay as they are, and the limits of
 signoff/pennar_jma.limits.toml apply unchanged. 1.2.1 keeps the die goal of 1.2.
+
+Release 1.3.1 is the routed layout of 1.3 with the core reset synchronizer's first flop on its
+SLVT twin, swapped in place by the same stage. The register request's two flops are on SLVT in
+1.3 already, so the swap takes one flop. The function, the ID value, the grade's period of
+625 ps and the limits of signoff/pennar_jma_1600.limits.toml stay as in 1.3.
 
 11.2 MTBF requirement
 ---------------------
@@ -1546,11 +1551,13 @@ Release    Synchronizer            First flop  tau      t_r       Toggles/s     
 1.2        request, clk 709 ps     RVT         21.4 ps  532.7 ps  5.7 x 10^7    24 hours
 1.2.1      request, clk 709 ps     SLVT        10.2 ps  590.8 ps  5.7 x 10^7    9.4 x 10^11 years
 1.3        request, clk 625 ps     SLVT        10.2 ps  509.5 ps  5.7 x 10^7    2.9 x 10^8 years
+1.3.1      request, clk 625 ps     SLVT        10.2 ps  509.5 ps  5.7 x 10^7    2.9 x 10^8 years
 1.0, 1.1   core reset, clk 709 ps  RVT         21.4 ps  368.7 ps  2             36 years
 1.1.1      core reset, clk 709 ps  SLVT        10.2 ps  412.9 ps  2             7.1 x 10^11 years
 1.2        core reset, clk 709 ps  RVT         21.4 ps  331.1 ps  2             6 years
 1.2.1      core reset, clk 709 ps  SLVT        10.2 ps  390.3 ps  2             7.8 x 10^10 years
 1.3        core reset, clk 625 ps  RVT         21.4 ps  351.3 ps  2             14 years
+1.3.1      core reset, clk 625 ps  SLVT        10.2 ps  409.5 ps  2             4.5 x 10^11 years
 all        acknowledge, 5 ns       RVT         21.4 ps  4669 ps   5.7 x 10^7    above 10^80 years
 all        port reset, 5 ns        RVT         21.4 ps  4673 ps   2             above 10^80 years
 =========  ======================  ==========  =======  ========  ============  ==================
@@ -1562,9 +1569,9 @@ beside ``rst_n`` in the south-west corner and its second flop near the middle of
 it drives the reset tree, so its path carries 180 to 280 ps of wire and repair buffer at SS and
 its resolution time is the shortest of the four. On RVT it misses the requirement even at one
 reset a second, so it is swapped with the request's flops. The grade 1.3 keeps that flop on RVT,
-since its layout and views do not change with these releases. Its core reset synchronizer meets
-10\ :sup:`6` years only below one reset in 20 hours, which stands as an open item of 1.3 until a
-release of the grade takes the same swap.
+and its core reset synchronizer meets 10\ :sup:`6` years only below one reset in 20 hours.
+Release 1.3.1 swaps it, which gives 4.5 x 10\ :sup:`11` years at one reset a second (make
+1.3.1-sync-mtbf).
 
 11.4 Flavour
 ------------
@@ -1607,25 +1614,45 @@ corners. The swap shortens clock to output at SS by 44 to 59 ps, which the SS ho
 no path to the swapped flops' D or SI pins gets shorter. Where sign-off finds a hold path short,
 that flop goes to LVT, whose clock to output is 15 ps slower, before any cell is added.
 
+The second table gives the core reset's paths of 1.3 and 1.3.1 at 625 ps from the same target
+(``make 1.3.1-sync-paths``). The request's paths do not change.
+
+=================================================  ========  ========
+Path                                               1.3       1.3.1
+=================================================  ========  ========
+core reset, first to second flop, hold at FF       46.2      31.0
+core reset, first to second flop, hold at TT       72.7      46.8
+core reset, first to second flop, hold at SS       114.8     68.3
+core reset, first to second flop, setup at SS      351.3     409.5
+core reset, scan hop out of the first flop, FF     31.3      15.3
+=================================================  ========  ========
+
+The smallest margin after the swap in 1.3.1 is the scan hop out of the swapped flop, 15.3 ps at
+FF. The flow's worst hold over every path is 9.6 ps in both 1.3 and 1.3.1, on a path that the
+swap does not touch, and its worst setup 3.4 ps in both.
+
 11.6 Frozen layout and goals
 ----------------------------
 
 Each release has its own sign-off configuration, signoff/pennar_jma_1_1_1.toml from the 1.1
-final DEF and signoff/pennar_jma_1_2_1.toml from the 1.2 final DEF. Its [frozen] table keeps
-ports, placement, clock tree, logic, pins, pin order and outline, and the wires and vias of M1 to
-M9 and V1 to V8. Logic allows a swap of like cells, and placement holds every cell in its place.
-The goals are no cell added, removed or moved, exactly three cells resized and no net rerouted.
-The base layers are not kept, since the implant layers of the three cells change.
+final DEF, signoff/pennar_jma_1_2_1.toml from the 1.2 final DEF and signoff/pennar_jma_1_3_1.toml
+from the 1.3 final DEF. Its [frozen] table keeps ports, placement, clock tree, logic, pins, pin
+order and outline, and the wires and vias of M1 to M9 and V1 to V8. Logic allows a swap of like
+cells, and placement holds every cell in its place. The goals are no cell added, removed or
+moved, exactly three cells resized (one in 1.3.1) and no net rerouted. The base layers are not
+kept, since the implant layers of the swapped cells change.
 
 The goals count cells and do not name them, so two own checks name them. The stage script checks
 before each swap that the two masters have equal size, site, pin shapes and obstructions apart
 from the implant layers, and after it that every instance has its place, orientation and nets.
 The swap check compares every component of the final DEF with the start layout's, and passes
-only where the three named flops are on their SLVT twins and every other cell has its master,
-place and orientation, with a fault run that swaps the acknowledge's first flop as well. The GDS
-is merged from that DEF and the kit's cell layouts, as for every release, and the GDS comparison
-(``make 1.1.1-compare-gds``, ``1.2.1-compare-gds``) compares it with the start layout's GDS cell
-by cell and layer by layer: only the three instances may change, each to its SLVT twin under the
+only where the named flops (three, or the core reset's first in 1.3.1) are on their SLVT twins
+and every other cell has its master, place and orientation, with a fault run that swaps the
+acknowledge's first flop as well. The synchronizer check holds all three flops on SLVT in every
+release. The GDS is merged from that DEF and the kit's cell layouts, as for every release, and the
+GDS comparison (``make 1.1.1-compare-gds``, ``1.2.1-compare-gds``, ``1.3.1-compare-gds``)
+compares it with the start layout's GDS cell by cell and layer by layer: only the named instances
+may change, each to its SLVT twin under the
 same transformation and where the final DEF places the named flop, and each twin may differ from
 its RVT cell only on the SLVT implant layer. A copy with one Metal2 rail of the top cell shifted by
 9 nm must fail it.
@@ -1648,6 +1675,13 @@ the measured 10.2 ps. With tau 30% worse, 13.26 ps, the request of 1.1.1 has
 10\ :sup:`6` years up to 7.1 x 10\ :sup:`5` resets a second in 1.1.1 and 7.8 x 10\ :sup:`4` in
 1.2.1 at the measured tau, and above 10\ :sup:`7` years at one reset a second with tau 30% worse.
 
+In 1.3.1 the core reset keeps 10\ :sup:`6` years up to a tau of 15.1 ps, 48% above the measured 10.2
+ps, and up to 4.5 x 10\ :sup:`5` resets a second at the measured tau. With tau 30% worse it has 4.3
+x 10\ :sup:`7` years at one reset a second. The request of 1.3 and 1.3.1, which the swap does not
+change, keeps 10\ :sup:`6` years only up to a tau of 11.5 ps, 13% above the measured 10.2 ps, since
+its resolution time at 625 ps is 509.5 ps: with tau 30% worse it has 2.8 x 10\ :sup:`3` years at the
+handshake's limit (``scripts/sync_mtbf.py --tau-scale 1.3``).
+
 11.8 Bench
 ----------
 
@@ -1655,14 +1689,14 @@ The 1.1 bench's result monitor takes a core reset that drops ``res_valid`` while
 under back-pressure as a withdrawn beat, which fails ``+test=resets`` at seed 20. The bench of
 1.1.1 and 1.2.1 is a patch on the 1.1 bench, applied by make to a copy: its monitor accepts a
 drop of ``res_valid`` only while the core is in reset, and the core reset's length is a setting
-of the bench, 32 cycles for 1.1.1 and 1.2.1 and 36 for the grade 1.3. The 1.3 configuration takes
-the new bench at 36 cycles, and its layout and views stay as released.
+of the bench, 32 cycles for 1.1.1 and 1.2.1 and 36 for the grade 1.3. The 1.3 and 1.3.1
+configurations take the new bench at 36 cycles, and the layout and views of 1.3 stay as released.
 
 11.9 Releases and sign-off
 --------------------------
 
-The supported releases are 1.1.1, 1.2.1 and 1.3. The release run rebuilds all six layouts,
+The supported releases are 1.1.1, 1.2.1 and 1.3.1. The release run rebuilds all seven layouts,
 compares every released file with its hash, runs the own checks of every layout and signs off
-the three supported configurations, at most two side by side. Releases 1.0, 1.1 and 1.2 keep the
+the three supported configurations one after another. Releases 1.0, 1.1, 1.2 and 1.3 keep the
 verdicts of the runs that signed them off. The MTBF is no item of sign-off: the own MTBF check
-holds 1.1.1 and 1.2.1 to the requirement, and the figure of the grade's core reset stands open.
+holds 1.1.1, 1.2.1 and 1.3.1 to the requirement at the measured tau.
