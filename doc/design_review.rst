@@ -387,9 +387,9 @@ severity, the fix and the check or run that covers it.
 |           |             | would drive what the interface forbids.  | 11.7).                                   |                                        |
 |           |             | The port reset needs no rate at all.     |                                          |                                        |
 +-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
-| R14-3     | serious     | 1.3 keeps the core reset synchronizer's  | The figure stands as an open item of 1.3 | The README's open list and the         |
-|           |             | first flop on RVT: 14 years at one reset | in the plan (11.3), the README and the   | synchronizer table of 1.3.             |
-|           |             | a second, below the requirement, while   | integration notes, with its fix: the     |                                        |
+| R14-3     | serious     | 1.3 keeps the core reset synchronizer's  | The figure stands as an open item of 1.3 | The synchronizer table of 1.3. Release |
+|           |             | first flop on RVT: 14 years at one reset | in the plan (11.3), the README and the   | 1.3.1 takes the swap (section 5, make  |
+|           |             | a second, below the requirement, while   | integration notes, with its fix: the     | 1.3.1-sync-mtbf).                      |
 |           |             | 1.3 is supported and passes sign-off,    | same in-place swap in a later release of |                                        |
 |           |             | which does not judge MTBF.               | the grade. The layout of 1.3 does not    |                                        |
 |           |             |                                          | change in these releases.                |                                        |
@@ -428,4 +428,78 @@ severity, the fix and the check or run that covers it.
 | R14-8     | minor       | 30% above 10.2 ps is 13.26 ps, and 13.3  | Section 11.7 gives 13.26 ps.             | doc/plan.rst 11.7.                     |
 |           |             | ps would give 8.0 x 10^5 years, not 9.1  |                                          |                                        |
 |           |             | x 10^5.                                  |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+
+5 Release 1.3.1
+===============
+
+The plan of release 1.3.1 (doc/plan.rst, section 11) was reviewed after its flavour ECO, its own
+checks and its first sign-off run, by a reader who had no part in it and had the requirements,
+the plan, the review above, the configuration, the make files and the logs of those runs. The
+reader worked the swapped flop's hold and scan hops at FF, the frozen table and goals against a
+wrong swap, the fault runs of the three own checks, the figures of the documents against the
+logs, the request's margin against an error of tau at 625 ps, the integration notes and a clean
+checkout through continuous integration and the release run. The swap, its timing and MTBF
+figures, the views and the make wiring were found right, and the eight faults below were
+reported.
+
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| Finding   | Severity    | Failing case                             | Fix                                      | Covered by                             |
++===========+=============+==========================================+==========================================+========================================+
+| R15-1     | serious     | The Makefile named 1.3.1 among the       | 1.3.1 is named supported only on a       | Release run rel9, make release in a    |
+|           |             | supported configurations, in place of    | sign-off run at the release bars and a   | clean clone: eighteen hashes equal,    |
+|           |             | 1.3, while its first sign-off run was    | clean build of its final DEF and routed  | 1.3.1 SIGNOFF PASS at the release bars |
+|           |             | still running, and its released files'   | netlist to the recorded hashes.          | (runs/release_1_3_1.rst).              |
+|           |             | hashes came from an incremental build on |                                          |                                        |
+|           |             | one machine. 1.1.1 and 1.2.1 joined the  |                                          |                                        |
+|           |             | hashes only after a clean build matched  |                                          |                                        |
+|           |             | them.                                    |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-2     | moderate    | At the commit of the first sign-off run  | The documents name 1.3.1 (plan 11,       | The documents.                         |
+|           |             | the plan (11.9), the interface and the   | interface 1, 6.5 and 7, integration 2,   |                                        |
+|           |             | integration notes still named 1.3 as the | 6, 12 to 14).                            |                                        |
+|           |             | supported grade, and the integration     |                                          |                                        |
+|           |             | notes had no 1.3.1.                      |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-3     | moderate    | The README named 1.3 as supported and    | README, make help and the release recipe | README, make help.                     |
+|           |             | listed the swap as not made, make help   | name 1.3.1. R14-3 is closed by release   |                                        |
+|           |             | named 1.3 for sign-off, and R14-3 was    | 1.3.1.                                   |                                        |
+|           |             | covered by the README's open item alone. |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-4     | moderate    | The request synchronizer of 1.3, which   | Stated in plan 11.7, the integration     | doc/plan.rst 11.7,                     |
+|           |             | 1.3.1 keeps, meets 10^6 years only up to | notes (section 14, with the access rate  | scripts/sync_mtbf.py --tau-scale, the  |
+|           |             | a tau of 11.5 ps, 13% above the measured | of 8.0 x 10^4 a second that keeps 10^6   | README's open list.                    |
+|           |             | 10.2 ps. With tau 20% worse it has 6.9 x | years at tau 30% worse) and the README's |                                        |
+|           |             | 10^4 years and with tau 30% worse 2.8 x  | open list. A third synchronizer stage or |                                        |
+|           |             | 10^3 years. The SLVT choice of 11.4      | a measurement of tau over corners and    |                                        |
+|           |             | rested on a margin of 29% at 709 ps, and | local variation would close it. Neither  |                                        |
+|           |             | no flavour swap can widen it, since both | is made.                                 |                                        |
+|           |             | flops are SLVT.                          |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-5     | minor       | The integration notes' checklist for the | Section 12 names views/1.3.1, section 6  | doc/integration.rst.                   |
+|           |             | grade (section 12) named views/1.3,      | gives 36 cycles for 1.3 and 1.3.1, and   |                                        |
+|           |             | section 6 gave 32 core reset cycles      | section 14 gives the reset rate up to    |                                        |
+|           |             | without the grade's 36, and no reset     | which 1.3.1 keeps 10^6 years (4.5 x 10^5 |                                        |
+|           |             | rate was given for the grade's core      | a second).                               |                                        |
+|           |             | reset synchronizer.                      |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-6     | minor       | The synchronizer check's fault run of    | Each release names the flop of its fault | make 1.3.1-check-synchronizers.        |
+|           |             | every release put the request's first    | run (1.3.1: u_core_reset.meta_q), and    |                                        |
+|           |             | flop back on RVT, a flop that 1.3.1 does | the run first checks that the faulty DEF |                                        |
+|           |             | not swap, so no run showed the check     | differs from the final one.              |                                        |
+|           |             | failing on 1.3.1's own flop left on RVT. |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-7     | minor       | Continuous integration ran the lock,     | CI runs those items on the 1.3.1         | make ci-grade.                         |
+|           |             | design and bench items of the 1.3        | configuration, whose design and bench    |                                        |
+|           |             | configuration only, so a fault in the    | are the grade's.                         |                                        |
+|           |             | 1.3.1 configuration would first show in  |                                          |                                        |
+|           |             | a release run.                           |                                          |                                        |
++-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+
+| R15-8     | minor       | The floorplan stage ran again in the     | Traced: the folder holds the start       | make 1.3.1-checks (no stage, GDS or    |
+|           |             | 1.3.1 folder while its views were        | layout's floorplan DEF without its       | view rebuilt) and release run rel9 (no |
+|           |             | released, and the GDS and views were     | stamps, and make walked the final DEF's  | synthesis or floorplan log in the      |
+|           |             | built twice, as the README's open item   | prerequisites even with -o on it. The    | three flavour ECO folders).            |
+|           |             | on incremental builds describes.         | folder's make now leaves the stage rules |                                        |
+|           |             |                                          | out (FLOW_FROZEN), and nothing is        |                                        |
+|           |             |                                          | rebuilt there.                           |                                        |
 +-----------+-------------+------------------------------------------+------------------------------------------+----------------------------------------+

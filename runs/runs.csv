@@ -70,3 +70,7 @@ rel7b,7c76250,signoff,3.1,,8.7,0,0,19436.5,123275,the 1.1.1 configuration alone 
 gds1,91d0e81,check,,,,,,,,GDS of 1.1.1 and 1.2.1 against the 1.1 and 1.2 GDS cell by cell and layer by layer (make 1.1.1-compare-gds and 1.2.1-compare-gds): only three top-cell instances changed from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL under the same transformation where the final DEF places the named flops; the twins differ only on layer 97/0; the fault run with one Metal2 rail shifted by 9 nm fails as it must
 rel8,4d04421,signoff,3.1,,8.7,0,0,19436.5,123275,release run (make release) in a clean clone with an empty build folder and home: six layouts rebuilt in 24 minutes; sixteen released files equal their hashes; 1.1.1 SIGNOFF PASS 31 checks then 1.2.1 SIGNOFF PASS 31 then 1.3 SIGNOFF PASS 30 at the release bars one after another at eight jobs; own checks of all six layouts pass beside them; exit 0 after 158 minutes
 ci11,032cade,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 27 minutes; sixteen released files equal their hashes; GDS comparison of 1.1.1 and 1.2.1 passes and its fault runs fail as they must
+ci12,57c67cc,ci,,,,,,,,continuous integration on a clean clone with an empty home (specification documents and model comparison over many draws): passed; sixteen released files equal their hashes
+fix131,361974e,signoff,6.2,,8.8,0,0,19503.9,124470,signoff/pennar_jma_1_3_1.toml with --record at eight jobs in 27 minutes: SIGNOFF PASS 30 checks; frozen 24 of 24; goals 8 of 8 (cells added removed moved 0 0 0; resized 1; nets rerouted 0); 625 ps; 212.2 mW; figures equal speed1
+checks131,9550383,check,,,,,,,,make 1.3.1-checks with the folder's stage rules left out: every own check passes and every fault run fails as it must in 5.3 minutes; no stage GDS or view rebuilt; core reset MTBF 4.5e11 years at one reset a second; request 2.9e8 years
+rel9,72eee81,signoff,6.2,,8.8,0,0,19503.9,124470,release run (make release) in a clean clone with an empty build folder and home: seven layouts rebuilt in 13 minutes; eighteen released files equal their hashes (1.3.1 final DEF and netlist among them); 1.1.1 SIGNOFF PASS 31 then 1.2.1 SIGNOFF PASS 31 then 1.3.1 SIGNOFF PASS 31 at the release bars one after another at eight jobs; own checks of all seven layouts pass beside them; no stage rerun in the flavour ECO folders; exit 0 after 104 minutes
