@@ -74,3 +74,4 @@ ci12,57c67cc,ci,,,,,,,,continuous integration on a clean clone with an empty hom
 fix131,361974e,signoff,6.2,,8.8,0,0,19503.9,124470,signoff/pennar_jma_1_3_1.toml with --record at eight jobs in 27 minutes: SIGNOFF PASS 30 checks; frozen 24 of 24; goals 8 of 8 (cells added removed moved 0 0 0; resized 1; nets rerouted 0); 625 ps; 212.2 mW; figures equal speed1
 checks131,9550383,check,,,,,,,,make 1.3.1-checks with the folder's stage rules left out: every own check passes and every fault run fails as it must in 5.3 minutes; no stage GDS or view rebuilt; core reset MTBF 4.5e11 years at one reset a second; request 2.9e8 years
 rel9,72eee81,signoff,6.2,,8.8,0,0,19503.9,124470,release run (make release) in a clean clone with an empty build folder and home: seven layouts rebuilt in 13 minutes; eighteen released files equal their hashes (1.3.1 final DEF and netlist among them); 1.1.1 SIGNOFF PASS 31 then 1.2.1 SIGNOFF PASS 31 then 1.3.1 SIGNOFF PASS 31 at the release bars one after another at eight jobs; own checks of all seven layouts pass beside them; no stage rerun in the flavour ECO folders; exit 0 after 104 minutes
+ci13,2d6a36f,ci,,,,,,,,continuous integration on a clean clone with an empty home: passed in 19 minutes; eighteen released files equal their hashes; 1.3.1 flavour ECO with its synchronizer check and GDS comparison and their fault runs; lock design and bench of the 1.3.1 configuration pass

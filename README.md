@@ -157,8 +157,8 @@ it, and the 1.3 layout with the lock, design and bench items of 1.3.1 and the 1.
 after it, each with its routed gate and floorplan, slice, spare and cell checks, and the
 synchronizer check and GDS comparison of 1.1.1, 1.2.1 and 1.3.1. Last it compares the released
 netlists and DEFs of all seven releases with their hashes, with a fault run.
-It took 27 minutes on a clean clone of commit 032cade with an empty home (run `ci11`), and the
-1.1.1 and 1.2.1 final DEFs and netlists it built equal those of the sign-off runs.
+It took 19 minutes on a clean clone of commit 2d6a36f with an empty home (run `ci13`), and the
+1.1.1, 1.2.1 and 1.3.1 final DEFs and netlists it built equal those of the sign-off runs.
 
 `make signoff` rebuilds all seven layouts with their views, compares the released files with their
 hashes, signs off the configurations of 1.1.1, 1.2.1 and 1.3.1 one after another at eight jobs
